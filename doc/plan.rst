@@ -351,8 +351,9 @@ Reset               Effect
                     tables, thresholds and coefficients are kept. A handshake in
                     progress starts again when the reset ends.
 ``ring_rst_n``      returns the ring side of the handshake to idle (``ring_done``
-                    low, request cleared). The ring bytes and the core's tables
-                    are kept, and processing goes on.
+                    low, request cleared). The ring bytes are kept, and a load
+                    that the core still owes copies them unchanged, so
+                    processing goes on with complete tables (12.2).
 ==================  ==============================================================
 
 The first transfers after each reset are listed below. Edge 0 here is the
@@ -366,7 +367,10 @@ Port                             First accepted
                                  ``rst_n`` is low until the result of a crossing started
                                  after the reset; a result cut short by the reset has
                                  fewer than four words and is discarded by the receiver
-``ring_shift``, ``ring_update``  at edge 2 of ``ring_clk``
+``ring_shift``                   at edge 2 of ``ring_clk``, or where the core side of the
+                                 handshake is busy after the reset, once it is not, at
+                                 edge 5 at the latest (12.2)
+``ring_update``                  at edge 2 of ``ring_clk``
 ===============================  =======================================================
 
 The block outputs in reset are listed below. Inputs are not reset.
@@ -427,55 +431,81 @@ An update is a four-phase handshake.
    ``ring_update`` rises at the edge of the last shift. A shift at the edge
    that registers ``ring_update`` is still accepted, and its byte belongs to
    the update.
-3. The core takes the request at the first or the second crossing (n) that
-   starts after the ``ring_clk`` edge that follows the one that registered
-   ``ring_update``. It is the second only where the request has not yet
-   passed the synchronizer when the first starts. At the start of crossing n
-   the core loads set n mod 2 in every tile and the top's coefficients from
-   the ring, and at the start of crossing n+1 the other set. Crossing n and
-   every later one therefore run on the new tables, and every earlier one on
-   the old tables.
+3. The core makes two loads. With traffic, it takes the request at the
+   first or the second crossing (n) that starts after the ``ring_clk`` edge
+   that follows the one that registered ``ring_update``. It is the second
+   only where the request has not yet passed the synchronizer when the first
+   starts. At the start of crossing n the core loads set n mod 2 in every
+   tile and the top's coefficients from the ring, and at the start of
+   crossing n+1 the other set. When the core is idle (below), it makes the
+   loads that it still owes at once, without waiting for a crossing. In
+   either case, every crossing that starts at or after the first load runs
+   on the new tables, and every earlier one on the old tables.
 4. ``ring_done`` rises after the second load. The loader lowers
    ``ring_update``. Counting the ``ring_clk`` edge that samples it low as
    edge 0, ``ring_done`` falls at ring edge 4, once the core has seen the
    request low, and a shift is accepted from ring edge 5 on. This count
    holds because ``clk`` is far faster than ``ring_clk``.
 
-A shift is ignored while the first request register or ``ring_done`` is
-high, so the bytes that the core copies are stable. The copy paths from the
-ring bytes into ``clk`` registers are bounded at 5 ns. An update completes
-only with traffic: a loader that must complete one while the input is idle
-sends two crossings. A set is written at the start of crossing n+2 (edge 50
-of crossing n), after crossing n's last use of it at edge 44, and an
-assertion holds that order. The coefficients are used by pass one only,
-until edge 24 of their crossing, and are loaded at the first of the two
-crossings.
+The core is idle at a ``clk`` edge when no crossing is between its edges 1
+and 49, which is also the case from the end of a core reset until the first
+crossing after it. At an idle edge at which no crossing starts, a core that
+has seen the request and owes a load loads both sets in every tile and the
+coefficients (an idle load), and the update then counts as loaded twice. A
+crossing that starts at an idle edge makes the load of step 3 instead. With
+the input stopped, an update therefore completes without traffic, and
+``ring_done`` rises about four ring cycles after the ring edge that
+registered ``ring_update``. Where traffic stops after the first load, the
+idle load comes at edge 50 of crossing n, unless crossing n+1 starts there.
+
+A set is written at the start of crossing n+2 or at an idle edge, so at
+edge 50 of crossing n at the earliest, after crossing n's last use of it at
+edge 44, and an assertion in the tile holds that order. The coefficients are
+used by pass one only, until edge 24 of their crossing, and are loaded with
+the first load.
+
+A shift is ignored while the first request register is high, while
+``ring_done`` is high, and while the core side is busy. The core side is busy
+from the edge at which it sees the request high until it sees it low and owes
+no load, and a two-flop synchronizer brings that flag to ``ring_clk``. The
+bytes that the core copies are therefore stable from the first load to the
+last, whatever the loader or a reset does in between. The copy paths from the
+ring bytes into ``clk`` registers are bounded at 5 ns.
 
 The loader must not lower ``ring_update`` before ``ring_done`` rises. A core
 that has taken a request always makes both loads. It raises ``ring_done``
 only if the request is still high at the second load and has not fallen
 since it was taken. Otherwise it returns to idle without raising
 ``ring_done``, and a request that is high again afterwards is a new update
-that loads both sets. Once the first request register is low, shifts are
-accepted again, so a loader that lowers ``ring_update`` early meets the same
-outcome as after a ring reset (below).
+that loads both sets. Because shifts stay ignored until the core has made
+its last load, both sets hold the same bytes.
 
 A core reset clears the core side and drops the crossings in flight
-(section 11). While the request is high, the core takes it again at the
-first or the second crossing that starts after the reset, by the rule of
-step 3, and makes both loads. A reset before the second load therefore
-restarts the update, and ``ring_done`` rises only after the second load that
-follows the reset. A reset after the second load leaves the tables complete.
-The loads that follow it copy the same bytes, because no shift is accepted
-while the first request register or ``ring_done`` is high. A ``ring_done``
-that is already high then stays high, and one that is still low rises at the
-latest after the second of those loads. In every case ``ring_done`` falls
-only once the request is low and the core has no load left.
+(section 11). The core is idle from the end of the reset, so while the
+request is high the core takes it again at once, by an idle load at edge 2
+after the reset or by the load of step 3 where a crossing starts at that
+edge. A reset before the second load therefore restarts the update, and
+``ring_done`` rises only after the second load that follows the reset. A
+reset after the second load leaves the tables complete. The loads that
+follow it copy the same bytes, because no shift is accepted while the first
+request register or ``ring_done`` is high. A ``ring_done`` that is already
+high then stays high, and one that is still low rises after those loads. In
+every case ``ring_done`` falls only once the request is low and the core has
+no load left.
 
 A ring reset during an update lowers the request. A core that has taken it
-still makes both loads but does not raise ``ring_done``, and a shift made
-before the second load changes what that load copies, so the loader repeats
-the update after a ring reset.
+still makes the load that it owes, at the next crossing start or idle edge,
+so within 50 ``clk`` edges, and does not raise ``ring_done``. Shifts stay
+ignored until then, so both sets hold the update's bytes. After a ring reset,
+the first shift is accepted at ring edge 2 (section 11) where the core side is
+not busy, and at ring edge 5 at the latest. Since ``ring_done`` did not rise,
+the loader repeats the update.
+
+A core reset that comes while the request is already low (after a ring reset
+or an early fall of ``ring_update``) and the core still owes its second load
+drops that load with the crossings in flight. The two sets can then differ
+until the next update, so a loader repeats the update after any reset that
+cuts one.
 
 13. Ports
 =========
@@ -520,8 +550,9 @@ control     ``clk``, ``rst_n``, ``ring_clk``, ``ring_shift``, ``cfg_apply``,    
 ``tw_et`` and ``rp_et`` hold the tile's six towers, tower (h, local ring r)
 at bits 8(3h+r)+7 to 8(3h+r). ``rgn_sum`` holds region r at bits 13r+12 to
 13r. ``row_sum`` holds the low row in bits 10:0 and the high row in 21:11.
-``rst_n`` at the tile is the synchronous core reset. ``cfg_apply`` comes with
-``tw_first`` and loads the crossing's table set from the tile's ring bytes.
+``rst_n`` at the tile is the synchronous core reset. ``cfg_apply`` with ``tw_first``
+loads the starting crossing's table set from the tile's ring bytes, and
+``cfg_apply`` with ``tw_valid`` low (an idle load, 12.2) loads both sets.
 ``ring_shift`` at the tile is the block's accepted shift.
 
 13.3 Port budgets

@@ -58,6 +58,7 @@ module ctp
   // Crossing schedule
   // ---------------------------------------------------------------------------
   logic                  start;
+  logic                  idle;
   logic                  word;
   logic [4:0]            early_edge;
   logic [5:0]            middle_edge;
@@ -72,6 +73,7 @@ module ctp
     .in_valid     (in_valid),
     .in_first     (in_first),
     .start        (start),
+    .idle         (idle),
     .word         (word),
     .early_edge   (early_edge),
     .middle_edge  (middle_edge),
@@ -116,6 +118,7 @@ module ctp
     .core_reset_n     (core_reset_n),
     .request          (request),
     .start            (start),
+    .idle             (idle),
     .apply            (apply),
     .coefficient_load (coefficient_load),
     .busy             (core_busy),

@@ -37,7 +37,7 @@ module ctp_feeder
       end else begin
         tw_valid[t] <= start || word;
         tw_first[t] <= start;
-        tw_apply[t] <= start && apply;
+        tw_apply[t] <= apply;
       end
     end
 

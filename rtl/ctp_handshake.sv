@@ -7,6 +7,7 @@ module ctp_handshake (
   input  logic core_reset_n,
   input  logic request,
   input  logic start,
+  input  logic idle,
   output logic apply,
   output logic coefficient_load,
   output logic busy,
@@ -26,10 +27,11 @@ module ctp_handshake (
   );
 
   // ---------------------------------------------------------------------------
-  // Set loads at two crossing starts
+  // Set loads at two crossing starts, or at once with no crossing in flight
   // ---------------------------------------------------------------------------
   // Waiting is idle with the request seen. A request that falls between the
-  // two loads still gets the second one, but raises no done.
+  // two loads still gets the second one, but raises no done. An idle load
+  // fills both sets and the coefficients, and a start at the same edge wins.
   typedef enum logic [1:0] {
     IDLE,
     FIRST,
@@ -40,10 +42,12 @@ module ctp_handshake (
   logic   intact;
   logic   first_load;
   logic   second_load;
+  logic   idle_load;
 
   assign first_load  = start && request_seen && state == IDLE;
   assign second_load = start && state == FIRST;
-  assign apply       = first_load || second_load;
+  assign idle_load   = !start && idle && (request_seen && state == IDLE || state == FIRST);
+  assign apply       = first_load || second_load || idle_load;
 
   // Flags toward the ring clock come straight from flops, so that the
   // synchronizer there never samples a decoding glitch.
@@ -63,18 +67,20 @@ module ctp_handshake (
       intact           <= 1'b0;
       coefficient_load <= 1'b0;
     end else begin
-      coefficient_load <= first_load;
+      coefficient_load <= first_load || idle_load;
 
       case (state)
         IDLE: begin
           if (first_load) begin
             state  <= FIRST;
             intact <= 1'b1;
+          end else if (idle_load) begin
+            state <= COMPLETE;
           end
         end
 
         FIRST: begin
-          if (second_load) begin
+          if (second_load || idle_load) begin
             state <= intact && request_seen ? COMPLETE : IDLE;
           end else if (!request_seen) begin
             intact <= 1'b0;

@@ -27,7 +27,8 @@ module ctp_ring_top
   // Request and done
   // ---------------------------------------------------------------------------
   // The first request register stops the shifts. The second one goes to the
-  // core, a ring cycle later, so the copy never meets the last shift.
+  // core, a ring cycle later, so the copy never meets the last shift. Shifts
+  // also wait for a busy core, which after a ring reset may still owe a load.
   logic request_first;
   logic busy_seen;
   logic complete_seen;
@@ -60,7 +61,7 @@ module ctp_ring_top
     end
   end
 
-  assign shift = ring_shift && ring_reset_n && !request_first && !ring_done;
+  assign shift = ring_shift && ring_reset_n && !request_first && !ring_done && !busy_seen;
 
   // ---------------------------------------------------------------------------
   // Ring bytes

@@ -10,6 +10,7 @@ module ctp_schedule
   input  logic                  in_valid,
   input  logic                  in_first,
   output logic                  start,
+  output logic                  idle,
   output logic                  word,
   output logic [4:0]            early_edge,
   output logic [5:0]            middle_edge,
@@ -32,6 +33,7 @@ module ctp_schedule
   logic late_end;
 
   assign start      = in_valid && in_first && early_edge == '0 && core_reset_n;
+  assign idle       = early_edge == '0 && middle_edge == '0;
   assign word       = early_edge != '0 && early_edge <= LAST_WORD;
   assign early_end  = early_edge == EARLY_LAST;
   assign middle_end = middle_edge == MIDDLE_LAST;

@@ -51,7 +51,8 @@ module ctp_tile_tables
   // ---------------------------------------------------------------------------
   // The ring bytes are held still during an update, and the path is bounded
   // by constraint, so they are taken without a synchronizer. The sets have no
-  // reset and hold their value through it by the load select.
+  // reset and hold their value through it by the load select. An apply with
+  // a first word loads that crossing's set, and one alone loads both.
   logic [1:0]               load_set;
   logic [1:0][SET_BITS-1:0] table_set;
 
@@ -59,7 +60,7 @@ module ctp_tile_tables
     logic                set_clk;
     logic [SET_BITS-1:0] stored;
 
-    assign load_set[set] = rst_n && live_start && cfg_apply && live_set != 1'(set);
+    assign load_set[set] = rst_n && cfg_apply && (!live_start || live_set != 1'(set));
 
     ctp_clock_gate u_set_gate (
       .clk       (clk),
