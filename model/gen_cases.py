@@ -27,6 +27,9 @@ SEED_UPDATE   = 3303
 SEED_ERRORS   = 4404
 SEED_RESETS   = 5505
 
+# Second table set of the resets case
+SEED_RESETS_SECOND = 5506
+
 
 # -----------------------------------------------------------------------------
 # Case container
@@ -623,13 +626,15 @@ def update_case():
         "the update and configuration 1 from the crossing at which the block accepts it on. The two",
         "differ in every gain, threshold and coefficient, so that a crossing that mixes them shows.",
         "",
-        "Configuration 2 is the mix that a ring reset leaves when it cuts an update to",
-        "configuration 1 after the core's first load and configuration 0 is shifted in before the",
-        "second load (specification, section 12.2). That load copies the gains and thresholds of",
-        "configuration 0, while the coefficients stay those of configuration 1. Its ring bytes in",
-        "cfg.hex are those of configuration 0, the bytes that the ring holds at that load, and its",
-        "expected words are computed from the mix. Every crossing gives a different result on each",
-        "of the three configurations.",
+        "Configuration 2 is the mix that a core reset leaves when it drops the second load of an",
+        "update from configuration 0 to configuration 1 whose request has already fallen (after a",
+        "ring reset or an early fall of ring_update; specification, section 12.2). The set of the",
+        "first load holds configuration 1, the other set keeps the gains and thresholds of",
+        "configuration 0, and the coefficients are those of configuration 1, so crossings of the",
+        "other parity run on the mix until the update is repeated. Its ring bytes in cfg.hex are",
+        "those of configuration 0, whose gains and thresholds it holds, and its expected words are",
+        "computed from the mix. Every crossing gives a different result on each of the three",
+        "configurations.",
     ])
     first = realistic_tables(rng)
     second = realistic_tables(rng)
@@ -643,7 +648,7 @@ def update_case():
     case.add_tables(first, f"calibrated tables from seed {SEED_UPDATE}")
     case.add_tables(second, "second calibrated tables, gains raised by 24, thresholds by 17, Cx negated")
     case.add_tables(mixed, "gains and thresholds of configuration 0 with the coefficients of configuration "
-                           "1, ring bytes of configuration 0 (second load after a ring reset)", image=first)
+                           "1, ring bytes of configuration 0 (the set that a core reset leaves unloaded)", image=first)
     for crossing, note in traffic_crossings(rng, 60):
         case.add(crossing, note, distinct=True)
     return case
@@ -652,12 +657,29 @@ def update_case():
 def resets_case():
     rng = random.Random(SEED_RESETS)
     case = Case("resets", [
-        "Random crossings for core and ring resets in mid-traffic, with one calibrated table set.",
+        "Random crossings for core and ring resets in mid-traffic. Configuration 0 is in effect",
+        "across the resets. Configuration 1 is shifted into the ring in part before a core reset",
+        "and in full after it, and then taken by an update, so that a crossing that runs on any",
+        "byte of it too early shows. The two differ in every gain, threshold and coefficient.",
         "The testbench restarts the crossing count after a core reset. No input errors.",
     ])
-    case.add_tables(realistic_tables(rng), f"calibrated tables from seed {SEED_RESETS}")
-    for crossing, note in traffic_crossings(rng, 40):
-        case.add(crossing, note)
+    first = realistic_tables(rng)
+    crossings = traffic_crossings(rng, 40)
+
+    # Second set from its own seed, so that the crossings stay as they were
+    second = realistic_tables(random.Random(SEED_RESETS_SECOND))
+    for ring in range(model.RINGS):
+        second.gains[ring] = [clamp(gain + 20, 0, 255) for gain in second.gains[ring]]
+    second.thresholds = [threshold + 13 for threshold in second.thresholds]
+    second.cy = [clamp(-value - 5, -2048, 2047) for value in second.cy]
+    for tile in range(model.TILES):
+        assert first.thresholds[tile] != second.thresholds[tile]
+
+    case.add_tables(first, f"calibrated tables from seed {SEED_RESETS}")
+    case.add_tables(second, f"calibrated tables from seed {SEED_RESETS_SECOND}, gains raised by 20, "
+                            f"thresholds by 13, Cy negated")
+    for crossing, note in crossings:
+        case.add(crossing, note, distinct=True)
     return case
 
 
@@ -704,7 +726,42 @@ def errors_case():
                 crossing.set(20, model.ROWS - 1, 130)
 
         case.add(crossing, text, control=control)
+
+    # E1 on word 5 alone, with towers in every word, so that a block that
+    # took word 6 as word 5 (and each later word one place early) shows
+    crossing = random_crossing(rng, "typical")
+    for word in range(1, model.WORDS):
+        crossing.set(1 + word, 2 * word - 1, 60 + 10 * word)
+        crossing.set(22 - word, 2 * word, 200 - 10 * word)
+    control = InputControl(invalid_words=[5])
+    tables = case.table_sets[0][0]
+    clusters_per_tile = model.read_clusters_per_tile()
+    correct = model.run_crossing(crossing, control, tables, 0, clusters_per_tile)
+    slipped = model.run_crossing(slip_words(crossing, 5), control, tables, 0, clusters_per_tile)
+    assert correct.clusters != slipped.clusters
+    assert (correct.sum_et, correct.ex, correct.ey) != (slipped.sum_et, slipped.ex, slipped.ey)
+    case.add(crossing, "E1 on word 5 alone: word 5 taken as zero, word 6 and later at their places",
+             control=control)
+
+    # A source that sends in_first at edges 0, 13 and 26 with in_valid high
+    # throughout (testbench run errors). The block starts crossings at 0 and
+    # 26 only: the first is flagged by E3, the one that the source meant to
+    # start at 13 gives no result, and the one at 26 is clean.
+    case.add(random_crossing(rng, "typical"), "source crossing at edge 0, the next source word 0 at edge 13: "
+                                              "E3 at edge 13", control=InputControl(extra_edge=13))
+    case.add(random_crossing(rng, "hot"), "source crossing at edge 13, inside the idle slot of the one "
+                                          "at edge 0: no result")
+    case.add(random_crossing(rng, "typical"), "source crossing at edge 26, one edge after the idle slot: "
+                                              "no error")
     return case
+
+
+# Crossing as a block that slips one word would take it: word k+1 at the
+# place of word k from the missing word on, and zero for word 12
+def slip_words(crossing, missing):
+    words = model.pack_words(crossing)
+    words = words[:missing] + words[missing + 1:] + [0]
+    return model.unpack_words(words)
 
 
 # -----------------------------------------------------------------------------

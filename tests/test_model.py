@@ -347,6 +347,11 @@ def test_input_errors():
 
     expect(model.apply_input_errors(crossing, InputControl()), (crossing, False), "no error")
 
+    taken, flag = model.apply_input_errors(crossing, InputControl([5]))
+    zeroed = [(eta, phi) for phi in range(-1, 25) for eta in range(-1, 25) if taken.get(eta, phi) == 0]
+    expect(flag, True, "E1 on word 5 alone, flag")
+    expect(zeroed, [(eta, phi) for phi in (9, 10) for eta in range(-1, 25)], "E1 on word 5 alone zeroes rows 9 and 10")
+
 
 # -----------------------------------------------------------------------------
 # Whole crossing
@@ -409,6 +414,48 @@ def test_case_files():
                 result = model.run_crossing(crossing, control, tables, index, clusters_per_tile)
                 start = 4 * (set_count * index + number)
                 expect(results[start:start + 4], result.words, f"{name} crossing {index} set {number}")
+
+
+def case_files(name):
+    folder = os.path.join(CASES, name)
+    crossing_count, set_count = read_hex(os.path.join(folder, "meta.hex"), 8)
+    words = read_hex(os.path.join(folder, "words.hex"), 105)
+    controls = read_hex(os.path.join(folder, "ctrl.hex"), 8)
+    results = read_hex(os.path.join(folder, "expect.hex"), 16)
+    ring = read_hex(os.path.join(folder, "cfg.hex"), 2)
+    return crossing_count, set_count, words, controls, results, ring
+
+
+def test_directed_error_crossings():
+    crossing_count, set_count, words, controls, results, ring = case_files("errors")
+    expect(crossing_count, 16, "errors case crossings")
+    tables = model.ring_to_tables(ring[:304])
+    clusters_per_tile = model.read_clusters_per_tile()
+
+    # Crossing 12, E1 on word 5 alone: a block that took each later word one
+    # place early would give other clusters and sums
+    expect(model.unpack_control(controls[12]), InputControl([5]), "crossing 12 control")
+    crossing_words = words[13 * 12:13 * 12 + 13]
+    slipped = model.unpack_words(crossing_words[:5] + crossing_words[6:] + [0])
+    result = model.run_crossing(slipped, InputControl([5]), tables, 12, clusters_per_tile)
+    expected = results[4 * set_count * 12:4 * set_count * 12 + 4]
+    expect(result.words[1:] != expected[1:], True, "crossing 12 clusters differ from the slipped words")
+    expect(result.words[0] & 0xFFFFFFFFFFFFF != expected[0] & 0xFFFFFFFFFFFFF, True,
+           "crossing 12 sums differ from the slipped words")
+    expect((expected[0] >> 52) & 1, 1, "crossing 12 flag")
+
+    # Crossings 13 to 15, the source with in_first at edges 0, 13 and 26
+    expect(model.unpack_control(controls[13]), InputControl([], 0, 13), "crossing 13 control")
+    expect(controls[14:16], [0x1FFF, 0x1FFF], "crossings 14 and 15 control")
+    expect([(results[4 * set_count * index] >> 52) & 1 for index in (13, 14, 15)], [1, 0, 0], "flags")
+
+
+def test_resets_configurations():
+    crossing_count, set_count, _, _, results, _ = case_files("resets")
+    expect(set_count, 2, "resets case configurations")
+    for index in range(crossing_count):
+        start = 4 * set_count * index
+        expect(results[start:start + 4] != results[start + 4:start + 8], True, f"resets crossing {index} differs")
 
 
 def test_cases_match_generator():
