@@ -89,7 +89,7 @@ Port              Dir  Bits   Clock         Side   Timing                       
 ``rst_n``         in   1      ``clk``       south  synchronous core reset, active low
 ``ring_clk``      in   1      ``ring_clk``  south
 ``ring_shift``    in   1      ``ring_clk``  south  the block's accepted shift                      low
-``cfg_apply``     in   1      ``clk``       south  with ``tw_first`` (section 13.2)                low
+``cfg_apply``     in   1      ``clk``       south  with ``tw_first``, or alone (section 13.2)      low
 ``scan_en``       in   1      static        south
 ``scan_in``       in   5      shift         south
 ``scan_out``      out  5      shift         south                                                  last register of the chain
@@ -177,10 +177,12 @@ An update passes through the steps below. Ring edges are rising edges of
    step 7. The second register takes the request at the next ring edge and
    passes it to the core's synchronizer.
 3. The core accepts the request at the start of a crossing n, in the window
-   of 5.3.
+   of 5.3, or at once where no crossing is in flight (an idle load).
 4. At the start of crossing n every tile loads set n mod 2 from its ring
    bytes, and the top loads the coefficients. At the start of crossing n+1
-   every tile loads the other set.
+   every tile loads the other set. Where no crossing is in flight, the core
+   makes the loads that it still owes in one idle load of both sets and the
+   coefficients (specification, section 12.2).
 5. ``ring_done`` rises after the second load, where the request has stayed
    high since the core took it.
 6. The loader lowers ``ring_update`` once it samples ``ring_done`` high.
@@ -189,16 +191,23 @@ An update passes through the steps below. Ring edges are rising edges of
    (section 12.2, step 4). The first shift of the next update is accepted at the
    first ring edge at which ``ring_done`` is low.
 
-Because the core sees the request only through the second register, every
-load copies bytes that have settled since the last accepted shift, also where
-``ring_update`` is raised together with the last shift (section 12.2).
+With the input idle, steps 3 to 5 take about four ring cycles, so an update
+completes without traffic. Because the core sees the request only through the
+second register, every load copies bytes that have settled since the last
+accepted shift, also where ``ring_update`` is raised together with the last
+shift (section 12.2).
 
 5.2 States
 ----------
 
 The handshake as seen at the ring pins has the four states below. A shift is
-accepted at a ring edge when ``ring_shift`` is high there and the state before
-that edge is Idle.
+accepted at a ring edge when ``ring_shift`` is high there, the state before
+that edge is Idle, and the core side's busy flag, synchronized into
+``ring_clk``, is low. The core side is busy in Waiting, First and Complete,
+and in Idle until it sees the request low. In normal operation the flag is
+low whenever the ring side is Idle. It holds shifts off only after a ring
+reset or an early fall of ``ring_update``, until the core has made the load
+that it owes.
 
 ===========  ========  =============  ========  =========================================================
 State        Request   ``ring_done``  Shift     Left when
@@ -219,9 +228,12 @@ State     Holds                        Left when
 ========  ===========================  ==============================================================
 Idle      no request                   the request is seen (to Waiting)
 Waiting   request seen, no set loaded  a crossing n starts (to First, loading set n mod 2 and the
-                                       coefficients), or the request is seen low (to Idle)
-First     set n mod 2 loaded           crossing n+1 starts, loading the other set (to Complete where
-                                       the request has been seen high throughout First, else to Idle)
+                                       coefficients), the core is idle (to Complete, loading both sets
+                                       and the coefficients), or the request is seen low (to Idle)
+First     set n mod 2 loaded           crossing n+1 starts, loading the other set, or the core is idle,
+                                       loading both sets and the coefficients (either way to Complete
+                                       where the request has been seen high throughout First, else to
+                                       Idle)
 Complete  both sets loaded             the request is seen low (to Idle)
 ========  ===========================  ==============================================================
 
@@ -234,14 +246,23 @@ update (section 12.2). Where the ring side is in Done at a core reset,
 5.3 Acceptance window
 ---------------------
 
-The core takes a request at the first or the second crossing of the window
-that section 12.2 gives (step 3). Call them n0 and n0+1. Every crossing
-before the accepted one runs on the old tables, and the accepted crossing and
-every later one on the new tables. The switch is therefore monotonic and
-falls on one of two known crossings. Crossing n-1, whose pass two runs during
-pass one of crossing n, keeps its own set, which is not written before
-crossing n+1 starts. With the input idle, an update waits for traffic
-(section 12.2).
+With traffic, the core takes a request at the first or the second crossing
+of the window that section 12.2 gives (step 3). Call them n0 and n0+1. Every
+crossing before the accepted one runs on the old tables, and the accepted
+crossing and every later one on the new tables. The switch is therefore
+monotonic and falls on one of two known crossings. Crossing n-1, whose pass
+two runs during pass one of crossing n, keeps its own set, which is not
+written before crossing n+1 starts.
+
+The core is idle at a ``clk`` edge when no crossing is between its edges 1
+and 49. At such an edge without a start, a request that the core has seen is
+taken by an idle load, and every crossing that starts later runs on the new
+tables. A crossing that starts at that edge takes the request by step 3 of
+5.1 instead, and runs on the new tables too. Where the traffic stops after the
+first load, the idle load at edge 50 of crossing n completes the update. A
+crossing that starts while the request is still in the synchronizer runs on
+the old tables, and the core is then not idle until its edge 50, so the
+window rule above holds.
 
 6. Where requests meet
 ======================
@@ -307,16 +328,16 @@ meets no read in either bank.
 6.3 Table sets, coefficients and ρ
 ----------------------------------
 
-A table set is written only at the start of a crossing of its parity and is
-read by both passes of crossings of that parity. Set n mod 2 is written again
-at the start of crossing n+2, after the last use by crossing n, and an
-assertion in the tile holds that order (section 12.2). The write at the start
-of crossing n comes before its first use, so every word of crossing n sees the
-loaded set.
+A table set is written at the start of a crossing of its parity, or by an
+idle load, and is read by both passes of crossings of that parity. Set n mod
+2 is written again at the start of crossing n+2 or by an idle load, in either
+case after the last use by crossing n, and an assertion in the tile holds that
+order (section 12.2). The write at the start of crossing n comes before its
+first use, so every word of crossing n sees the loaded set.
 
 The coefficients are held once, in the top. They are loaded at the start of
-the accepted crossing n and are used by pass one only, which for crossing n-1
-ends before crossing n can start (section 12.2).
+the accepted crossing n, or by an idle load, and are used by pass one only,
+which for crossing n-1 ends before crossing n can start (section 12.2).
 
 ρ of a crossing is held at the tiles over the edges that section 9 gives.
 That hold is shorter than the least distance between two crossings, so the
@@ -342,12 +363,16 @@ The outcome of each case on the ring is listed below.
    * - ``ring_update`` raised at a ring edge after the last shift
      - The normal sequence of 5.1.
    * - ``ring_update`` lowered in Requested
-     - Not allowed (section 12.2). Shifts are accepted again, and the outcome
-       is that of a ring reset in Requested (7.2).
+     - Not allowed (section 12.2). The outcome is that of a ring reset in
+       Requested (7.2). Shifts are accepted again once the core side is no
+       longer busy.
    * - ``ring_update`` lowered in Requested and raised again
      - The core makes the loads of the update it has taken without raising
-       ``ring_done``. The request that is high again is a new update, which
-       loads both sets (section 12.2).
+       ``ring_done``, on the same bytes. The request that is high again is a
+       new update, which loads both sets (section 12.2).
+   * - ``ring_update`` raised with the input idle
+     - The core makes an idle load of both sets and the coefficients, and
+       ``ring_done`` rises about four ring cycles after edge R (5.1).
    * - ``ring_update`` raised again in Released
      - No shift can be accepted in between, so the ring holds the same bytes.
        Whether the core loads them again is not visible at the ports, and the
@@ -406,16 +431,16 @@ the ring side at the reset. Section 12.2 gives the rule.
    * - Idle
      - No update is in progress.
    * - Requested
-     - The request is still high, so the update starts again and is accepted at
-       the first or the second crossing after the reset, which loads both sets
-       and the coefficients. The crossings in flight at the reset are dropped,
-       and every crossing after the reset runs on the old tables until the
-       accepted one. ``ring_done`` stays low until the second load after the
-       reset.
+     - The request is still high. The core is idle after the reset, so the
+       update starts again at once, by an idle load at edge 2 after the reset,
+       or by the first load where a crossing starts at that edge. The
+       crossings in flight at the reset are dropped, and every crossing after
+       the reset runs on the new tables. ``ring_done`` stays low until the
+       second load after the reset.
    * - Done
-     - ``ring_done`` stays high. A core that loads the sets again takes the
-       same bytes, so the tables do not change, and ``ring_done`` falls only
-       after the request is low and any such load is over.
+     - ``ring_done`` stays high. The core loads the sets again after the reset,
+       from the same bytes, so the tables do not change, and ``ring_done``
+       falls only after the request is low and any such load is over.
    * - Released
      - The core side returns to Idle, and ``ring_done`` falls as in step 7 of
        5.1.
@@ -438,15 +463,18 @@ as listed below.
        (7.3).
    * - Ring bytes, ``ring_dout``
      - Unchanged. The next accepted shifts return the bytes held (4.2).
+       Where the core owes a load, shifts stay ignored until it is made.
    * - ``ring_done``
      - Low, and it stays low until an update requested after the reset is
        complete.
    * - Requested, not accepted
      - The update is abandoned and no set is loaded.
    * - Requested, accepted by the core
-     - The core makes both loads (section 12.2) without raising ``ring_done``.
-       A shift accepted after the reset and before the second load changes the
-       bytes that this load copies.
+     - The core makes both loads (section 12.2) without raising ``ring_done``,
+       the second at the next crossing start or idle load, within 50 ``clk``
+       edges. No shift is accepted before it, so both sets hold the update's
+       bytes. The loader repeats the update, since ``ring_done`` did not
+       rise.
    * - Done or Released
      - The tables are complete. The core side returns to Idle when it sees the
        request low.
@@ -454,11 +482,11 @@ as listed below.
      - A new update. The core accepts it only after any earlier update is
        complete, and it loads both sets itself.
 
-In sustained traffic the second load comes before the first shift that can be
-accepted after a ring reset, because the next crossing starts within 25
-``clk`` edges and the first accepted ring edge comes at least two ring cycles
-after the reset. With the input idle, a loader that resets the ring during an
-update repeats the update afterwards, which loads both sets again.
+After a ring reset the first shift is accepted at ring edge 2 where the core
+side is not busy, and at ring edge 5 at the latest (specification, section
+11). A core reset that comes while the core still owes the second load of an
+update whose request is already low drops that load, and the sets can then
+differ until the loader repeats the update (section 12.2).
 
 7.3 First transfers after a reset
 ---------------------------------
@@ -489,7 +517,8 @@ without it.
      - No break
    * - ``ring_shift``, with ``ring_din``
      - No break
-     - The first accepted edge of section 11
+     - The first accepted edge of section 11, edge 2 or, where the core
+       still owes a load, at the latest edge 5
    * - ``ring_update``
      - No break
      - The first accepted edge of section 11

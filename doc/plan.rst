@@ -449,16 +449,17 @@ An update is a four-phase handshake.
 
 The core is idle at a ``clk`` edge when no crossing is between its edges 1
 and 49, which is also the case from the end of a core reset until the first
-crossing after it. At an idle edge at which no crossing starts, a core that
-has seen the request and owes a load loads both sets in every tile and the
-coefficients (an idle load), and the update then counts as loaded twice. A
-crossing that starts at an idle edge makes the load of step 3 instead. With
-the input stopped, an update therefore completes without traffic, and
-``ring_done`` rises about four ring cycles after the ring edge that
-registered ``ring_update``. Where traffic stops after the first load, the
-idle load comes at edge 50 of crossing n, unless crossing n+1 starts there.
+crossing after it. At an edge at which the core is idle and no crossing
+starts, a core that has seen the request and owes a load loads both sets in
+every tile and the coefficients (an idle load), and the update then counts
+as loaded twice. A crossing that starts while the core is idle makes the
+load of step 3 instead. With the input stopped, an update therefore
+completes without traffic, and ``ring_done`` rises about four ring cycles
+after the ring edge that registered ``ring_update``. Where traffic stops
+after the first load, the idle load comes at edge 50 of crossing n, unless
+crossing n+1 starts there.
 
-A set is written at the start of crossing n+2 or at an idle edge, so at
+A set is written at the start of crossing n+2 or by an idle load, so at
 edge 50 of crossing n at the earliest, after crossing n's last use of it at
 edge 44, and an assertion in the tile holds that order. The coefficients are
 used by pass one only, until edge 24 of their crossing, and are loaded with
@@ -475,7 +476,7 @@ ring bytes into ``clk`` registers are bounded at 5 ns.
 The loader must not lower ``ring_update`` before ``ring_done`` rises. A core
 that has taken a request always makes both loads. It raises ``ring_done``
 only if the request is still high at the second load and has not fallen
-since it was taken. Otherwise it returns to idle without raising
+since it was taken. Otherwise it returns to its Idle state without raising
 ``ring_done``, and a request that is high again afterwards is a new update
 that loads both sets. Because shifts stay ignored until the core has made
 its last load, both sets hold the same bytes.
@@ -494,7 +495,7 @@ every case ``ring_done`` falls only once the request is low and the core has
 no load left.
 
 A ring reset during an update lowers the request. A core that has taken it
-still makes the load that it owes, at the next crossing start or idle edge,
+still makes the load that it owes, at the next crossing start or idle load,
 so within 50 ``clk`` edges, and does not raise ``ring_done``. Shifts stay
 ignored until then, so both sets hold the update's bytes. After a ring reset,
 the first shift is accepted at ring edge 2 (section 11) where the core side is
@@ -999,7 +1000,7 @@ Level         From                                 Scheme        Reason
 ``ctp``       second request register              synchronizer  the update request into the core
 ``ctp``       handshake ``busy`` and ``complete``  synchronizer  flags into the ring side, each from
                                                                  a ``clk`` register
-``ctp``       coefficient ring bytes               qualified     copied at the update's first crossing,
+``ctp``       coefficient ring bytes               qualified     copied at the update's first load,
                                                                  enabled from the request's
                                                                  synchronizer, while shifts are held off
 ============  ===================================  ============  =======================================
@@ -1094,9 +1095,16 @@ final figures and the known weaknesses stand in the README.
 15.6 RTL freeze
 ---------------
 
-The RTL is frozen at the RTL of commit 71fb8c8, the last change to ``rtl/``,
-on which the final ``make signoff`` run built both levels. The tile's outline
-(14.1) and the block's outline (14.4) were fixed with it. From the freeze
-on, a change to the RTL needs a reason from a run record, a review finding or
-a failing test, and that reason is given with the change. No ECO exists, so
-``make signoff`` builds none.
+The RTL was frozen at the RTL of commit 71fb8c8, on which the first signed-off
+``make signoff`` run built both levels. The tile's outline (14.1) and the
+block's outline (14.4) were fixed with it. From the freeze on, a change to the
+RTL needs a reason from a run record, a review finding or a failing test, and
+that reason is given with the change. No ECO exists, so ``make signoff``
+builds none.
+
+One change followed the freeze, for findings DR-15 and DR-16 of the design
+review: the idle load of the update handshake and the hold of shifts while
+the core side is busy (12.2). It touches the handshake, the schedule, the
+feeder and the ring side in the top, and the table-set load select in the
+tile. Both outlines stay as frozen, and both levels were built again and
+signed off on them.

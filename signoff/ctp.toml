@@ -84,4 +84,4 @@ reason = "the core's busy and complete flags into the ring side"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.ring_byte*"]
-reason = "the coefficients copy the ring bytes at the update's first crossing, enabled from the request's synchronizer, while the handshake holds every shift off"
+reason = "the coefficients copy the ring bytes at the update's first load, enabled from the request's synchronizer, while the handshake holds every shift off"
