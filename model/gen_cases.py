@@ -27,9 +27,6 @@ SEED_UPDATE   = 3303
 SEED_ERRORS   = 4404
 SEED_RESETS   = 5505
 
-# Second table set of the resets case
-SEED_RESETS_SECOND = 5506
-
 
 # -----------------------------------------------------------------------------
 # Case container
@@ -658,26 +655,33 @@ def resets_case():
     rng = random.Random(SEED_RESETS)
     case = Case("resets", [
         "Random crossings for core and ring resets in mid-traffic. Configuration 0 is in effect",
-        "across the resets. Configuration 1 is shifted into the ring in part before a core reset",
-        "and in full after it, and then taken by an update, so that a crossing that runs on any",
-        "byte of it too early shows. The two differ in every gain, threshold and coefficient.",
-        "The testbench restarts the crossing count after a core reset. No input errors.",
+        "across the first resets. Configuration 1 is shifted into the ring in part before a core",
+        "reset and in full after it, and then taken by an update, so that a crossing that runs on",
+        "any byte of it too early shows. Every gain, threshold and coefficient bit of",
+        "configuration 1 is the complement of that of configuration 0, so that a table bit that a",
+        "core reset loses shows with one of the two in effect. The last crossing has a tower in",
+        "each of the eight gain bins of every ring, so that every gain is used. The testbench",
+        "restarts the crossing count after a core reset. No input errors.",
     ])
     first = realistic_tables(rng)
     crossings = traffic_crossings(rng, 40)
 
-    # Second set from its own seed, so that the crossings stay as they were
-    second = realistic_tables(random.Random(SEED_RESETS_SECOND))
-    for ring in range(model.RINGS):
-        second.gains[ring] = [clamp(gain + 20, 0, 255) for gain in second.gains[ring]]
-    second.thresholds = [threshold + 13 for threshold in second.thresholds]
-    second.cy = [clamp(-value - 5, -2048, 2047) for value in second.cy]
-    for tile in range(model.TILES):
-        assert first.thresholds[tile] != second.thresholds[tile]
+    # Complement of every used bit
+    second = TableSet([[255 - gain for gain in gains] for gains in first.gains],
+                      [511 - threshold for threshold in first.thresholds],
+                      [-value - 1 for value in first.cx],
+                      [-value - 1 for value in first.cy])
+
+    # Every gain bin of every ring, rows 0 to 23, with halo rows and rings
+    # left at zero
+    every_bin = Grid()
+    for phi in range(model.ROWS):
+        for eta in range(model.RINGS):
+            every_bin.set(eta, phi, 32 * ((eta + 3 * phi) % model.BINS) + (7 * eta + phi) % 32)
+    crossings.append((every_bin, "a tower in each gain bin of every ring"))
 
     case.add_tables(first, f"calibrated tables from seed {SEED_RESETS}")
-    case.add_tables(second, f"calibrated tables from seed {SEED_RESETS_SECOND}, gains raised by 20, "
-                            f"thresholds by 13, Cy negated")
+    case.add_tables(second, "the complement of configuration 0 in every gain, threshold and coefficient bit")
     for crossing, note in crossings:
         case.add(crossing, note, distinct=True)
     return case

@@ -451,8 +451,16 @@ def test_directed_error_crossings():
 
 
 def test_resets_configurations():
-    crossing_count, set_count, _, _, results, _ = case_files("resets")
+    crossing_count, set_count, _, _, results, ring = case_files("resets")
     expect(set_count, 2, "resets case configurations")
+
+    # Configuration 1 holds the complement of every used bit of configuration 0
+    first = model.ring_to_tables(ring[:304])
+    second = model.ring_to_tables(ring[304:608])
+    expect(second.gains, [[255 - gain for gain in gains] for gains in first.gains], "complement gains")
+    expect(second.thresholds, [511 - threshold for threshold in first.thresholds], "complement thresholds")
+    expect(second.cx, [-value - 1 for value in first.cx], "complement Cx")
+    expect(second.cy, [-value - 1 for value in first.cy], "complement Cy")
     for index in range(crossing_count):
         start = 4 * set_count * index
         expect(results[start:start + 4] != results[start + 4:start + 8], True, f"resets crossing {index} differs")
