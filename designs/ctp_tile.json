@@ -46,6 +46,7 @@
       "+test=workload",
       "+test=update_traffic",
       "+test=update_late",
+      "+test=update_idle",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=update_reset",

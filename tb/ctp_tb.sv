@@ -29,12 +29,28 @@ module ctp_tb;
   // Ring edge at which ring_done falls once the request is low
   localparam int  RELEASE_EDGES     = 4;
 
-  // Core edges for the request to pass the synchronizer
-  localparam int  SYNC_EDGES        = 10;
+  // Core edges after the window opens from which the core acts on the
+  // request: two synchronizer flops, with an edge of margin either side
+  localparam int  SEEN_FIRST        = 2;
+  localparam int  SEEN_LAST         = 4;
+
+  // First edge of a crossing at which the core is idle again
+  localparam int  IDLE_EDGE         = 50;
+
+  // Ring cycles from the load that completes an update until ring_done is
+  // seen high: the complete flag's synchronizer, the ring_done register and
+  // the half cycle to the sampling edge
+  localparam int  DONE_CYCLES       = 4;
+
+  // Ring cycles from the request to ring_done with the input idle
+  localparam int  IDLE_DONE_CYCLES  = 8;
+
+  // Ring edge after a ring reset by which a shift is accepted
+  localparam int  SHIFT_LATEST      = 5;
 
   localparam real RING_PERIOD_NS    = 20.0;
   localparam real RING_PHASE_NS     = 3.1415927;
-  localparam real RUN_LIMIT_NS      = 100000.0;
+  localparam real RUN_LIMIT_NS      = 250000.0;
 
   // ---------------------------------------------------------------------------
   // Run options
@@ -74,6 +90,11 @@ module ctp_tb;
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
   end
+
+  // Core edges in a number of ring cycles
+  function automatic int ring_cycles_in_edges(input int cycles);
+    return int'(cycles * RING_PERIOD_NS / period_ns) + 1;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Device under test
@@ -224,6 +245,7 @@ module ctp_tb;
   int serial_cfg_new    [0:MAX_SERIALS-1];
   bit serial_flag       [0:MAX_SERIALS-1];
   int serial_first_edge [0:MAX_SERIALS-1];
+  bit serial_dropped    [0:MAX_SERIALS-1];
 
   // Serials in flight, oldest first
   int pending [$];
@@ -234,18 +256,53 @@ module ctp_tb;
   // Configuration that a scenario names for the next crossing, or -1
   int cfg_forced  = -1;
 
+  // Configuration by crossing count parity where the two table sets differ
+  // (a core reset that drops the second load of an update), or -1
+  int cfg_by_parity [0:1] = '{-1, -1};
+
+  // Results that matched each configuration, by count parity, and the
+  // counts at the start of a stretch that must cover both parities
+  int parity_seen [0:MAX_CONFIGS-1][0:1];
+  int parity_base [0:MAX_CONFIGS-1][0:1];
+
+  task automatic parity_begin();
+    parity_base = parity_seen;
+  endtask
+
+  // Both parities, or only the one given
+  function automatic void parity_end(input int cfg, input string where, input int only = -1);
+    for (int parity = 0; parity < 2; parity++) begin
+      if ((only < 0 || only == parity) && parity_seen[cfg][parity] == parity_base[cfg][parity]) begin
+        fail($sformatf("no crossing of count parity %0d ran on configuration %0d %s", parity, cfg, where));
+      end
+    end
+  endfunction
+
+  // Core resets as clk edges: the first edge with rst_n low and edge 0 of
+  // section 11 after it (edge 0 of the power-up reset is recorded alone)
+  int reset_fall    [$];
+  int reset_release [$];
+
+  function automatic bit in_core_reset(input int edge_number);
+    for (int index = 0; index < reset_fall.size(); index++) begin
+      if (edge_number >= reset_fall[index] && edge_number <= reset_release[index] + 1) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Update state
   // ---------------------------------------------------------------------------
   // Edges are clk edge counts at the ring edge that registers the request
-  // (R) and at the ring edge after it, which opens the acceptance window.
+  // (R) and at the ring edge after it, which opens the window in which the
+  // request reaches the core.
   bit upd_active        = 0;
   int upd_old           = -1;
   int upd_new           = -1;
   int upd_r_edge        = -1;
   int upd_open_edge     = -1;
-  int upd_reset_serial  = -1;
-  bit upd_reset_seen    = 0;
   int upd_switch_serial = -1;
   bit upd_new_seen      = 0;
   bit upd_may_lapse     = 0;
@@ -259,8 +316,6 @@ module ctp_tb;
     upd_new           = cfg;
     upd_r_edge        = -1;
     upd_open_edge     = -1;
-    upd_reset_serial  = -1;
-    upd_reset_seen    = 0;
     upd_switch_serial = -1;
     upd_new_seen      = 0;
     upd_may_lapse     = 0;
@@ -269,14 +324,79 @@ module ctp_tb;
     done_rise_edge    = -1;
   endtask
 
-  // Place of a crossing among those started after the window opened
-  function automatic int window_ordinal(input int serial);
-    int ordinal;
-    ordinal = 0;
-    for (int earlier = serial - 1; earlier >= 0 && serial_e0[earlier] > upd_open_edge; earlier--) begin
-      ordinal++;
+  // Core side of the update as section 12.2 gives it, for a request that
+  // the core acts on from edge seen_edge: the edge of the first load, and
+  // that of the last load before limit_edge that completed the update (-1
+  // where none). A core reset returns the core side to waiting and drops
+  // the crossings in flight; the request stays high throughout.
+  function automatic void predict_update(input int seen_edge, input int limit_edge,
+                                         output int first_edge, output int complete_edge);
+    int state;
+    int last_start;
+    int next;
+    bit start;
+    int from_edge;
+
+    state         = 0;
+    first_edge    = -1;
+    complete_edge = -1;
+    last_start    = -(1 << 20);
+
+    // From one idle span before the request, so that the crossings in
+    // flight are known
+    from_edge = seen_edge - IDLE_EDGE;
+    next      = serial_next;
+    while (next > 0 && serial_e0[next - 1] >= from_edge) begin
+      next--;
     end
-    return ordinal;
+
+    for (int edge_number = from_edge; edge_number <= limit_edge; edge_number++) begin
+      if (in_core_reset(edge_number)) begin
+        state      = 0;
+        last_start = -(1 << 20);
+        continue;
+      end
+      start = (next < serial_next && serial_e0[next] == edge_number);
+      if (start) begin
+        next++;
+      end
+
+      if (edge_number >= seen_edge) begin
+
+        // Loads at crossing starts
+        if (start && state == 0) begin
+          state = 1;
+          if (first_edge < 0) begin
+            first_edge = edge_number;
+          end
+        end else if (start && state == 1) begin
+          state         = 2;
+          complete_edge = edge_number;
+
+        // Idle load, which counts twice from waiting
+        end else if (!start && state != 2 && edge_number - last_start >= IDLE_EDGE) begin
+          state         = 2;
+          complete_edge = edge_number;
+          if (first_edge < 0) begin
+            first_edge = edge_number;
+          end
+        end
+      end
+
+      if (start) begin
+        last_start = edge_number;
+      end
+    end
+  endfunction
+
+  // First crossing with a result that starts at or after an edge
+  function automatic int first_serial_from(input int edge_number);
+    for (int serial = 0; serial < serial_next; serial++) begin
+      if (serial_e0[serial] >= edge_number && !serial_dropped[serial]) begin
+        return serial;
+      end
+    end
+    return serial_next;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -323,51 +443,53 @@ module ctp_tb;
   endfunction
 
   function automatic void judge_result(input int serial);
-    int  cfg_old;
-    int  cfg_new;
-    bit  match_old;
-    bit  match_new;
-    bit  must_old;
-    bit  must_new;
-    bit  after_reset;
-    bit  in_window;
-    int  ordinal;
+    int    cfg_old;
+    int    cfg_new;
+    int    parity;
+    bit    match_old;
+    bit    match_new;
+    bit    must_old;
+    bit    must_new;
     string place;
 
     cfg_old = serial_cfg_old[serial];
     cfg_new = serial_cfg_new[serial];
+    parity  = serial_count[serial] % 2;
     checked++;
 
     // Fixed configuration
     if (cfg_old == cfg_new) begin
       if (cfg_old >= 0 && !result_matches(serial, cfg_old)) begin
         report_result(serial, cfg_old, "result differs");
+      end else if (cfg_old >= 0) begin
+        parity_seen[cfg_old][parity]++;
       end
       return;
     end
 
-    // Crossing inside an update window
+    // Crossing during an update. One that starts before the request can
+    // reach the core runs on the old tables, one that starts after the core
+    // has seen it on the new tables, and after the first crossing on the new
+    // tables every later one does too.
     match_old = (cfg_old >= 0) && result_matches(serial, cfg_old);
     match_new = result_matches(serial, cfg_new);
-    after_reset = (upd_reset_serial >= 0 && serial >= upd_reset_serial);
-    in_window   = (upd_open_edge >= 0 && serial_e0[serial] > upd_open_edge);
+    must_old  = 0;
+    must_new  = 0;
 
-    // Accepted at the first or second crossing of the window, or after a
-    // core reset at the first or second crossing after it
-    if (after_reset) begin
-      ordinal  = serial - upd_reset_serial;
-      place    = $sformatf("crossing %0d after the core reset", ordinal);
-      must_new = upd_new_seen || ordinal >= 1;
-      must_old = 0;
-    end else if (in_window) begin
-      ordinal  = window_ordinal(serial);
-      place    = $sformatf("crossing %0d of the window opened at edge %0d", ordinal, upd_open_edge);
-      must_new = upd_new_seen || (ordinal >= 2 && !upd_may_lapse);
-      must_old = !upd_new_seen && ordinal >= 2 && upd_may_lapse;
-    end else begin
-      place    = $sformatf("before the window (request after edge %0d)", upd_r_edge);
-      must_new = 0;
+    if (upd_open_edge < 0 || serial_e0[serial] < upd_open_edge + SEEN_FIRST) begin
+      place    = $sformatf("edge 0 at %0d, before the request can reach the core (request after edge %0d)",
+                           serial_e0[serial], upd_r_edge);
       must_old = 1;
+    end else if (upd_new_seen) begin
+      place    = $sformatf("after serial %0d ran on the new tables", upd_switch_serial);
+      must_new = 1;
+    end else if (!upd_may_lapse && serial_e0[serial] >= upd_open_edge + SEEN_LAST) begin
+      place    = $sformatf("edge %0d after the window opened at edge %0d, once the core has seen the request",
+                           serial_e0[serial] - upd_open_edge, upd_open_edge);
+      must_new = 1;
+    end else begin
+      place    = $sformatf("edge %0d after the window opened at edge %0d",
+                           serial_e0[serial] - upd_open_edge, upd_open_edge);
     end
 
     if (must_new && !match_new) begin
@@ -384,11 +506,19 @@ module ctp_tb;
       end
     end else if (!must_old && !must_new && !match_old && !match_new && cfg_old >= 0) begin
       report_result(serial, cfg_new, {"result matches neither configuration at ", place});
-    end else if (!must_old && !must_new && !match_new && cfg_old < 0) begin
+    end else if (!must_new && !match_new && cfg_old < 0) begin
       $display("serial %0d ran before the first tables were taken (%s), not checked", serial, place);
     end
 
-    if (match_new && !match_old && !upd_new_seen) begin
+    if (match_new) begin
+      parity_seen[cfg_new][parity]++;
+    end else if (match_old) begin
+      parity_seen[cfg_old][parity]++;
+    end
+
+    // With the power-up tables unknown, a result that fits the new tables
+    // does not show the switch
+    if (match_new && !match_old && !upd_new_seen && cfg_old >= 0) begin
       upd_new_seen      = 1;
       upd_switch_serial = serial;
       $display("update to configuration %0d: first at serial %0d, count %0d, %s",
@@ -503,6 +633,14 @@ module ctp_tb;
   int shadow_e0;
   int shadow_src;
 
+  // Words given edge by edge, for directed input sequences: source crossing
+  // (-1 for an idle edge), word, in_valid and in_first
+  int script_src   [$];
+  int script_word  [$];
+  bit script_valid [$];
+  bit script_first [$];
+  int script_serial = -1;
+
   function automatic logic [419:0] random_word();
     logic [419:0] value;
     for (int part = 0; part < 14; part++) begin
@@ -553,16 +691,23 @@ module ctp_tb;
     rst_n         = 1'b0;
     drive_active  = 0;
     shadow_active = 0;
+    script_serial = -1;
+    foreach (pending[index]) begin
+      serial_dropped[pending[index]] = 1;
+    end
+    if (result_busy) begin
+      serial_dropped[result_serial] = 1;
+    end
     result_busy   = 0;
     pending.delete();
     core_ready_edge = 1 << 30;
+    reset_fall.push_back(edge_number);
+    reset_release.push_back(1 << 30);
 
     // After ring_done both sets are loaded, and a reload copies the same
     // bytes, so every later crossing runs on the new tables
     if (upd_active && done_seen) begin
       cfg_current = upd_new;
-    end else if (upd_active) begin
-      upd_reset_seen = 1;
     end
     $display("core reset at edge %0d for %0d edges", edge_number, reset_left);
   endtask
@@ -574,12 +719,52 @@ module ctp_tb;
     next_start_edge = edge_number + 2;
     last_start      = -(1 << 20);
     crossing_count  = 0;
+    if (reset_release.size() > 0 && reset_release[$] == (1 << 30)) begin
+      reset_release[$] = edge_number;
+    end else begin
+      reset_fall.push_back(0);
+      reset_release.push_back(edge_number);
+    end
+  endtask
+
+  // Records a crossing that starts at edge_number by the rules of sections
+  // 3.1 and 11; serial -1 where the block must not start one
+  task automatic accept_crossing(input int edge_number, input int src, input bit flag, output int serial);
+    int cfg;
+
+    serial = -1;
+    if (edge_number < core_ready_edge || edge_number - last_start < SLOT) begin
+      return;
+    end
+    if (serial_next >= MAX_SERIALS) begin
+      fail("more crossings than the testbench records");
+      finish_run();
+    end
+
+    cfg = cfg_current;
+    if (cfg_forced >= 0) begin
+      cfg = cfg_forced;
+    end else if (cfg_by_parity[crossing_count % 2] >= 0) begin
+      cfg = cfg_by_parity[crossing_count % 2];
+    end
+
+    serial                    = serial_next;
+    serial_next++;
+    serial_e0[serial]         = edge_number;
+    serial_count[serial]      = crossing_count % COUNT_MODULO;
+    serial_src[serial]        = src;
+    serial_cfg_old[serial]    = cfg;
+    serial_cfg_new[serial]    = (cfg == cfg_current && upd_active) ? upd_new : cfg;
+    serial_flag[serial]       = flag;
+    serial_first_edge[serial] = -1;
+    serial_dropped[serial]    = 0;
+    pending.push_back(serial);
+    crossing_count++;
+    last_start = edge_number;
   endtask
 
   task automatic start_crossing(input int edge_number);
-    int  src;
-    int  serial;
-    bit  accepted;
+    int src;
 
     src           = pick_source();
     drive_active  = 1;
@@ -588,33 +773,7 @@ module ctp_tb;
     drive_control = case_ctrl[src];
     drive_early   = 0;
     traffic_sent++;
-
-    // Acceptance as specified
-    accepted = (edge_number >= core_ready_edge) && (edge_number - last_start >= SLOT);
-    if (accepted && serial_next >= MAX_SERIALS) begin
-      fail("more crossings than the testbench records");
-      finish_run();
-    end
-    if (accepted) begin
-      serial                    = serial_next;
-      serial_next++;
-      serial_e0[serial]         = edge_number;
-      serial_count[serial]      = crossing_count % COUNT_MODULO;
-      serial_src[serial]        = src;
-      serial_cfg_old[serial]    = (cfg_forced >= 0) ? cfg_forced : cfg_current;
-      serial_cfg_new[serial]    = (cfg_forced >= 0) ? cfg_forced : (upd_active ? upd_new : cfg_current);
-      serial_flag[serial]       = control_flag(drive_control);
-      serial_first_edge[serial] = -1;
-      drive_serial              = serial;
-      pending.push_back(serial);
-      crossing_count++;
-      last_start = edge_number;
-      if (upd_active && upd_reset_seen && upd_reset_serial < 0) begin
-        upd_reset_serial = serial;
-      end
-    end else begin
-      drive_serial = -1;
-    end
+    accept_crossing(edge_number, src, control_flag(drive_control), drive_serial);
 
     // Early in_first on a crossing without input errors
     if (drive_control == 32'h1fff && $urandom_range(99) < early_percent) begin
@@ -635,6 +794,44 @@ module ctp_tb;
     end
     if (next_start_edge < edge_number + WORDS) begin
       next_start_edge = edge_number + WORDS;
+    end
+  endtask
+
+  // One edge of a directed sequence, with the crossings that it starts and
+  // the input errors of section 3.1 that it gives them
+  task automatic script_step(input int edge_number);
+    int src;
+    int word;
+    bit valid;
+    bit first;
+    int offset;
+    int serial;
+
+    src   = script_src.pop_front();
+    word  = script_word.pop_front();
+    valid = script_valid.pop_front();
+    first = script_first.pop_front();
+    if (src < 0) begin
+      drive_idle(0);
+    end else begin
+      drive_word(src, word, valid, first);
+    end
+
+    if (script_serial >= 0) begin
+      offset = edge_number - serial_e0[script_serial];
+      if (offset >= 1 && offset < WORDS && (!valid || first)) begin
+        serial_flag[script_serial] = 1;
+      end
+      if (offset >= WORDS && offset < SLOT && valid) begin
+        serial_flag[script_serial] = 1;
+      end
+    end
+
+    if (valid && first) begin
+      accept_crossing(edge_number, src, 1'b0, serial);
+      if (serial >= 0) begin
+        script_serial = serial;
+      end
     end
   endtask
 
@@ -681,6 +878,12 @@ module ctp_tb;
       shadow_active = 0;
     end
     word = drive_active ? edge_number - drive_e0 : -1;
+
+    // Directed sequence
+    if (script_src.size() > 0 && !drive_active && !shadow_active) begin
+      script_step(edge_number);
+      return;
+    end
 
     // Words 1 to 12, with E1 and E2
     if (drive_active && word < WORDS) begin
@@ -744,13 +947,27 @@ module ctp_tb;
   bit   update_sampled = 0;
   bit   release_judged = 0;
   logic done_last      = 1'b0;
-  int   done_rise_any  = -1;
-  int   done_fall_any  = -1;
   int   releases       = 0;
 
   // Set while the core has a load left when the request falls, so that the
   // scenario judges the fall of ring_done itself
   bit   fall_by_scenario = 0;
+
+  // Clk edge count at the last ring edge, and ring edges since ring_rst_n
+  // rose (edge 0 is the first one with it high, -1 in the ring reset)
+  int   ring_edge_clk    = 0;
+  int   ring_edge_number = -1;
+  real  ring_edge_ns     = 0.0;
+
+  always @(posedge ring_clk) begin
+    ring_edge_clk = edge_count;
+    ring_edge_ns  = $realtime;
+    if (ring_rst_n !== 1'b1) begin
+      ring_edge_number = -1;
+    end else begin
+      ring_edge_number++;
+    end
+  end
 
   // Ring edge that registers the request, and the one after it
   always @(posedge ring_clk) begin
@@ -811,13 +1028,6 @@ module ctp_tb;
                          fall_edge, RELEASE_EDGES));
         end
       end
-
-      if (done_last !== 1'b1 && ring_done === 1'b1) begin
-        done_rise_any = edge_count;
-      end
-      if (done_last === 1'b1 && ring_done === 1'b0) begin
-        done_fall_any = edge_count;
-      end
       done_last = ring_done;
     end
   end
@@ -825,7 +1035,9 @@ module ctp_tb;
   // ---------------------------------------------------------------------------
   // Ring loader
   // ---------------------------------------------------------------------------
-  // Bytes in the ring in shift order; -2 for random bytes, -1 unknown
+  // Bytes in the ring in shift order, ring_image[k] leaving at ring_dout
+  // after k more shifts; configuration, or -2 for other known bytes, -1
+  // unknown
   int         ring_contents = -1;
   logic [7:0] ring_image [0:RING_BYTES-1];
 
@@ -835,20 +1047,27 @@ module ctp_tb;
   localparam int REQUEST_WITH  = 2;
   localparam int RING_RANDOM   = -2;
 
-  // Shift a configuration in (cfg -2 for random bytes) and check the
-  // previous contents at ring_dout
-  task automatic ring_load(input int cfg, input bit check, input int request, input bit immediate = 0);
-    logic [7:0] image [0:RING_BYTES-1];
+  // Bytes being shifted in
+  logic [7:0] load_image [0:RING_BYTES-1];
+  int         load_cfg;
 
+  // A configuration to shift in (cfg -2 for random bytes)
+  task automatic ring_load_begin(input int cfg);
+    load_cfg = cfg;
     for (int position = 0; position < RING_BYTES; position++) begin
-      image[position] = (cfg >= 0) ? case_cfg[RING_BYTES * cfg + position] : 8'($urandom);
+      load_image[position] = (cfg >= 0) ? case_cfg[RING_BYTES * cfg + position] : 8'($urandom);
     end
+  endtask
 
+  // Bytes first to first + count - 1 of it, one a ring cycle, with the
+  // previous contents checked at ring_dout
+  task automatic ring_load_bytes(input bit check, input int first, input int count, input int request,
+                                 input bit immediate = 0);
     if (check && ring_contents == -1) begin
       fail("ring contents unknown to the testbench");
     end
-    for (int position = 0; position < RING_BYTES; position++) begin
-      if (position > 0 || !immediate) begin
+    for (int position = first; position < first + count; position++) begin
+      if (position > first || !immediate) begin
         @(negedge ring_clk);
       end
       if (check && ring_dout !== ring_image[position]) begin
@@ -856,23 +1075,75 @@ module ctp_tb;
                        position, ring_image[position], ring_dout, ring_contents));
       end
       ring_shift = 1'b1;
-      ring_din   = image[position];
+      ring_din   = load_image[position];
       if (request == REQUEST_WITH && position == RING_BYTES - 1) begin
         ring_update = 1'b1;
       end
     end
+  endtask
 
+  task automatic ring_load_end(input int request);
     @(negedge ring_clk);
     ring_shift    = 1'b0;
     ring_din      = 8'($urandom);
-    ring_contents = cfg;
-    ring_image    = image;
+    ring_contents = load_cfg;
+    ring_image    = load_image;
     if (request == REQUEST_AFTER) begin
       ring_update = 1'b1;
     end
-    if (ring_dout !== image[0]) begin
-      fail($sformatf("ring_dout after loading: expected %h seen %h", image[0], ring_dout));
+    if (ring_dout !== ring_image[0]) begin
+      fail($sformatf("ring_dout after loading: expected %h seen %h", ring_image[0], ring_dout));
     end
+  endtask
+
+  // Shift a configuration in (cfg -2 for random bytes) and check the
+  // previous contents at ring_dout
+  task automatic ring_load(input int cfg, input bit check, input int request, input bit immediate = 0);
+    ring_load_begin(cfg);
+    ring_load_bytes(check, 0, RING_BYTES, request, immediate);
+    ring_load_end(request);
+  endtask
+
+  // Offers random bytes for a number of ring cycles from this ring negedge
+  // on and tells from ring_dout which shifts the block accepts. Gives the
+  // clk edge count and the ring edge number of the first accepted shift
+  // (-1 if none) and the number accepted. Once one is accepted, so must the
+  // rest be.
+  task automatic ring_offer(input int cycles, output int first_clk, output int first_ring_edge,
+                            output int accepted, output real first_ns);
+    logic [7:0] offered;
+
+    first_ns        = 0.0;
+    first_clk       = -1;
+    first_ring_edge = -1;
+    accepted        = 0;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      offered    = 8'($urandom);
+      ring_shift = 1'b1;
+      ring_din   = offered;
+      if (ring_image[0] === ring_image[1]) begin
+        fail("ring_offer: two equal bytes at ring_dout, the shift cannot be told");
+      end
+      @(negedge ring_clk);
+      if (ring_dout === ring_image[1]) begin
+        if (accepted == 0) begin
+          first_clk       = ring_edge_clk;
+          first_ring_edge = ring_edge_number;
+          first_ns        = ring_edge_ns;
+        end
+        accepted++;
+        for (int position = 0; position < RING_BYTES - 1; position++) begin
+          ring_image[position] = ring_image[position + 1];
+        end
+        ring_image[RING_BYTES - 1] = offered;
+        ring_contents              = RING_RANDOM;
+      end else if (ring_dout !== ring_image[0]) begin
+        fail($sformatf("ring_offer: ring_dout %h is neither %h nor %h", ring_dout, ring_image[0], ring_image[1]));
+      end else if (accepted > 0) begin
+        fail($sformatf("shift ignored at ring edge %0d after one was accepted", ring_edge_number));
+      end
+    end
+    ring_shift = 1'b0;
   endtask
 
   // Shifts that the block must ignore while the request or ring_done is high
@@ -950,33 +1221,44 @@ module ctp_tb;
     cfg_current = upd_new;
   endtask
 
-  // Checks of the update once its crossings have results
+  // Checks of the update once its crossings have results. The first
+  // crossing on the new tables and the rise of ring_done must agree with
+  // the loads of section 12.2 for a request that the core acts on from one
+  // of the edges that the synchronizer allows.
   task automatic update_check();
-    int second;
+    int    observed;
+    bit    known;
+    int    done_edges;
+    int    first_edge;
+    int    complete_edge;
+    int    predicted;
+    bit    agreed;
+    string tried;
 
     drain(200);
 
-    // Crossing of the second load, or the earliest it can be
-    second = -1;
-    if (upd_reset_serial >= 0) begin
-      second = upd_reset_serial + 1;
-    end else if (upd_switch_serial >= 0) begin
-      second = upd_switch_serial + 1;
-    end else if (upd_old == upd_new) begin
-      for (int serial = serial_next - 1; serial >= 0 && serial_e0[serial] > upd_open_edge; serial--) begin
-        second = serial + 1;
-      end
+    known      = (upd_old >= 0 && upd_old != upd_new);
+    observed   = upd_new_seen ? upd_switch_serial : serial_next;
+    done_edges = ring_cycles_in_edges(DONE_CYCLES);
+    agreed     = 0;
+    tried      = "";
+
+    if (!done_seen || upd_open_edge < 0) begin
+      fail($sformatf("update to configuration %0d: no ring_done or no request seen", upd_new));
     end else begin
-      fail($sformatf("update to configuration %0d: no crossing ran on it", upd_new));
-      second = -1;
-    end
-    if (second >= 0) begin
-      if (second >= serial_next) begin
-        fail($sformatf("ring_done rose at edge %0d before the second load (serial %0d not started)",
-                       done_rise_edge, second));
-      end else if (done_rise_edge < serial_e0[second]) begin
-        fail($sformatf("ring_done rose at edge %0d before the second load at edge %0d (serial %0d)",
-                       done_rise_edge, serial_e0[second], second));
+      for (int seen = upd_open_edge + SEEN_FIRST; seen <= upd_open_edge + SEEN_LAST; seen++) begin
+        predict_update(seen, done_rise_edge, first_edge, complete_edge);
+        predicted = first_serial_from(first_edge < 0 ? (1 << 30) : first_edge);
+        tried = {tried, $sformatf("\n    request seen at edge %0d: first load at %0d, complete at %0d, first new serial %0d",
+                                  seen, first_edge, complete_edge, predicted)};
+        if (complete_edge >= 0 && done_rise_edge > complete_edge && done_rise_edge <= complete_edge + done_edges
+            && (!known || predicted == observed)) begin
+          agreed = 1;
+        end
+      end
+      if (!agreed) begin
+        fail($sformatf("update to configuration %0d: first new serial %0d and ring_done seen at edge %0d fit no order of loads:%s",
+                       upd_new, observed, done_rise_edge, tried));
       end
     end
 
@@ -1040,14 +1322,20 @@ module ctp_tb;
     quiesce();
   endtask
 
-  // One crossing on the configuration that the scenario names, then its result
-  task automatic send_on(input int cfg, output int serial);
-    serial     = serial_next;
-    cfg_forced = cfg;
-    send(1, SLOT, SLOT);
-    cfg_forced = -1;
-    if (serial_next != serial + 1) begin
-      fail($sformatf("crossing on configuration %0d not started", cfg));
+  // One crossing at a given edge, with the input free by then; a crossing
+  // after it follows gap_min to gap_max edges later if traffic is turned on
+  task automatic start_one_at(input int edge_number, output int serial);
+    traffic_limit   = traffic_sent + 1;
+    next_start_edge = edge_number;
+    traffic_on      = 1;
+    while (traffic_sent < traffic_limit) begin
+      @(negedge clk);
+    end
+    traffic_on    = 0;
+    traffic_limit = 1 << 30;
+    serial        = drive_serial;
+    if (serial < 0 || serial_e0[serial] != edge_number) begin
+      fail($sformatf("crossing meant for edge %0d not started there", edge_number));
     end
   endtask
 
@@ -1059,15 +1347,6 @@ module ctp_tb;
         fail($sformatf("ring_done high %s", where));
       end
     end
-  endtask
-
-  // Request raised at this ring negedge, then until it has passed the
-  // synchronizer (the ring edge after the registering one, and the core's
-  // synchronizer edges)
-  task automatic request_raise();
-    ring_update = 1'b1;
-    repeat (2) @(posedge ring_clk);
-    wait_edges(SYNC_EDGES);
   endtask
 
   // Load a configuration and apply it through the handshake
@@ -1083,8 +1362,9 @@ module ctp_tb;
     update_finish();
   endtask
 
-  // Resets, the first configuration and the two crossings that take it
-  task automatic run_start(input int cfg);
+  // Resets and the first configuration, taken with traffic from the
+  // opening of the window or with the input idle
+  task automatic run_start(input int cfg, input bit with_traffic = 1);
     reset_left = 20;
 
     repeat (3) @(negedge ring_clk);
@@ -1097,10 +1377,14 @@ module ctp_tb;
 
     update_begin(cfg);
     ring_load(cfg, 1'b0, REQUEST_AFTER);
-    while (upd_open_edge < 0) begin
-      @(negedge clk);
+    if (with_traffic) begin
+      while (upd_open_edge < 0) begin
+        @(negedge clk);
+      end
+      traffic(1, SLOT, SLOT);
+    end else begin
+      ring_wait_done(1'b1, IDLE_DONE_CYCLES);
     end
-    traffic(1, SLOT, SLOT);
     update_finish();
   endtask
 
@@ -1177,6 +1461,8 @@ module ctp_tb;
   // Request in the ring cycle after the last shift, with shifts that must be
   // ignored until ring_done falls
   task automatic run_update_late();
+    int early;
+
     run_start(0);
     traffic(1, SLOT, SLOT);
 
@@ -1190,10 +1476,28 @@ module ctp_tb;
     ring_load(1, 1'b1, REQUEST_NONE, 1'b1);
     update_check();
 
-    // Request together with the last shift
+    // Request together with the last shift, and a crossing three edges
+    // after that ring edge, which must run on the old tables because no
+    // load comes within a ring cycle of the last shift
     update_begin(0);
-    ring_load(0, 1'b1, REQUEST_WITH);
+    ring_load_begin(0);
+    ring_load_bytes(1'b1, 0, RING_BYTES - 3, REQUEST_NONE);
+    traffic_on = 0;
+    ring_load_bytes(1'b1, RING_BYTES - 3, 3, REQUEST_WITH);
+    start_one_at(edge_count + 14, early);
+    ring_load_end(REQUEST_NONE);
+    traffic(1, SLOT, SLOT);
     update_finish();
+    if (serial_e0[early] >= upd_open_edge) begin
+      fail($sformatf("crossing at edge %0d not inside the ring cycle after the last shift (window open at %0d)",
+                     serial_e0[early], upd_open_edge));
+    end else if (upd_switch_serial >= 0 && upd_switch_serial <= early) begin
+      fail($sformatf("crossing at edge %0d, %0d edges after the last shift, ran on the new tables",
+                     serial_e0[early], serial_e0[early] - upd_r_edge));
+    end else begin
+      $display("crossing at edge %0d, %0d edges after the last shift, ran on the old tables",
+               serial_e0[early], serial_e0[early] - upd_r_edge);
+    end
     wait_edges(100);
     quiesce();
     ring_load(0, 1'b1, REQUEST_NONE);
@@ -1212,6 +1516,15 @@ module ctp_tb;
     end
   endtask
 
+  // The last crossing of the resets case, which uses every gain of every
+  // ring, on both count parities and so on both table sets
+  task automatic send_every_bin();
+    for (int parity = 0; parity < 2; parity++) begin
+      src_next = case_crossings - 1;
+      send(1, SLOT, SLOT);
+    end
+  endtask
+
   // Core resets in mid-traffic, with the tables kept
   task automatic run_core_reset();
     run_start(0);
@@ -1221,6 +1534,8 @@ module ctp_tb;
     core_reset($urandom_range(24), 20);
     check_first_after_reset();
     wait_edges(400);
+    send_every_bin();
+    traffic(1, SLOT, SLOT);
 
     // One during a result
     while (!result_busy) begin
@@ -1236,7 +1551,155 @@ module ctp_tb;
     check_first_after_reset();
     wait_edges(300);
     ring_load(0, 1'b1, REQUEST_NONE);
+
+    partial_shift_reset(1);
+
+    // Configuration 1, the complement of configuration 0 in every table
+    // bit, in effect, so that a bit that a reset loses shows with one of them
+    traffic(1, SLOT, SLOT);
+    wait_edges(100);
+    core_reset($urandom_range(24), 20);
+    check_first_after_reset();
+    parity_begin();
+    wait_edges(300);
     quiesce();
+    send_every_bin();
+    parity_end(1, "after a core reset with configuration 1 in effect");
+  endtask
+
+  // Core reset with a configuration a third shifted in, and shifts going on
+  // through the reset. Crossings of both parities after the reset run on
+  // the tables that it had. The rest is then shifted in and taken.
+  task automatic partial_shift_reset(input int cfg);
+    int old_cfg;
+
+    old_cfg = cfg_current;
+    $display("core reset with configuration %0d shifted in part, configuration %0d in effect", cfg, old_cfg);
+    ring_load_begin(cfg);
+    ring_load_bytes(1'b1, 0, 100, REQUEST_NONE);
+    fork
+      ring_load_bytes(1'b1, 100, 120, REQUEST_NONE);
+      begin
+        repeat (30) @(negedge ring_clk);
+        core_reset($urandom_range(24), 20);
+      end
+    join
+    parity_begin();
+    ring_load_bytes(1'b1, 220, RING_BYTES - 220, REQUEST_NONE);
+    parity_end(old_cfg, "after a core reset with the ring shifted in part");
+
+    update_begin(cfg);
+    ring_load_end(REQUEST_AFTER);
+    update_finish();
+    parity_begin();
+    wait_edges(200);
+    quiesce();
+    parity_end(cfg, "after the update that followed");
+  endtask
+
+  // Cuts of an update between its two loads: a ring reset, a fall of
+  // ring_update after the first load, and a fall two ring cycles after the
+  // rise, before the core's busy flag has reached the ring side
+  localparam int CUT_RING_RESET = 0;
+  localparam int CUT_FALL       = 1;
+  localparam int CUT_FALL_SOON  = 2;
+
+  // An update to cfg taken by one crossing (the first load), then cut by a
+  // ring reset or by an early fall of ring_update, with the input stopped
+  // (gap 0) or crossings every gap edges. The core still makes its second
+  // load (the idle one at edge 50 of that crossing, or the next crossing's),
+  // raises no ring_done and holds every shift off until then, so crossings
+  // of both parities run on cfg. The loader then offers other bytes, and
+  // finally repeats the update.
+  task automatic cut_between_loads(input int how, input int gap, input int cfg);
+    int    base;
+    int    previous;
+    int    taker;
+    int    second_edge;
+    int    first_clk;
+    int    first_ring_edge;
+    int    accepted;
+    int    latest_clk;
+    real   first_ns;
+    string what;
+
+    case (how)
+      CUT_RING_RESET : what = "ring reset";
+      CUT_FALL       : what = "fall of ring_update after the first load";
+      default        : what = "fall of ring_update two ring cycles after its rise";
+    endcase
+    $display("%s between the two loads of an update to configuration %0d, crossings every %0d edges (0: input stopped)",
+             what, cfg, gap);
+    quiesce();
+    done_allowed = 0;
+    if (ring_contents != cfg) begin
+      ring_load(cfg, 1'b1, REQUEST_NONE);
+    end
+
+    // Request at a ring negedge, a crossing that keeps the core busy while
+    // the request arrives (about 33 edges later), and the crossing that
+    // takes it
+    @(negedge ring_clk);
+    ring_update = 1'b1;
+    base        = edge_count;
+    gap_min     = SLOT;
+    gap_max     = SLOT;
+    start_one_at(base + 30, previous);
+    cfg_current = cfg;
+    if (how == CUT_FALL_SOON) begin
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+    end
+    gap_min = gap;
+    gap_max = gap;
+    start_one_at(base + 55, taker);
+    if (gap > 0) begin
+      traffic_on = 1;
+    end
+
+    // Cut at the next ring negedge, then other bytes offered: from ring
+    // edge 2 after the ring reset, or from the edge that samples the fall
+    if (how == CUT_RING_RESET) begin
+      ring_reset(1);
+      @(negedge ring_clk);
+    end else begin
+      @(negedge ring_clk);
+      if (how == CUT_FALL) begin
+        ring_update = 1'b0;
+      end
+    end
+    ring_offer(10, first_clk, first_ring_edge, accepted, first_ns);
+    ring_done_low(4, $sformatf("after the %s", what));
+    traffic_on = 0;
+
+    // The second load, at the next crossing or at edge 50
+    second_edge = serial_e0[taker] + IDLE_EDGE;
+    if (taker + 1 < serial_next && serial_e0[taker + 1] < second_edge) begin
+      second_edge = serial_e0[taker + 1];
+    end
+    latest_clk = second_edge + ring_cycles_in_edges(4);
+    if (accepted == 0) begin
+      fail($sformatf("no shift accepted after the %s", what));
+    end else if (first_clk <= second_edge) begin
+      fail($sformatf("shift accepted at the ring edge at %0.3f ns (after clk edge %0d), between the first load at edge %0d and the second at edge %0d",
+                     first_ns, first_clk, serial_e0[taker], second_edge));
+    end else if (first_clk > latest_clk) begin
+      fail($sformatf("first shift accepted at clk edge %0d, later than four ring cycles after the second load at %0d",
+                     first_clk, second_edge));
+    end else if (how == CUT_RING_RESET && first_ring_edge > SHIFT_LATEST) begin
+      fail($sformatf("first shift after the ring reset accepted at ring edge %0d, not by edge %0d",
+                     first_ring_edge, SHIFT_LATEST));
+    end
+    $display("first load at edge %0d, second at %0d, first shift accepted at ring edge %0d (clk edge %0d)",
+             serial_e0[taker], second_edge, first_ring_edge, first_clk);
+
+    // Both sets hold cfg
+    parity_begin();
+    send(4, SLOT, SLOT);
+    parity_end(cfg, $sformatf("after the %s", what));
+
+    // The loader repeats the update
+    update(cfg, 0);
   endtask
 
   task automatic run_ring_reset();
@@ -1280,119 +1743,86 @@ module ctp_tb;
     wait_edges(100);
     quiesce();
 
-    ring_reset_after_first_load(1, 0, 2);
-  endtask
-
-  // Ring reset after the core's first load of an update to configuration
-  // first_cfg, with the input idle. Configuration second_cfg is then shifted
-  // in and requested before the next crossing. That crossing makes the
-  // second load of the cut update, which copies the gains and thresholds of
-  // second_cfg while the coefficients stay those of first_cfg (configuration
-  // mixed_cfg of the case), and it raises no ring_done. The request that is
-  // still high is a new update, taken by the two crossings after it.
-  // first_cfg is already in effect, so that a lost second load would leave
-  // first_cfg's tables in that crossing's set and show.
-  task automatic ring_reset_after_first_load(input int first_cfg, input int second_cfg, input int mixed_cfg);
-    int serial [0:3];
-
-    if (case_configs <= mixed_cfg || cfg_current != first_cfg) begin
-      fail($sformatf("ring reset after a first load: case %s has %0d configurations, %0d in effect",
-                     case_name, case_configs, cfg_current));
-      return;
-    end
-    $display("ring reset after the first load of an update to configuration %0d, then configuration %0d",
-             first_cfg, second_cfg);
-    quiesce();
-    done_allowed = 0;
-
-    // Update to first_cfg, whose bytes the ring holds, taken by one crossing
-    @(negedge ring_clk);
-    if (ring_contents != first_cfg) begin
-      ring_load(first_cfg, 1'b1, REQUEST_NONE);
-    end
-    request_raise();
-    send_on(first_cfg, serial[0]);
-
-    // Ring reset with the core between its two loads
-    ring_reset(3);
-    ring_load(second_cfg, 1'b1, REQUEST_NONE);
-    request_raise();
-
-    // Second load of the cut update
-    send_on(mixed_cfg, serial[1]);
-    ring_done_low(8, "after the second load of an update cut by a ring reset");
-
-    // The new request, loaded by the next two crossings
-    send_on(second_cfg, serial[2]);
-    ring_done_low(8, "after the first load of the update requested after the ring reset");
-    done_allowed = 1;
-    send_on(second_cfg, serial[3]);
-    ring_wait_done(1'b1, 20);
-    if (done_rise_any <= serial_e0[serial[3]]) begin
-      fail($sformatf("ring_done rose at edge %0d, before the second load at edge %0d",
-                     done_rise_any, serial_e0[serial[3]]));
-    end
-
-    // Release, then traffic on second_cfg
-    repeat (2) @(negedge ring_clk);
-    ring_update = 1'b0;
-    request_fall();
-    done_allowed = 0;
-    cfg_current  = second_cfg;
-    traffic(1, SLOT, SLOT);
-    wait_edges(150);
-    quiesce();
-    $display("ring reset after a first load: serials %0d to %0d on configurations %0d, %0d, %0d, %0d",
-             serial[0], serial[3], first_cfg, mixed_cfg, second_cfg, second_cfg);
+    // Cuts between the two loads
+    cut_between_loads(CUT_RING_RESET, 0,  0);
+    cut_between_loads(CUT_RING_RESET, 45, 1);
+    cut_between_loads(CUT_FALL,       0,  0);
+    cut_between_loads(CUT_FALL,       45, 1);
+    cut_between_loads(CUT_FALL_SOON,  0,  0);
+    cut_between_loads(CUT_FALL_SOON,  45, 1);
   endtask
 
   task automatic run_update_reset();
+    int base;
+    int previous;
+    int taker;
+
     run_start(0);
     traffic(1, SLOT, SLOT);
     wait_edges(100);
 
-    // Request pending with the input idle, then a core reset
+    // Core reset as the request reaches the core, input idle: the core
+    // takes it again by an idle load at edge 2 after the reset
     quiesce();
     update_begin(1);
     ring_load(1, 1'b1, REQUEST_AFTER);
     while (upd_open_edge < 0) begin
       @(negedge clk);
     end
-    wait_edges(50);
-    core_reset(2, 20);
-    traffic(1, SLOT, SLOT);
+    core_reset(0, 20);
+    ring_wait_done(1'b1, IDLE_DONE_CYCLES);
     update_finish();
-    wait_edges(100);
+    parity_begin();
+    send(4, SLOT, SLOT);
+    parity_end(1, "after a core reset as the request arrived");
 
-    // Request taken by one crossing, which a core reset drops
-    quiesce();
+    // The same with a crossing at edge 2 after the reset, which makes the
+    // normal load
     update_begin(0);
     ring_load(0, 1'b1, REQUEST_AFTER);
     while (upd_open_edge < 0) begin
       @(negedge clk);
     end
-    wait_edges(30);
-    traffic_limit = traffic_sent + 1;
-    traffic(1, SLOT, SLOT);
-    while (traffic_sent < traffic_limit) begin
-      @(negedge clk);
-    end
-    core_reset(8, 20);
-    traffic_limit = 1 << 30;
+    fork
+      core_reset(0, 20);
+      begin
+        while (rst_n !== 1'b0) begin
+          @(negedge clk);
+        end
+        traffic(1, SLOT, SLOT);
+      end
+    join
+    check_first_after_reset();
     update_finish();
     wait_edges(100);
+
+    // Request taken by one crossing, which a core reset drops with the
+    // request high: the core takes it again after the reset
+    quiesce();
+    update_begin(1);
+    ring_load(1, 1'b1, REQUEST_NONE);
+    @(negedge ring_clk);
+    ring_update = 1'b1;
+    base        = edge_count;
+    start_one_at(base + 20, previous);
+    start_one_at(base + 45, taker);
+    core_reset(8, 20);
+    update_finish();
+    parity_begin();
+    send(4, SLOT, SLOT);
+    parity_end(1, "after a core reset that dropped the crossing of the first load");
 
     // Core reset with ring_done high: ring_done stays high while the
     // request is, shifts stay ignored, and the core's reloads copy the same
     // bytes, so the crossings after the reset run on the new tables
     traffic(1, SLOT, SLOT);
-    update_begin(1);
-    ring_load(1, 1'b1, REQUEST_AFTER);
+    update_begin(0);
+    ring_load(0, 1'b1, REQUEST_AFTER);
     ring_wait_done(1'b1, 200);
     for (int cycles = 0; !upd_new_seen; cycles++) begin
       @(negedge clk);
       if (cycles > 400) begin
-        fail("update to configuration 1: no result on it before the core reset");
+        fail("update to configuration 0: no result on it before the core reset");
         break;
       end
     end
@@ -1412,15 +1842,22 @@ module ctp_tb;
     end
     update_finish();
     wait_edges(100);
+    quiesce();
 
-    // The same with the input idle: the core takes the request again at the
-    // first crossing after the reset, and a request lowered before the
-    // second load keeps ring_done high, with shifts ignored, until that load
-    core_reset_done_idle(0);
+    core_reset_done_idle(1);
+    core_reset_drops_second_load(0, 1, 2);
   endtask
 
+  // Core resets with ring_done high and the input idle. With the request
+  // high, ring_done stays high through the reset, every shift is ignored,
+  // and the core reloads at once (an idle load at edge 2 after the reset).
+  // Then a reset with a crossing at edge 2 after it and the request lowered
+  // right after that crossing's load: ring_done stays high, with shifts
+  // ignored, until the core's idle load at edge 50 of that crossing.
   task automatic core_reset_done_idle(input int cfg);
-    int serial [0:1];
+    int taker;
+    int second_edge;
+    int fall_clk;
 
     traffic(1, SLOT, SLOT);
     update_begin(cfg);
@@ -1434,46 +1871,292 @@ module ctp_tb;
       end
     end
     quiesce();
-    $display("core reset with ring_done high and the input idle");
-    core_reset(2, 20);
-    wait_edges(SYNC_EDGES);
-    send_on(cfg, serial[0]);
 
-    // Request lowered with the second load left
+    $display("core reset with ring_done high and the input idle");
+    fork
+      core_reset(2, 20);
+      repeat (8) begin
+        @(negedge ring_clk);
+        if (ring_done !== 1'b1) begin
+          fail("ring_done low with the request high, across a core reset with the input idle");
+        end
+        if (ring_dout !== ring_image[0]) begin
+          fail($sformatf("shift accepted with ring_done high: ring_dout %h, expected %h", ring_dout, ring_image[0]));
+        end
+        ring_shift = 1'b1;
+        ring_din   = 8'($urandom);
+      end
+    join
+    ring_shift = 1'b0;
+    parity_begin();
+    send(4, SLOT, SLOT);
+    parity_end(cfg, "after a core reset with ring_done high and the input idle");
+
+    // Reset with a crossing at its edge 2, and the request lowered after
+    // that crossing's load
+    $display("core reset with ring_done high, a crossing at edge 2 and the request lowered after it");
+    next_start_edge = 1 << 30;
+    traffic_limit   = traffic_sent + 1;
+    traffic_on      = 1;
+    core_reset(2, 20);
+    while (traffic_sent < traffic_limit) begin
+      @(negedge clk);
+    end
+    traffic_on    = 0;
+    traffic_limit = 1 << 30;
+    taker         = drive_serial;
+    if (taker < 0 || serial_e0[taker] != release_edge + 2) begin
+      fail("no crossing at edge 2 after the core reset");
+    end
+    second_edge = serial_e0[taker] + IDLE_EDGE;
+
     fall_by_scenario = 1;
     @(negedge ring_clk);
     ring_update = 1'b0;
-    repeat (10) begin
-      @(negedge ring_clk);
-      if (ring_done !== 1'b1) begin
-        fail("ring_done fell before the second load after a core reset");
-      end
-      if (ring_dout !== ring_image[0]) begin
-        fail($sformatf("shift accepted with ring_done high: ring_dout %h, expected %h", ring_dout, ring_image[0]));
-      end
+    fall_clk    = -1;
+    for (int cycle = 0; cycle < 12 && fall_clk < 0; cycle++) begin
       ring_shift = 1'b1;
       ring_din   = 8'($urandom);
+      @(negedge ring_clk);
+      if (ring_done === 1'b1 && ring_dout !== ring_image[0]) begin
+        fail($sformatf("shift accepted with ring_done high: ring_dout %h, expected %h", ring_dout, ring_image[0]));
+      end
+      if (ring_done !== 1'b1) begin
+        fall_clk = ring_edge_clk;
+      end
     end
-    @(negedge ring_clk);
     ring_shift = 1'b0;
-
-    // Second load, after which ring_done falls
-    send_on(cfg, serial[1]);
-    ring_wait_done(1'b0, 8);
-    if (done_fall_any <= serial_e0[serial[1]]) begin
-      fail($sformatf("ring_done fell at edge %0d, before the second load at edge %0d",
-                     done_fall_any, serial_e0[serial[1]]));
+    if (fall_clk < 0) begin
+      fail("ring_done did not fall after the request was lowered");
+    end else if (fall_clk <= second_edge) begin
+      fail($sformatf("ring_done fell at clk edge %0d, before the core's second load at edge %0d", fall_clk, second_edge));
+    end else if (fall_clk > second_edge + ring_cycles_in_edges(DONE_CYCLES)) begin
+      fail($sformatf("ring_done fell at clk edge %0d, long after the core's second load at edge %0d",
+                     fall_clk, second_edge));
     end
+    $display("second load at edge %0d, ring_done fell at the ring edge after clk edge %0d", second_edge, fall_clk);
+
+    // The shifts offered after the fall were taken; read back and restore
+    ring_contents = -1;
+    @(negedge ring_clk);
+    ring_load(cfg, 1'b0, REQUEST_NONE);
     fall_by_scenario = 0;
     update_check();
-    quiesce();
+    parity_begin();
+    send(4, SLOT, SLOT);
+    parity_end(cfg, "after the second reset with ring_done high");
   endtask
 
+  // An update from from_cfg to to_cfg taken by one crossing, its request
+  // lowered by a ring reset, and a core reset before the second load. The
+  // reset drops that load, so until the update is repeated the crossings of
+  // the taker's count parity run on to_cfg, and the others on the gains and
+  // thresholds of from_cfg with the coefficients of to_cfg (mixed_cfg).
+  task automatic core_reset_drops_second_load(input int from_cfg, input int to_cfg, input int mixed_cfg);
+    int base;
+    int previous;
+    int taker;
+    int parity;
+
+    if (case_configs <= mixed_cfg) begin
+      fail($sformatf("case %s has no configuration %0d", case_name, mixed_cfg));
+      return;
+    end
+    quiesce();
+    if (cfg_current != from_cfg) begin
+      update(from_cfg, 0);
+    end
+    $display("core reset that drops the second load of an update to configuration %0d", to_cfg);
+    done_allowed = 0;
+    if (ring_contents != to_cfg) begin
+      ring_load(to_cfg, 1'b1, REQUEST_NONE);
+    end
+
+    @(negedge ring_clk);
+    ring_update = 1'b1;
+    base        = edge_count;
+    gap_min     = SLOT;
+    gap_max     = SLOT;
+    start_one_at(base + 20, previous);
+    cfg_current = to_cfg;
+    start_one_at(base + 45, taker);
+    parity      = serial_count[taker] % 2;
+
+    // Ring reset at the next ring negedge, core reset before edge 50 of the
+    // taker, which would be the idle load
+    reset_length  = 20;
+    reset_at_edge = serial_e0[taker] + 40;
+    ring_reset(1);
+    while (reset_at_edge >= 0 || reset_left > 0 || rst_n !== 1'b1) begin
+      @(negedge clk);
+    end
+
+    // Both parities after the reset, the counts starting again at 0
+    cfg_by_parity[parity]     = to_cfg;
+    cfg_by_parity[1 - parity] = mixed_cfg;
+    parity_begin();
+    send(4, SLOT, SLOT);
+    parity_end(to_cfg, "with the set that the first load wrote", parity);
+    parity_end(mixed_cfg, "with the set whose load the core reset dropped", 1 - parity);
+    cfg_by_parity[0] = -1;
+    cfg_by_parity[1] = -1;
+
+    // The loader repeats the update
+    update(to_cfg, 0);
+    parity_begin();
+    send(4, SLOT, SLOT);
+    parity_end(to_cfg, "after the repeated update");
+  endtask
+
+  // Updates with the input idle or stopping: the first configuration with
+  // no traffic, one with the input stopped in mid-session, one whose traffic
+  // stops after the first load, and crossings that start around the edge of
+  // the idle load
+  task automatic run_update_idle();
+    int base;
+    int previous;
+    int taker;
+    int cfg;
+    int serial;
+
+    run_start(0, 0);
+    parity_begin();
+    send(6, SLOT, SLOT);
+    parity_end(0, "after the first configuration, loaded with the input idle");
+
+    // Input stopped in mid-session
+    traffic(1, SLOT, SLOT + 10);
+    wait_edges(150);
+    quiesce();
+    update_begin(1);
+    ring_load(1, 1'b1, REQUEST_AFTER);
+    ring_wait_done(1'b1, IDLE_DONE_CYCLES);
+    update_finish();
+    parity_begin();
+    send(6, SLOT, SLOT);
+    parity_end(1, "after an update with the input stopped");
+
+    // Traffic that stops after the first load: the second load is the idle
+    // one at edge 50 of the taker
+    update_begin(0);
+    ring_load(0, 1'b1, REQUEST_NONE);
+    @(negedge ring_clk);
+    ring_update = 1'b1;
+    base        = edge_count;
+    gap_min     = SLOT;
+    gap_max     = SLOT;
+    start_one_at(base + 20, previous);
+    start_one_at(base + 45, taker);
+    update_finish();
+    if (upd_switch_serial != taker) begin
+      fail($sformatf("update with traffic stopping: serial %0d took it, not %0d", upd_switch_serial, taker));
+    end
+    if (done_rise_edge <= serial_e0[taker] + IDLE_EDGE) begin
+      fail($sformatf("ring_done seen at edge %0d, before the idle load at edge %0d",
+                     done_rise_edge, serial_e0[taker] + IDLE_EDGE));
+    end
+    parity_begin();
+    send(6, SLOT, SLOT);
+    parity_end(0, "after an update whose traffic stopped after the first load");
+
+    // A crossing at edges around the one at which the core can first act
+    // on the request (about 33 edges after the request is raised), then
+    // three more: either outcome is allowed, as update_check finds
+    for (int offset = -4; offset <= 4; offset++) begin
+      cfg = 1 - cfg_current;
+      quiesce();
+      update_begin(cfg);
+      ring_load(cfg, 1'b1, REQUEST_NONE);
+      @(negedge ring_clk);
+      ring_update = 1'b1;
+      base        = edge_count;
+      gap_min     = SLOT;
+      gap_max     = SLOT;
+      start_one_at(base + 33 + offset, serial);
+      traffic_limit = traffic_sent + 3;
+      traffic_on    = 1;
+      update_finish();
+      $display("crossing at edge %0d after the window opened: %s", serial_e0[serial] - upd_open_edge,
+               (upd_switch_serial == serial) ? "on the new tables" : "on the old tables");
+      traffic_limit = 1 << 30;
+      parity_begin();
+      send(4, SLOT, SLOT);
+      parity_end(cfg, "after an update near the idle load");
+    end
+  endtask
+
+  // Input errors: directed sequences, then random traffic with errors
   task automatic run_errors();
     order_random = 1;
     junk_percent = 20;
     run_start(0);
+    quiesce();
+    errors_directed();
     send(4 * case_crossings, SLOT, SLOT + 15);
+  endtask
+
+  // Crossings of the errors case for the directed sequences
+  localparam int SOURCE_WORD_FIVE = 12;
+  localparam int SOURCE_AT_0      = 13;
+  localparam int SOURCE_AT_13     = 14;
+  localparam int SOURCE_AT_26     = 15;
+
+  task automatic script_words(input int src, input int words, input int low_word);
+    for (int word = 0; word < words; word++) begin
+      script_src.push_back(src);
+      script_word.push_back(word);
+      script_valid.push_back(word != low_word);
+      script_first.push_back(word == 0);
+    end
+  endtask
+
+  task automatic script_idle(input int edges);
+    repeat (edges) begin
+      script_src.push_back(-1);
+      script_word.push_back(0);
+      script_valid.push_back(1'b0);
+      script_first.push_back(1'b0);
+    end
+  endtask
+
+  // E1 on word 5 alone. Then in_first at edges 0, 13 and 26 with in_valid
+  // high throughout: the crossing at 0 is flagged by E3, the word at 25 is
+  // ignored without a flag, the source's crossing at 13 gives no result,
+  // and the one at 26 is clean.
+  task automatic errors_directed();
+    int first;
+    int at_0;
+    int at_26;
+
+    if (case_crossings <= SOURCE_AT_26) begin
+      fail($sformatf("case %s has no directed error crossings", case_name));
+      return;
+    end
+    first = serial_next;
+    script_words(SOURCE_WORD_FIVE, WORDS, 5);
+    script_idle(SLOT - WORDS + 3);
+    script_words(SOURCE_AT_0,  WORDS, -1);
+    script_words(SOURCE_AT_13, WORDS, -1);
+    script_words(SOURCE_AT_26, WORDS, -1);
+    script_idle(SLOT);
+    while (script_src.size() > 0) begin
+      @(negedge clk);
+    end
+    drain(200);
+
+    at_0  = first + 1;
+    at_26 = first + 2;
+    if (serial_next != first + 3) begin
+      fail($sformatf("directed errors: %0d crossings started, 3 expected", serial_next - first));
+    end else if (serial_src[first] != SOURCE_WORD_FIVE || !serial_flag[first]) begin
+      fail("directed errors: the crossing with word 5 missing is not flagged");
+    end else if (serial_src[at_0] != SOURCE_AT_0 || !serial_flag[at_0]) begin
+      fail("directed errors: the crossing at edge 0 is not flagged");
+    end else if (serial_src[at_26] != SOURCE_AT_26 || serial_flag[at_26]
+                 || serial_e0[at_26] - serial_e0[at_0] != 2 * WORDS) begin
+      fail("directed errors: the crossing at edge 26 is not a clean start there");
+    end
+    $display("directed errors: serials %0d to %0d checked", first, serial_next - 1);
   endtask
 
   task automatic run_early_first();
@@ -1510,6 +2193,10 @@ module ctp_tb;
     scan_en     = 1'b0;
     scan_in     = '0;
 
+    for (int cfg = 0; cfg < MAX_CONFIGS; cfg++) begin
+      parity_seen[cfg] = '{0, 0};
+    end
+
     void'($urandom(seed));
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
@@ -1531,6 +2218,7 @@ module ctp_tb;
       "workload"       : run_workload();
       "update_traffic" : run_update_traffic();
       "update_late"    : run_update_late();
+      "update_idle"    : run_update_idle();
       "core_reset"     : run_core_reset();
       "ring_reset"     : run_ring_reset();
       "update_reset"   : run_update_reset();
