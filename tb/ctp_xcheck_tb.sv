@@ -1,5 +1,5 @@
 // =============================================================================
-// ctp_xcheck_tb.sv : four-state check of control outputs after reset
+// ctp_xcheck_tb.sv : four-state reset check and table load order
 // =============================================================================
 
 module ctp_xcheck_tb;
@@ -16,7 +16,7 @@ module ctp_xcheck_tb;
   localparam real CLK_PERIOD_NS  = 0.998;
   localparam real RING_PERIOD_NS = 20.0;
   localparam real RING_PHASE_NS  = 3.1415927;
-  localparam real RUN_LIMIT_NS   = 20000.0;
+  localparam real RUN_LIMIT_NS   = 60000.0;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -150,6 +150,40 @@ module ctp_xcheck_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Table loads after the last accepted shift
+  // ---------------------------------------------------------------------------
+  // Every load of the table sets or the coefficients comes at least one ring
+  // cycle after the last shift that the ring accepted, so that the copy
+  // paths have settled. A load is the core's apply out of reset, the
+  // registered coefficient load, or a tile's cfg_apply at a clk edge.
+  real last_shift_ns = -1.0e9;
+  int  load_edges    = 0;
+  int  load_errors   = 0;
+  real load_nearest  = 1.0e9;
+
+  always @(posedge ring_clk) begin
+    if (dut.u_ring.shift === 1'b1) begin
+      last_shift_ns = $realtime;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dut.core_reset_n === 1'b1
+        && (dut.u_handshake.apply === 1'b1 || dut.coefficient_load === 1'b1 || dut.tw_apply !== '0)) begin
+      load_edges++;
+      if ($realtime - last_shift_ns < load_nearest) begin
+        load_nearest = $realtime - last_shift_ns;
+      end
+      load_after_shift : assert ($realtime - last_shift_ns >= RING_PERIOD_NS) else begin
+        load_errors++;
+        $display("LOAD %t: table load %0.3f ns after the last accepted shift, less than a ring cycle",
+                 $realtime, $realtime - last_shift_ns);
+        $error("table load within a ring cycle of the last accepted shift");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   task automatic send_crossing(input int src);
@@ -163,6 +197,22 @@ module ctp_xcheck_tb;
     end
     in_valid = 1'b0;
     in_first = 1'b0;
+  endtask
+
+  // Shift the configuration in, with the request raised together with the
+  // last shift, so that the load order is held at its tightest
+  task automatic load_with_request();
+    @(negedge ring_clk);
+    for (int position = 0; position < RING_BYTES; position++) begin
+      @(negedge ring_clk);
+      ring_shift = 1'b1;
+      ring_din   = case_cfg[position];
+      if (position == RING_BYTES - 1) begin
+        ring_update = 1'b1;
+      end
+    end
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
   endtask
 
   task automatic wait_ring_done(input logic level);
@@ -232,15 +282,42 @@ module ctp_xcheck_tb;
     wait_ring_done(1'b0);
     repeat (100) @(negedge clk);
 
+    // Request with the last shift and the input idle: an idle load
+    load_with_request();
+    wait_ring_done(1'b1);
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    wait_ring_done(1'b0);
+
+    // The same with crossings back to back: loads at crossing starts
+    fork
+      load_with_request();
+      for (int crossing = 0; crossing < 260; crossing++) begin
+        send_crossing(crossing % 2);
+      end
+    join_any
+    wait_ring_done(1'b1);
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    wait_ring_done(1'b0);
+    wait fork;
+    repeat (100) @(negedge clk);
+
     $display("%0d core samples, %0d ring samples, %0d result words; unknown before the reset acted: %0d",
              core_samples, ring_samples, result_words, unknown_seen);
+    $display("%0d clk edges with a table load, the nearest %0.3f ns after the last accepted shift",
+             load_edges, load_nearest);
     if (result_words < 8) begin
       fail($sformatf("%0d result words, 8 expected", result_words));
     end
-    if (error_count == 0) begin
+    if (load_edges < 6) begin
+      fail($sformatf("%0d clk edges with a table load, at least 6 expected", load_edges));
+    end
+    if (error_count == 0 && load_errors == 0) begin
       $display("XCHECK PASS");
     end else begin
-      $display("XCHECK FAIL: %0d unknown outputs", error_count);
+      $display("XCHECK FAIL: %0d unknown outputs, %0d table loads within a ring cycle of a shift",
+               error_count, load_errors);
       $error("XCHECK FAIL");
     end
     $finish;
