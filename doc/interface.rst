@@ -175,7 +175,8 @@ An update passes through the steps below. Ring edges are rising edges of
    registers the request (edge R). A shift at edge R is still accepted and
    its byte belongs to the update. No shift is accepted after edge R until
    step 7. The second register takes the request at the next ring edge and
-   passes it to the core's synchronizer.
+   passes it to the core's synchronizer. It holds the request until the core
+   side's busy flag answers it, so the core sees a request however short.
 3. The core accepts the request at the start of a crossing n, in the window
    of 5.3, or at once where no crossing is in flight (an idle load).
 4. At the start of crossing n every tile loads set n mod 2 from its ring
@@ -200,9 +201,10 @@ shift (section 12.2).
 5.2 States
 ----------
 
-The handshake as seen at the ring pins has the four states below. A shift is
-accepted at a ring edge when ``ring_shift`` is high there, the state before
-that edge is Idle, and the core side's busy flag, synchronized into
+The handshake as seen at the ring pins has the four states below. The request
+column is the first request register. A shift is accepted at a ring edge when
+``ring_shift`` is high there, the state before that edge is Idle, the second
+request register is low, and the core side's busy flag, synchronized into
 ``ring_clk``, is low. The core side is busy in Waiting, First and Complete,
 and in Idle until it sees the request low. In normal operation the flag is
 low whenever the ring side is Idle. It holds shifts off only after a ring

@@ -430,7 +430,9 @@ An update is a four-phase handshake.
    least one ring cycle after the last accepted shift, even when
    ``ring_update`` rises at the edge of the last shift. A shift at the edge
    that registers ``ring_update`` is still accepted, and its byte belongs to
-   the update.
+   the update. The second register holds the request until the core side's
+   busy flag (below) answers it, so the core sees every request, however
+   short.
 3. The core makes two loads. With traffic, it takes the request at the
    first or the second crossing (n) that starts after the ``ring_clk`` edge
    that follows the one that registered ``ring_update``. It is the second
@@ -465,7 +467,7 @@ edge 44, and an assertion in the tile holds that order. The coefficients are
 used by pass one only, until edge 24 of their crossing, and are loaded with
 the first load.
 
-A shift is ignored while the first request register is high, while
+A shift is ignored while either request register is high, while
 ``ring_done`` is high, and while the core side is busy. The core side is busy
 from the edge at which it sees the request high until it sees it low and owes
 no load, and a two-flop synchronizer brings that flag to ``ring_clk``. The
@@ -476,7 +478,8 @@ ring bytes into ``clk`` registers are bounded at 5 ns.
 The loader must not lower ``ring_update`` before ``ring_done`` rises. A core
 that has taken a request always makes both loads. It raises ``ring_done``
 only if the request is still high at the second load and has not fallen
-since it was taken. Otherwise it returns to its Idle state without raising
+since it was taken, and the ring side raises it only while the first request
+register is high. Otherwise it returns to its Idle state without raising
 ``ring_done``, and a request that is high again afterwards is a new update
 that loads both sets. Because shifts stay ignored until the core has made
 its last load, both sets hold the same bytes.
@@ -1005,10 +1008,10 @@ Level         From                                 Scheme        Reason
                                                                  synchronizer, while shifts are held off
 ============  ===================================  ============  =======================================
 
-The testbench has ten runs, named by their plusargs: ``test=directed``,
+The testbench has eleven runs, named by their plusargs: ``test=directed``,
 ``random``, ``workload``, ``update_traffic``, ``update_late``,
-``core_reset``, ``ring_reset``, ``update_reset``, ``errors`` and
-``early_first``. Both levels run all ten.
+``update_idle``, ``core_reset``, ``ring_reset``, ``update_reset``,
+``errors`` and ``early_first``. Both levels run all eleven.
 
 15.3 Entry points
 -----------------

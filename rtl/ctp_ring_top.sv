@@ -27,8 +27,10 @@ module ctp_ring_top
   // Request and done
   // ---------------------------------------------------------------------------
   // The first request register stops the shifts. The second one goes to the
-  // core, a ring cycle later, so the copy never meets the last shift. Shifts
-  // also wait for a busy core, which after a ring reset may still owe a load.
+  // core, a ring cycle later, so the copy never meets the last shift. It
+  // stays high until the core's busy flag answers, and shifts wait for that
+  // flag too, so a short request or a ring reset cannot let a shift in
+  // between the core's two loads.
   logic request_first;
   logic busy_seen;
   logic complete_seen;
@@ -42,8 +44,9 @@ module ctp_ring_top
     .q       ({busy_seen, complete_seen})
   );
 
-  // Done is held through a core reset until the request is low and the core
-  // has no load left
+  // Done rises only while the loader still holds the request, and is held
+  // through a core reset until the request is low and the core has no load
+  // left
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       request_first <= 1'b0;
@@ -51,9 +54,9 @@ module ctp_ring_top
       ring_done     <= 1'b0;
     end else begin
       request_first <= ring_update;
-      request       <= request_first;
+      request       <= request_first || request && !busy_seen;
 
-      if (complete_seen) begin
+      if (complete_seen && request_first) begin
         ring_done <= 1'b1;
       end else if (!request && !busy_seen) begin
         ring_done <= 1'b0;
@@ -61,7 +64,7 @@ module ctp_ring_top
     end
   end
 
-  assign shift = ring_shift && ring_reset_n && !request_first && !ring_done && !busy_seen;
+  assign shift = ring_shift && ring_reset_n && !request_first && !request && !ring_done && !busy_seen;
 
   // ---------------------------------------------------------------------------
   // Ring bytes
