@@ -16,6 +16,15 @@ corners. Only faults that a failing case shows were kept. Every fix marked as
 adopted is part of the specification, and a later change to the architecture
 is reviewed in the same way and added to the table.
 
+A second review of the plan, after the first signed-off layouts, worked six
+more cases through it. The four that hold for the plan are DR-14 to DR-17,
+and the one on the last shift meets DR-12 again. The sixth assumed that the
+450 ps output budget counts from the clock edge at the block's pin. It counts
+from the mean clock arrival at the block's registers (specification, section
+13.3), as the sign-off configuration judges it, and the block's timing model
+carries the clock tree's delay to the chip. On the signed-off layout the
+worst result output has 193.1 ps of setup slack at SS.
+
 2. Findings
 ===========
 
@@ -193,3 +202,65 @@ named by their plusargs, and sections are those of the specification.
        crossing's source (section 15.2).
      - The crossing check of sign-off, on the placed top and in every full
        run, and every testbench run after the change.
+   * - DR-14
+     - The table sets and coefficients have no reset and their gates open
+       during a core reset. Tables A are in use, the loader has shifted 100
+       of the 304 bytes of tables B, and ``rst_n`` is asserted alone while
+       bytes still move. A set whose register takes the ring bytes whenever
+       its gate is open copies the half-shifted ring, and every later
+       crossing runs on wrong gains and thresholds. After a completed update
+       the ring holds the tables' own bytes, so an ordinary reset test passes.
+     - high
+     - Already in the specification with DR-4: each set and the coefficients
+       take the ring bytes only with their own load select, which a reset
+       never asserts, and their gates open for a reset only to hold the value
+       (section 11).
+     - ``test=core_reset``, with a core reset while the loader shifts another
+       configuration into a partly shifted ring, checked crossing by crossing
+       on both table sets.
+   * - DR-15
+     - An update is taken by crossing n, which loads set n mod 2. Traffic
+       pauses, and ``ring_rst_n`` clears the request before crossing n+1. Shifts
+       are accepted again at ring edge 2, so the loader shifts new bytes, and
+       the second load copies a partly shifted ring into the other set. Even
+       and odd crossings then run on different tables until another update.
+     - high
+     - Adopted. The core side's busy flag, synchronized into ``ring_clk``,
+       holds every shift off until the core has made the load that it owes.
+       A core that has taken a request always makes both loads, on the same
+       bytes (section 12.2).
+     - ``test=ring_reset``, with a ring reset between the two loads, with the
+       input idle and with traffic, shifts offered from ring edge 2, the first
+       accepted shift at ring edge 5 at the latest, and both parities checked
+       against the update's tables. Also an early fall of ``ring_update``.
+   * - DR-16
+     - After power-up the loader shifts the ring, raises ``ring_update`` and
+       waits for ``ring_done`` before it starts the tower stream. Both loads
+       wait for a crossing start, so ``ring_done`` never rises and the loader
+       waits forever. A change of tables while the input is stopped hangs in
+       the same way.
+     - high
+     - Adopted. When no crossing is between its edges 1 and 49, the core makes
+       the loads that it owes at once, as one idle load of both sets and the
+       coefficients, and ``ring_done`` rises about four ring cycles after the
+       request. A crossing that starts at that edge makes the normal first
+       load instead (section 12.2).
+     - ``test=update_idle``: the first update with no traffic, an update with
+       the input stopped, traffic that stops after the first load, and
+       crossings that start near the idle load, checked for a monotonic
+       switch on both parities.
+   * - DR-17
+     - No condition sets the input error flag. With ``in_valid`` low for word
+       5, a feeder that counts valid words takes word 6 as word 5, and word 12
+       never arrives. With ``in_first`` at edges 0, 13 and 26, the third
+       crossing can overwrite the first one's bank while it is replayed.
+       Feeder, tile and model can each choose differently.
+     - medium
+     - Already in the specification: word k is taken at edge k after the
+       accepted ``in_first``, a missing word counts as zero and an ``in_first``
+       within 24 edges of the last accepted one starts nothing, each with the
+       crossing's error flag (section 3.1). The model implements the same
+       rules.
+     - ``test=errors``, with directed crossings for a missing word 5 and for
+       ``in_first`` at edges 0, 13 and 26, checked against the model, and its
+       random errors.
