@@ -188,6 +188,10 @@ named by their plusargs, and sections are those of the specification.
      - ``test=update_late``, which raises ``ring_update`` in the ring cycle
        after the last shift and together with it, and the 5 ns bound on the
        ring-to-table paths in the constraints, checked by sign-off timing.
+       The four-state testbench asserts that every table and coefficient
+       load comes at least one ring cycle after the last accepted shift (at
+       least 22.0 ns in its run). It failed at 2.1 ns with the core fed from
+       the first request register in a scratch copy.
    * - DR-13
      - The core's ``busy`` and ``complete`` flags toward the ring side were
        decoded from the handshake state and the synchronized request, so
@@ -228,7 +232,10 @@ named by their plusargs, and sections are those of the specification.
      - Adopted. The core side's busy flag, synchronized into ``ring_clk``,
        holds every shift off until the core has made the load that it owes.
        A core that has taken a request always makes both loads, on the same
-       bytes (section 12.2).
+       bytes (section 12.2). The test of a ``ring_update`` held for only two
+       ring edges then let one shift in before the flag had crossed, so the
+       second request register also holds the request until the flag answers
+       it.
      - ``test=ring_reset``, with a ring reset between the two loads, with the
        input idle and with traffic, shifts offered from ring edge 2, the first
        accepted shift at ring edge 5 at the latest, and both parities checked
