@@ -39,14 +39,26 @@ set_max_transition 60 -clock_path [all_clocks]
 # since a positive repair margin also pads paths that meet hold already.
 set_clock_uncertainty -hold 13 [all_clocks]
 
-# The inputs that feed the tiles' ring and scan pins and the feeder's
-# registers met hold at FF in the flow and missed it at sign-off by up to
-# 17 ps (ring_din and scan_in[0] into tile 0), after the tile's outline grew.
-# Their minimum input delay in the layout is 25 ps below sign-off's, so their
-# repair keeps that much more margin; their setup budgets have nanoseconds to
-# spare on the ring and 400 ps on the towers and scan inputs.
+# The inputs that feed the tiles' ring and scan pins met hold at FF in the
+# flow and missed it at sign-off by up to 17 ps (ring_din and scan_in[0] into
+# tile 0), after the tile's outline grew. Their minimum input delay in the
+# layout is 25 ps below sign-off's, so their repair keeps that much more
+# margin; their setup budgets have nanoseconds to spare on the ring and 400 ps
+# on the scan inputs. The tower inputs keep sign-off's minimum, because with
+# the same margin their repair left 52 to 68 ps of hold slack at FF and cost
+# in_first 16 ps of setup in flat timing.
 set_input_delay {*}$ring -min -25 [get_ports [concat ring_shift ring_update ring_din[*] $ring_scan_in]]
-set_input_delay {*}$core -min -25 [get_ports [concat in_valid in_first in_tower[*] in_halo[*] $core_scan_in]]
+set_input_delay {*}$core -min -25 [get_ports $core_scan_in]
+
+# ------------------------------------------------------------------------------
+# Tower input budget
+# ------------------------------------------------------------------------------
+
+# Flat timing counts the block's input budgets from the mean clock arrival
+# over every register, the tiles' included, which at SS is about 55 ps later
+# than the mean over the top's own registers that the layout sees. The layout
+# gives the tower inputs that much less time.
+set_input_delay {*}$core -max 455 [get_ports {in_valid in_first in_tower[*] in_halo[*]}]
 
 # ------------------------------------------------------------------------------
 # Slew margin
