@@ -4,35 +4,35 @@ ctp,bench_latency_cycles,66
 ctp,bench_latency_spread_cycles,0
 ctp,bench_workload_end_ns,11861
 ctp,bench_workload_start_ns,6580
-ctp,cell_area_um2,4180.61
+ctp,cell_area_um2,4087.08
 ctp,core_area_um2,32042.4
 ctp,die_area_um2,41340.9
 ctp,excepted_endpoints,2332
 ctp,exceptions,14
-ctp,hold_slack_ns,0.007606
+ctp,hold_slack_ns,0.009673
 ctp,latency_run_spread_cycles,0
 ctp,max_delays_ns,5
 ctp,period_ns,0.998
-ctp,power_mw,40.6663
-ctp,setup_slack_ns,0.051827
-ctp,synth_cells,17991
+ctp,power_mw,40.8224
+ctp,setup_slack_ns,0.026338
+ctp,synth_cells,17975
 ctp,timed_endpoints,26948
-ctp,wire_length_um,421451
+ctp,wire_length_um,429650
 ctp_tile,bench_crossing_cycles,25
 ctp_tile,bench_latency_cycles,66
 ctp_tile,bench_latency_spread_cycles,0
 ctp_tile,bench_workload_end_ns,11861
 ctp_tile,bench_workload_start_ns,6580
-ctp_tile,cell_area_um2,1426.67
+ctp_tile,cell_area_um2,1424.92
 ctp_tile,core_area_um2,2455.62
 ctp_tile,die_area_um2,2699.28
 ctp_tile,excepted_endpoints,1608
 ctp_tile,exceptions,6
-ctp_tile,hold_slack_ns,0.009341
+ctp_tile,hold_slack_ns,0.010564
 ctp_tile,max_delays_ns,5
 ctp_tile,period_ns,0.998
-ctp_tile,power_mw,0.885176
-ctp_tile,setup_slack_ns,0.024674
-ctp_tile,synth_cells,7996
+ctp_tile,power_mw,0.916114
+ctp_tile,setup_slack_ns,0.044422
+ctp_tile,synth_cells,7973
 ctp_tile,timed_endpoints,7680
-ctp_tile,wire_length_um,38777.1
+ctp_tile,wire_length_um,38656.4
