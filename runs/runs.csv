@@ -15,3 +15,8 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,ctp_tile,2026-12-20-final-signoff,gds,24.7,0.0,9.3,not read,0,1426.7
 2026-12-20,ctp,2026-12-20-final-signoff,gds,51.8,0.0,7.6,not read,0,4180.6
 2026-12-20,ctp flat,2026-12-20-final-signoff,gds,24.3,0.0,7.6,not read,not read,not read
+2026-12-20,ctp,2026-12-20-handshake,gds,8.1,0.0,11.0,not read,0,4245.0
+2026-12-20,ctp flat,2026-12-20-handshake,gds,-16.0,-33.9,4.0,not read,not read,not read
+2026-12-20,ctp_tile,2026-12-20-handshake,gds,44.4,0.0,10.6,not read,0,1424.9
+2026-12-20,ctp,2026-12-20-handshake,gds,26.3,0.0,9.7,not read,0,4087.1
+2026-12-20,ctp flat,2026-12-20-handshake,gds,18.7,0.0,6.1,not read,not read,not read
