@@ -22,8 +22,9 @@ and the one on the last shift meets DR-12 again. The sixth assumed that the
 450 ps output budget counts from the clock edge at the block's pin. It counts
 from the mean clock arrival at the block's registers (specification, section
 13.3), as the sign-off configuration judges it, and the block's timing model
-carries the clock tree's delay to the chip. On the signed-off layout the
-worst result output has 193.1 ps of setup slack at SS.
+carries the clock tree's delay to the chip. On the layout of run
+2026-12-20-handshake, the worst result output has 200.5 ps of setup slack at
+SS.
 
 2. Findings
 ===========

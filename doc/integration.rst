@@ -166,12 +166,12 @@ Clock           Pin            Period, ``func``  Period, ``shift``
 Each timing model gives the minimum and maximum clock tree path from the
 level's clock pin to its registers at each corner. The block's tree reaches
 the tiles' clock pins at about 245 ps at SS and delays its own registers to
-the tiles' registers. For the signed-off layouts of *make signoff from a
-clean checkout* (section 2), timed flat with the tiles' registers, ``clk``
-has an insertion of 472.1 ps and a skew of 59.3 ps at SS, within the
+the tiles' registers. For the signed-off layouts of *Handshake change,
+rebuild and sign-off* (section 4), timed flat with the tiles' registers,
+``clk`` has an insertion of 480.0 ps and a skew of 70.7 ps at SS, within the
 specification's 595 ps and 100 ps. The block's SS model, written from those
-layouts by ``make handoff``, gives clock tree paths of 366.6 to 439.5 ps for
-``clk`` and 358.0 to 398.5 ps for ``ring_clk`` at zero slew.
+layouts by ``make handoff``, gives clock tree paths of 362.8 to 444.7 ps for
+``clk`` and 338.2 to 405.0 ps for ``ring_clk`` at zero slew.
 
 Both clocks run at 100 MHz in mode ``shift``, with ``scan_en`` high. The
 block has 48 scan chains. Chain 5t+s is chain s of tile t, chain 40+j is
@@ -234,8 +234,21 @@ constraints.
 Input setup values are often negative, because the block's clock tree
 delays its capture registers by about 400 ps at SS. For example, for the
 signed-off layouts, the SS model of ``in_tower[0]`` has, for a rising input
-at zero slew, a setup of -112 ps and a hold of 207 ps, so its data may
-arrive up to 112 ps after the clock edge at the block's ``clk`` pin.
+at zero slew, a setup of -197 ps and a hold of 283 ps, so its data may
+arrive up to 197 ps after the clock edge at the block's ``clk`` pin and
+must stay 283 ps after it.
+
+The port budgets of the specification (section 13.3), 400 ps for the tower
+inputs and 450 ps for the results, count from the mean clock arrival at the
+block's registers, not from the edge at the ``clk`` pin. The models' arcs
+carry the tree's delay, so the chip's timing sees it. For the signed-off
+layouts, the latest result output has its register clocked 440.3 ps after
+the edge at the ``clk`` pin and its data at the pin 744.2 ps after that edge
+at SS, with 200.5 ps to spare against its budget, and the SS model gives
+``res_data[1]`` a late clock-to-output of 677 ps at zero slew without the
+derate. The chip's registers that take the results, and those that drive
+the tower inputs, must therefore be clocked with about the block's insertion
+delay.
 
 5.3 Agreement with the routed block
 -----------------------------------
@@ -253,7 +266,7 @@ worst setup and hold slack of each agreed within 0.8 ps at SS, 0.3 ps at TT
 and 0.5 ps at FF. This comparison was not repeated on the signed-off
 layouts. On those, the tile's models agree with flat timing of the block
 within the specification's 10 ps on every path through a tile port, by at
-worst 7.2 ps at SS (*make signoff from a clean checkout*, section 2).
+worst 8.6 ps at SS (*Handshake change, rebuild and sign-off*, section 4).
 
 5.4 Estimates
 -------------
@@ -331,8 +344,8 @@ the pin order file. The signed-off block has 14 VDD and 16 VSS bumps.
 
 The drop limit of 3% a rail is split as 1% in the tile and 2% in the
 block. For the signed-off layouts, the block's sign-off drop, fed at the
-bumps alone, is 1.25% on VDD and 0.52% on VSS, and its power on the
-sustained workload at TT is 40.67 mW. Both figures take each SRAM at its
+bumps alone, is 1.26% on VDD and 0.52% on VSS, and its power on the
+sustained workload at TT is 40.82 mW. Both figures take each SRAM at its
 estimated 4 mW and are therefore estimates.
 
 9. Not covered

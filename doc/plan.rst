@@ -741,13 +741,13 @@ specification's limit of 10 um.
 14.5 Strips and channels
 ------------------------
 
-The top has 17,991 cells after synthesis and 28,839 (4,180.6 um2) in the
-final layout, with scan flops, clock trees, hold buffers and repair. Of its
-registers, 72% belong to the
-median, sums, merge, results and ring bytes. Rows stop 2.7 um beside and
-2.16 um above and below each macro, so the channels between tiles hold no
-cells and the exchange and ring wires cross them straight. The rows cover
-5,742 um2, of which the final cells use 73%. The south strip holds the
+The top has 17,975 cells after synthesis and 27,595 (4,087.1 um2) in the
+final layout of run 2026-12-20-handshake, with scan flops, clock trees, hold
+buffers and repair. Of its registers, 72% belong to the median, sums, merge,
+results and ring bytes. Rows stop 2.7 um beside and 2.16 um above and below
+each macro, so the channels between tiles hold no cells and the exchange and
+ring wires cross them straight. The rows cover 5,742 um2, of which the final
+cells use 71%. The south strip holds the
 feeder's registers under their tiles. The channels beside the SRAMs hold the
 write and read registers and the hold buffers at the SRAM pins, and the north
 strip holds the median, sums, merge, results and ring bytes.

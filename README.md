@@ -15,9 +15,9 @@ ring on its own 50 MHz clock. The design is built on ASAP7 as eight identical
 hardened tiles in one row and a top level with the feeder, four replay SRAMs,
 the median, the merge and the sums. The design is signed off: one run of
 `make signoff` from a clean checkout gave SIGNOFF PASS at both levels, and
-every check of the project's own passed (run 2026-12-20-final-signoff).
+every check of the project's own passed (run 2026-12-20-handshake).
 
-![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-20-final-top-route.png)
+![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-20-handshake-top-route.png)
 
 The picture shows the routed block of that run, without its M8 and M9
 supply mesh.
@@ -25,37 +25,37 @@ supply mesh.
 ## Targets and results
 
 The targets of the requirements are compared below with the figures of the
-final sign-off run. Every figure is from run 2026-12-20-final-signoff, which
-built commit 76e1c8d from a clean checkout on the RTL of commit 71fb8c8.
+final sign-off run. Every figure is from run 2026-12-20-handshake, which built commit ca6eedf
+from a clean checkout on the RTL of commit e456ea0.
 Timing is from sign-off's extraction, at SS (0.63 V, 100 C) for setup and at
 FF for hold, with 5% OCV. "Flat" marks the block timed with each level's
 netlist and parasitics, tile registers included.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | 2026-12-20-final-signoff | 76e1c8d |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 2026-12-20-final-signoff | 76e1c8d |
-| Project's own checks | every check passes | MAKE SIGNOFF PASS: scan shift, flat timing, clock tree, model agreement, pin match, floorplan and block targets | 2026-12-20-final-signoff | 76e1c8d |
-| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +24.7 ps, block +51.8 ps, flat +24.3 ps, no failing endpoint | 2026-12-20-final-signoff | 76e1c8d |
-| Hold | 8 ps uncertainty, at SS and FF | tile +9.3 ps, block +7.6 ps, flat +7.6 ps, worst at FF | 2026-12-20-final-signoff | 76e1c8d |
-| Scan shift | 100 MHz | setup tile +4,752.1 ps, block +4,539.1 ps, flat +4,517.3 ps; all 48 chains (19,752 flops) shifted in simulation | 2026-12-20-final-signoff | 76e1c8d |
-| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner; port register skew tile 6.0 ps, block 17.0 ps | 2026-12-20-final-signoff | 76e1c8d |
-| Insertion delay | 350 ps tile, 595 ps block | tile 212.1 ps from its pin, block 472.1 ps from the block pin (flat) | 2026-12-20-final-signoff | 76e1c8d |
-| Skew | 80 ps tile, 100 ps block | tile 13.3 ps, block 59.3 ps (flat) | 2026-12-20-final-signoff | 76e1c8d |
-| Tile models | within 10 ps of flat timing on every path through a tile port | worst 7.2 ps at SS, 4.7 ps at TT, 3.2 ps at FF | 2026-12-20-final-signoff | 76e1c8d |
-| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-final-signoff | 76e1c8d |
-| Outline | tiles in one row, about 4:1 | die 398.736 x 103.680 um, 3.85 : 1 | 2026-12-20-final-signoff | 76e1c8d |
-| Tile utilization | 58% at RTL freeze | final cells 58.1% of the core (core 30.726 x 79.920 um) | 2026-12-20-final-signoff | 76e1c8d |
-| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-final-signoff | 76e1c8d |
-| SLVT share | at most 25% a partition | tile 1.1%, top 10.2% of cells | 2026-12-20-final-signoff | 76e1c8d |
-| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7; routing and DRC violations 0 at both levels | 2026-12-20-final-signoff | 76e1c8d |
-| IR drop | 3% a rail (1% tile, 2% top) | tile 0.16%, top 1.25%, together 1.41% (estimate, SRAMs at 4 mW each) | 2026-12-20-final-signoff | 76e1c8d |
-| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-final-signoff | 76e1c8d |
-| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-final-signoff | 76e1c8d |
-| Testbench | coverage, and mutants caught (at least 85% of all, 70% of control) | lines and branches 100% at both levels; tile 28 of 30 and 16 of 20, top 29 of 30 and 18 of 20 | 2026-12-20-final-signoff | 76e1c8d |
-| Tile cells | estimate 22,000 | 7,996 synthesized, 9,199 placed | 2026-12-20-final-signoff | 76e1c8d |
-| Top cells | estimate 17,000 | 17,991 synthesized, 28,839 placed | 2026-12-20-final-signoff | 76e1c8d |
-| Block cells | about 193,000 placed | 102,431 placed (8 x 9,199 and 28,839) | 2026-12-20-final-signoff | 76e1c8d |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | 2026-12-20-handshake | ca6eedf |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 2026-12-20-handshake | ca6eedf |
+| Project's own checks | every check passes | MAKE SIGNOFF PASS: scan shift, flat timing, clock tree, model agreement, pin match, floorplan and block targets | 2026-12-20-handshake | ca6eedf |
+| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +44.4 ps, block +26.3 ps, flat +18.7 ps, no failing endpoint | 2026-12-20-handshake | ca6eedf |
+| Hold | 8 ps uncertainty, at SS and FF | tile +10.6 ps, block +9.7 ps, flat +6.1 ps, worst at FF | 2026-12-20-handshake | ca6eedf |
+| Scan shift | 100 MHz | setup tile +4,724.5 ps, block +4,545.0 ps, flat +4,512.2 ps; all 48 chains (19,752 flops) shifted in simulation | 2026-12-20-handshake | ca6eedf |
+| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner; port register skew tile 4.8 ps, block 18.6 ps | 2026-12-20-handshake | ca6eedf |
+| Insertion delay | 350 ps tile, 595 ps block | tile 200.8 ps from its pin, block 480.0 ps from the block pin (flat) | 2026-12-20-handshake | ca6eedf |
+| Skew | 80 ps tile, 100 ps block | tile 13.7 ps, block 70.7 ps (flat) | 2026-12-20-handshake | ca6eedf |
+| Tile models | within 10 ps of flat timing on every path through a tile port | worst 8.6 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-handshake | ca6eedf |
+| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-handshake | ca6eedf |
+| Outline | tiles in one row, about 4:1 | die 398.736 x 103.680 um, 3.85 : 1 | 2026-12-20-handshake | ca6eedf |
+| Tile utilization | 58% at RTL freeze | placed cells 58.0% of the core (core 30.726 x 79.920 um) | 2026-12-20-handshake | ca6eedf |
+| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-handshake | ca6eedf |
+| SLVT share | at most 25% a partition | tile 3.2%, top 9.4% of cells | 2026-12-20-handshake | ca6eedf |
+| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7; routing and DRC violations 0 at both levels | 2026-12-20-handshake | ca6eedf |
+| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.26%, together 1.37% (estimate, SRAMs at 4 mW each) | 2026-12-20-handshake | ca6eedf |
+| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-handshake | ca6eedf |
+| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-handshake | ca6eedf |
+| Testbench | coverage, and mutants caught (at least 85% of all, 70% of control) | lines and branches 100% at both levels; tile 28 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | 2026-12-20-handshake | ca6eedf |
+| Tile cells | estimate 22,000 | 7,973 synthesized, 9,164 placed | 2026-12-20-handshake | ca6eedf |
+| Top cells | estimate 17,000 | 17,975 synthesized, 27,595 placed | 2026-12-20-handshake | ca6eedf |
+| Block cells | about 193,000 placed | 100,907 placed (8 x 9,164 and 27,595) | 2026-12-20-handshake | ca6eedf |
 
 The tiles stay near a third of their estimate at every accepted number of
 clusters, because the estimate assumed a sorting network that the tile does
@@ -69,8 +69,14 @@ Closed:
 - the specification with its floorplan, clocking and sign-off plan, the
   interface description and the design review
 - the RTL of both levels at full size, frozen at the RTL of commit 71fb8c8
-  (specification, section 15.6), with the reference model, its cases and the
-  self-checking testbench, whose ten runs pass at both levels
+  and changed once since, for design review findings DR-15 and DR-16, at
+  commit e456ea0 (specification, section 15.6), with the reference model,
+  its cases and the self-checking testbench, whose eleven runs pass at both
+  levels
+- the cases of a second review of the plan (design review, DR-14 to DR-17):
+  updates complete without traffic, shifts wait until the core has made
+  every load, and directed tests cover a core reset with a partly shifted
+  ring and the input error cases
 - both levels from a clean checkout to GDS by `make signoff`, with SIGNOFF
   PASS at both levels and every project check passing: scan shift through
   every chain, flat timing in both modes, insertion and skew, the tile
@@ -88,8 +94,14 @@ The known weaknesses are listed below.
 
 - Mutants that survive the testbench: clock-gate enables stuck open, which
   only cost power; the lost resets of two valid flags of pass two, which the
-  reset flushes anyway from the flag before each; and the feeder's `tw_valid`
-  held high in the idle slots of a crossing.
+  reset flushes anyway from the flag before each; the feeder's `tw_valid`
+  held high in the idle slots of a crossing; and the handshake's first load
+  decoded without its state, which reloads the same bytes while the request
+  holds every shift off, so no port sequence shows it.
+- A core reset that comes while the core still owes the second load of an
+  update whose request has already fallen (after a ring reset or an early
+  fall of `ring_update`) drops that load, and the two table sets differ until
+  the loader repeats the update (specification, section 12.2).
 - In each testbench run, a crossing that runs before the first tables are
   taken is not checked, since the tables have no reset.
 - The tile models are compared with flat timing in functional mode only,
@@ -101,15 +113,15 @@ The known weaknesses are listed below.
 - The drop check adds the worst rail of each level, which bounds the sum of
   the drops on any rail but is not that sum.
 - The SRAMs have a typical-only timing view and no layout, so every path
-  through them, the block's power (40.67 mW on the workload at TT) and its
+  through them, the block's power (40.82 mW on the workload at TT) and its
   drop are estimates, and DRC and LVS take them as their LEF pins. The
   integrator must supply their layout.
 - ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias
   to the cells' pins and extracts no device. At the block, the DRC deck ran
-  on 88 of the die's 440 windows, and markers in the 14 rules that stock
+  on 88 of the die's 440 windows, and markers in the 15 rules that stock
   blocks also break are not judged.
-- Sign-off's check of the netlists against the RTL rests 267 of 19,187
-  compare points at the block (82 of 5,589 at the tile) on 20,000 random
+- Sign-off's check of the netlists against the RTL rests 266 of 19,187
+  compare points at the block (80 of 5,589 at the tile) on 20,000 random
   cycles instead of a proof.
 - The cell counts are far under the estimates (design review, DR-11).
 
