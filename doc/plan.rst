@@ -917,11 +917,20 @@ alone (15.2).
        meet hold already, which cost 1,800 buffers a repair in the south
        strip.
    * - top
-     - minimum input delay 25 ps below sign-off's on every data input
-       (towers, halo, ``in_valid``, ``in_first``, ring and scan inputs)
+     - minimum input delay 25 ps below sign-off's on the ring and scan inputs
      - On the frozen tile outline these inputs met hold in the flow and
        missed it at sign-off at FF, by up to 16.8 ps on ``scan_in[0]`` into
-       tile 0.
+       tile 0. The tower inputs had the same margin until run
+       2026-12-20-handshake, whose repair left them 52 to 68 ps of hold
+       slack at FF at the cost of their setup.
+   * - top
+     - input delay of the tower inputs (towers, halo, ``in_valid``,
+       ``in_first``) 455 ps, 55 ps above sign-off's
+     - Flat timing counts the block's input budgets from the mean clock
+       arrival over every register, the tiles' included, about 55 ps later at
+       SS than the mean over the top's own registers that the flow sees. In
+       run 2026-12-20-handshake, ``in_first`` missed setup in flat timing by
+       16 ps without it.
    * - top
      - data slew held to 250 ps
      - Sign-off's extraction read up to 398 ps at two repair buffers whose
