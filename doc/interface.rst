@@ -239,10 +239,11 @@ First     set n mod 2 loaded           crossing n+1 starts, loading the other se
 Complete  both sets loaded             the request is seen low (to Idle)
 ========  ===========================  ==============================================================
 
-``ring_done`` rises when the ring side sees the core side in Complete. A core
-side that saw the request low during First returns to Idle at the second load
-without raising ``ring_done``, and a request that is high again is then a new
-update (section 12.2). Where the ring side is in Done at a core reset,
+``ring_done`` rises when the ring side sees the core side in Complete while
+the first request register is high. A core side that saw the request low
+during First returns to Idle at the second load without raising
+``ring_done``, and a request that is high again is then a new update
+(section 12.2). Where the ring side is in Done at a core reset,
 ``ring_done`` stays high while the core side starts again (7.1).
 
 5.3 Acceptance window
