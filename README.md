@@ -69,10 +69,10 @@ Closed:
 - the specification with its floorplan, clocking and sign-off plan, the
   interface description and the design review
 - the RTL of both levels at full size, frozen at the RTL of commit 71fb8c8
-  and changed once since, for design review findings DR-15 and DR-16, at
-  commit e456ea0 (specification, section 15.6), with the reference model,
-  its cases and the self-checking testbench, whose eleven runs pass at both
-  levels
+  and changed once since, for design review findings DR-15 and DR-16, in
+  commits 56c00f7 and e456ea0 (specification, section 15.6), with the
+  reference model, its cases and the self-checking testbench, whose eleven
+  runs pass at both levels
 - the cases of a second review of the plan (design review, DR-14 to DR-17):
   updates complete without traffic, shifts wait until the core has made
   every load, and directed tests cover a core reset with a partly shifted
