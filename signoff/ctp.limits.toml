@@ -122,3 +122,12 @@ max    = 0
 figure = "latency_run_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Block die from the tile outline at 58% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 41350

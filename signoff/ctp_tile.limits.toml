@@ -44,3 +44,12 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Tile die at 58% utilization of its final cells, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 2700
