@@ -142,8 +142,12 @@ SIGNOFF_STEPS := signoff_ctp_tile signoff_ctp scan_shift_tile scan_shift_top fla
     model_agreement pin_match floorplan_top block_targets
 
 # make signoff-checks runs the steps after the build on the layouts as they
-# stand, without making them again
-.PHONY: signoff signoff-build signoff-checks
+# stand, without making them again. SIGNOFF_BARS=release applies the
+# sign-off command's release bars, under which nothing may stay open.
+SIGNOFF_BARS ?= signoff
+signoff_flags = $(if $(filter release,$(SIGNOFF_BARS)),--release)
+
+.PHONY: signoff signoff-build signoff-checks release
 signoff-build: $(SIGNOFF_BUILD)
 
 signoff: signoff-build
@@ -151,8 +155,8 @@ signoff: signoff-build
 
 signoff-checks:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile.toml)
-	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp.toml)
+	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile.toml $(signoff_flags))
+	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp.toml $(signoff_flags))
 	@$(call signoff_step,scan_shift_tile,$(MAKE) --no-print-directory check-scan-tile CHECK_STAGE=final)
 	@$(call signoff_step,scan_shift_top,$(MAKE) --no-print-directory check-scan-top CHECK_STAGE=final)
 	@$(call signoff_step,flat_timing,$(MAKE) --no-print-directory check-flat CHECK_STAGE=final)
@@ -161,4 +165,11 @@ signoff-checks:
 	@$(call signoff_step,pin_match,$(MAKE) --no-print-directory check-pins CHECK_STAGE=final)
 	@$(call signoff_step,floorplan_top,$(MAKE) --no-print-directory check-floorplan-top CHECK_STAGE=final)
 	@$(call signoff_step,block_targets,$(MAKE) --no-print-directory check-block CHECK_STAGE=final)
-	@python3 checks/verdicts.py --pending signoff/pending $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/$(step).log)
+	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) \
+	    $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/$(step).log)
+
+# The release: every level built and judged under the release bars, then
+# the hand-off views written from those layouts and read back
+release: signoff-build
+	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_BARS=release
+	@$(MAKE) --no-print-directory handoff

@@ -3,14 +3,15 @@
 # verdicts.py : verdict of make signoff from its steps' logs
 # ==============================================================================
 #
-# Usage: python3 checks/verdicts.py --pending signoff/pending LOG ...
+# Usage: python3 checks/verdicts.py --pending signoff/pending [--bars release] LOG ...
 #
 # Each log ends with the line "EXIT n" that the make recipe appends. A log
 # of the sign-off command is judged by its last SIGNOFF line. A log of the
 # project's own checks passes with exit 0; otherwise it is open when every
 # MISS key that it prints stands in the pending list, and fails when a key
 # does not, or when it printed none (the check could not run). A failed
-# floorplan check counts as the key floorplan_LEVEL.
+# floorplan check counts as the key floorplan_LEVEL. Under the release bars
+# an open step fails, as the sign-off command's own release bars have it.
 
 import argparse
 import os
@@ -73,6 +74,7 @@ def judge(path, own_rows):
 def main():
     parser = argparse.ArgumentParser(description="Gives the verdict of make signoff from the logs of its steps.")
     parser.add_argument("--pending", default=os.path.join("signoff", "pending"))
+    parser.add_argument("--bars", choices=["signoff", "release"], default="signoff")
     parser.add_argument("logs", nargs="+")
     arguments = parser.parse_args()
 
@@ -97,10 +99,10 @@ def main():
     if "FAIL" in verdicts or stale:
         overall = "FAIL"
     elif "OPEN" in verdicts:
-        overall = "OPEN"
+        overall = "FAIL" if arguments.bars == "release" else "OPEN"
     else:
         overall = "PASS"
-    print("MAKE SIGNOFF %s" % overall)
+    print("MAKE %s %s" % (arguments.bars.upper(), overall))
     return 1 if overall == "FAIL" else 0
 
 
