@@ -348,8 +348,76 @@ bumps alone, is 1.26% on VDD and 0.52% on VSS, and its power on the
 sustained workload at TT is 40.82 mW. Both figures take each SRAM at its
 estimated 4 mW and are therefore estimates.
 
-9. Not covered
-==============
+9. Configuration loader
+=======================
+
+The chip's loader writes the tables, thresholds and coefficients over the
+configuration ring on ``ring_clk``. The byte map and the handshake are those
+of the specification, sections 12.1 and 12.2, and the port sequence is that
+of *Cliffside-CTP interface*, section 5.1. An update runs as listed below.
+
+1. With ``ring_update`` and ``ring_done`` low, the loader shifts the 304
+   bytes in on ``ring_din`` with ``ring_shift`` high, the byte for position
+   303 first.
+2. It raises ``ring_update`` and holds it.
+3. It waits for ``ring_done`` to rise. With traffic, the core makes the two
+   loads at the starts of the next two crossings. With the input stopped, it
+   makes them at once, and ``ring_done`` rises about four ring cycles after
+   the request.
+4. It lowers ``ring_update``. ``ring_done`` falls four ring edges later, and
+   the next shift is accepted from the fifth.
+
+``ring_done`` is the only sign that an update is complete. A loader that
+lowers ``ring_update`` before ``ring_done`` rises has cut its update. The
+rules after a reset are listed below.
+
+========================================  ==================================================
+Event                                     Loader action
+========================================  ==================================================
+``ring_rst_n`` asserted during an update  repeat the whole update, shifting from ring edge
+                                          5 after the reset ends, since earlier shifts can
+                                          be ignored while the core finishes its loads
+``rst_n`` asserted while ``ring_update``  keep ``ring_update`` high; the core restarts the
+is high and ``ring_done`` low             update after the reset and raises ``ring_done``
+``rst_n`` asserted after ``ring_done``    none; the tables are complete
+rose
+``ring_update`` lowered before            repeat the whole update; a core reset in
+``ring_done`` rose                        between can drop the second load, so the two
+                                          table sets differ until then
+========================================  ==================================================
+
+Shifts sent while ``ring_update`` or ``ring_done`` is high, or while the
+core still owes a load, are ignored and not reported. ``ring_dout`` shows
+position 303, so shifting the 304 bytes of an update out again reads back
+the previous contents (*Cliffside-CTP interface*, section 4.2).
+
+10. What the chip must add
+==========================
+
+The block is complete as a layout and as timing views, except for the items
+below, which the chip must supply.
+
+==================================  ==================================================
+Item                                What the chip supplies
+==================================  ==================================================
+SRAM layout                         the layout of ``fakeram7_64x256`` under that
+                                    cell name, before the chip's DRC and LVS (2.3)
+Reset bounds                        a bound of 5 ns on every path from ``rst_n``
+                                    and ``ring_rst_n``, which the timing models do
+                                    not hold (4.2)
+Clock arrival at the chip's         the registers that drive ``in_*`` and take
+registers                           ``res_*`` clocked with about the block's
+                                    insertion delay, since the port budgets count
+                                    from the block's registers (5.2)
+Bumps and supply                    the bump plan of section 8, with VDD and VSS
+                                    bumps on the listed grids and every landing fed
+Configuration loader                the sequence and reset rules of section 9
+Scan                                ``scan_en`` and the 48 chains' ports driven by the
+                                    chip's test controller at 100 MHz (4.1)
+==================================  ==================================================
+
+11. Not covered
+===============
 
 The views leave out the items listed below.
 
