@@ -117,6 +117,14 @@ check-floorplan-top:
 	    --netlist $(TOP_NETLIST) --chains $(TOP_REPORTS)/scan_chains.txt \
 	    --lef $(TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
+# The drop analysis reads the committed bump feed points, which must be those
+# that the grid step wrote for this floorplan
+.PHONY: check-power-sources
+check-power-sources:
+	@cmp -s build/top/power_sources.toml flow/ctp/power_sources.toml && echo "CHECK PASS power_sources" || \
+	    { echo "MISS power_sources flow/ctp/power_sources.toml differs from the grid step's build/top/power_sources.toml"; \
+	    echo "CHECK FAIL power_sources"; exit 1; }
+
 # Tile row and channels, outline, and the drop of both levels together
 check-block:
 	python3 checks/targets.py --def $(CHECK_TOP_DEF) --lef $(TILE_LEF) \
@@ -138,8 +146,8 @@ SIGNOFF_LOGS := build/checks/signoff
 signoff_step = echo "== $(1)" && { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/$(1).log; } && \
     { grep -E "^(SIGNOFF |CHECK |MISS |FLOORPLAN CHECK)" $(SIGNOFF_LOGS)/$(1).log || true; }
 
-SIGNOFF_STEPS := signoff_ctp_tile signoff_ctp scan_shift_tile scan_shift_top flat_timing clock_tree \
-    model_agreement pin_match floorplan_top block_targets
+SIGNOFF_STEPS := power_sources signoff_ctp_tile signoff_ctp scan_shift_tile scan_shift_top flat_timing \
+    clock_tree model_agreement pin_match floorplan_top block_targets
 
 # make signoff-checks runs the steps after the build on the layouts as they
 # stand, without making them again. SIGNOFF_BARS=release applies the
@@ -155,6 +163,7 @@ signoff: signoff-build
 
 signoff-checks:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_step,power_sources,$(MAKE) --no-print-directory check-power-sources)
 	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile.toml $(signoff_flags))
 	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp.toml $(signoff_flags))
 	@$(call signoff_step,scan_shift_tile,$(MAKE) --no-print-directory check-scan-tile CHECK_STAGE=final)
