@@ -74,7 +74,7 @@ set_output_delay {*}$core -min   0 [get_ports {rgn_valid rgn_sum[*] row_valid ro
 # clk: exchange with the neighbour tiles
 # ------------------------------------------------------------------------------
 
-# Register to register across the channel; each tile keeps 400 ps of the cycle
+# Register to register across the channel, each tile keeping 368 ps
 set_input_delay  {*}$core -max 600 [get_ports {ex_w_in[*] ex_e_in[*]}]
 set_input_delay  {*}$core -min   0 [get_ports {ex_w_in[*] ex_e_in[*]}]
 set_output_delay {*}$core -max 600 [get_ports {ex_w_out[*] ex_e_out[*]}]

@@ -48,11 +48,11 @@ resistance throughout.
 
 The flow's own repair on the global routes failed the first routed attempt.
 Besides slew and load, its design repair buffers every net into or over the
-tiles against switching neighbours, which no limit asks for:
+tiles against switching neighbours, which no limit asks for. It found
+10,206 such nets, and the log then read:
 
 .. code-block:: text
 
-   [INFO RSZ-9972] Found 10206 net(s) into or over blocks that need sharper edges.
    [INFO RSZ-0038] Inserted 22659 buffers in 19620 nets.
    [ERROR GRT-0232] Routing congestion too high.
 
