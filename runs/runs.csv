@@ -3,20 +3,20 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-19,ctp,2026-12-19-top-place,place,-61.3,-372.6,1.3,0.0987,not routed,3547.2
 2026-12-19,ctp_tile,2026-12-19-tile-route,gds,27.4,0.0,9.5,0,0,1423.0
 2026-12-19,ctp_tile,2026-12-19-tile-route,gds,32.5,0.0,8.0,0,0,1424.1
-2026-12-20,ctp,2026-12-20-top-route,grt,not timed,not timed,not timed,2956909,not routed,not read
-2026-12-20,ctp,2026-12-20-top-route,grt,39.9,0.0,14.0,370,not routed,not read
+2026-12-20,ctp,2026-12-20-top-route,grt,not timed,not timed,not timed,2956909,not routed,not kept
+2026-12-20,ctp,2026-12-20-top-route,grt,39.9,0.0,14.0,370,not routed,not kept
 2026-12-20,ctp,2026-12-20-top-signoff,gds,11.9,0.0,2.6,20,0,4093.8
 2026-12-20,ctp,2026-12-20-top-signoff,gds,36.8,0.0,6.1,16,0,4057.3
-2026-12-20,ctp flat,2026-12-20-checks,gds,32.1,0.0,6.2,not read,not read,not read
-2026-12-20,ctp_tile,2026-12-20-freeze,gds,24.7,0.0,9.3,not read,0,1426.7
-2026-12-20,ctp,2026-12-20-freeze,gds,49.3,-8.6,-4.1,not read,0,4129.1
-2026-12-20,ctp,2026-12-20-freeze,gds,18.6,0.0,-16.8,not read,not read,not read
-2026-12-20,ctp,2026-12-20-freeze,gds,51.8,0.0,7.6,not read,0,4180.6
-2026-12-20,ctp_tile,2026-12-20-final-signoff,gds,24.7,0.0,9.3,not read,0,1426.7
-2026-12-20,ctp,2026-12-20-final-signoff,gds,51.8,0.0,7.6,not read,0,4180.6
-2026-12-20,ctp flat,2026-12-20-final-signoff,gds,24.3,0.0,7.6,not read,not read,not read
-2026-12-20,ctp,2026-12-20-handshake,gds,8.1,0.0,11.0,not read,0,4245.0
-2026-12-20,ctp flat,2026-12-20-handshake,gds,-16.0,-33.9,4.0,not read,not read,not read
-2026-12-20,ctp_tile,2026-12-20-handshake,gds,44.4,0.0,10.6,not read,0,1424.9
-2026-12-20,ctp,2026-12-20-handshake,gds,26.3,0.0,9.7,not read,0,4087.1
-2026-12-20,ctp flat,2026-12-20-handshake,gds,18.7,0.0,6.1,not read,not read,not read
+2026-12-20,ctp flat,2026-12-20-checks,gds,32.1,0.0,6.2,not a layout,not a layout,not a layout
+2026-12-20,ctp_tile,2026-12-20-freeze,gds,24.7,0.0,9.3,not kept,0,1426.7
+2026-12-20,ctp,2026-12-20-freeze,gds,49.3,0.0,-4.1,not kept,0,4129.1
+2026-12-20,ctp,2026-12-20-freeze,gds,18.6,0.0,-16.8,not kept,not kept,not kept
+2026-12-20,ctp,2026-12-20-freeze,gds,51.8,0.0,7.6,not kept,0,4180.6
+2026-12-20,ctp_tile,2026-12-20-final-signoff,gds,24.7,0.0,9.3,not kept,0,1426.7
+2026-12-20,ctp,2026-12-20-final-signoff,gds,51.8,0.0,7.6,not kept,0,4180.6
+2026-12-20,ctp flat,2026-12-20-final-signoff,gds,24.3,0.0,7.6,not a layout,not a layout,not a layout
+2026-12-20,ctp,2026-12-20-handshake,gds,8.1,0.0,11.0,not kept,0,4245.0
+2026-12-20,ctp flat,2026-12-20-handshake,gds,-16.0,-33.9,4.0,not a layout,not a layout,not a layout
+2026-12-20,ctp_tile,2026-12-20-handshake,gds,44.4,0.0,10.6,4,0,1424.9
+2026-12-20,ctp,2026-12-20-handshake,gds,26.3,0.0,9.7,13,0,4087.1
+2026-12-20,ctp flat,2026-12-20-handshake,gds,18.7,0.0,6.1,not a layout,not a layout,not a layout

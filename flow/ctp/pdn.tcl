@@ -1,5 +1,5 @@
 # =============================================================================
-# pdn.tcl : top power grid from M1 rails to the M9 mesh
+# pdn.tcl : top power grid, M1 rails to M9 mesh
 # =============================================================================
 
 source [file join [file dirname [info script]] grid.tcl]

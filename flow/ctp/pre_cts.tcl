@@ -1,5 +1,5 @@
 # =============================================================================
-# pre_cts.tcl : macro clock pins off the nets before the tree is built
+# pre_cts.tcl : macro clock pins detached before the tree
 # =============================================================================
 
 # The tree builder would put the SRAMs and the tiles on a macro tree of their

@@ -1,5 +1,5 @@
 # ==============================================================================
-# post_cts.tcl : constraints read again on the built tree, then timing repair
+# post_cts.tcl : constraints on the built tree, then repair
 # ==============================================================================
 
 # The port budgets count from the registers' mean clock arrival, which only
