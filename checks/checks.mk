@@ -83,13 +83,13 @@ timing_session = echo "timing $(4)" && TIMING_OUT=$(CHECK_DIR)/$(4) TIMING_VIEW=
     TIMING_SDC=constraints/ctp.$(1).sdc TIMING_CLOCKS=$(CHECK_CLOCKS) \
     $(call layout_session,checks/flat_timing.tcl,$(CHECK_DIR)/$(4).log)
 
-# Flat in both modes at SS and FF; for the models, functional mode at every
+# Flat in both modes at SS and FF; for the models, both modes at every
 # corner of the views, flat and with the views
 timing-sessions: $(CHECK_INPUTS)
 	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/flat_* $(CHECK_DIR)/models_*
 	@$(foreach mode,func shift,$(foreach corner,SS FF,$(call timing_session,$(mode),$(corner),,flat_$(mode)_$(corner),mean) && )) true
-	@$(foreach corner,SS TT FF,$(call timing_session,func,$(corner),,models_flat_$(corner),source) && ) true
-	@$(foreach corner,SS TT FF,$(call timing_session,func,$(corner),$(CHECK_VIEW_$(corner)),models_views_$(corner),source) && ) true
+	@$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call timing_session,$(mode),$(corner),,models_flat_$(mode)_$(corner),source) && )) true
+	@$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call timing_session,$(mode),$(corner),$(CHECK_VIEW_$(corner)),models_views_$(mode)_$(corner),source) && )) true
 
 check-flat: timing-sessions
 	python3 checks/timing_checks.py slack --folder $(CHECK_DIR)

@@ -6,9 +6,9 @@
 # Usage: python3 checks/timing_checks.py slack|clock|models --folder DIR
 #
 # Reads what checks/flat_timing.tcl wrote into DIR: flat_MODE_CORNER.* for
-# the block timed flat, and models_flat_CORNER.* and models_views_CORNER.*
-# for the block in functional mode, flat and with the tile's timing views,
-# with the same port budgets. Times are in ps.
+# the block timed flat, and models_flat_MODE_CORNER.* and
+# models_views_MODE_CORNER.* for the block in each mode, flat and with the
+# tile's timing views, with the same port budgets. Times are in ps.
 
 import argparse
 import math
@@ -17,6 +17,7 @@ import sys
 
 MODES = ["func", "shift"]
 SIGNOFF_CORNERS = ["SS", "FF"]
+MODEL_MODES = ["func", "shift"]
 MODEL_CORNERS = ["SS", "TT", "FF"]
 
 # Clock targets of the specification (ps)
@@ -197,46 +198,68 @@ def read_ports(path):
     return ports
 
 
+def compare_ports(flat, views):
+    # Differences of the worst setup and hold slack at every data pin
+    differences = {"setup": [], "hold": []}
+    for pin in sorted(flat):
+        if pin.split("/")[-1].split("[")[0] in CLOCK_PORTS:
+            continue
+        for side, check in ((0, "setup"), (1, "hold")):
+            flat_slack = flat[pin][side]
+            view_slack = views[pin][side]
+            if flat_slack is None and view_slack is None:
+                continue
+            if flat_slack is None or view_slack is None:
+                difference = math.inf
+            else:
+                difference = abs(view_slack - flat_slack)
+            differences[check].append((difference, pin, check, flat_slack, view_slack))
+    for check in differences:
+        differences[check].sort(key=lambda entry: -entry[0])
+    return differences
+
+
 def check_models(folder):
     verdict = Verdict("model_agreement")
-    for corner in MODEL_CORNERS:
-        flat = read_ports(os.path.join(folder, "models_flat_%s.ports.tsv" % corner))
-        views = read_ports(os.path.join(folder, "models_views_%s.ports.tsv" % corner))
-        if set(flat) != set(views):
-            verdict.miss("model_agreement_%s" % corner.lower(), "the pins of the flat and the view timing differ, "
-                         "such as %s" % sorted(set(flat) ^ set(views))[0])
-            continue
-
-        compared = 0
-        differences = []
-        for pin in sorted(flat):
-            if pin.split("/")[-1].split("[")[0] in CLOCK_PORTS:
+    print("%-6s %-6s %6s %7s %6s  %-36s %-36s" % ("mode", "corner", "pins", "slacks", "over", "worst setup difference",
+                                                 "worst hold difference"))
+    failing_rows = []
+    for mode in MODEL_MODES:
+        for corner in MODEL_CORNERS:
+            key = "model_agreement_%s_%s" % (mode, corner.lower())
+            flat = read_ports(os.path.join(folder, "models_flat_%s_%s.ports.tsv" % (mode, corner)))
+            views = read_ports(os.path.join(folder, "models_views_%s_%s.ports.tsv" % (mode, corner)))
+            if set(flat) != set(views):
+                verdict.miss(key, "the pins of the flat and the view timing differ, such as %s"
+                             % sorted(set(flat) ^ set(views))[0])
                 continue
-            for side, check in ((0, "setup"), (1, "hold")):
-                flat_slack = flat[pin][side]
-                view_slack = views[pin][side]
-                if flat_slack is None and view_slack is None:
-                    continue
-                compared += 1
-                if flat_slack is None or view_slack is None:
-                    differences.append((math.inf, pin, check, flat_slack, view_slack))
-                else:
-                    differences.append((abs(view_slack - flat_slack), pin, check, flat_slack, view_slack))
 
-        differences.sort(key=lambda entry: -entry[0])
-        failing = [entry for entry in differences if entry[0] > MODEL_TOLERANCE]
-        worst = differences[0] if differences else None
-        print("%s: %d slacks compared at %d pins, %d differ by more than %.0f ps, worst %s"
-              % (corner, compared, len(flat), len(failing), MODEL_TOLERANCE,
-                 "%.1f ps" % worst[0] if worst else "none"))
-        for difference, pin, check, flat_slack, view_slack in failing[:10]:
-            print("  %-28s %-5s flat %10s  views %10s" % (pin, check, describe(flat_slack), describe(view_slack)))
-        if compared == 0:
-            verdict.miss("model_agreement_%s" % corner.lower(), "no tile port has a constrained path")
-        elif failing:
-            verdict.miss("model_agreement_%s" % corner.lower(), "%d of %d slacks off by more than %.0f ps, worst "
-                         "%s %s by %s" % (len(failing), compared, MODEL_TOLERANCE, failing[0][1], failing[0][2],
-                                          describe(failing[0][0])))
+            differences = compare_ports(flat, views)
+            compared = len(differences["setup"]) + len(differences["hold"])
+            failing = [entry for check in ("setup", "hold") for entry in differences[check]
+                       if entry[0] > MODEL_TOLERANCE]
+            worst = []
+            for check in ("setup", "hold"):
+                if differences[check]:
+                    difference, pin = differences[check][0][:2]
+                    worst.append("%s at %s" % (describe(difference), pin))
+                else:
+                    worst.append("none")
+            print("%-6s %-6s %6d %7d %6d  %-36s %-36s" % (mode, corner, len(flat), compared, len(failing),
+                                                         worst[0], worst[1]))
+
+            failing.sort(key=lambda entry: -entry[0])
+            failing_rows += [(mode, corner) + entry for entry in failing[:10]]
+            if compared == 0:
+                verdict.miss(key, "no tile port has a constrained path")
+            elif failing:
+                verdict.miss(key, "%d of %d slacks off by more than %.0f ps, worst %s %s by %s"
+                             % (len(failing), compared, MODEL_TOLERANCE, failing[0][1], failing[0][2],
+                                describe(failing[0][0])))
+
+    for mode, corner, difference, pin, check, flat_slack, view_slack in failing_rows:
+        print("  %-5s %-2s %-28s %-5s flat %10s  views %10s" % (mode, corner, pin, check, describe(flat_slack),
+                                                                describe(view_slack)))
     return verdict.finish()
 
 
