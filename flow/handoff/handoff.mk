@@ -97,24 +97,26 @@ TOP_HANDOFF_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.d
     $(foreach corner,SS TT FF,build/signoff/ctp/parasitics/$(corner).spef) \
     build/signoff/ctp/layout/final.def
 
-# The block's timing views are written like the tile's: one corner a session,
-# from the functional constraints without port drivers and with scan_en free,
-# on the routed block with the tiles by their hand-off views. The SRAMs have
-# a typical view only, which every corner reads.
+# The block's timing views are written one corner a session, from the
+# functional constraints without port drivers and with scan_en free, on the
+# routed block with the tiles by their hand-off views and with the sign-off's
+# parasitics that are handed off beside them. The SRAMs have a typical view
+# only, which every corner reads.
 # $(call handoff_top_view,CORNER,LEF)
 handoff_top_view = echo "timing view ctp $(1)" && \
     VIEW_LIBERTY="$(call cell_liberty,$(call handoff_upper,$(1))) $(SRAM_LIBERTY) $(HANDOFF_TILE)/ctp_tile_$(1).lib" \
-    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=constraints/ctp.func.sdc VIEW_FREE_PORTS=scan_en \
+    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_TOP)/ctp_$(1).spef \
+    VIEW_SDC=constraints/ctp.func.sdc VIEW_FREE_PORTS=scan_en \
     VIEW_CORNER=$(1) VIEW_LIB=$(HANDOFF_TOP)/ctp_$(1).lib VIEW_LEF=$(2) \
     $(call layout_session,flow/handoff/views.tcl,$(HANDOFF_LOGS)/ctp_$(1).lib.log)
 
 handoff-top: handoff-tile
 	@$(call handoff_need,$(TOP_HANDOFF_INPUTS))
 	$(call handoff_layout,ctp,$(TOP_RESULTS))
+	$(call handoff_spef,ctp,$(TOP_RESULTS))
 	@$(call handoff_top_view,ss,$(HANDOFF_TOP)/ctp.lef)
 	@$(call handoff_top_view,tt,)
 	@$(call handoff_top_view,ff,)
-	$(call handoff_spef,ctp,$(TOP_RESULTS))
 	@$(call handoff_sdc,ctp,func,$(TOP_RESULTS)/6_final.odb,$(SRAM_LIBERTY) $(HANDOFF_TILE)/ctp_tile_ss.lib)
 	@$(call handoff_sdc,ctp,shift,$(TOP_RESULTS)/6_final.odb,$(SRAM_LIBERTY) $(HANDOFF_TILE)/ctp_tile_ss.lib)
 	$(call handoff_pins,ctp)

@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # One corner a session, since with several loaded every view takes the slow
-# clock-to-output. The routed level is timed on its extracted wires and its
-# built clock tree, with its macros by their own views.
+# clock-to-output. The routed level is timed on the sign-off's parasitics and
+# its built clock tree, with its macros by their own views.
 
 foreach file $::env(VIEW_LIBERTY) {
     read_liberty $file
@@ -35,8 +35,10 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules -for_timing
+# The sign-off's extraction, handed off beside the model. An extraction in
+# this session reads the block's long port nets up to 38 ps slower, so a
+# model written on it disagrees with the handed-off SPEF by as much.
+read_spef $::env(VIEW_SPEF)
 
 # ------------------------------------------------------------------------------
 # Views
