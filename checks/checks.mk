@@ -101,6 +101,43 @@ check-models: timing-sessions
 	python3 checks/timing_checks.py models --folder $(CHECK_DIR)
 
 # ------------------------------------------------------------------------------
+# Block models
+# ------------------------------------------------------------------------------
+
+# The block's own models against the routed block, both from the hand-off
+# folder. The routed block is timed on its parasitics, with the tiles by their
+# views and the SRAMs by their typical view; a wrapper holds the block's
+# model instead. Both read the block's constraints of each mode, with the
+# port budgets counted from the clock's source, as the model carries the
+# tree's delay in its arcs.
+BLOCK_MODELS := $(HANDOFF)/block_models
+
+# $(call block_routed_session,MODE,CORNER) and $(call block_model_session,MODE,CORNER)
+block_routed_session = echo "timing routed block $(1) $(2)" && TIMING_OUT=$(BLOCK_MODELS)/routed_$(1)_$(2) \
+    TIMING_VIEW=$(HANDOFF_TILE)/ctp_tile_$(2).lib TIMING_PORTS_FROM=source TIMING_CLOCKS=propagated \
+    TIMING_LIBERTY="$(call cell_liberty,$(call handoff_upper,$(2))) $(SRAM_LIBERTY)" \
+    TIMING_NETLISTS=$(HANDOFF_TOP)/ctp.v TIMING_TOP_SPEF=$(HANDOFF_TOP)/ctp_$(2).spef TIMING_TILE_SPEF= \
+    TIMING_SDC=constraints/ctp.$(1).sdc \
+    $(call layout_session,checks/flat_timing.tcl,$(BLOCK_MODELS)/routed_$(1)_$(2).log)
+
+block_model_session = echo "timing block model $(1) $(2)" && MODEL_OUT=$(BLOCK_MODELS)/model_$(1)_$(2) \
+    MODEL_LIBERTY="$(call cell_liberty,$(call handoff_upper,$(2))) $(SRAM_LIBERTY)" \
+    MODEL_VIEW=$(HANDOFF_TOP)/ctp_$(2).lib MODEL_NETLIST=$(HANDOFF_TOP)/ctp.v MODEL_SDC=constraints/ctp.$(1).sdc \
+    $(call layout_session,checks/block_model.tcl,$(BLOCK_MODELS)/model_$(1)_$(2).log)
+
+BLOCK_MODEL_INPUTS = $(HANDOFF_TOP)/ctp.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ctp_$(corner).lib \
+    $(HANDOFF_TOP)/ctp_$(corner).spef $(HANDOFF_TILE)/ctp_tile_$(corner).lib)
+
+.PHONY: check-block-models
+check-block-models:
+	@for file in $(BLOCK_MODEL_INPUTS); do test -s $$file || \
+	    { echo "CHECK FAIL: $$file is missing; make handoff writes it"; exit 1; }; done
+	@rm -rf $(BLOCK_MODELS) && mkdir -p $(BLOCK_MODELS)
+	@$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(call block_routed_session,$(mode),$(corner)) && \
+	    $(call block_model_session,$(mode),$(corner)) && )) true
+	python3 checks/timing_checks.py block --folder $(BLOCK_MODELS)
+
+# ------------------------------------------------------------------------------
 # Pins, floorplan and block targets
 # ------------------------------------------------------------------------------
 

@@ -86,7 +86,7 @@ report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $out
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $out.paths.rpt
 
 # ------------------------------------------------------------------------------
-# Tile ports
+# Tile and block ports
 # ------------------------------------------------------------------------------
 
 # Worst setup and hold slack through each pin of each tile copy; the pins are
@@ -96,6 +96,13 @@ foreach tile $tiles {
     foreach pin [get_pins $tile/*] {
         puts $ports [join [list [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]] "\t"]
     }
+}
+close $ports
+
+# The same at every port of the block
+set ports [open $out.block.tsv w]
+foreach port [get_ports *] {
+    puts $ports [join [list [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]] "\t"]
 }
 close $ports
 

@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# timing_checks.py : flat slack, clock tree and tile model agreement
+# timing_checks.py : flat slack, clock tree and model agreement
 # ==============================================================================
 #
-# Usage: python3 checks/timing_checks.py slack|clock|models --folder DIR
+# Usage: python3 checks/timing_checks.py slack|clock|models|block --folder DIR
 #
 # Reads what checks/flat_timing.tcl wrote into DIR: flat_MODE_CORNER.* for
 # the block timed flat, and models_flat_MODE_CORNER.* and
 # models_views_MODE_CORNER.* for the block in each mode, flat and with the
-# tile's timing views, with the same port budgets. Times are in ps.
+# tile's timing views, with the same port budgets. For block, DIR holds
+# routed_MODE_CORNER.* and model_MODE_CORNER.* (checks/block_model.tcl), the
+# routed block and its own timing model. Times are in ps.
 
 import argparse
 import math
@@ -19,6 +21,7 @@ MODES = ["func", "shift"]
 SIGNOFF_CORNERS = ["SS", "FF"]
 MODEL_MODES = ["func", "shift"]
 MODEL_CORNERS = ["SS", "TT", "FF"]
+BLOCK_CORNERS = ["ss", "tt", "ff"]
 
 # Clock targets of the specification (ps)
 TILE_INSERTION = 350.0
@@ -29,8 +32,11 @@ BLOCK_SKEW = 100.0
 # Model agreement on every path through a tile port (ps)
 MODEL_TOLERANCE = 10.0
 
-# Clock pins of the tile are no data ports
+# Clock pins of the tile and the block are no data ports
 CLOCK_PORTS = {"clk", "ring_clk"}
+
+# Reset pins of the block, bounded at 5 ns without clock latency
+RESET_PORTS = {"rst_n", "ring_rst_n"}
 
 UNCONSTRAINED = 1e20
 
@@ -263,6 +269,72 @@ def check_models(folder):
     return verdict.finish()
 
 
+# ------------------------------------------------------------------------------
+# Block models
+# ------------------------------------------------------------------------------
+
+
+def check_block(folder):
+    verdict = Verdict("block_models")
+    worst_by_port = {}
+    print("%-6s %-6s %6s %7s %6s  %-36s %-36s" % ("mode", "corner", "ports", "slacks", "over",
+                                                 "worst setup difference", "worst hold difference"))
+    for mode in MODEL_MODES:
+        for corner in BLOCK_CORNERS:
+            key = "block_models_%s_%s" % (mode, corner)
+            routed = read_ports(os.path.join(folder, "routed_%s_%s.block.tsv" % (mode, corner)))
+            model = read_ports(os.path.join(folder, "model_%s_%s.block.tsv" % (mode, corner)))
+            if set(routed) != set(model):
+                verdict.miss(key, "the ports of the routed block and the model differ, such as %s"
+                             % sorted(set(routed) ^ set(model))[0])
+                continue
+
+            # The reset pins are bounded by a maximum delay without clock
+            # latency, which the model's setup arcs hold, so they are listed
+            # apart and not judged
+            for port in sorted(RESET_PORTS & set(routed)):
+                print("  %s %s %-10s setup routed %10s  model %10s  not judged" % (
+                    mode, corner, port, describe(routed[port][0]), describe(model[port][0])))
+                del routed[port], model[port]
+
+            differences = compare_ports(routed, model)
+            compared = len(differences["setup"]) + len(differences["hold"])
+            failing = [entry for check in ("setup", "hold") for entry in differences[check]
+                       if entry[0] > MODEL_TOLERANCE]
+            worst = []
+            for check in ("setup", "hold"):
+                for difference, port, _, routed_slack, model_slack in differences[check]:
+                    previous = worst_by_port.get((port, check))
+                    if previous is None or difference > previous[0]:
+                        worst_by_port[(port, check)] = (difference, mode, corner, routed_slack, model_slack)
+                if differences[check]:
+                    worst.append("%s at %s" % (describe(differences[check][0][0]), differences[check][0][1]))
+                else:
+                    worst.append("none")
+            print("%-6s %-6s %6d %7d %6d  %-36s %-36s" % (mode, corner, len(routed), compared, len(failing),
+                                                         worst[0], worst[1]))
+
+            if compared == 0:
+                verdict.miss(key, "no block port has a constrained path")
+            elif failing:
+                failing.sort(key=lambda entry: -entry[0])
+                verdict.miss(key, "%d of %d slacks off by more than %.0f ps, worst %s %s by %s"
+                             % (len(failing), compared, MODEL_TOLERANCE, failing[0][1], failing[0][2],
+                                describe(failing[0][0])))
+
+    # Every port's worst difference over the modes and corners
+    with open(os.path.join(folder, "differences.tsv"), "w") as table:
+        table.write("port\tcheck\tdifference_ps\tmode\tcorner\trouted_ps\tmodel_ps\n")
+        for (port, check), (difference, mode, corner, routed_slack, model_slack) in sorted(worst_by_port.items()):
+            table.write("%s\t%s\t%s\t%s\t%s\t%s\t%s\n" % (port, check, describe(difference), mode, corner,
+                                                         describe(routed_slack), describe(model_slack)))
+    largest = sorted(worst_by_port.items(), key=lambda item: -item[1][0])[:10]
+    for (port, check), (difference, mode, corner, routed_slack, model_slack) in largest:
+        print("  %-5s %-2s %-16s %-5s routed %10s  model %10s  difference %s"
+              % (mode, corner, port, check, describe(routed_slack), describe(model_slack), describe(difference)))
+    return verdict.finish()
+
+
 def describe(value):
     if value is None:
         return "none"
@@ -278,7 +350,7 @@ def describe(value):
 
 def main():
     parser = argparse.ArgumentParser(description="Judges the block's flat timing and the tile's timing views.")
-    parser.add_argument("check", choices=["slack", "clock", "models"])
+    parser.add_argument("check", choices=["slack", "clock", "models", "block"])
     parser.add_argument("--folder", required=True, help="folder of the timing sessions' output")
     parser.add_argument("--clocks", default="propagated", help="propagated, or ideal before the clock tree")
     arguments = parser.parse_args()
@@ -287,6 +359,8 @@ def main():
         return check_slack(arguments.folder)
     if arguments.check == "clock":
         return check_clock(arguments.folder, arguments.clocks)
+    if arguments.check == "block":
+        return check_block(arguments.folder)
     return check_models(arguments.folder)
 
 

@@ -18,6 +18,7 @@ HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: handoff handoff-tile handoff-top handoff-check clean-handoff
 handoff: handoff-check
+	@$(MAKE) --no-print-directory check-block-models
 
 # $(call handoff_upper,CORNER): ss, tt or ff as the cell libraries name it
 handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
