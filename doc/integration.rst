@@ -207,12 +207,20 @@ the chip's constraints must bound the reset pins themselves.
 
 Each model is written in a session with one corner loaded, because with
 several corners loaded every model takes the slow corner's clock-to-output.
-The level is timed on its routed wires, extracted in that session, and on
-its built clock tree. The block's models take the tiles by the tile's own
-model of the same corner and the SRAMs by their typical view. The
-constraints are those of mode ``func`` without port drivers, which would
-else count in every arc, and with ``scan_en`` released, so that one model
-covers both modes.
+The level is timed on its routed wires and on its built clock tree. The
+tile's models are written as part of the layout, before the sign-off's
+extraction exists, and are timed on wires extracted in the same session.
+The block's models are written at hand-off on the sign-off's parasitics,
+which are handed off beside them. With wires extracted in the session
+instead, the paths from the block's ports read up to 38.6 ps slower at SS
+(``scan_in[35]``), and the block's models differed from the routed block by
+as much.
+
+The block's models take the tiles by the tile's own model of the same
+corner and the SRAMs by their typical view. The constraints are those of
+mode ``func`` without port drivers, which would else count in every arc,
+and with ``scan_en`` released, so that one model covers both modes. Section
+5.3 shows that it does.
 
 5.2 Contents
 ------------
@@ -253,20 +261,40 @@ delay.
 5.3 Agreement with the routed block
 -----------------------------------
 
-For the layouts of *Top from placement to routed GDS*, before the tile's
-outline was frozen, the block's models were timed with the block's
-functional constraints against the routed block itself (with the tiles by
-their models), with the port budgets counted from the clock's source in
-both. Fifteen ports were
-compared: ``in_tower[0]``, ``in_tower[200]``, ``in_halo[35]``,
-``in_valid``, ``in_first``, ``res_valid``, ``res_data[0]``,
-``res_data[63]``, ``ring_din[0]``, ``ring_dout[0]``, ``ring_done``,
-``scan_in[3]``, ``scan_in[40]``, ``scan_out[3]`` and ``scan_out[41]``. The
-worst setup and hold slack of each agreed within 0.8 ps at SS, 0.3 ps at TT
-and 0.5 ps at FF. This comparison was not repeated on the signed-off
-layouts. On those, the tile's models agree with flat timing of the block
-within the specification's 10 ps on every path through a tile port, by at
-worst 8.6 ps at SS (*Handshake change, rebuild and sign-off*, section 4).
+Each level's models are compared with the routed block in modes ``func``
+and ``shift`` at SS, TT and FF. Both sessions of a comparison read the
+mode's constraints with the port budgets counted from the clock's source,
+and the worst setup and hold slack through each pin are compared, clock
+pins aside. A difference over 10 ps, the specification's bound for the
+tile's models, fails at either level.
+
+- The tile's models are compared with flat timing of the block at every pin
+  of the eight tile copies (3,536 pins, 6,952 slacks). ``make signoff``
+  judges them in its step ``model_agreement``. The ``scan_en`` pins carry no
+  path in either mode, because both modes hold ``scan_en`` by case analysis.
+- The block's models are compared at every block port (606 ports, 1,206
+  slacks) by ``make check-block-models``, which ``make handoff`` runs. The
+  routed block is timed with its handed-off parasitics, the tiles by their
+  models and the SRAMs by their typical view, and a wrapper holds the
+  block's model. The reset pins are not judged, because their 5 ns bound
+  leaves out the clock latency that the models' setup arcs hold, so the
+  models read 348 to 363 ps more setup slack there at SS (section 4.2).
+
+For the layouts rebuilt by ``make signoff`` at commit 2bbbda3, the worst
+differences are listed below, in ps. Each pin's difference is the same in
+both modes within 0.01 ps, and no slack differs by more than 10 ps.
+
+======  =========================  =========================  ==================  =================
+Corner  Tile models, setup         Tile models, hold          Block model, setup  Block model, hold
+======  =========================  =========================  ==================  =================
+SS      8.6 (u_tile0/row_sum[19])  8.4 (u_tile0/row_sum[19])  6.5 (scan_in[2])    5.7 (scan_in[2])
+TT      5.8 (u_tile0/row_sum[19])  5.3 (u_tile0/row_sum[19])  5.8 (scan_in[2])    5.1 (scan_in[2])
+FF      3.8 (u_tile0/row_sum[19])  3.5 (u_tile7/row_sum[19])  4.3 (scan_in[2])    3.7 (scan_in[2])
+======  =========================  =========================  ==================  =================
+
+Most of the tile's difference comes from the extraction in its view
+session. An SS model written on the tile's sign-off parasitics agreed with
+flat timing within 1.8 ps in both modes.
 
 5.4 Estimates
 -------------

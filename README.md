@@ -104,8 +104,11 @@ The known weaknesses are listed below.
   the loader repeats the update (specification, section 12.2).
 - In each testbench run, a crossing that runs before the first tables are
   taken is not checked, since the tables have no reset.
-- The tile models are compared with flat timing in functional mode only,
-  since they are written from the functional constraints.
+- The tile's timing models are written on the layout session's own
+  extraction, which sets most of their 8.6 ps difference from flat timing at
+  SS, against the 10 ps bound. The block's models, written on the sign-off's
+  parasitics, differ from the routed block by at most 6.5 ps. Both are
+  compared in modes func and shift, with the same figures in each.
 - The scan shift simulation has no delays, so shift timing rests on flat
   timing in mode shift.
 - The ring clock's insertion and skew are measured but not judged, since the
