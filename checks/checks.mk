@@ -211,11 +211,12 @@ signoff-checks:
 	@$(call signoff_step,pin_match,$(MAKE) --no-print-directory check-pins CHECK_STAGE=final)
 	@$(call signoff_step,floorplan_top,$(MAKE) --no-print-directory check-floorplan-top CHECK_STAGE=final)
 	@$(call signoff_step,block_targets,$(MAKE) --no-print-directory check-block CHECK_STAGE=final)
+	@$(if $(filter release,$(SIGNOFF_BARS)),$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff))
 	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) \
-	    $(foreach step,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/$(step).log)
+	    $(foreach step,$(SIGNOFF_STEPS) $(if $(filter release,$(SIGNOFF_BARS)),handoff),$(SIGNOFF_LOGS)/$(step).log)
 
 # The release: every level built and judged under the release bars, then
-# the hand-off views written from those layouts and read back
+# the hand-off views written from those layouts, read back and their block
+# models held to the routed block, all in the one verdict
 release: signoff-build
 	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_BARS=release
-	@$(MAKE) --no-print-directory handoff
