@@ -164,9 +164,9 @@ Clock           Pin            Period, ``func``  Period, ``shift``
 ==============  =============  ================  =================
 
 Each timing model gives the minimum and maximum clock tree path from the
-level's clock pin to its registers at each corner. The block's tree reaches
-the tiles' clock pins at about 245 ps at SS and delays its own registers to
-the tiles' registers. For the signed-off layouts of *Handshake change,
+level's clock pin to its registers at each corner. The block's tree is
+built to reach the tiles' clock pins at about 245 ps at SS and delays its
+own registers to the tiles' registers. For the signed-off layouts of *Handshake change,
 rebuild and sign-off* (section 4), timed flat with the tiles' registers,
 ``clk`` has an insertion of 480.0 ps and a skew of 70.7 ps at SS, within the
 specification's 595 ps and 100 ps. The block's SS model, written from those

@@ -254,7 +254,7 @@ Bits     Field  Content
 
 Every step is timed from the crossing's edge 0, so the latency is the same
 for every crossing and a crossing may follow the previous one by 25 edges or
-more. The planned schedule is listed below. Of these, only the result edges
+more. The schedule is listed below. Of these, only the result edges
 are seen at the ports.
 
 ====================================================  ========
@@ -824,8 +824,8 @@ Skew             80 ps within the tile             100 ps across the block, tile
                                                    included
 ===============  ================================  =======================================
 
-The top's tree therefore reaches every tile's clock pin at about 245 ps,
-the block figure less the tile's, and delays its own registers to the
+The top's tree is therefore built to reach every tile's clock pin at about
+245 ps, the block figure less the tile's, and delays its own registers to the
 tiles' arrival. At both levels the clock wires are estimated at the
 resistance of M5 (19 ohm/um), on which the trees run, in place of the
 platform's 51 ohm/um. Because the port budgets of 13.3 count from the mean
@@ -984,6 +984,7 @@ Setup and hold uncertainty                       30 ps, 8 ps           30 ps, 8 
 Bound on crossing paths                          5 ns                  5 ns, resets included
 Port budgets (13.3)                              in the configuration  locked
 SRAM power                                                             4 mW each
+Die area (goal), the frozen outline              2,700 um2             41,350 um2
 Goals                                                                  sustained cycles a crossing at most 25,
                                                                        latency at most 72, spread 0 within a
                                                                        run and across runs
@@ -1034,16 +1035,21 @@ Entry             Runs                                                       Whe
                   bench, coverage and mutants, and goals at the top); the    ``.ci/run``
                   four-state reset check; the tile through global placement
                   with the equivalence of its placed netlist, its layout
-                  check, floorplan and scan check and early sign-off; the
-                  top's early sign-off on its synthesized netlist
+                  check, floorplan and scan check and early sign-off, then
+                  the tile routed to its timing views, against which the
+                  top is synthesized; the top's early sign-off on its
+                  synthesized netlist
 early sign-off    lock, sdc, constrained, exceptions and taps, with ideal    in ``make ci``
                   clocks, on a placed DEF or a synthesized netlist
 ``make signoff``  every level from a clean checkout to GDS, the command at   outside CI
                   each level and every project check of 15.4 from scan
                   shift on
 ``make handoff``  the hand-off views of both levels from the signed-off      after ``make
-                  layouts, each read back (*Cliffside-CTP integration        signoff``
-                  notes*)
+                  layouts, each read back, and the block's models against    signoff``
+                  the routed block (*Cliffside-CTP integration notes*)
+``make release``  as ``make signoff``, with the command at each level under  before a release
+                  its release bars and no open item allowed, then ``make
+                  handoff``, all in one verdict
 ================  =========================================================  =================
 
 15.4 Project checks
@@ -1080,7 +1086,13 @@ Flat timing         setup and hold of the block timed flat with each          ``
 Clock trees         insertion and skew of 14.10 in each tile and across the   ``make check-clock``
                     block on flat timing, at SS
 Model agreement     the tile's views within 10 ps of flat timing on every     ``make check-models``
-                    path through a tile port, at SS, TT and FF
+                    path through a tile port, modes ``func`` and ``shift``,
+                    at SS, TT and FF
+Block models        the block's own views within 10 ps of the routed block    ``make
+                    at every block port, reset pins aside, both modes, at     check-block-models``
+                    SS, TT and FF
+Feed points         the committed bump feed points of the drop analysis       ``make
+                    equal to those that the grid step writes                  check-power-sources``
 Pin match           each east exchange and ring pin of the final tile at      ``make check-pins``
                     its west partner's offset and layer
 Block targets       the tiles in one row west to east, the channels at most   ``make check-block``
