@@ -334,10 +334,72 @@ t, and block chain 40+j is the top's chain j.
 
 Clock gates (``ctp_clock_gate``, the kit's ICG cell with its test enable on
 ``scan_en``) gate the pass-one and pass-two datapaths, the table sets and the
-lists. Every gate enable includes the synchronized core reset, so a gated
-register is clocked while the reset is asserted. Registers that must keep
-their value through a reset (the table sets) also hold it with their own
-load enable. Synchronizers are behind ``ctp_sync`` (two flops).
+lists in the tiles, and the median, sums, merge, results and ring bytes in the
+top. A gate is open at an edge when its gated clock rises there. Every gate
+enable on ``clk`` includes the synchronized core reset, so a gated register
+is clocked while the reset is asserted. Registers that must keep their value
+through a reset (the table sets and the coefficients) also hold it with their
+own load enable. The ring gate has no reset term, because the ring bytes are
+kept through both resets. Synchronizers are behind ``ctp_sync`` (two flops).
+
+The gates and the edges of a crossing at which each is open are listed below.
+The edges follow from the schedule of section 9, one register stage a cycle
+after the edge given there, and each gate's edges span at most 13, so the
+edges of two crossings never meet at one gate. The tile gates are the same in
+every tile, and the top has one median value, sums sample and merge list gate
+for each tile.
+
+=======================  ==========================================  ================================
+Gate                     Registers                                   Open at crossing edges
+=======================  ==========================================  ================================
+pass one input           live word                                   1 to 13
+pass one select          raw towers and their gains                  2 to 14
+pass one product         calibrated towers                           3 to 15
+pass one row             row sums and word count                     4 to 16
+pass one partial         open region sum                             5 to 17
+pass one region          region sums                                 7, 9, 11, 13, 15 and 17
+pass two replay          replay word                                 27 to 39
+pass two select          raw towers and their gains                  28 to 40
+pass two product         calibrated towers                           29 to 41
+pass two tower           towers less ρ, exchange outputs             30 to 42
+pass two window          window rows and word count                  31 to 43
+pass two seed            seed flags and column sums                  33 to 44
+pass two compact         column sums of the two seeds                34 to 45
+pass two cluster         3 x 3 sums                                  35 to 46
+tile sort                ordered pair of seeds                       36 to 47
+tile list                running list                                37 to 48, and 49 to empty it
+table set (two a tile)   set 0 or set 1                              at its loads, below
+median value             region sums of one tile                     18 to 25
+median select            selection state                             18 to 25
+median product           partial products of ρ                       26
+median ρ                 ρ                                           27
+sums sample              row sums of one tile                        5 to 17
+sums accumulate          ΣET, Ex and Ey accumulators                 8 to 21
+sums hold                saturated ΣET, Ex and Ey                    22
+sums coefficient         Cx and Cy                                   at its loads, below
+merge list               copy of one tile's list                     49, and each of 50 to 57 at
+                                                                     which its head is selected
+merge pick               result clusters                             50 to 57
+results summary          result word 0                               40
+results send             ``res_data``                                62 to 65
+ring                     the top's 96 ring bytes                     each ``ring_clk`` edge at which
+                                                                     a shift is accepted
+=======================  ==========================================  ================================
+
+A set's gate opens at the edge at which the tile takes a load of that set
+(12.2): edge 1 of a crossing n whose start loads set n mod 2, and the edge
+after an idle load, for both sets. The coefficient gate opens at edge 1 of
+the crossing that makes the first load of an update and at the edge after an
+idle load, and stays closed at a second load. Exactly one merge list gate
+opens at each of edges 50 to 57.
+
+A gate is open at the edges of every crossing in flight. A crossing that a
+core reset drops opens no gate after the reset. Every gate on ``clk`` is also
+open at each edge at which the synchronized core reset is low, from the first
+edge after ``rst_n`` falls until edge 1 after the reset ends (edges as in
+the first-transfer table below), and every gate is open in mode ``shift``. At
+every other edge each gate is closed. While the block is idle, with no
+crossing in flight and no load, no gated register is clocked.
 
 Both resets are asynchronous and active low at the block pins, and each is
 synchronized in its own domain in the top. The core reset reaches the tiles
