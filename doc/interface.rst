@@ -114,20 +114,54 @@ Port              Dir  Bits   Clock         Side   Timing                       
 ``ring_dout``     out  8      ``ring_clk``  east   the tile's last ring byte                       none
 ================  ===  =====  ============  =====  ==============================================  ============
 
-``rgn_valid``, ``row_valid`` and ``cl_valid`` are high only at the edges that
-the tile timing table gives. ``row_valid`` is therefore high once for each of
-the 13 words, and the low row of word 0 and the high row of word 12 are halo
-rows, which the sums leave out (section 7.2), so their part of ``row_sum`` is
-free. Tile 0's ``ex_w_in`` and tile 7's ``ex_e_in`` carry rings -1 and 24,
-less ρ, from the top (section 6.1). Tile 0's ``ex_w_out`` and tile 7's
-``ex_e_out`` are not used.
+The flags of every tile are high at the edges of a crossing listed below and
+low at every other edge. The edges are counted from the crossing's edge 0 at
+the block, so T is k+1 and U is 27+k for word k. The flags are therefore low
+in a crossing's idle slot, while no crossing is in flight, and from the
+second edge of a core reset until the first crossing after it. A crossing
+that a core reset drops raises no flag after the reset's first edge.
+
+=============  ========  ============================================
+Port           Edges     Row of the tile timing table
+=============  ========  ============================================
+``tw_valid``   1 to 13   ``tw_*`` word sampled (T)
+``tw_first``   1         ``tw_*`` word sampled (T), word 0
+``row_valid``  5 to 17   ``row_valid`` and ``row_sum`` for it (T+4)
+``rgn_valid``  18        ``rgn_valid`` after word 12 (T+5)
+``rp_valid``   27 to 39  ``rp_*`` word sampled (U)
+``rp_first``   27        ``rp_*`` word sampled (U), word 0
+``cl_valid``   49        ``cl_valid`` after word 12 (U(12)+10)
+=============  ========  ============================================
+
+``row_valid`` is therefore high once for each of the 13 words, and the low
+row of word 0 and the high row of word 12 are halo rows, which the sums leave
+out (section 7.2), so their part of ``row_sum`` is free. ``rho`` holds one
+value from edge 29 to edge 41 of each crossing. Tile 0's ``ex_w_in`` and tile
+7's ``ex_e_in`` carry rings -1 and 24, less ρ, from the top (section 6.1).
+Tile 0's ``ex_w_out`` and tile 7's ``ex_e_out`` are not used.
+
+``cfg_apply`` is the same at every tile and is high only at the loads of
+5.1, one edge after the core makes them. A load at the start of crossing n
+comes at its edge 1, with ``tw_first``, and writes set n mod 2. An idle load
+comes with ``tw_valid`` low, one edge after an edge at which no crossing was
+between its edges 1 and 49, and writes both sets. ``cfg_apply`` is never
+high with ``tw_valid`` alone or while no update is in progress. It is also
+never high while the core side is in Complete and sees the request, apart
+from the loads that follow a core reset in that state (7.1).
 
 ``scan_in[0]`` and ``scan_out[0]`` belong to the tile's chain on ``ring_clk``,
 and the others to its chains on ``clk``. The tile's ``ring_din`` feeds the
 first of its 26 bytes in the byte map of section 12.1, and its ``ring_dout``
-shows the last one.
+shows the last one. Each tile's ``ring_din`` is its west neighbour's
+``ring_dout``, and tile 0's is the block's ``ring_din``. The tile's
+``ring_shift`` is high only at the ring edges at which the block accepts a
+shift (5.2), so never while the block's ``ring_shift`` or ``ring_rst_n`` is
+low or ``ring_done`` is high. ``ring_dout`` changes only after a ring edge at
+which ``ring_shift`` is high.
 
-``rst_n`` at the tile is sampled like any other input. The tile takes a word
+``rst_n`` at the tile is low from the first ``clk`` edge after the block's
+``rst_n`` falls until edge 1 after the reset ends (section 11), so for at
+least two edges. It is sampled like any other input. The tile takes a word
 at any edge at which it samples ``rst_n`` high, so after a core reset its
 first ``tw_first`` comes one edge after the block's first accepted
 ``in_first``.
