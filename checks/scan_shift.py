@@ -2,9 +2,7 @@
 # ==============================================================================
 # scan_shift.py : shift patterns through every scan chain
 # ==============================================================================
-#
-# Usage: python3 checks/scan_shift.py --level LEVEL --netlist FILE [options] -- COMMAND ...
-#
+
 # The simulator's command comes from the make include in tools/. In it,
 # {files} stands for a file that lists the sources, one a line, and {top} for
 # the testbench module.

@@ -2,13 +2,8 @@
 # ==============================================================================
 # targets.py : tile row, outline and shared drop of the block
 # ==============================================================================
-#
-# Usage: python3 checks/targets.py --def TOP.def --lef TILE.lef --tile-report R --top-report R
-#
-# The targets here are those that neither the sign-off command nor the
-# floorplan check measures: the tiles in one west-to-east row with channels
-# of at most 10 um, an outline of about 4:1, and the tile's and the top's
-# static drop, which add, within 3% of the supply.
+
+# The drops of the tile and the top add, so their sum is held to the 3% a rail
 
 import argparse
 import json

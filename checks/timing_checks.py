@@ -2,15 +2,9 @@
 # ==============================================================================
 # timing_checks.py : flat slack, clock tree and model agreement
 # ==============================================================================
-#
-# Usage: python3 checks/timing_checks.py slack|clock|models|block --folder DIR
-#
-# Reads what checks/flat_timing.tcl wrote into DIR: flat_MODE_CORNER.* for
-# the block timed flat, and models_flat_MODE_CORNER.* and
-# models_views_MODE_CORNER.* for the block in each mode, flat and with the
-# tile's timing views, with the same port budgets. For block, DIR holds
-# routed_MODE_CORNER.* and model_MODE_CORNER.* (checks/block_model.tcl), the
-# routed block and its own timing model. Times are in ps.
+
+# Times are in ps. The model comparisons count the port budgets from the
+# clock's source on both sides, since the registers in view differ.
 
 import argparse
 import math
@@ -32,7 +26,7 @@ BLOCK_SKEW = 100.0
 # Model agreement on every path through a tile port (ps)
 MODEL_TOLERANCE = 10.0
 
-# Clock pins of the tile and the block are no data ports
+# Clock pins, left out of the port comparisons
 CLOCK_PORTS = {"clk", "ring_clk"}
 
 # Reset pins of the block, bounded at 5 ns without clock latency

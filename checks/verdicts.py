@@ -2,16 +2,9 @@
 # ==============================================================================
 # verdicts.py : verdict of make signoff from its steps' logs
 # ==============================================================================
-#
-# Usage: python3 checks/verdicts.py --pending signoff/pending [--bars release] LOG ...
-#
-# Each log ends with the line "EXIT n" that the make recipe appends. A log
-# of the sign-off command is judged by its last SIGNOFF line. A log of the
-# project's own checks passes with exit 0; otherwise it is open when every
-# MISS key that it prints stands in the pending list, and fails when a key
-# does not, or when it printed none (the check could not run). A failed
-# floorplan check counts as the key floorplan_LEVEL. Under the release bars
-# an open step fails, as the sign-off command's own release bars have it.
+
+# A step whose log lacks the recipe's closing "EXIT n" line did not finish,
+# and one that failed without a MISS key could not run: both fail.
 
 import argparse
 import os
