@@ -1391,6 +1391,19 @@ module ctp_tb;
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
+  // Three kinds of mutant change nothing at the block ports, which are all
+  // that the testbench may watch: a clock-gate enable stuck open, the
+  // feeder's tw_valid held high in a crossing's idle slot, and the
+  // handshake's first load decoded without its state. The extra gate pulses
+  // and tile words clock registers that are loaded again before any output
+  // reads them. The extra loads come at crossing starts while the core side
+  // is in First or Complete with the request seen, and the busy flag then
+  // holds every shift off, so they copy the bytes that the tables and
+  // coefficients already hold. Runs update_reset (a core reset with
+  // ring_done high and traffic), ring_reset (ring resets and early falls
+  // between the two loads), update_idle (crossings around the idle load) and
+  // update_late show no difference. The specification and the interface
+  // forbid each of them at the gates and the tile ports.
   task automatic run_directed();
     run_start(0);
     send(case_crossings, SLOT, SLOT);
@@ -1565,6 +1578,34 @@ module ctp_tb;
     quiesce();
     send_every_bin();
     parity_end(1, "after a core reset with configuration 1 in effect");
+
+    short_resets();
+  endtask
+
+  // Core resets of one cycle at each odd edge of a crossing's pass two, each
+  // followed by a crossing at the first accepted edge.
+  //
+  // A pass-two valid flag that has lost its reset still shows nothing here,
+  // nor at any other port. The tile's rst_n is low for at least two edges,
+  // and each flag takes the stage before it, which the first reset edge
+  // clears, so the flag is clear after the second edge whatever its own
+  // reset does. Until then the stage after it is held in reset and its
+  // clock gate is open anyway.
+  task automatic short_resets();
+    int serial;
+
+    quiesce();
+    for (int offset = 27; offset <= 49; offset += 2) begin
+      start_one_at(edge_count + 3, serial);
+      next_start_edge = 1 << 30;
+      traffic_limit   = traffic_sent + 1;
+      traffic_on      = 1;
+      core_reset(serial_e0[serial] + offset - edge_count - 2, 1);
+      check_first_after_reset();
+      traffic_on    = 0;
+      traffic_limit = 1 << 30;
+      drain(200);
+    end
   endtask
 
   // Core reset with a configuration a third shifted in, and shifts going on
