@@ -264,7 +264,7 @@ named by their plusargs, and sections are those of the specification.
        crossing can overwrite the first one's bank while it is replayed.
        Feeder, tile and model can each choose differently.
      - medium
-     - Already in the specification: word k is taken at edge k after the
+     - Already in the specification. Word k is taken at edge k after the
        accepted ``in_first``, a missing word counts as zero and an ``in_first``
        within 24 edges of the last accepted one starts nothing, each with the
        crossing's error flag (section 3.1). The model implements the same

@@ -68,11 +68,11 @@ View        Source
 GDS         the layout flow's final GDS of the level. The block's holds the
             tile's layout as cell ``ctp_tile``, placed eight times.
 LEF         for the tile, the abstract that the block was built and signed
-            off with; for the block, an abstract written from the routed
-            block
+            off with. For the block, an abstract written from the routed
+            block.
 Liberty     for the tile, the views that the block was built and signed off
-            with; for the block, models written from the routed block as
-            section 5 describes
+            with. For the block, models written from the routed block as
+            section 5 describes.
 Netlist     the layout flow's final netlist
 SPEF        the sign-off's extraction of the routed level, copied only when
             the layout that it read is the final DEF of the level
@@ -112,10 +112,10 @@ Column           Content
                  outline, ``area`` for a supply shape inside it
 ``layer``        metal layer of the shape
 ``order``        position along the edge, from 1, in the direction of
-                 increasing offset; for ``area`` rows, by x and then y
+                 increasing offset, and for ``area`` rows by x and then y
 ``offset_um``    centre of the shape along its edge, from the west end of the
                  south and north edges and from the south end of the west and
-                 east edges; empty for ``area`` rows
+                 east edges, empty for ``area`` rows
 ``x_um``         centre of the shape in x, from the level's lower left corner
 ``y_um``         centre of the shape in y
 ``width_um``     size of the shape in x

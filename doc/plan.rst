@@ -308,8 +308,8 @@ Tile event                                   Edge
 Four ``fakeram7_64x256`` macros (64 words of 256 bits, one port, no write
 mask) form two banks, behind the wrapper ``ctp_sram``. Each bank is split by
 bits so that each macro sits beside the tiles whose towers it holds. The
-west macro holds tiles 0 to 3 (192 bits) and ring -1 (18 bits); the east
-macro holds tiles 4 to 7 and ring 24. A crossing uses addresses 0 to 12 of
+west macro holds tiles 0 to 3 (192 bits) and ring -1 (18 bits), and the
+east macro holds tiles 4 to 7 and ring 24. A crossing uses addresses 0 to 12 of
 its bank. The macros' Liberty view is typical only, so their timing and
 power figures are estimates and carry a 10% derate.
 
@@ -427,8 +427,8 @@ Port                             First accepted
 ``in_first``                     at edge 2 of ``clk``
 ``res_*``                        no result word after the first ``clk`` edge at which
                                  ``rst_n`` is low until the result of a crossing started
-                                 after the reset; a result cut short by the reset has
-                                 fewer than four words and is discarded by the receiver
+                                 after the reset. A result cut short by the reset has
+                                 fewer than four words and is discarded by the receiver.
 ``ring_shift``                   at edge 2 of ``ring_clk``, or where the core side of the
                                  handshake is busy after the reset, once it is not, at
                                  edge 5 at the latest (12.2)
@@ -441,10 +441,10 @@ The block outputs in reset are listed below. Inputs are not reset.
 Output                        Value
 ============================  ============================================================
 ``res_valid``, ``res_first``  low from the first ``clk`` edge at which ``rst_n`` is low
-``res_data``                  no reset; it is free whenever ``res_valid`` is low
+``res_data``                  no reset, and free whenever ``res_valid`` is low
 ``ring_done``                 low from the first ``ring_clk`` edge at which ``ring_rst_n``
-                              is low; a core reset alone acts on it as 12.2 gives
-``ring_dout``                 no reset; it shows ring position 303, which neither reset
+                              is low. A core reset alone acts on it as 12.2 gives.
+``ring_dout``                 no reset. It shows ring position 303, which neither reset
                               changes, and is unknown after power-up until 304 bytes
                               have been shifted in
 ``scan_out``                  the last register of its chain, in either mode
