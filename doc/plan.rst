@@ -24,8 +24,8 @@ handshake. Tile t (0 to 7) owns η rings 3t, 3t+1 and 3t+2.
 The number of clusters that a tile keeps, ``CLUSTERS_PER_TILE`` (K), is 6. It
 is a parameter of ``ctp_pkg`` with an accepted range of 3 to 6, and it is set
 to the value that brings a tile nearest its estimate of 22,000 cells. At the
-first synthesis a tile had 7,380 cells at K = 3, 7,415 at K = 4 and 7,850 at
-K = 6, so K = 6 is used and the tile stays near a third of the estimate. The
+first synthesis (run 2026-12-19-size) a tile had 7,380 cells at K = 3, 7,415
+at K = 4 and 7,850 at K = 6, so K = 6 is used and the tile stays near a third of the estimate. The
 top had 16,980 cells against its estimate of 17,000. The estimate assumed a
 six-input sorting network in each tile, which 6.4 shows is not needed.
 
@@ -720,8 +720,9 @@ Die          core and two margins                                          32.88
 
 Until the freeze the outline followed the synthesized cells, each flop
 counted at the size of its scan twin (1,311.8 um2 for 7,936 cells, a core of
-29.538 x 76.680 um). The port buffers, the scan enable tree, the clock tree
-and timing repair then filled 62.9% of that core, so the frozen outline
+29.538 x 76.680 um, run 2026-12-19-tile-place). The port buffers, the scan
+enable tree, the clock tree and timing repair then filled 62.9% of that core
+(run 2026-12-20-freeze), so the frozen outline
 counts the final cells instead. The floorplan check holds the outline to
 the recorded cell area, and the final tile's cells to its core, at 58%
 within one point. The tile places with a target density of 0.66.
@@ -923,14 +924,15 @@ The top's clock structure is built in the steps below.
 5. Each SRAM clock pin gets a leaf buffer of its own beside it, fed from the
    input of the nearest leaf buffer of the register tree, so that the SRAM
    is clocked like the registers around it. Hung on a leaf itself, the
-   macro's pin and wire had slowed that leaf's edges to 90 ps.
+   macro's pin and wire had slowed that leaf's edges to 88.5 ps at TT (run
+   2026-12-20-top-route).
 6. ``ring_clk`` enters at the west edge. A root buffer and two repeaters
    bring it along the south strip to the middle of the row, where a trunk
    like the core clock's drives the tiles' ring clock pins. The root also
    drives the tree of the top's ring registers. The tiles' ring registers
    are clocked 20 ps ahead of the top's, because the ring inputs of tile 0
    come straight from the block pins and their hold at FF was 3.5 ps short
-   with both sides even, while at 20 ns the ring has setup to spare.
+   with both sides even (run 2026-12-20-top-route), while at 20 ns the ring has setup to spare.
 
 The trunks, pads and SRAM leaf buffers are kept from timing repair, which
 would otherwise size or remove them. The figures of the final layouts stand
@@ -975,14 +977,14 @@ alone (15.2).
    * - top
      - hold uncertainty 5 ps above sign-off's
      - Sign-off's extraction read hold up to 5.3 ps worse than the flow's
-       last estimate. A positive hold repair margin would also pad paths that
+       last estimate (run 2026-12-20-top-route). A positive hold repair margin would also pad paths that
        meet hold already, which cost 1,800 buffers a repair in the south
        strip.
    * - top
      - minimum input delay 25 ps below sign-off's on the ring and scan inputs
      - On the frozen tile outline these inputs met hold in the flow and
        missed it at sign-off at FF, by up to 16.8 ps on ``scan_in[0]`` into
-       tile 0. The tower inputs had the same margin until run
+       tile 0 (run 2026-12-20-freeze). The tower inputs had the same margin until run
        2026-12-20-handshake, whose repair left them 52 to 68 ps of hold
        slack at FF at the cost of their setup.
    * - top
@@ -996,10 +998,12 @@ alone (15.2).
    * - top
      - data slew held to 250 ps
      - Sign-off's extraction read up to 398 ps at two repair buffers whose
-       Liberty limit is 320 ps.
+       Liberty limit is 320 ps (run 2026-12-20-freeze).
 
-The tile's hold is repaired 10 ps past zero by its flow settings, because a
-tile's hold reads 4 to 6 ps worse in flat timing of the block than alone.
+The tile's hold is repaired 10 ps past zero by its flow settings, because
+hold can read several ps worse in flat timing of the block than in the tile
+alone. In run 2026-12-20-handshake the tile's hold was +10.6 ps alone and
+the block's flat hold +6.1 ps.
 
 15. Sign-off
 ============

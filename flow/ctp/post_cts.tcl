@@ -26,7 +26,7 @@ lassign [root_buffer clk clk_root $root_cell] clock_root register_loads root_x r
 build_trunk clk_trunk $clock_root $tile_pins $trunk_y $trunk_cell
 
 # Each SRAM clock pin gets a leaf buffer of its own on the register tree. On
-# a leaf of the tree, its load and wire slowed that leaf's edges to 90 ps.
+# a leaf of the tree, its load and wire slowed that leaf's edges to 88.5 ps.
 set index 0
 foreach iterm [detached_pins clk "fakeram*"] {
   set net [hang_on_leaf clk_sram_$index clk $iterm]

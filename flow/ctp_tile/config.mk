@@ -62,8 +62,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_DIR)/post_cts.tcl
 export TILE_SDC               = $(SDC_FILE)
 
-# Hold is repaired 10 ps past zero at both corners, since a tile's hold reads
-# 4 to 6 ps worse in flat timing of the block than alone
+# Hold is repaired 10 ps past zero at both corners, since a tile's hold can
+# read several ps worse in flat timing of the block than alone
 export HOLD_SLACK_MARGIN      = 10
 
 # ------------------------------------------------------------------------------
