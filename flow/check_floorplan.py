@@ -204,7 +204,7 @@ def check_outline(design, sizes, netlist, target, settings, final, checks):
     if target["utilization"] is None:
         return
 
-    # The frozen outline holds the recorded final cell area at the target
+    # Frozen outline utilization
     if "TILE_FINAL_CELL_AREA" not in settings:
         checks.fail("the settings give no TILE_FINAL_CELL_AREA for the frozen outline")
         return
@@ -321,7 +321,7 @@ def check_partners(design, target, checks):
                             % (name, pin["place"][1], pin["layers"][0], partner, other["place"][1], other["layers"][0]))
             matched += 1
 
-    # Every pair of buses present, bit for bit on both edges
+    # Bus pairs, bit for bit
     for east, west in target["partners"].items():
         east_bits = [name for name in pins if re.match(r"%s(\[\d+\])?$" % east, name)]
         west_bits = [name for name in pins if re.match(r"%s(\[\d+\])?$" % west, name)]
@@ -363,7 +363,7 @@ def check_chains(design, target, record, checks):
         return [terminal for terminal in nets.get(net, []) if terminal[0] != "PIN" or not terminal[1].startswith("scan_in")]
 
     def follow(net, seen):
-        # Through buffers and inverters to the next scan input or scan output
+        # To the next scan input
         for instance, pin in loads(net):
             if instance == "PIN" and pin.startswith("scan_out"):
                 return ("port", pin)

@@ -2,9 +2,6 @@
 # check_layout.tcl : constraints, supplies and macros of a placed level
 # ==============================================================================
 
-# Fails on a constraint that matches nothing, an endpoint or register that no
-# constraint reaches, an unconnected supply pin, and an illegal macro or cell.
-
 set faults {}
 
 foreach file $::env(CHECK_LIBERTY) {
@@ -17,7 +14,8 @@ set block [ord::get_db_block]
 # Constraints
 # ------------------------------------------------------------------------------
 
-# Each query of the constraints must find something, unless it says -quiet
+# The queries are wrapped so that one that matches nothing fails, unless it
+# says -quiet.
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query check_plain_$query
     proc $query {args} [string map [list QUERY $query] {
@@ -35,7 +33,7 @@ foreach sdc $::env(CHECK_SDC) {
     }
 }
 
-# Every endpoint, register and port timed
+# Unconstrained endpoints and registers
 set report build/check_setup.[pid].txt
 check_setup -verbose > $report
 set channel [open $report]
@@ -43,9 +41,8 @@ set setup [string trim [read $channel]]
 close $channel
 file delete $report
 
-# A level may name, in CHECK_HELD_PINS, the pins of its hardened blocks that
-# its modes hold constant on purpose. A warning that lists only such pins is
-# printed as a note and is no fault; any other pin keeps it a fault.
+# CHECK_HELD_PINS names hardened-block pins that the modes hold constant on
+# purpose. A warning that lists only such pins is a note, not a fault.
 set held_notes {}
 if {[info exists ::env(CHECK_HELD_PINS)] && $::env(CHECK_HELD_PINS) ne ""} {
     set kept {}

@@ -13,7 +13,7 @@ export ASAP7_USE_VT   = $(CELL_VT)
 # Corners
 # ------------------------------------------------------------------------------
 
-# Setup is repaired at SS and hold at FF in one session
+# Setup SS, hold FF
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
@@ -23,18 +23,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The scan swap runs on the floorplan, before the grid is built
+# Scan swap before the grid
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
-# Each switching port gets a buffer of its own, as sign-off asks
+# Port buffers, as sign-off requires
 export DONT_BUFFER_PORTS      = 0
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Chains are stitched by location once the cells have places
+# Scan stitching after placement
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_DIR)/scan_stitch.tcl

@@ -2,9 +2,6 @@
 # report_routed.tcl : timing and clock tree of a routed layout
 # ==============================================================================
 
-# One corner in the session, the mode's constraints on the built tree, and
-# parasitics extracted from the routed wires.
-
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 foreach file $::env(REPORT_LIBERTY) {
@@ -18,6 +15,7 @@ foreach sdc $::env(REPORT_SDC) {
 }
 source $platform/setRC.tcl
 
+# Routed parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 

@@ -2,9 +2,6 @@
 # report_timing.tcl : slow-corner timing of a saved layout
 # ==============================================================================
 
-# One corner in the session, parasitics estimated from the placement, and the
-# mode's constraints as written.
-
 foreach file $::env(REPORT_LIBERTY) {
     read_liberty $file
 }

@@ -2,13 +2,6 @@
 # scan_enable_tree.tcl : scan enable buffer tree by location
 # ==============================================================================
 
-# The enable reaches every scan flop and clock gate of the level, nearly two
-# thousand pins, from the buffer beside its port. The loads are cut across the
-# longer side of their box into groups of at most one leaf buffer's fanout,
-# and the leaf buffers are grouped the same way under branch buffers, until
-# the port buffer drives few enough. Each new buffer stands at the middle of
-# its loads; detailed placement makes the places legal.
-
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 
@@ -27,7 +20,7 @@ if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     error "scan enable tree: the design has no connected port scan_en"
 }
 
-# Behind the port buffer, if the port has one
+# Net behind the port buffer
 set enable [$port getNet]
 set port_loads [lmap iterm [$enable getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 if {[llength $port_loads] == 1} {
@@ -41,9 +34,8 @@ if {[llength $port_loads] == 1} {
 # Earlier buffers
 # ------------------------------------------------------------------------------
 
-# Buffers and inverter pairs that placement or repair put on the enable are
-# taken out, and their loads return to the enable net. Repair also uses the
-# clock inverters (CKINVDC) as plain inverters.
+# Repair also puts clock inverters (CKINVDC) on the enable, so they are taken
+# out with the buffers and inverter pairs.
 proc scan_tree_sinks {net parity sinks_name cells_name} {
     upvar $sinks_name sinks $cells_name cells
     foreach iterm [$net getITerms] {
@@ -94,8 +86,7 @@ proc scan_tree_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Cuts the loads across the longer side of their box into count groups of
-# nearly equal size
+# Split across the longer side
 proc scan_tree_split {loads count} {
     if {$count <= 1} {
         return [list $loads]
@@ -143,6 +134,7 @@ while {[llength $loads] > $root_fanout} {
         set ys [lmap iterm $group { lindex [scan_tree_centre $iterm] 1 }]
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+        # Detailed placement legalizes the buffers later.
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
 
@@ -160,7 +152,7 @@ foreach iterm $loads {
     $iterm connect $enable
 }
 
-# The new buffers join the supply nets
+# Supply connections
 global_connect
 
 puts "scan enable tree: [llength $sinks] loads, buffers by level from the leaves [join $counts {, }], [llength $loads] at the root"

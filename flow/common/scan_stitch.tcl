@@ -2,11 +2,6 @@
 # scan_stitch.tcl : scan chains stitched by location
 # ==============================================================================
 
-# A chain takes a scan_in bit that reads nothing yet and the scan_out bit of
-# the same index, which the RTL ties low; the first such chain holds the
-# ring_clk flops and the others share the clk flops. Bits that carry the chain
-# of a hardened block are left alone.
-
 set block [ord::get_db_block]
 
 set chain_limit  1000
@@ -35,7 +30,7 @@ proc scan_loads {net} {
     return $loads
 }
 
-# Root clock port of a flop, through clock gates, buffers and inverters
+# Clock port of a flop
 proc scan_clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -72,7 +67,7 @@ proc scan_output_net {inst} {
     return $net
 }
 
-# Tie cells and buffers that only fed a port of the RTL's constant
+# Remove the RTL's scan_out ties
 proc scan_remove_constant {net} {
     if {[llength [scan_loads $net]] || [llength [$net getBTerms]]} {
         return
@@ -99,7 +94,7 @@ proc scan_centre {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Up the west half of a group of flops and back down its east half
+# U-shaped chain order
 proc scan_order_u {flops} {
     set ranked [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[scan_centre $inst] }]]
     set half [expr {[llength $ranked] / 2}]
@@ -112,6 +107,8 @@ proc scan_order_u {flops} {
 # Free chain ports
 # ------------------------------------------------------------------------------
 
+# A free bit reads nothing yet. Bits that carry a hardened block's chain are
+# left alone.
 set free_bits {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} {
@@ -151,7 +148,7 @@ foreach inst [$block getInsts] {
 # Chains
 # ------------------------------------------------------------------------------
 
-# Ring flops in one chain; clk flops in columns of equal count, west to east
+# One ring chain, clk columns
 set chains [list [scan_order_u $ring_flops]]
 set columns [expr {[llength $free_bits] - 1}]
 set by_x [lmap entry [lsort -integer -index 1 [lmap inst $core_flops { list $inst {*}[scan_centre $inst] }]] { lindex $entry 0 }]
@@ -175,8 +172,7 @@ foreach flops $chains {
 # Stitch
 # ------------------------------------------------------------------------------
 
-# Each scan port gets a buffer of its own beside the pin, as the other ports
-# got theirs before the chains existed
+# Scan port buffer beside pin
 proc scan_port_buffer {cell port from to} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
@@ -226,7 +222,7 @@ foreach bit $free_bits flops $chains {
 }
 close $record
 
-# The new buffers join the supply nets
+# Supply connections
 global_connect
 
 # ------------------------------------------------------------------------------

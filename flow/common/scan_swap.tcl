@@ -2,11 +2,6 @@
 # scan_swap.tcl : every flop replaced by its scan twin
 # ==============================================================================
 
-# ASAP7 has no scan insertion of its own, so each DFFHQNx<n> becomes SDFHx<n>
-# of the same flavour under the same name. SE joins scan_en; SI stays open
-# until the chains are stitched after global placement. Flops with an
-# asynchronous clear have no scan twin and stay outside the chains.
-
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
@@ -20,6 +15,9 @@ set enable [$enable_port getNet]
 # Swap
 # ------------------------------------------------------------------------------
 
+# ASAP7 has no scan insertion, so each DFFHQNx<n> becomes SDFHx<n> of the
+# same flavour and name. SI stays open until the chains are stitched after
+# global placement.
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -53,7 +51,8 @@ foreach inst [$block getInsts] {
 # Check
 # ------------------------------------------------------------------------------
 
-# A flop of any other kind would leave a hole in the chains
+# Flops with an asynchronous clear have no scan twin and stay outside the
+# chains. A flop of any other kind would leave a hole in them.
 set plain {}
 set cleared {}
 foreach inst [$block getInsts] {

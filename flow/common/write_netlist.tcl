@@ -2,11 +2,10 @@
 # write_netlist.tcl : netlist of a layout for the equivalence check
 # ==============================================================================
 
-# Taps and fill have no function. Ports named in LAYOUT_DROP_PORTS leave the
-# copy, as scan outputs do, which the RTL only ties low.
-
 read_db $::env(LAYOUT_ODB)
 
+# Ports in LAYOUT_DROP_PORTS are removed, since the RTL only ties the scan
+# outputs low.
 set block [ord::get_db_block]
 foreach pattern $::env(LAYOUT_DROP_PORTS) {
     foreach bterm [$block getBTerms] {

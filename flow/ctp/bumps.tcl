@@ -2,15 +2,9 @@
 # bumps.tcl : supply bumps as block pins and drop feed points
 # =============================================================================
 
-# Each rail has a bump every 50 um in x and y, in rows 25 um above and below
-# the die's centre line. The VSS array sits half a pitch east of the VDD
-# array. A bump's pad covers 16 um and lands on the M9 straps of its net
-# under that square. Each such landing becomes a supply pin of the block, and
-# a feed point of the drop analysis at three heights.
-
 source [file join [file dirname [info script]] grid.tcl]
 
-# The flow sources this file inside a procedure
+# The flow sources this file inside a procedure.
 global bump_pitch pad_size feed_step die_width die_height
 
 set bump_pitch 50.0
@@ -24,7 +18,7 @@ set die_height [to_microns [$die dy]]
 set centre_x   [expr { $die_width / 2.0 }]
 set centre_y   [expr { $die_height / 2.0 }]
 
-# Positions of one array, from its origin outward, kept a half pad inside
+# Bump sites inside the die
 proc bump_sites { origin_x origin_y } {
   global bump_pitch pad_size die_width die_height
   set sites {}
@@ -44,7 +38,7 @@ proc bump_sites { origin_x origin_y } {
   return $sites
 }
 
-# M9 straps of a net as {x_min x_max y_min y_max} in um
+# M9 straps of a net
 proc top_straps { net_name } {
   set straps {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -59,6 +53,8 @@ proc top_straps { net_name } {
   return $straps
 }
 
+# Each pad landing on an M9 strap becomes a supply pin of the block and three
+# feed points of the drop analysis.
 proc feed_points { net_name sites } {
   global pad_size feed_step
   set block  [ord::get_db_block]
@@ -83,7 +79,7 @@ proc feed_points { net_name sites } {
         continue
       }
 
-      # Landing of the pad on this strap
+      # Pad landing on strap
       set pin_bottom [expr { max($y_min, $y - $pad_size / 2) }]
       set pin_top    [expr { min($y_max, $y + $pad_size / 2) }]
       set bpin [odb::dbBPin_create $bterm]
@@ -107,6 +103,8 @@ proc feed_points { net_name sites } {
   return $points
 }
 
+# Bump rows lie half a pitch off the centre line, and the VSS array sits half
+# a pitch east of the VDD array.
 set row_y     [expr { $centre_y - $bump_pitch / 2 }]
 set vdd_sites [bump_sites $centre_x $row_y]
 set vss_sites [bump_sites [expr { $centre_x + $bump_pitch / 2 }] $row_y]

@@ -12,7 +12,7 @@ proc to_dbu { microns } {
   return [expr { int(round($microns * [[ord::get_db_block] getDbUnitsPerMicron])) }]
 }
 
-# A buffer at x y (um), its input on one net and its output on a new one
+# Place a clock buffer
 proc clock_buffer { name cell input x y } {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -36,8 +36,7 @@ proc iterm_centre { iterm } {
                [to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
 }
 
-# A point inside the core and clear of every macro, moved east of one that
-# covers it
+# Free point clear of macros
 proc free_point { x y } {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -61,7 +60,7 @@ proc free_point { x y } {
 # Macro clock pins
 # -----------------------------------------------------------------------------
 
-# Takes a macro clock pin off its net and keeps the net's name for later
+# Detach a macro clock pin
 proc detach_clock_pin { inst pin_name } {
   set iterm [$inst findITerm $pin_name]
   set net   [$iterm getNet]
@@ -89,10 +88,7 @@ proc detached_pins { pin_name master_pattern } {
 # Trunk to the tiles
 # -----------------------------------------------------------------------------
 
-# Balanced binary trunk over pins in a row: a buffer at the middle of each
-# half drives the two halves of that half, down to pairs of pins, which the
-# last buffer drives directly. Every branch has the same cells and lengths,
-# so the pins are reached together.
+# Balanced binary trunk
 proc trunk_branch { name net pins y cell } {
   if { [llength $pins] <= 2 } {
     foreach iterm $pins {
@@ -124,7 +120,7 @@ proc compare_iterm_x { a b } {
   return [expr { [lindex [iterm_centre $a] 0] < [lindex [iterm_centre $b] 0] ? -1 : 1 }]
 }
 
-# Repeaters at the given points, one after the other; returns the last net
+# Repeater chain through points
 proc repeater_chain { name net points cell } {
   set index 0
   foreach point $points {
@@ -142,9 +138,7 @@ proc port_clock_net { port_name } {
   return [[[ord::get_db_block] findBTerm $port_name] getNet]
 }
 
-# A root buffer beside a clock port, which takes over the port's loads, the
-# top of the register tree. Returns the root net, the names of those load
-# pins and the root's place.
+# Root buffer beside a port
 proc root_buffer { port_name name cell } {
   set block [ord::get_db_block]
   set port_net [port_clock_net $port_name]
@@ -164,7 +158,7 @@ proc root_buffer { port_name name cell } {
   return [list $root $loads $x $y]
 }
 
-# True where a clock net is reached from the port through buffers alone
+# Ungated path from the port
 proc ungated_clock_net { net port_name } {
   for { set depth 0 } { $depth < 64 } { incr depth } {
     foreach bterm [$net getBTerms] {
@@ -188,8 +182,7 @@ proc ungated_clock_net { net port_name } {
   return 0
 }
 
-# Leaf net of a port's register tree whose driver stands nearest a point: a
-# net driven by a buffer that clocks flops, reached from the port without a gate
+# Nearest ungated leaf net
 proc nearest_leaf_net { port_name x y } {
   set block [ord::get_db_block]
   set best  NULL
@@ -226,9 +219,7 @@ proc nearest_leaf_net { port_name x y } {
   return $best
 }
 
-# A leaf buffer of its own beside a macro clock pin, beside the leaf buffer
-# nearest to it and fed from that buffer's input, so that the pin is clocked
-# like the registers around it. Returns the new buffer's output net.
+# Macro clock pin leaf
 proc hang_on_leaf { name port_name iterm } {
   lassign [iterm_centre $iterm] x y
   set leaf [nearest_leaf_net $port_name $x $y]
@@ -250,7 +241,7 @@ proc hang_on_leaf { name port_name iterm } {
 # Arrivals
 # -----------------------------------------------------------------------------
 
-# Mean late clock arrival at pins, in the session's time unit
+# Mean late clock arrival
 proc mean_arrival { pins } {
   set total 0.0
   foreach pin $pins {
@@ -282,9 +273,7 @@ proc macro_clock_pins { pattern pin_name } {
   return $pins
 }
 
-# Insertion of a hardened block from its slow timing view: the mean of the
-# least and largest clock tree path of a rising edge at one clock pin, at the
-# given input slew, in the view's time unit
+# Insertion from the slow view
 proc view_insertion { liberty pin_name slew } {
   set channel [open $liberty]
   set text [read $channel]
@@ -315,7 +304,7 @@ proc view_insertion { liberty pin_name slew } {
   return [expr { ([lindex $found 0] + [lindex $found 1]) / 2.0 }]
 }
 
-# Linear between the two nearest points of a one-dimensional table
+# Linear table interpolation
 proc table_value { index values at } {
   set last [expr { [llength $index] - 1 }]
   for { set i 0 } { $i < $last } { incr i } {
@@ -332,7 +321,7 @@ proc table_value { index values at } {
   return [expr { $y0 + $part * ($y1 - $y0) }]
 }
 
-# Mean late slew of a rising edge at pins
+# Mean late rising slew
 proc mean_slew { pins } {
   set total 0.0
   foreach pin $pins {
@@ -341,9 +330,8 @@ proc mean_slew { pins } {
   return [expr { $total / [llength $pins] }]
 }
 
-# Buffers in front of load pins until their mean arrival reaches a target,
-# each placed at the given point. A buffer that overshoots by more than the
-# arrival fell short is taken out again. Returns the count kept.
+# Pads loads toward a target arrival. A buffer that overshoots by more than
+# the shortfall is taken out again.
 proc pad_to { name loads sinks target cell point } {
   set count 0
   set now   [mean_arrival $sinks]

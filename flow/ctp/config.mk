@@ -23,7 +23,7 @@ export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                               $(TILE_VIEWS)/ctp_tile.lef
 export ADDITIONAL_LIBS      = $(SRAM_LIB) $(TILE_VIEWS)/ctp_tile_ss.lib
 
-# The SRAM has a typical view only, so both corners read it
+# The SRAM has a typical view only, so both corners read it.
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/ctp_tile_ss.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/ctp_tile_ff.lib
 
@@ -31,7 +31,7 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/ctp_tile_ff.lib
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The outline follows from the macro sizes and these gaps (um)
+# Outline gaps (um)
 export PRE_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
 export CTP_TILE_CHANNEL    = 5.0
 export CTP_SRAM_CHANNEL    = 14.0
@@ -40,8 +40,8 @@ export CTP_SOUTH_STRIP     = 6.48
 export CTP_NORTH_STRIP     = 10.8
 export CTP_DIE_MARGIN      = 2.16
 
-# Macros and pins are placed by script; rows stop 2.7 um from a macro, so
-# the 5 um channels between tiles hold no cells
+# Rows stop 2.7 um from a macro, so the 5 um channels between tiles hold no
+# cells.
 export MACRO_PLACEMENT_TCL  = $(TOP_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X    = 2.7
@@ -59,7 +59,7 @@ export CTP_POWER_SOURCES = $(WORK_HOME)/power_sources.toml
 # Routing layers
 # -----------------------------------------------------------------------------
 
-# Signals up to M7, over the tiles on M6 and M7; M8 and M9 carry the mesh
+# Signal layers below the mesh
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -70,62 +70,58 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY         = 0.60
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/place_repair.tcl
 
-# Chains are stitched by location, and none ends on a synchronizer
+# Scan stitching after placement
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 
-# Clock wires are estimated at M5's resistance, and the mesh layers get theirs
+# Wire resistance estimates
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/wire_rc.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# The SRAMs' and tiles' clock pins come off before the tree is built. After
-# it, trunks reach the tiles' pins at the planned arrival, the SRAMs hang on
-# the register tree, and the register tree waits for the tiles' registers.
+# Macro clock pins and trunks
 export PRE_CTS_TCL          = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL         = $(TOP_DIR)/post_cts.tcl
 export CTP_SDC              = $(SDC_FILE)
 export CTP_TILE_VIEW_SLOW   = $(TILE_VIEWS)/ctp_tile_ss.lib
-# The tiles' clock pins are reached at 245 ps at SS, so that a tile's own
-# insertion of up to 350 ps stays within the block's 595 ps
+# The tiles' clock pins are reached at 245 ps at SS, so that a tile's
+# insertion of up to 350 ps stays within the block's 595 ps.
 export CTP_TILE_PIN_ARRIVAL = 245
 
-# LVT buffers of three sizes, clusters of 20 flops within 20 um, and a skew
-# bound of 30 ps on the top's own registers, a third of the block's 100 ps
+# The skew bound of 30 ps on the top's registers is a third of the block's
+# 100 ps.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
     $(CTS_SKEW_OPTION)
 export CLOCK_SKEW_BOUND_PS = 30
 
-# The port budgets follow the built tree, so timing repair runs in the hook
+# The port budgets follow the built tree, so timing repair runs in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is repaired to zero at both corners, on the 5 ps of extra hold
-# uncertainty that the flow's constraints add. With any margin of zero or
-# more the repair also pads paths that already meet hold narrowly, which cost
-# 1,800 buffers at each repair in the crowded south strip. A margin just
-# under zero leaves those paths alone.
+# Hold is repaired to zero on the 5 ps of extra uncertainty in the flow's
+# constraints. A margin of zero or more also pads paths that barely meet
+# hold, which cost 1,800 buffers a repair in the crowded south strip, so the
+# margin is just under zero.
 export HOLD_SLACK_MARGIN = -0.01
 
 # -----------------------------------------------------------------------------
 # Routing and GDS
 # -----------------------------------------------------------------------------
 
-# Timing is repaired on the global routes in a hook of the top's own, in
-# place of the flow's repair
+# Own repair after global routing
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/global_route.tcl
 
-# Antennas are repaired after global and after detailed routing
+# Antenna repair
 export SKIP_ANTENNA_REPAIR          = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# The tiles' layout is merged into the top's GDS; the SRAMs have none
+# Tile GDS, empty SRAMs
 export ADDITIONAL_GDS  = $(TILE_VIEWS)/results/asap7/ctp_tile/base/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram7_64x256
 
-# Eight threads, as the machine is shared
+# Thread count
 export NUM_CORES = 8

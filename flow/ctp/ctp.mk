@@ -8,7 +8,7 @@ TOP_NETLIST := build/synth/ctp.v
 TOP_RESULTS := build/top/results/asap7/ctp/base
 TOP_REPORTS := build/top/reports/asap7/ctp/base
 
-# The tile's views and layout, which the tile's own make file builds
+# Tile views and layout
 TOP_TILE_LEF   := build/tile/ctp_tile.lef
 TOP_TILE_LIBS  := build/tile/ctp_tile_ss.lib build/tile/ctp_tile_tt.lib build/tile/ctp_tile_ff.lib
 TOP_TILE_GDS   := build/tile/results/asap7/ctp_tile/base/6_final.gds
@@ -22,8 +22,8 @@ ALL_TARGETS += gds-top
 # Content stamps
 # -----------------------------------------------------------------------------
 
-# A stage is redone when the content of an input changes, not its time: each
-# input has a stamp that is rewritten only when its checksum changes.
+# A stamp is rewritten only when its input's checksum changes, so a stage
+# reruns on content, not on time.
 TOP_STAMPS := build/top/stamps
 top_stamps = $(addprefix $(TOP_STAMPS)/,$(addsuffix .sha256,$(1)))
 
@@ -53,32 +53,32 @@ TOP_PLACE_INPUTS := flow/common/scan_stitch.tcl flow/ctp/global_place.tcl flow/c
 
 TOP_CTS_INPUTS := flow/ctp/clock_tree.tcl flow/ctp/pre_cts.tcl flow/ctp/post_cts.tcl
 
-# Floorplan, macros, pins, power grid and bumps
+# Floorplan, macros, pins, grid
 $(TOP_RESULTS)/2_floorplan.odb: $(call top_stamps,$(TOP_FLOORPLAN_INPUTS))
 	$(call layout_start,$(TOP_CONFIG),$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC))
 	$(call layout,$(TOP_CONFIG),do-floorplan)
 
-# Placement, scan chains and setup repair
+# Placement, chains, setup repair
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call top_stamps,$(TOP_PLACE_INPUTS))
 	$(call layout,$(TOP_CONFIG),do-place)
 
-# Clock trees and trunks, then timing repair in the hook
+# Clock trees and repair
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call top_stamps,$(TOP_CTS_INPUTS))
 	$(call layout,$(TOP_CONFIG),do-cts)
 
-# Global routing with repair and antenna diodes
+# Global routing and repair
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call top_stamps,flow/ctp/pre_global_route.tcl flow/ctp/global_route.tcl)
 	$(call layout,$(TOP_CONFIG),do-5_1_grt)
 
-# Detailed routing, antenna repair and filler cells
+# Detailed routing and fill
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(call layout,$(TOP_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Final database, DEF, netlist and the flow's own reports
+# Final database and reports
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v &: $(TOP_RESULTS)/5_route.odb
 	$(call layout,$(TOP_CONFIG),do-finish)
 
-# GDS with the tiles' layout merged in
+# GDS with tiles merged
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(call top_stamps,$(TOP_TILE_GDS))
 	$(call layout,$(TOP_CONFIG),do-gds)
 
@@ -89,8 +89,7 @@ $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/%.def:
 # Supply bumps
 # -----------------------------------------------------------------------------
 
-# The power grid step writes the bump feed points of the sign-off's drop
-# analysis; the committed copy follows the grid
+# Refresh committed feed points
 .PHONY: power-sources-top
 power-sources-top: $(TOP_RESULTS)/2_floorplan.odb
 	cp build/top/power_sources.toml flow/ctp/power_sources.toml
@@ -99,30 +98,29 @@ power-sources-top: $(TOP_RESULTS)/2_floorplan.odb
 # Reports and checks
 # -----------------------------------------------------------------------------
 
-# Slow-corner timing of the placed top in functional mode
+# Placed top timing
 .PHONY: timing-top
 timing-top: build/top/place_timing.rpt
 build/top/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/common/report_timing.tcl
 	$(call layout_report,$<,$(TOP_SDC),$(TOP_MACRO_LIBERTY),$@)
 	@sed -n '/== summary/,/== worst endpoints/p;/== cells/,$$p' $@
 
-# Constraints, supplies and legality of the placed top in every mode. Both
-# modes hold scan_en, and so the tiles' scan_en pins, constant; the tiles'
-# views are written with scan_en free, which covers either value.
+# Both modes hold the tiles' scan_en pins constant, which the tile views
+# cover, so those pins are listed as held on purpose.
 .PHONY: constraints-top
 constraints-top: export CHECK_HELD_PINS = u_tile*/scan_en
 constraints-top: $(TOP_RESULTS)/3_place.odb
 	$(call layout_check,$<,constraints/ctp.func.sdc,$(TOP_MACRO_LIBERTY),build/top/check_func.log)
 	$(call layout_check,$<,constraints/ctp.shift.sdc,$(TOP_MACRO_LIBERTY),build/top/check_shift.log)
 
-# Floorplan and scan targets of the placed top
+# Placed top floorplan targets
 .PHONY: check-top
 check-top: $(TOP_RESULTS)/3_place.def constraints-top
 	python3 flow/check_floorplan.py --level ctp --def $< --config $(TOP_CONFIG) \
 	    --netlist $(TOP_NETLIST) --chains $(TOP_REPORTS)/scan_chains.txt \
 	    --lef build/tile/ctp_tile.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
-# Constraints by the sign-off command, on the synthesized netlist
+# Early sign-off on synthesis
 .PHONY: early-top
 early-top: $(TOP_NETLIST)
 	signoff run signoff/ctp.toml --early $<
@@ -131,14 +129,14 @@ early-top: $(TOP_NETLIST)
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The whole sign-off of the top, after the tile's own run. It takes long and
-# much memory: one whole run on the machine at a time.
+# The top's sign-off needs the tile's run first and much memory, so only one
+# such run may go at a time.
 .PHONY: signoff-top
 signoff-top: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_NETLIST)
 	signoff run signoff/ctp.toml > build/top/signoff.log 2>&1; \
 	    status=$$?; tail -50 build/top/signoff.log; exit $$status
 
-# Timing and electrical checks alone, between layouts
+# Timing and electrical only
 .PHONY: signoff-timing-top
 signoff-timing-top: $(TOP_RESULTS)/6_final.def $(TOP_NETLIST)
 	signoff run signoff/ctp.toml --only slack,electrical --out build/top/signoff_timing \
@@ -148,7 +146,7 @@ signoff-timing-top: $(TOP_RESULTS)/6_final.def $(TOP_NETLIST)
 # Pictures
 # -----------------------------------------------------------------------------
 
-# The top without the M8 and M9 mesh, for the run records
+# Pictures without the mesh
 TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef build/tile/ctp_tile.lef
@@ -161,7 +159,7 @@ build/top/ctp_place.png: $(TOP_RESULTS)/3_place.def flow/ctp/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$(CURDIR)/$@ IMAGE_LEFS="$(TOP_PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -no_init -gui -exit flow/ctp/image.tcl > build/top/picture.log 2>&1
 
-# The routed top at half the detail, small enough for the run records
+# Routed top at lower resolution
 build/top/ctp_route.png: $(TOP_RESULTS)/6_final.def flow/ctp/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$(CURDIR)/$@ IMAGE_LEFS="$(TOP_PICTURE_LEFS)" IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -no_init -gui -exit flow/ctp/image.tcl > build/top/picture_route.log 2>&1

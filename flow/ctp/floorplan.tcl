@@ -2,9 +2,6 @@
 # floorplan.tcl : top outline from the tile and SRAM sizes
 # =============================================================================
 
-# Runs ahead of initialize_floorplan and hands the derived outline to it as
-# DIE_AREA and CORE_AREA.
-
 source [file join [file dirname [info script]] grid.tcl]
 
 lassign [macro_grid] step_x step_y
@@ -32,25 +29,25 @@ set sram_height  [to_microns [$sram_master getHeight]]
 # Outline
 # -----------------------------------------------------------------------------
 
-# Tile row, west to east, with the channel rounded up to the grid
+# Tile row on the grid
 set tile_pitch     [snap_up [expr { $tile_width + $::env(CTP_TILE_CHANNEL) }] $step_x]
 set tile_row_width [expr { 7 * $tile_pitch + $tile_width }]
 
-# End column: two SRAMs stacked, pins facing the row across a channel
+# SRAM end columns
 set column_width   [snap_up [expr { $sram_width + $::env(CTP_SRAM_CHANNEL) }] $step_x]
 set stack_height   [expr { [snap_up [expr { $sram_height + $::env(CTP_SRAM_GAP) }] $step_y] + $sram_height }]
 
-# Strips under and over the row. Where the SRAM stack is the taller, the
-# north strip takes the extra height.
+# The north strip takes any extra height of the SRAM stack.
 set row_height     [expr { $::env(CTP_SOUTH_STRIP) + $tile_height + $::env(CTP_NORTH_STRIP) }]
 set core_width     [snap_up [expr { $tile_row_width + 2 * $column_width }] $step_x]
 set core_height    [snap_up [expr { max($row_height, $stack_height) }] $step_y]
 
-# A step of the y grid is also a whole number of x steps
+# A step of the y grid is also a whole number of x steps.
 set margin         [snap_up $::env(CTP_DIE_MARGIN) $step_y]
 set die_width      [expr { $core_width + 2 * $margin }]
 set die_height     [expr { $core_height + 2 * $margin }]
 
+# Outline for initialize_floorplan
 set ::env(CORE_AREA) [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
 set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
 

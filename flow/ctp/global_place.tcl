@@ -4,9 +4,9 @@
 
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
-# A synchronizer's first stage must feed its second stage and nothing else,
-# so no chain may end on one at a scan output port. Such a last flop trades
-# places with the flop before it, which stays a scan flop of the same clock.
+# A synchronizer's first stage must feed its second stage alone, so no chain
+# may end on one at a scan output. Such a last flop trades places with the
+# flop before it.
 
 set block [ord::get_db_block]
 
@@ -42,7 +42,7 @@ foreach bterm [$block getBTerms] {
         error "scan ends: [$last getName] ends a chain behind [$before getName], which cannot take its place"
     }
 
-    # feed -> before -> last -> port becomes feed -> last -> before -> port
+    # Swap the last two flops
     [$before findITerm SI] disconnect
     [$last findITerm SI] disconnect
     [$port_buffer findITerm A] disconnect
@@ -52,7 +52,7 @@ foreach bterm [$block getBTerms] {
     lappend swapped [$last getName] [$before getName]
 }
 
-# The chain record follows the new order
+# Update the chain record
 if {[llength $swapped]} {
     set path $::env(REPORTS_DIR)/scan_chains.txt
     set channel [open $path]

@@ -2,11 +2,10 @@
 # global_route.tcl : timing repair on the global routes
 # =============================================================================
 
-# The flow's own repair at this step is skipped (SKIP_INCREMENTAL_REPAIR):
-# besides slew and load, its design repair buffers every net into or over
-# the tiles against switching neighbours, which no limit asks for. On the
-# first routes that was 12,600 buffers, and global routing then overflowed.
-# Setup and hold are repaired here on the routes' parasitics instead.
+# The flow's repair at this step is skipped, because its design repair also
+# buffered every net into or over the tiles against switching neighbours.
+# That was 12,600 buffers on the first routes, and global routing then
+# overflowed. Setup and hold are repaired here instead.
 
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
@@ -15,7 +14,7 @@ repair_timing_helper
 detailed_placement
 
 # The hold buffers go where the routes are densest, so all nets are routed
-# again, and the few paths that the new routes slow down are repaired on them
+# again and the few paths that the new routes slow down are repaired on them.
 global_route -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 

@@ -36,9 +36,9 @@ proc find_site { name } {
   utl::error FLW 900 "No site named $name."
 }
 
-# Macro grid in um, as {x y}. It keeps the site columns, the rail pairs and
-# the pin tracks of M4 and M5 in step, so that tile pins land on the top's
-# tracks and the rows beside a macro stay whole.
+# The macro grid keeps site columns, rail pairs and the M4 and M5 pin tracks
+# in step, so tile pins land on the top's tracks and rows beside a macro
+# stay whole.
 proc macro_grid { } {
   set tech [[ord::get_db] getTech]
   set site [find_site $::env(PLACE_SITE)]
@@ -47,7 +47,7 @@ proc macro_grid { } {
   return [list [to_microns $step_x] [to_microns $step_y]]
 }
 
-# Block instances of a master name pattern, sorted by instance name
+# Macros by master, sorted
 proc macros_of { pattern } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -2,9 +2,6 @@
 # image.tcl : layout picture of the top from its DEF
 # =============================================================================
 
-# Reads the LEFs in IMAGE_LEFS and the DEF in IMAGE_DEF, and writes the whole
-# die to IMAGE_PNG. Needs the GUI build, run offscreen.
-
 foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
 }
@@ -16,7 +13,7 @@ set die   [$block getDieArea]
 set area  [list [expr { double([$die xMin]) / $dbu }] [expr { double([$die yMin]) / $dbu }] \
                 [expr { double([$die xMax]) / $dbu }] [expr { double([$die yMax]) / $dbu }]]
 
-# Cells, macros and pins; the M8 and M9 mesh would hide everything below
+# Hide the supply mesh
 gui::set_display_controls "Layers/*" visible false
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   gui::set_display_controls "Layers/$layer" visible true
@@ -24,9 +21,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
-# Microns a pixel, 0.2 unless IMAGE_RESOLUTION says otherwise
+# Resolution in um per pixel
 set resolution 0.2
 if { [info exists ::env(IMAGE_RESOLUTION)] } {
   set resolution $::env(IMAGE_RESOLUTION)
 }
+# save_image needs the GUI build, run offscreen.
 save_image -area $area -resolution $resolution $::env(IMAGE_PNG)

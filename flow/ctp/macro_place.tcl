@@ -16,7 +16,7 @@ set core_bottom [to_microns [$core yMin]]
 # Tile row
 # -----------------------------------------------------------------------------
 
-# u_tile0 is the west end; the ring and the exchange run west to east
+# u_tile0 at the west end
 set tiles        [macros_of "ctp_tile*"]
 set tile_master  [[lindex $tiles 0] getMaster]
 set tile_width   [to_microns [$tile_master getWidth]]
@@ -43,9 +43,8 @@ foreach inst $tiles {
 # SRAM end columns
 # -----------------------------------------------------------------------------
 
-# Two macros stacked at each end, centred on the core's height. All their
-# pins are on the left edge, so the west pair is mirrored (MY) to face the row
-# and the east pair stays R0. Bank 0 is the lower macro of each pair.
+# All SRAM pins are on the left edge, so the west pair is mirrored (MY) to
+# face the row. Bank 0 is the lower macro of each pair.
 set core_top     [to_microns [$core yMax]]
 set bank_pitch   [snap_up [expr { $sram_height + $::env(CTP_SRAM_GAP) }] $step_y]
 set stack_height [expr { $bank_pitch + $sram_height }]

@@ -18,12 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # -----------------------------------------------------------------------------
 
-# Rails on M1 and M2 and M5 straps feed the cells of the strips and end
-# columns. The M5 and M6 straps are dense because the rails are thin and the
-# median and sums draw most of the top's current in the north strip. M6 and
-# M7 also carry the current down to the tiles and the SRAMs, and leave most
-# of their tracks to the signals that cross the tiles. M8 and M9 form the
-# mesh under the supply bumps and carry nothing else.
+# The M5 and M6 straps are dense because the rails are thin and the median
+# and sums draw most of the top's current in the north strip. M6 and M7 leave
+# most of their tracks to the signals that cross the tiles.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -34,7 +31,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.24  -pitch 6.48 -offset 2.16
 add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.24  -pitch 6.48 -offset 2.16
 
-# Cut pitches keep the via arrays above M6 within the cut spacing rules
+# Cut pitches keep the via arrays above M6 within the cut spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -46,8 +43,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Tiles
 # -----------------------------------------------------------------------------
 
-# A tile's supply pins are its M5 straps; the M6 straps of the core grid
-# cross them and take vias down.
+# Tiles joined from M6
 set tile_masters {}
 foreach inst [macros_of "ctp_tile*"] {
   lappend tile_masters [[$inst getMaster] getName]
@@ -61,8 +57,8 @@ add_pdn_connect -grid tiles -layers {M5 M6}
 # SRAMs
 # -----------------------------------------------------------------------------
 
-# The SRAM supply pins run east-west on M4 across the macro. M5 straps over
-# each macro pick them up and join the core grid's M6 straps.
+# The SRAM supply pins run on M4, so M5 straps over each macro join them to
+# the M6 straps.
 set sram_masters {}
 foreach inst [macros_of "fakeram*"] {
   lappend sram_masters [[$inst getMaster] getName]

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] grid.tcl]
 
-# The flow sources this file inside a procedure
+# The flow sources this file inside a procedure.
 global die_left die_right die_bottom die_top
 global vertical_layer horizontal_layer vertical_size horizontal_size
 
@@ -20,7 +20,7 @@ set core_right [to_microns [$core xMax]]
 set core_bottom [to_microns [$core yMin]]
 set core_top   [to_microns [$core yMax]]
 
-# South and north pins on M5, west pins on M4, each on a routing track
+# Pin layers and sizes
 set vertical_layer   M5
 set horizontal_layer M4
 set vertical_size    {0.024 0.192}
@@ -78,9 +78,8 @@ set tiles [macros_of "ctp_tile*"]
 # South: tower word under its tile
 # -----------------------------------------------------------------------------
 
-# Tower (row h, ring 3t+r) enters directly below the tile pin that takes it,
-# tw_et bit 8(3h+r)+b of tile t, so the feeder register sits on a straight
-# vertical path.
+# Tower (row h, ring 3t+r) enters directly below tw_et bit 8(3h+r)+b of
+# tile t, so the feeder register sits on a straight vertical path.
 foreach inst $tiles {
   regexp {u_tile(\d+)$} [$inst getName] -> tile
   for { set row 0 } { $row < 2 } { incr row } {
@@ -98,8 +97,7 @@ foreach inst $tiles {
 # South: halo towers at the ends
 # -----------------------------------------------------------------------------
 
-# Ring -1 enters in the west channel beside tile 0, ring 24 in the east
-# channel beside tile 7. Each gets 18 pins about the channel's centre.
+# Halo rings in end channels
 set halo_pitch  0.48
 set west_sram   [to_microns [$core xMin]]
 set east_sram   [to_microns [$core xMax]]
@@ -128,7 +126,7 @@ foreach row {0 1} {
 # South: clock, reset and word control at the middle
 # -----------------------------------------------------------------------------
 
-# The middle of the south edge is the channel between tiles 3 and 4
+# Pins in the middle channel
 set middle [expr { ($core_left + $core_right) / 2.0 }]
 
 place_south clk      $middle
@@ -157,8 +155,7 @@ foreach name $result_pins {
 # West: configuration ring, upper half
 # -----------------------------------------------------------------------------
 
-# From the north corner down: the ring's return, its handshake, then the
-# ring input, which feeds tile 0.
+# Ring pins, top down
 set ring_pins {}
 for { set bit 7 } { $bit >= 0 } { incr bit -1 } {
   lappend ring_pins "ring_dout\[$bit\]"
@@ -179,7 +176,7 @@ foreach name $ring_pins {
 # West: scan, lower half
 # -----------------------------------------------------------------------------
 
-# Each chain's input and output side by side, chain 0 lowest
+# Chain pins in pairs
 set chains [llength [get_ports scan_in*]]
 
 set y [expr { $core_bottom + 1.0 }]

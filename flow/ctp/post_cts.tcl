@@ -9,7 +9,7 @@ set root_cell  BUFx16f_ASAP7_75t_L
 set pad_cell   BUFx4_ASAP7_75t_L
 set tile_view  $::env(CTP_TILE_VIEW_SLOW)
 
-# The trunks run along the south strip, just under the tiles' clock pins
+# Trunks under the tile pins
 set tile_pins  [detached_pins clk "ctp_tile*"]
 set ring_pins  [detached_pins ring_clk "ctp_tile*"]
 set trunk_y    [expr { [lindex [iterm_centre [lindex $tile_pins 0]] 1] - 1.5 }]
@@ -21,12 +21,12 @@ estimate_parasitics -placement
 # Core clock
 # -----------------------------------------------------------------------------
 
-# A root buffer beside the port drives the register tree and the trunk
+# Root buffer and tile trunk
 lassign [root_buffer clk clk_root $root_cell] clock_root register_loads root_x root_y
 build_trunk clk_trunk $clock_root $tile_pins $trunk_y $trunk_cell
 
-# Each SRAM clock pin gets a leaf buffer of its own on the register tree. On
-# a leaf of the tree, its load and wire slowed that leaf's edges to 88.5 ps.
+# Each SRAM clock pin gets its own leaf buffer, because on a shared leaf its
+# load and wire slowed that leaf's edges to 88.5 ps.
 set index 0
 foreach iterm [detached_pins clk "fakeram*"] {
   set net [hang_on_leaf clk_sram_$index clk $iterm]
@@ -43,9 +43,9 @@ set tile_insertion [view_insertion $tile_view clk [mean_slew $tile_sinks]]
 puts [format "Core clock before padding: tile pins %.1f ps, registers %.1f ps" \
   [mean_arrival $tile_sinks] [mean_arrival $register_sinks]]
 
-# The tiles' pins are padded to the planned arrival, and the top's registers
-# to the tiles' registers, which the tile's own insertion puts later still.
-# Where the register tree alone is later, the trunk waits for it.
+# The tile pins are padded to the planned arrival and the top's registers to
+# the tiles' registers, which the tile insertion puts later still. Where the
+# register tree alone is later, the trunk waits for it.
 set trunk_pads [pad_to clk_trunk_pad {clk_trunk/A} $tile_sinks $::env(CTP_TILE_PIN_ARRIVAL) \
   $pad_cell [list $root_x $trunk_y]]
 set register_pads [pad_to clk_register_pad $register_loads $register_sinks \
@@ -60,9 +60,7 @@ puts [format "Core clock: tile pins %.1f ps after %d trunk pads, tile insertion 
 # Ring clock
 # -----------------------------------------------------------------------------
 
-# The port is on the west edge. Two repeaters bring the clock down the
-# channel beside the SRAM column and along the south strip to the middle of
-# the row, where its trunk starts like the core clock's.
+# Ring feed from west port
 lassign [root_buffer ring_clk ring_root $root_cell] ring_root ring_loads ring_x ring_root_y
 
 set ring_xs     [lmap iterm $ring_pins { lindex [iterm_centre $iterm] 0 }]
@@ -80,11 +78,10 @@ set ring_insertion      [view_insertion $tile_view ring_clk [mean_slew $ring_til
 puts [format "Ring clock before padding: tile pins %.1f ps, registers %.1f ps" \
   [mean_arrival $ring_tile_sinks] [mean_arrival $ring_register_sinks]]
 
-# The ring clock has no planned arrival: the earlier side waits for the
-# other, but the tiles' registers are kept 20 ps ahead of the top's. At
-# 20 ns the ring has no setup to lose, while the ring inputs of tile 0 come
-# straight from the port, and their hold at FF read 3.5 ps short with the
-# two sides even at SS.
+# The ring clock has no planned arrival, so the earlier side waits for the
+# other, but the tiles' registers are kept 20 ps ahead of the top's. The
+# ring has setup to spare at 20 ns, while tile 0's ring inputs come straight
+# from the port and missed hold at FF by 3.5 ps with both sides even.
 set ring_lead 20.0
 set ring_register_pads [pad_to ring_register_pad $ring_loads $ring_register_sinks \
   [expr { [mean_arrival $ring_tile_sinks] + $ring_insertion + $ring_lead }] $pad_cell [list $ring_x $ring_root_y]]
@@ -98,7 +95,7 @@ puts [format "Ring clock: tile pins %.1f ps after %d trunk pads, tile insertion 
 # Keep the trunks
 # -----------------------------------------------------------------------------
 
-# Repair would else size or remove the hand-placed cells
+# Repair would otherwise resize or remove the hand-placed cells.
 foreach inst [[ord::get_db_block] getInsts] {
   if { [regexp {^(clk|ring)_(root|trunk|feed|register_pad|sram)} [$inst getName]] } {
     set_dont_touch [get_cells [$inst getName]]
@@ -115,7 +112,7 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 
 # The port budgets count from the registers' mean clock arrival, which only
-# the built tree gives, so the constraints are read again before repair
+# the built tree gives, so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(CTP_SDC)
 estimate_parasitics -placement

@@ -2,12 +2,11 @@
 # pre_cts.tcl : macro clock pins detached before the tree
 # =============================================================================
 
-# The tree builder would put the SRAMs and the tiles on a macro tree of their
-# own, balanced apart from the registers that they exchange data with. The
-# tiles get trunks of their own after the tree, and the SRAMs hang on the
-# register tree.
-
 source [file join [file dirname [info script]] clock_tree.tcl]
+
+# The tree builder would balance the SRAMs and tiles on a macro tree apart
+# from the registers they exchange data with. The tiles get trunks after the
+# tree instead, and the SRAMs hang on the register tree.
 
 set ::detached_clock_pins {}
 

@@ -9,6 +9,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # The platform leaves the mesh layers without resistance, which stops the
-# drop analysis of the final report
+# drop analysis of the final report.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

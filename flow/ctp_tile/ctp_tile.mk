@@ -14,7 +14,7 @@ TILE_LEF     := build/tile/ctp_tile.lef
 
 ALL_TARGETS += gds-tile tile-views
 
-# The layout of the tile runs on four threads, as the machine is shared
+# Tile layout threads
 build/tile/%: THREADS = 4
 
 # ------------------------------------------------------------------------------
@@ -46,19 +46,19 @@ route-tile: $(TILE_RESULTS)/5_route.odb
 final-tile: $(TILE_RESULTS)/6_final.odb
 gds-tile: $(TILE_RESULTS)/6_final.gds
 
-# Clock tree, with timing repair in its hook
+# Clock tree and repair
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_CTS_INPUTS)
 	$(call layout,$(TILE_CONFIG),do-cts)
 
-# Global routing with repair and antenna diodes
+# Global routing and repair
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
 	$(call layout,$(TILE_CONFIG),do-5_1_grt)
 
-# Detailed routing, antenna repair and filler cells
+# Detailed routing and fill
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
 	$(call layout,$(TILE_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Final database, DEF, netlist and parasitics
+# Final database and netlist
 $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v &: $(TILE_RESULTS)/5_route.odb
 	$(call layout,$(TILE_CONFIG),do-finish)
 
@@ -68,7 +68,7 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.def
 $(TILE_RESULTS)/%.def: $(TILE_RESULTS)/%.odb
 	$(call layout_def,$<,$@)
 
-# Slow-corner timing of the placed tile in functional mode
+# Placed tile timing
 .PHONY: timing-tile
 timing-tile: build/tile/place_timing.rpt
 build/tile/place_timing.rpt: $(TILE_RESULTS)/3_place.odb flow/common/report_timing.tcl
@@ -79,7 +79,7 @@ build/tile/place_timing.rpt: $(TILE_RESULTS)/3_place.odb flow/common/report_timi
 # Views for the top
 # ------------------------------------------------------------------------------
 
-# Abstract and one timing view a corner, from the routed tile
+# Abstract and timing views
 .PHONY: tile-views views
 tile-views: $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF)
 views: tile-views
@@ -99,32 +99,32 @@ $(TILE_VIEW_FF): $(TILE_VIEW_INPUTS)
 # Checks
 # ------------------------------------------------------------------------------
 
-# The placed netlist against the RTL, in functional mode
+# Placed netlist against RTL
 .PHONY: eq-tile
 eq-tile: $(TILE_RESULTS)/3_place.odb build/synth/ctp_tile.v
 	@mkdir -p build/eq
 	$(call layout_netlist,$<,build/eq/ctp_tile_place.v,scan_out*)
 	$(call equivalence,ctp_tile,build/eq/ctp_tile,$(TILE_RTL),build/eq/ctp_tile_place.v,clk ring_clk,scan_en: 0,scan_out)
 
-# Constraints, supplies and legality of the placed tile in every mode
+# Constraints, supplies and legality
 .PHONY: constraints-tile
 constraints-tile: $(TILE_RESULTS)/3_place.odb
 	$(call layout_check,$<,constraints/ctp_tile.func.sdc,,build/tile/check_func.log)
 	$(call layout_check,$<,constraints/ctp_tile.shift.sdc,,build/tile/check_shift.log)
 
-# Floorplan and scan targets of the placed tile
+# Placed tile floorplan targets
 .PHONY: check-tile
 check-tile: $(TILE_RESULTS)/3_place.def constraints-tile
 	python3 flow/check_floorplan.py --level ctp_tile --def $< --config $(TILE_CONFIG) \
 	    --netlist build/synth/ctp_tile.v --chains $(TILE_REPORTS)/scan_chains.txt
 
-# Picture of the placed tile for the run record
+# Placed tile picture
 RUN_DATE ?= $(shell date +%F)
 .PHONY: picture-tile
 picture-tile: $(TILE_RESULTS)/3_place.def flow/common/picture.tcl
 	$(call picture,$<,runs/$(RUN_DATE)-tile-place.png,)
 
-# Constraints and taps before routing, by the sign-off command
+# Early sign-off before routing
 .PHONY: early-tile
 early-tile: $(TILE_RESULTS)/3_place.def
 	signoff run signoff/ctp_tile.toml --early $<
@@ -133,7 +133,7 @@ early-tile: $(TILE_RESULTS)/3_place.def
 # Routed tile
 # ------------------------------------------------------------------------------
 
-# Timing and clock tree of the routed tile in each mode at both corners
+# Routed timing reports
 TILE_FUNC_SDC  := constraints/ctp_tile.func.sdc
 TILE_SHIFT_SDC := constraints/ctp_tile.shift.sdc
 TILE_ROUTED_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,build/tile/route_timing_$(mode)_$(corner).rpt))
@@ -148,13 +148,13 @@ build/tile/route_timing_func_%.rpt: $(TILE_RESULTS)/6_final.odb flow/common/repo
 build/tile/route_timing_shift_%.rpt: $(TILE_RESULTS)/6_final.odb flow/common/report_routed.tcl $(TILE_SHIFT_SDC)
 	$(call layout_report_routed,$<,$(TILE_SHIFT_SDC),$*,,$@)
 
-# Picture of the routed tile for the run record, cut to 32 colours to stay small
+# Routed picture in 32 colours
 .PHONY: picture-route-tile
 picture-route-tile: $(TILE_RESULTS)/6_final.def flow/common/picture.tcl
 	$(call picture,$<,runs/$(RUN_DATE)-tile-route.png,)
 	convert runs/$(RUN_DATE)-tile-route.png -colors 32 runs/$(RUN_DATE)-tile-route.png
 
-# The whole sign-off of the tile, on four cores
+# Tile sign-off
 .PHONY: signoff-tile
 signoff-tile: build/synth/ctp_tile.v $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds
 	signoff run signoff/ctp_tile.toml -j 4

@@ -2,13 +2,6 @@
 # floorplan.tcl : tile outline from its final cell area
 # ==============================================================================
 
-# The outline is frozen with the RTL: the core holds the final layout's cell
-# area, recorded in TILE_FINAL_CELL_AREA, at the tile's utilization. The
-# synthesized cells, each flop counted at the size of its scan twin, are
-# still summed and printed for comparison. The tile stands taller than wide,
-# so that eight of them in a row with the SRAM columns at the ends keep the
-# block's outline long and low.
-
 set db        [ord::get_db]
 set block     [ord::get_db_block]
 set micron    [[$db getTech] getDbUnitsPerMicron]
@@ -44,6 +37,8 @@ foreach inst [$block getInsts] {
 # Outline
 # ------------------------------------------------------------------------------
 
+# The outline is frozen with the RTL at the recorded final cell area. The
+# synthesized area with scan above is only printed for comparison.
 set final_area $::env(TILE_FINAL_CELL_AREA)
 set core_area  [expr {$final_area / $utilization}]
 set rows  [expr {int(round(sqrt($core_area * $aspect) / $site_h))}]

@@ -12,8 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Grid
 # ------------------------------------------------------------------------------
 
-# Rails on M1 and M2 along every row; upright M5 straps in VDD and VSS pairs,
-# which are the tile's supply pins and which the top joins from M6
+# M5 straps are supply pins
 define_pdn_grid -name tile -voltage_domains CORE -pins M5
 
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -2,11 +2,6 @@
 # pins.tcl : tile pins by interface and edge
 # ==============================================================================
 
-# Words enter on the south edge and results leave on the north, on M5 between
-# the supply straps. The exchange and ring pins sit on M4 at the west and east
-# edges, each east pin at the height of its west partner, so that abutted
-# tiles join by straight wires across the channel.
-
 set block  [ord::get_db_block]
 set micron [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set die    [$block getDieArea]
@@ -19,7 +14,7 @@ set core_y [expr {double([$core yMin]) / $micron}]
 set core_w [expr {double([$core dx]) / $micron}]
 set core_h [expr {double([$core dy]) / $micron}]
 
-# Track grids of the pin layers, as the platform's tracks give them
+# Platform pin track grids
 set m4_offset 0.012
 set m4_pitch  0.048
 set m5_offset 0.012
@@ -29,7 +24,7 @@ set m5_pitch  0.048
 # Port lists
 # ------------------------------------------------------------------------------
 
-# Ports of a pattern in bit order
+# Ports in bit order
 proc tile_ports {pattern} {
     set found {}
     foreach port [get_ports $pattern] {
@@ -62,7 +57,7 @@ set north [concat \
     [tile_group {rho*}] \
     [tile_group {cl_valid cl_data*}]]
 
-# West pins in partner pairs, exchange first, then the ring
+# West pins in partner pairs
 set west_in  [tile_group {ex_w_in*}]
 set west_out [tile_group {ex_w_out*}]
 set west {}
@@ -71,7 +66,7 @@ foreach in_port $west_in out_port $west_out {
 }
 lappend west {*}[tile_group {ring_din*}]
 
-# East partner of each west pin
+# East partner names
 proc tile_partner {name} {
     string map {ex_w_in ex_e_out ex_w_out ex_e_in ring_din ring_dout} $name
 }
@@ -80,7 +75,7 @@ proc tile_partner {name} {
 # Free M5 tracks on the north and south edges
 # ------------------------------------------------------------------------------
 
-# Tracks within reach of a strap pair are left to the supply
+# Tracks clear of the straps
 set strap_first [expr {$core_x + $::env(STRAP_OFFSET)}]
 set strap_span  [expr {2 * $::env(STRAP_WIDTH) + $::env(STRAP_SPACING)}]
 set clearance   0.2
@@ -103,7 +98,7 @@ proc tile_free_tracks {offset pitch first last strap_first strap_span strap_pitc
 set edge_tracks [tile_free_tracks $m5_offset $m5_pitch [expr {$core_x + 0.5}] [expr {$core_x + $core_w - 0.5}] \
     $strap_first $strap_span $::env(STRAP_PITCH) $clearance]
 
-# Spreads names evenly over the free tracks
+# Even spread over tracks
 proc tile_spread {names tracks} {
     set count [llength $names]
     set slots [llength $tracks]
@@ -130,7 +125,8 @@ foreach {name x} [tile_spread $north $edge_tracks] {
     place_pin -pin_name $name -layer M5 -location [list $x $die_h] -force_to_die_boundary
 }
 
-# West and east pins centred on their edges, on every twentieth track
+# Each east pin sits at the height of its west partner, so that abutted
+# tiles join by straight wires across the channel.
 set side_pitch [expr {20 * $m4_pitch}]
 set side_count [llength $west]
 set side_first [expr {$core_y + $core_h / 2 - ($side_count - 1) * $side_pitch / 2}]

@@ -2,10 +2,8 @@
 # views.tcl : tile abstract and one corner's timing view
 # ==============================================================================
 
-# One corner a session, since with several loaded every view takes the slow
-# clock-to-output. The SDC is read without port drivers, which would else
-# count in every arc of the model. The routed tile is timed on its extracted
-# wires and its built clock tree.
+# Only one corner is loaded, because with several every view takes the slow
+# clock-to-output.
 
 set corner   $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -21,6 +19,7 @@ foreach vt $::env(VIEW_VT) {
 
 read_db $::env(VIEW_ODB)
 
+# Views without port drivers
 set ::timing_views 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)

@@ -2,9 +2,8 @@
 # constraints.tcl : one mode's constraints as read on the routed level
 # ==============================================================================
 
-# The mode's SDC reads the clock tree to find the register at the mean clock
-# arrival, which sets its port budgets. Written out from the routed level,
-# each budget names that register, and the file stands alone.
+# The SDC finds the register at the mean clock arrival on the built tree, so
+# the written file names that register in each budget and stands alone.
 
 foreach file $::env(SDC_LIBERTY) {
     read_liberty $file

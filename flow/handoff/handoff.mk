@@ -2,11 +2,6 @@
 # handoff.mk : hand-off views of the tile and the block
 # ==============================================================================
 
-# The hand-off takes the layouts as they were signed off and starts no layout
-# step of its own, since a layout made again would not be the signed-off one.
-# make signoff builds them. Each level's folder is written afresh, and its
-# manifest comes last, once every view is in place.
-
 HANDOFF         := build/handoff
 HANDOFF_LOGS    := $(HANDOFF)/logs
 HANDOFF_CORNERS := ss tt ff
@@ -16,14 +11,16 @@ HANDOFF_TOP  := $(HANDOFF)/ctp
 
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
+# The hand-off never starts a layout step, since a layout made again would
+# not be the signed-off one.
 .PHONY: handoff handoff-tile handoff-top handoff-check clean-handoff
 handoff: handoff-check
 	@$(MAKE) --no-print-directory check-block-models
 
-# $(call handoff_upper,CORNER): ss, tt or ff as the cell libraries name it
+# $(call handoff_upper,CORNER)
 handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
-# $(call handoff_need,FILES): every input is there, or the make fails
+# $(call handoff_need,FILES)
 handoff_need = for file in $(1); do test -s $$file || \
     { echo "handoff: $$file is missing; make signoff builds the signed-off layouts"; exit 1; }; done
 
@@ -31,17 +28,16 @@ handoff_need = for file in $(1); do test -s $$file || \
 # Views common to both levels
 # ------------------------------------------------------------------------------
 
-# $(call handoff_layout,LEVEL,RESULTS): final GDS and netlist of the routed level
+# $(call handoff_layout,LEVEL,RESULTS)
 define handoff_layout
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
 endef
 
-# $(call handoff_spef,LEVEL,RESULTS): the sign-off's extraction at each
-# corner. Its export of the layout differs from the flow's DEF only in
-# comment lines and the SPECIAL flag of the supply pins, and any other
-# difference means that the parasitics are of another layout.
+# $(call handoff_spef,LEVEL,RESULTS). Sign-off's DEF differs from the flow's
+# only in comments and the SPECIAL flag of supply pins. Any other difference
+# means that the parasitics are of another layout.
 define handoff_spef
 	@flow=$$(sed -e '/^#/d' -e 's/ + SPECIAL//' $(2)/6_final.def | sha256sum); \
 	    signoff=$$(sed -e '/^#/d' -e 's/ + SPECIAL//' build/signoff/$(1)/layout/final.def | sha256sum); \
@@ -51,18 +47,17 @@ define handoff_spef
 	    $(HANDOFF)/$(1)/$(1)_$(corner).spef && ) true
 endef
 
-# $(call handoff_sdc,LEVEL,MODE,ODB,MACRO_LIBERTY): the mode's constraints as
-# read on the routed level, with the budgets' reference registers named
+# $(call handoff_sdc,LEVEL,MODE,ODB,MACRO_LIBERTY)
 handoff_sdc = echo "constraints $(1) $(2)" && \
     SDC_LIBERTY="$(call cell_liberty,SS) $(4)" SDC_ODB=$(3) SDC_IN=constraints/$(1).$(2).sdc \
     SDC_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc \
     $(call layout_session,flow/handoff/constraints.tcl,$(HANDOFF_LOGS)/$(1).$(2).sdc.log)
 
-# $(call handoff_pins,LEVEL): pin order from the level's abstract
+# $(call handoff_pins,LEVEL)
 handoff_pins = python3 flow/handoff/pin_order.py --lef $(HANDOFF)/$(1)/$(1).lef --macro $(1) \
     --out $(HANDOFF)/$(1)/$(1).pins.csv
 
-# $(call handoff_manifest,LEVEL): name, size and checksum of every view
+# $(call handoff_manifest,LEVEL)
 handoff_manifest = @cd $(HANDOFF)/$(1) && { echo "file,size_bytes,sha256"; \
     for file in $$(ls | grep -v '^manifest\.'); do \
     echo "$$file,$$(stat -c %s $$file),$$(sha256sum $$file | cut -d ' ' -f 1)"; done; } > manifest.csv.new && \
@@ -72,8 +67,7 @@ handoff_manifest = @cd $(HANDOFF)/$(1) && { echo "file,size_bytes,sha256"; \
 # Tile
 # ------------------------------------------------------------------------------
 
-# The tile's abstract and views are those that the top was built and signed
-# off with
+# The tile views are those that the top was built and signed off with.
 TILE_HANDOFF_INPUTS = $(addprefix $(TILE_RESULTS)/,6_final.gds 6_final.v 6_final.def 6_final.odb) \
     $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF) \
     $(foreach corner,SS TT FF,build/signoff/ctp_tile/parasitics/$(corner).spef) \
@@ -98,12 +92,8 @@ TOP_HANDOFF_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.d
     $(foreach corner,SS TT FF,build/signoff/ctp/parasitics/$(corner).spef) \
     build/signoff/ctp/layout/final.def
 
-# The block's timing views are written one corner a session, from the
-# functional constraints without port drivers and with scan_en free, on the
-# routed block with the tiles by their hand-off views and with the sign-off's
-# parasitics that are handed off beside them. The SRAMs have a typical view
-# only, which every corner reads.
-# $(call handoff_top_view,CORNER,LEF)
+# $(call handoff_top_view,CORNER,LEF). The SRAMs have a typical view only,
+# which every corner reads.
 handoff_top_view = echo "timing view ctp $(1)" && \
     VIEW_LIBERTY="$(call cell_liberty,$(call handoff_upper,$(1))) $(SRAM_LIBERTY) $(HANDOFF_TILE)/ctp_tile_$(1).lib" \
     VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_TOP)/ctp_$(1).spef \
@@ -127,8 +117,7 @@ handoff-top: handoff-tile
 # Reading the views back
 # ------------------------------------------------------------------------------
 
-# Each level's abstract and timing views, netlist, parasitics and
-# constraints are read in OpenROAD, and its GDS in KLayout
+# Views and GDS read back
 HANDOFF_LEFS = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach flavour,R L SL,$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(HANDOFF_PLATFORM)/lef/fakeram7_64x256.lef

@@ -32,7 +32,7 @@ def main():
             or abs(box.right - width) > 1e-3 or abs(box.top - height) > 1e-3:
         sys.exit(f"load: {arguments.top} spans {box}, and its abstract {width} x {height} um")
 
-    # A cell without shapes is a hole in the layout unless the kit gives none
+    # A cell without shapes is a hole in the layout unless the kit gives none.
     empty = []
     for cell in layout.each_cell():
         if cell.bbox().empty() and cell.name not in arguments.empty:

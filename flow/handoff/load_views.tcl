@@ -2,10 +2,6 @@
 # load_views.tcl : reads one level's hand-off views back
 # ==============================================================================
 
-# The abstract, the three timing views, the netlist with its parasitics and
-# both modes' constraints are read as an integrator reads them. Any file
-# that fails to read stops the session with an error.
-
 set level  $::env(LOAD_LEVEL)
 set folder $::env(LOAD_FOLDER)
 
@@ -47,7 +43,7 @@ foreach corner {ss tt ff} {
         error "load: $folder/${level}_$corner.lib holds no cell $level"
     }
 
-    # Buses are listed beside their bits, and only the bits are counted
+    # Buses are listed beside their bits, and only the bits are counted.
     set names [lmap pin [get_lib_pins ${level}_$corner/$level/*] { get_name $pin }]
     set buses {}
     foreach name $names {

@@ -129,7 +129,7 @@ def pin_rows(size, shapes):
             "height": y_max - y_min,
         })
 
-    # Supply shapes inside the outline are ordered by x, then y
+    # Area shapes by position
     def position(row):
         if row["edge"] == "area":
             return (EDGES.index("area"), row["x"], row["y"], row["pin"])

@@ -2,9 +2,8 @@
 # views.tcl : block abstract and one corner's timing view
 # ==============================================================================
 
-# One corner a session, since with several loaded every view takes the slow
-# clock-to-output. The routed level is timed on the sign-off's parasitics and
-# its built clock tree, with its macros by their own views.
+# Only one corner is loaded, because with several every view takes the slow
+# clock-to-output.
 
 foreach file $::env(VIEW_LIBERTY) {
     read_liberty $file
@@ -15,8 +14,8 @@ read_db $::env(VIEW_ODB)
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The model is written without port drivers, which would else count in every
-# arc of it, so set_driving_cell does nothing while the SDC is read
+# The model is written without port drivers, which would otherwise count in
+# every arc, so set_driving_cell does nothing while the SDC is read.
 set ::clock_tree_built 1
 rename set_driving_cell view_set_driving_cell
 proc set_driving_cell {args} {}
@@ -24,8 +23,8 @@ read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename view_set_driving_cell set_driving_cell
 
-# Ports held constant in the mode are released, so that the one model covers
-# every value, scan shift included
+# Ports held constant in the mode are released, so that one model covers
+# every value, scan shift included.
 foreach port $::env(VIEW_FREE_PORTS) {
     unset_case_analysis [get_ports $port]
 }
@@ -35,9 +34,9 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# The sign-off's extraction, handed off beside the model. An extraction in
-# this session reads the block's long port nets up to 38 ps slower, so a
-# model written on it disagrees with the handed-off SPEF by as much.
+# The model is written on sign-off's extraction, handed off beside it. An
+# extraction here reads the long port nets up to 38 ps slower, so a model
+# written on it would disagree with the handed-off SPEF by as much.
 read_spef $::env(VIEW_SPEF)
 
 # ------------------------------------------------------------------------------
