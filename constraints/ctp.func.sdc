@@ -2,7 +2,7 @@
 # ctp.func.sdc : block constraints, functional mode
 # ==============================================================================
 
-# Times in ps, capacitance in fF.
+# Units in ps and fF
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -14,8 +14,7 @@ create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
 
-# Functional mode holds scan_en low: the chains shift in shift mode only, and
-# the enable stays at 0 while the block takes crossings
+# Scan enable held low
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
@@ -27,7 +26,7 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have a typical view only, so they carry twice the derate
+# The SRAMs have a typical view only, so they carry twice the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
@@ -42,7 +41,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Chains on ring_clk: chain 0 of each tile and the top's own chain 0
+# Scan ports by clock
 set ring_scan_bits {0 5 10 15 20 25 30 35 40}
 set ring_scan_in  {}
 set ring_scan_out {}
@@ -78,7 +77,7 @@ set_input_delay  {*}$core -min   0 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core -max 450 [get_ports $core_scan_out]
 set_output_delay {*}$core -min   0 [get_ports $core_scan_out]
 
-# scan_en also enables the ring chains, and is timed to both clocks
+# scan_en also enables the ring chains, so it is timed to both clocks.
 set_input_delay  {*}$ring -max 400 -add_delay [get_ports scan_en]
 set_input_delay  {*}$ring -min   0 -add_delay [get_ports scan_en]
 
@@ -100,19 +99,21 @@ set_output_delay {*}$ring -min   0 [get_ports $ring_scan_out]
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Ring bytes copied into the tables and coefficients while the handshake holds
-# every shift off, and the update request into its synchronizer; bounded at 5 ns
+# Ring bytes are copied into the tables and coefficients only while the
+# handshake holds every shift off, and the update request enters a
+# synchronizer, so these paths are bounded at 5 ns.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# The core's busy and complete flags into their ring_clk synchronizer, and
-# scan_en as timed to clk into the ring flops; bounded at 5 ns
+# The core's busy and complete flags enter a ring_clk synchronizer, and
+# scan_en as timed to clk reaches the ring flops, so these paths are bounded
+# at 5 ns.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Both resets are asynchronous at the pins and clear their synchronizers at
-# once. The 5 ns bound on every path from them takes the place of a budget,
-# so their input delays are 0
+# once. The 5 ns bound on every path from them replaces a budget, so their
+# input delays are 0.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]

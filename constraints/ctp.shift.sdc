@@ -2,20 +2,20 @@
 # ctp.shift.sdc : block constraints, scan shift mode
 # ==============================================================================
 
-# Times in ps, capacitance in fF.
+# Units in ps and fF
 
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-# Both clocks shift at 100 MHz
+# Shift clocks at 100 MHz
 create_clock -name clk      -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
 
-# Shift mode holds scan_en high, so every flop takes SI and every clock gate is open
+# Scan enable held high
 set_case_analysis 1 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
@@ -27,7 +27,7 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have a typical view only, so they carry twice the derate
+# The SRAMs have a typical view only, so they carry twice the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
@@ -42,7 +42,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Chains on ring_clk: chain 0 of each tile and the top's own chain 0
+# Scan ports by clock
 set ring_scan_bits {0 5 10 15 20 25 30 35 40}
 set ring_scan_in  {}
 set ring_scan_out {}
@@ -86,16 +86,16 @@ set_output_delay {*}$ring -min    0 $ring_outputs
 # Crossings
 # ------------------------------------------------------------------------------
 
-# The clocks stay asynchronous in shift; the crossings of functional mode
-# keep their 5 ns bound in both directions
+# The clocks stay asynchronous in shift, so the crossings keep their 5 ns
+# bound of functional mode in both directions.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Both resets are asynchronous at the pins and clear their synchronizers at
-# once. The 5 ns bound on every path from them takes the place of a budget,
-# so their input delays are 0
+# once. The 5 ns bound on every path from them replaces a budget, so their
+# input delays are 0.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]

@@ -2,7 +2,7 @@
 # ctp_tile.func.sdc : tile constraints, functional mode
 # ==============================================================================
 
-# Times in ps, capacitance in fF.
+# Units in ps and fF
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -14,8 +14,7 @@ create_clock -name ring_clk -period 20000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
 
-# Functional mode never shifts: scan_en stays low, every flop takes D and
-# every clock gate follows its own enable
+# Scan enable held low
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
@@ -31,8 +30,8 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-# The timing views are written without drivers, which would else count in
-# every arc of the model
+# The timing views are written without drivers, which would otherwise count
+# in every arc of the model.
 if {![info exists ::timing_views] || !$::timing_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -46,15 +45,15 @@ set ring [at_mean_arrival ring_clk]
 # clk: words from the south strip
 # ------------------------------------------------------------------------------
 
-# Live word and table load from the feeder's registers under the tile
+# Live word and table load come from feeder registers under the tile.
 set_input_delay {*}$core -max 300 [get_ports {tw_valid tw_first tw_et[*] cfg_apply}]
 set_input_delay {*}$core -min   0 [get_ports {tw_valid tw_first tw_et[*] cfg_apply}]
 
-# Replay word from its stage register, at most two tiles away
+# The replay word comes from its stage register, at most two tiles away.
 set_input_delay {*}$core -max 400 [get_ports {rp_valid rp_first rp_et[*]}]
 set_input_delay {*}$core -min   0 [get_ports {rp_valid rp_first rp_et[*]}]
 
-# Core reset from the top's reset register
+# Reset from a top register
 set_input_delay {*}$core -max 400 [get_ports rst_n]
 set_input_delay {*}$core -min   0 [get_ports rst_n]
 
@@ -62,11 +61,11 @@ set_input_delay {*}$core -min   0 [get_ports rst_n]
 # clk: median, sums and merge in the north strip
 # ------------------------------------------------------------------------------
 
-# Rho from the median's register at the middle of the row
+# Rho comes from the median register at the middle of the row.
 set_input_delay {*}$core -max 550 [get_ports {rho[*]}]
 set_input_delay {*}$core -min   0 [get_ports {rho[*]}]
 
-# Region sums, row sums and the cluster list to registers at the middle of the row
+# Region sums, row sums and clusters go to registers at the middle of the row.
 set_output_delay {*}$core -max 550 [get_ports {rgn_valid rgn_sum[*] row_valid row_sum[*] cl_valid cl_data[*]}]
 set_output_delay {*}$core -min   0 [get_ports {rgn_valid rgn_sum[*] row_valid row_sum[*] cl_valid cl_data[*]}]
 
@@ -74,7 +73,7 @@ set_output_delay {*}$core -min   0 [get_ports {rgn_valid rgn_sum[*] row_valid ro
 # clk: exchange with the neighbour tiles
 # ------------------------------------------------------------------------------
 
-# Register to register across the channel, each tile keeping 368 ps
+# Register to register across the channel, each tile keeping 368 ps.
 set_input_delay  {*}$core -max 600 [get_ports {ex_w_in[*] ex_e_in[*]}]
 set_input_delay  {*}$core -min   0 [get_ports {ex_w_in[*] ex_e_in[*]}]
 set_output_delay {*}$core -max 600 [get_ports {ex_w_out[*] ex_e_out[*]}]
@@ -87,7 +86,7 @@ set_output_delay {*}$core -min   0 [get_ports {ex_w_out[*] ex_e_out[*]}]
 set_input_delay  {*}$core -max 400 [get_ports {scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set_input_delay  {*}$core -min   0 [get_ports {scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 
-# scan_en also enables the ring chain, and is timed to both clocks
+# scan_en also enables the ring chain, so it is timed to both clocks.
 set_input_delay  {*}$ring -max 400 -add_delay [get_ports scan_en]
 set_input_delay  {*}$ring -min   0 -add_delay [get_ports scan_en]
 set_output_delay {*}$core -max 450 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
@@ -97,7 +96,7 @@ set_output_delay {*}$core -min   0 [get_ports {scan_out[1] scan_out[2] scan_out[
 # ring_clk: configuration ring
 # ------------------------------------------------------------------------------
 
-# Ring bytes from the west neighbour and the top's accepted shift
+# Ring bytes and shift
 set_input_delay  {*}$ring -max 10000 [get_ports {ring_din[*] ring_shift scan_in[0]}]
 set_input_delay  {*}$ring -min     0 [get_ports {ring_din[*] ring_shift scan_in[0]}]
 set_output_delay {*}$ring -max 10000 [get_ports {ring_dout[*] scan_out[0]}]
@@ -107,7 +106,7 @@ set_output_delay {*}$ring -min     0 [get_ports {ring_dout[*] scan_out[0]}]
 # Crossings
 # ------------------------------------------------------------------------------
 
-# The table sets copy the ring bytes at cfg_apply, while the handshake holds
-# every shift off, so the bytes are still; the copy is bounded at 5 ns
+# The tables copy the ring bytes at cfg_apply while the handshake holds every
+# shift off, so the bytes are still and the copy is bounded at 5 ns.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -2,20 +2,20 @@
 # ctp_tile.shift.sdc : tile constraints, scan shift mode
 # ==============================================================================
 
-# Times in ps, capacitance in fF.
+# Units in ps and fF
 
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-# Both clocks shift at 100 MHz
+# Shift clocks at 100 MHz
 create_clock -name clk      -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
 
-# Shift mode holds scan_en high, so every flop takes SI and every clock gate is open
+# Scan enable held high
 set_case_analysis 1 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
@@ -31,8 +31,8 @@ set_timing_derate -late  1.05 -net_delay
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-# The timing views are written without drivers, which would else count in
-# every arc of the model
+# The timing views are written without drivers, which would otherwise count
+# in every arc of the model.
 if {![info exists ::timing_views] || !$::timing_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -67,7 +67,7 @@ set_output_delay {*}$ring -min    0 [get_ports {ring_dout[*] scan_out[0]}]
 # Crossings
 # ------------------------------------------------------------------------------
 
-# The clocks stay asynchronous in shift, where the ring to table copy paths
-# still exist; they are bounded at 5 ns as in functional mode
+# The clocks stay asynchronous in shift and the ring to table copy paths
+# remain, so they keep the 5 ns bound of functional mode.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
