@@ -2,7 +2,7 @@
 # Makefile : Cliffside-CTP from RTL to layout, views and checks
 # ==============================================================================
 
-# Everything, level by level; the level files add their targets
+# Default goal
 .PHONY: all
 all:
 
@@ -36,7 +36,7 @@ SYNTH_INPUTS := tools/synth.tcl tools/tools.mk flow/common/cells.mk
 build/synth/ctp_tile.v: $(TILE_RTL) constraints/ctp_tile.func.sdc $(SYNTH_INPUTS)
 	$(call synthesize,ctp_tile,constraints/ctp_tile.func.sdc,$(TILE_RTL),-reset rst_n)
 
-# The tiles stay boxes, timed by the placed tile's slow view
+# Top, tiles as black boxes
 build/synth/ctp.v: $(TOP_RTL) constraints/ctp.func.sdc $(SYNTH_INPUTS) $(TILE_VIEW_SS)
 	$(call synthesize,ctp,constraints/ctp.func.sdc,$(TOP_RTL),-reset rst_n -reset ring_rst_n \
 	    -blackbox ctp_tile -lib $(SRAM_LIBERTY) -lib $(TILE_VIEW_SS))
@@ -45,8 +45,7 @@ build/synth/ctp.v: $(TOP_RTL) constraints/ctp.func.sdc $(SYNTH_INPUTS) $(TILE_VI
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Synthesis and placement of the tile, its equivalence with the RTL, the
-# floorplan and scan targets, and the early sign-off of its constraints
+# Tile flow through placement
 .PHONY: ci-flow
 ci-flow: synth-tile place-tile eq-tile check-tile early-tile
 
@@ -54,7 +53,7 @@ ci-flow: synth-tile place-tile eq-tile check-tile early-tile
 # Pictures
 # ------------------------------------------------------------------------------
 
-# $(call picture,DEF,PNG,LEFS): a layout picture drawn by OpenROAD
+# $(call picture,DEF,PNG,LEFS)
 picture = mkdir -p build/pictures && PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" \
     QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/picture.tcl \
     > build/pictures/$(notdir $(2)).log 2>&1

@@ -2,10 +2,6 @@
 # block_model.tcl : block timed as its own timing model
 # ==============================================================================
 
-# One corner a session. A wrapper holds one instance of the block's model,
-# each port tied to a wrapper port of the same name, so that the block's own
-# constraints read unchanged.
-
 set out $::env(MODEL_OUT)
 
 foreach file [concat $::env(MODEL_LIBERTY) $::env(MODEL_VIEW)] {
@@ -16,7 +12,8 @@ foreach file [concat $::env(MODEL_LIBERTY) $::env(MODEL_VIEW)] {
 # Wrapper
 # ------------------------------------------------------------------------------
 
-# Port declarations as the routed block's netlist gives them
+# A wrapper holds the model with ports of the same names, so that the
+# block's constraints read unchanged.
 set netlist [open $::env(MODEL_NETLIST)]
 set cell ""
 set declarations {}
@@ -51,7 +48,7 @@ link_design ${cell}_wrapper
 # ------------------------------------------------------------------------------
 
 # The model's arcs carry the block's clock tree, so the budgets count from
-# the clock's source, as in the session on the routed block
+# the clock source, as on the routed block.
 set ::clock_tree_built 0
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]

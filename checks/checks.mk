@@ -4,9 +4,8 @@
 
 include tools/checks.mk
 
-# The checks read the final layouts through the sign-off command's own
-# netlists and parasitics. CHECK_STAGE=place reads the placed layouts
-# instead, with wires estimated from the placement and ideal clocks.
+# CHECK_STAGE=place reads the placed layouts instead of sign-off's final
+# netlists and parasitics, with estimated wires and ideal clocks.
 CHECK_STAGE ?= final
 CHECK_DIR   := build/checks/$(CHECK_STAGE)
 
@@ -30,8 +29,7 @@ CHECK_VIEW_SS := $(TILE_VIEW_SS)
 CHECK_VIEW_TT := $(TILE_VIEW_TT)
 CHECK_VIEW_FF := $(TILE_VIEW_FF)
 
-# The checks are quick and read what the layout left, so they run afresh
-# each time and never start a layout step of their own
+# No layout prerequisites
 .PHONY: checks check-scan check-scan-tile check-scan-top check-clock check-flat check-models
 .PHONY: check-pins check-floorplan-top check-block timing-sessions export-placed
 checks: check-scan check-clock check-flat check-models check-pins check-floorplan-top check-block
@@ -40,7 +38,7 @@ checks: check-scan check-clock check-flat check-models check-pins check-floorpla
 # Placed levels
 # ------------------------------------------------------------------------------
 
-# Netlist and estimated parasitics of each placed level
+# Placed netlists and parasitics
 export-placed:
 	@mkdir -p $(CHECK_DIR)
 	@echo "netlist and parasitics of the placed tile and top"
@@ -72,10 +70,7 @@ check-scan-top: $(CHECK_INPUTS)
 # Flat timing, clock tree and tile models
 # ------------------------------------------------------------------------------
 
-# $(call timing_session,MODE,CORNER,VIEW,NAME,PORTS_FROM): one mode and
-# corner of the block, flat or with the tile's view VIEW, into
-# CHECK_DIR/NAME.*, with the port budgets counted from the registers' mean
-# clock arrival or from the clock's source
+# $(call timing_session,MODE,CORNER,VIEW,NAME,PORTS_FROM)
 timing_session = echo "timing $(4)" && TIMING_OUT=$(CHECK_DIR)/$(4) TIMING_VIEW="$(3)" TIMING_PORTS_FROM=$(5) \
     TIMING_LIBERTY="$(call cell_liberty,$(2)) $(SRAM_LIBERTY)" \
     TIMING_NETLISTS="$(if $(3),,$(CHECK_TILE_NETLIST)) $(CHECK_TOP_NETLIST)" \
@@ -83,8 +78,7 @@ timing_session = echo "timing $(4)" && TIMING_OUT=$(CHECK_DIR)/$(4) TIMING_VIEW=
     TIMING_SDC=constraints/ctp.$(1).sdc TIMING_CLOCKS=$(CHECK_CLOCKS) \
     $(call layout_session,checks/flat_timing.tcl,$(CHECK_DIR)/$(4).log)
 
-# Flat in both modes at SS and FF; for the models, both modes at every
-# corner of the views, flat and with the views
+# Flat and model sessions
 timing-sessions: $(CHECK_INPUTS)
 	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/flat_* $(CHECK_DIR)/models_*
 	@$(foreach mode,func shift,$(foreach corner,SS FF,$(call timing_session,$(mode),$(corner),,flat_$(mode)_$(corner),mean) && )) true
@@ -104,12 +98,8 @@ check-models: timing-sessions
 # Block models
 # ------------------------------------------------------------------------------
 
-# The block's own models against the routed block, both from the hand-off
-# folder. The routed block is timed on its parasitics, with the tiles by their
-# views and the SRAMs by their typical view; a wrapper holds the block's
-# model instead. Both read the block's constraints of each mode, with the
-# port budgets counted from the clock's source, as the model carries the
-# tree's delay in its arcs.
+# Both sides count port budgets from the clock source, because the block's
+# model carries the tree's delay in its arcs.
 BLOCK_MODELS := $(HANDOFF)/block_models
 
 # $(call block_routed_session,MODE,CORNER) and $(call block_model_session,MODE,CORNER)
@@ -141,9 +131,7 @@ check-block-models:
 # Pins, floorplan and block targets
 # ------------------------------------------------------------------------------
 
-# The floorplan check holds each east exchange and ring pin of the tile at
-# the offset and layer of its west partner, besides the tile's utilization,
-# outline, pin sides, chains and SLVT share
+# Tile floorplan and pin partners
 check-pins:
 	python3 flow/check_floorplan.py --level ctp_tile --def $(CHECK_TILE_DEF) --config $(TILE_CONFIG) \
 	    --netlist build/synth/ctp_tile.v --chains $(TILE_REPORTS)/scan_chains.txt \
@@ -154,15 +142,15 @@ check-floorplan-top:
 	    --netlist $(TOP_NETLIST) --chains $(TOP_REPORTS)/scan_chains.txt \
 	    --lef $(TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
-# The drop analysis reads the committed bump feed points, which must be those
-# that the grid step wrote for this floorplan
+# The drop analysis reads the committed bump feed points, which must match
+# those that the grid step wrote for this floorplan.
 .PHONY: check-power-sources
 check-power-sources:
 	@cmp -s build/top/power_sources.toml flow/ctp/power_sources.toml && echo "CHECK PASS power_sources" || \
 	    { echo "MISS power_sources flow/ctp/power_sources.toml differs from the grid step's build/top/power_sources.toml"; \
 	    echo "CHECK FAIL power_sources"; exit 1; }
 
-# Tile row and channels, outline, and the drop of both levels together
+# Row, outline and combined drop
 check-block:
 	python3 checks/targets.py --def $(CHECK_TOP_DEF) --lef $(TILE_LEF) \
 	    --tile-report build/signoff/ctp_tile/report.json --top-report build/signoff/ctp/report.json
@@ -171,24 +159,24 @@ check-block:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every level to GDS, and the tile's abstract and views for the top
+# Layouts and tile views
 SIGNOFF_BUILD = $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
     $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF) \
     $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 
 SIGNOFF_LOGS := build/checks/signoff
 
-# $(call signoff_step,NAME,COMMAND): one step into its log, which ends with
-# the step's exit status; a failing step does not stop the others
+# $(call signoff_step,NAME,COMMAND) logs the exit status, so a failing step
+# does not stop the others.
 signoff_step = echo "== $(1)" && { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/$(1).log; } && \
     { grep -E "^(SIGNOFF |CHECK |MISS |FLOORPLAN CHECK)" $(SIGNOFF_LOGS)/$(1).log || true; }
 
 SIGNOFF_STEPS := power_sources signoff_ctp_tile signoff_ctp scan_shift_tile scan_shift_top flat_timing \
     clock_tree model_agreement pin_match floorplan_top block_targets
 
-# make signoff-checks runs the steps after the build on the layouts as they
-# stand, without making them again. SIGNOFF_BARS=release applies the
-# sign-off command's release bars, under which nothing may stay open.
+# signoff-checks judges the layouts as they stand without rebuilding them.
+# SIGNOFF_BARS=release applies the release bars, under which nothing may stay
+# open.
 SIGNOFF_BARS ?= signoff
 signoff_flags = $(if $(filter release,$(SIGNOFF_BARS)),--release)
 
@@ -215,8 +203,6 @@ signoff-checks:
 	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) \
 	    $(foreach step,$(SIGNOFF_STEPS) $(if $(filter release,$(SIGNOFF_BARS)),handoff),$(SIGNOFF_LOGS)/$(step).log)
 
-# The release: every level built and judged under the release bars, then
-# the hand-off views written from those layouts, read back and their block
-# models held to the routed block, all in the one verdict
+# Release verdict with hand-off
 release: signoff-build
 	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_BARS=release

@@ -2,10 +2,7 @@
 # export_level.tcl : netlist and estimated parasitics of a placed level
 # ==============================================================================
 
-# Stands in for the sign-off's final netlist and extraction while a level is
-# only placed: wires are estimated from where the cells stand.
-
-# The cell library sets the units in which the wire values are read
+# The cell library must come first, as it sets the units of the wire values.
 foreach file $::env(EXPORT_LIBERTY) {
     read_liberty $file
 }
@@ -18,6 +15,7 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(EXPORT_NETLIST)
 # Parasitics
 # ------------------------------------------------------------------------------
 
+# Estimated parasitics
 estimate_parasitics -placement -spef_file $::env(EXPORT_SPEF)
 
 if {![file exists $::env(EXPORT_SPEF)] || [file size $::env(EXPORT_SPEF)] == 0} {

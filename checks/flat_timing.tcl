@@ -2,10 +2,6 @@
 # flat_timing.tcl : block timing, flat or with the tile's views
 # ==============================================================================
 
-# One mode and one corner a session. Flat, the tile's netlist is linked into
-# every copy and each copy reads the tile's parasitics under its own path.
-# With TIMING_VIEW set, the tiles are the boxes of their timing view instead.
-
 set out $::env(TIMING_OUT)
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 set flat [expr {$::env(TIMING_VIEW) eq ""}]
@@ -23,6 +19,8 @@ foreach file $::env(TIMING_NETLISTS) {
 link_design ctp
 
 read_spef $::env(TIMING_TOP_SPEF)
+
+# Tile parasitics per copy
 if {$flat} {
     foreach tile $tiles {
         read_spef -path $tile $::env(TIMING_TILE_SPEF)
@@ -30,9 +28,8 @@ if {$flat} {
 }
 
 # With a built tree the port budgets count from the mean clock arrival over
-# the registers in view, which differ between flat timing and timing with
-# the tile's views. The model comparison therefore counts them from the
-# clock's source in both (TIMING_PORTS_FROM source).
+# the registers in view, which differs between flat timing and the tile
+# views. The model comparison therefore counts from the clock source.
 set propagated [expr {$::env(TIMING_CLOCKS) eq "propagated"}]
 set ::clock_tree_built [expr {$propagated && $::env(TIMING_PORTS_FROM) eq "mean"}]
 read_sdc $::env(TIMING_SDC)
@@ -46,7 +43,7 @@ report_parasitic_annotation
 # Slack
 # ------------------------------------------------------------------------------
 
-# Worst and total negative slack over the endpoints, one path each
+# Worst and total slack
 proc endpoint_slacks {delay} {
     set worst inf
     set total 0.0
@@ -89,8 +86,7 @@ report_checks -path_delay min -group_path_count 3 -digits 1 >> $out.paths.rpt
 # Tile and block ports
 # ------------------------------------------------------------------------------
 
-# Worst setup and hold slack through each pin of each tile copy; the pins are
-# the copies' hierarchical pins when flat and the boxes' pins with views
+# Slack at every tile pin
 set ports [open $out.ports.tsv w]
 foreach tile $tiles {
     foreach pin [get_pins $tile/*] {
@@ -99,7 +95,7 @@ foreach tile $tiles {
 }
 close $ports
 
-# The same at every port of the block
+# Slack at every block port
 set ports [open $out.block.tsv w]
 foreach port [get_ports *] {
     puts $ports [join [list [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]] "\t"]
@@ -110,10 +106,8 @@ close $ports
 # Clock arrivals
 # ------------------------------------------------------------------------------
 
-# Late and early arrival of the rising clock at every register clock pin,
-# from the block's clock port. A tile's clock pin has no timing node of its
-# own when flat, so it is taken at the first cells inside the tile: the
-# earliest of the leaf pins on the tile's own clock net.
+# A flat tile's clock pin has no timing node, so its arrival is taken at the
+# earliest leaf pin on the tile's clock net.
 if {$flat} {
     set arrivals [open $out.clock.tsv w]
     foreach clock {clk ring_clk} {
