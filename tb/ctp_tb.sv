@@ -932,6 +932,9 @@ module ctp_tb;
 
   // One step a cycle, between rising edges
   always @(negedge clk) begin
+`ifdef CTP_PROBES
+    probe_step(edge_count);
+`endif
     monitor_step(edge_count + 1);
     driver_step(edge_count + 1);
   end
@@ -1031,6 +1034,499 @@ module ctp_tb;
       done_last = ring_done;
     end
   end
+
+`ifdef CTP_PROBES
+  // ---------------------------------------------------------------------------
+  // Clock gates and tile ports
+  // ---------------------------------------------------------------------------
+  // Probes bound to the clock gate cell and to ctp_tile report every gate's
+  // pulses and every tile's port values. Each gate is held to the crossing
+  // edges at which it may open, and each tile to its port sequence. The
+  // probes stand outside the sign-off bench, which may not bind into the
+  // design, so this section is built only with CTP_PROBES.
+  localparam int GATE_KINDS    = 31;
+  localparam int GATE_SHIFT    = 30;
+  localparam int GATE_SET      = 16;
+  localparam int GATE_COEFF    = 25;
+  localparam int GATE_MERGE    = 26;
+  localparam int PROBE_TILES   = 8;
+
+  // Gates are one in each tile, one in the top, or one for each tile in the top
+  localparam int IN_TILE       = 0;
+  localparam int IN_TOP        = 1;
+  localparam int FOR_EACH_TILE = 2;
+
+  // Edges before this one fall in the power-up reset, before it has acted
+  localparam int JUDGE_FROM    = 4;
+
+  // Crossing edges that a check looks back over
+  localparam int LOOK_BACK     = 70;
+
+  // Clk edges for which a load stays possible after the last ring edge with
+  // the request or ring_done high
+  localparam int LOAD_MARGIN   = 200;
+
+  // Instance path of the gate, where it stands, and the crossing edges at
+  // which it opens (first to last in steps; none for the gates of loads,
+  // merge picks and shifts, which have rules of their own)
+  function automatic void gate_kind(input int kind, output string token, output int scope,
+                                    output int first, output int last, output int step);
+    scope = IN_TILE;
+    first = 0;
+    last  = -1;
+    step  = 1;
+    case (kind)
+      0  : begin token = "u_pass_one.u_input_gate";           first = 1;  last = 13; end
+      1  : begin token = "u_pass_one.u_select_gate";          first = 2;  last = 14; end
+      2  : begin token = "u_pass_one.u_product_gate";         first = 3;  last = 15; end
+      3  : begin token = "u_pass_one.u_row_gate";             first = 4;  last = 16; end
+      4  : begin token = "u_pass_one.u_partial_gate";         first = 5;  last = 17; end
+      5  : begin token = "u_pass_one.u_region_gate";          first = 7;  last = 17; step = 2; end
+      6  : begin token = "u_pass_two.u_replay_gate";          first = 27; last = 39; end
+      7  : begin token = "u_pass_two.u_select_gate";          first = 28; last = 40; end
+      8  : begin token = "u_pass_two.u_product_gate";         first = 29; last = 41; end
+      9  : begin token = "u_pass_two.u_tower_gate";           first = 30; last = 42; end
+      10 : begin token = "u_pass_two.u_window_gate";          first = 31; last = 43; end
+      11 : begin token = "u_pass_two.u_seed_gate";            first = 33; last = 44; end
+      12 : begin token = "u_pass_two.u_compact_gate";         first = 34; last = 45; end
+      13 : begin token = "u_pass_two.u_cluster_gate";         first = 35; last = 46; end
+      14 : begin token = "u_sort.u_order_gate";               first = 36; last = 47; end
+      15 : begin token = "u_list.u_list_gate";                first = 37; last = 49; end
+      16 : begin token = "u_tables.g_set[0].u_set_gate";                             end
+      17 : begin token = "u_tables.g_set[1].u_set_gate";                             end
+      18 : begin token = "u_median.u_select_gate";   scope = IN_TOP;        first = 18; last = 25; end
+      19 : begin token = "u_median.u_product_gate";  scope = IN_TOP;        first = 26; last = 26; end
+      20 : begin token = "u_median.u_rho_gate";      scope = IN_TOP;        first = 27; last = 27; end
+      21 : begin token = "u_median.g_tile[#].u_value_gate"; scope = FOR_EACH_TILE; first = 18; last = 25; end
+      22 : begin token = "u_sums.g_tile[#].u_sample_gate";  scope = FOR_EACH_TILE; first = 5;  last = 17; end
+      23 : begin token = "u_sums.u_accumulate_gate"; scope = IN_TOP;        first = 8;  last = 21; end
+      24 : begin token = "u_sums.u_hold_gate";       scope = IN_TOP;        first = 22; last = 22; end
+      25 : begin token = "u_sums.u_coefficient_gate"; scope = IN_TOP;                    end
+      26 : begin token = "u_merge.g_list[#].u_list_gate";   scope = FOR_EACH_TILE;              end
+      27 : begin token = "u_merge.u_pick_gate";      scope = IN_TOP;        first = 50; last = 57; end
+      28 : begin token = "u_results.u_summary_gate"; scope = IN_TOP;        first = 40; last = 40; end
+      29 : begin token = "u_results.u_send_gate";    scope = IN_TOP;        first = 62; last = 65; end
+      default : begin token = "u_ring.u_shift_gate"; scope = IN_TOP; end
+    endcase
+  endfunction
+
+  // Name of a gate that the top has once for each tile, # in the token
+  // standing for the tile number
+  function automatic string gate_name(input string token, input int number);
+    string name;
+    name = "";
+    for (int position = 0; position < token.len(); position++) begin
+      if (token[position] == "#") begin
+        name = {name, $sformatf("%0d", number)};
+      end else begin
+        name = {name, token.substr(position, position)};
+      end
+    end
+    return name;
+  endfunction
+
+  // Instance path of one gate below dut, for reports
+  function automatic string gate_label(input int kind, input int index);
+    string token;
+    string label;
+    int    scope;
+    int    first;
+    int    last;
+    int    step;
+    gate_kind(kind, token, scope, first, last, step);
+    label = token;
+    if (scope == IN_TILE) begin
+      label = $sformatf("u_tile%0d.%s", index, token);
+    end else if (scope == FOR_EACH_TILE) begin
+      label = gate_name(token, index);
+    end
+    return label;
+  endfunction
+
+  function automatic bit has_text(input string text, input string part);
+    for (int position = 0; position + part.len() <= text.len(); position++) begin
+      if (text.substr(position, position + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Probe index of each gate, -1 where none was found
+  int gate_slot [0:GATE_KINDS-1][0:PROBE_TILES-1];
+  bit probes_mapped = 0;
+
+  task automatic map_probes();
+    string token;
+    string path;
+    string name;
+    int    scope;
+    int    first;
+    int    last;
+    int    step;
+    int    tile;
+    int    found;
+    int    found_kind;
+    int    found_index;
+    string found_name;
+    int    copies;
+
+    probes_mapped = 1;
+    for (int kind = 0; kind < GATE_KINDS; kind++) begin
+      for (int index = 0; index < PROBE_TILES; index++) begin
+        gate_slot[kind][index] = -1;
+      end
+    end
+
+    for (int probe = 0; probe < ctp_probe_pkg::gate_path.size(); probe++) begin
+      path        = ctp_probe_pkg::gate_path[probe];
+      tile        = ctp_probe_pkg::tile_of(path);
+      found       = 0;
+      found_kind  = -1;
+      found_index = -1;
+      for (int kind = 0; kind < GATE_KINDS; kind++) begin
+        gate_kind(kind, token, scope, first, last, step);
+        copies = (scope == FOR_EACH_TILE) ? PROBE_TILES : 1;
+        for (int index = 0; index < copies; index++) begin
+          name = (scope == FOR_EACH_TILE) ? gate_name(token, index) : token;
+          if ((scope == IN_TILE) == (tile >= 0) && has_text(path, name)) begin
+            found++;
+            found_kind  = kind;
+            found_index = (scope == IN_TILE) ? tile : index;
+            found_name  = name;
+          end
+        end
+      end
+      if (found != 1) begin
+        fail($sformatf("clock gate %s is none of the specified gates", path));
+      end else if (probe >= ctp_probe_pkg::MAX_GATES) begin
+        fail($sformatf("clock gate %s beyond the %0d that the probes record", path, ctp_probe_pkg::MAX_GATES));
+      end else if (gate_slot[found_kind][found_index] >= 0) begin
+        fail($sformatf("clock gate %s found twice: %s and %s", found_name, path,
+                       ctp_probe_pkg::gate_path[gate_slot[found_kind][found_index]]));
+      end else begin
+        gate_slot[found_kind][found_index] = probe;
+      end
+    end
+
+    for (int kind = 0; kind < GATE_KINDS; kind++) begin
+      gate_kind(kind, token, scope, first, last, step);
+      for (int index = 0; index < PROBE_TILES; index++) begin
+        if ((scope != IN_TOP || index == 0) && gate_slot[kind][index] < 0) begin
+          fail($sformatf("clock gate %s not found", gate_label(kind, index)));
+        end
+      end
+    end
+
+    for (int tile_number = 0; tile_number < PROBE_TILES; tile_number++) begin
+      if (ctp_probe_pkg::tile_probes[tile_number] != 1) begin
+        fail($sformatf("%0d port probes on tile %0d, not one", ctp_probe_pkg::tile_probes[tile_number], tile_number));
+      end
+    end
+    if (ctp_probe_pkg::tile_path.size() != PROBE_TILES) begin
+      fail($sformatf("%0d tile port probes, not %0d", ctp_probe_pkg::tile_path.size(), PROBE_TILES));
+    end
+    $display("probes: %0d clock gates, %0d tiles", ctp_probe_pkg::gate_path.size(), ctp_probe_pkg::tile_path.size());
+  endtask
+
+  // A core reset drops a crossing that started at edge e0 from its first
+  // edge after e0 on
+  function automatic bit crossing_cut(input int e0, input int edge_number);
+    foreach (reset_fall[index]) begin
+      if (reset_fall[index] > e0 && reset_fall[index] <= edge_number) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Edge numbers of edge_number within the crossings still in flight, and
+  // the serial of each
+  int live_offset [$];
+  int live_serial [$];
+
+  function automatic void find_live(input int edge_number);
+    live_offset.delete();
+    live_serial.delete();
+    for (int serial = serial_next - 1; serial >= 0 && serial_e0[serial] >= edge_number - LOOK_BACK; serial--) begin
+      if (serial_e0[serial] < edge_number && !crossing_cut(serial_e0[serial], edge_number - 1)) begin
+        live_offset.push_back(edge_number - serial_e0[serial]);
+        live_serial.push_back(serial);
+      end
+    end
+  endfunction
+
+  function automatic bit live_within(input int first, input int last, input int step = 1);
+    foreach (live_offset[index]) begin
+      if (live_offset[index] >= first && live_offset[index] <= last && (live_offset[index] - first) % step == 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic string live_text();
+    string text;
+    text = "";
+    foreach (live_offset[index]) begin
+      text = {text, $sformatf(" %0d", live_offset[index])};
+    end
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // Count parity of the crossing at its edge 1, -1 where none
+  function automatic int starting_parity();
+    foreach (live_offset[index]) begin
+      if (live_offset[index] == 1) begin
+        return serial_count[live_serial[index]] % 2;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit pulsed(input int kind, input int index);
+    return gate_slot[kind][index] >= 0 && ctp_probe_pkg::gate_pulsed[gate_slot[kind][index]];
+  endfunction
+
+  function automatic void judge_gate(input int kind, input int index, input bit expected, input int edge_number);
+    string state;
+    if (gate_slot[kind][index] >= 0 && pulsed(kind, index) != expected) begin
+      state = "open";
+      if (expected) begin
+        state = "closed";
+      end
+      fail($sformatf("clock gate %s %s at edge %0d (crossing edges in flight:%s)", gate_label(kind, index), state,
+                     edge_number, live_text()));
+    end
+  endfunction
+
+  // Update loads as the tiles see them: a first load waiting for its second,
+  // and the loads left to a core side in Complete that still sees the
+  // request (none, or those that follow a core reset)
+  bit first_pending   = 0;
+  bit complete_watch  = 0;
+  int complete_budget = 0;
+  int load_until      = -1;
+  int rho_held [0:PROBE_TILES-1];
+
+  task automatic probe_step(input int edge_number);
+    bit                          reset;
+    bit                          open;
+    bit                          load_first;
+    bit                          load_idle;
+    int                          parity;
+    int                          winners;
+    int                          loads;
+    string                       token;
+    int                          scope;
+    int                          first;
+    int                          last;
+    int                          step;
+    ctp_probe_pkg::core_sample_t sample;
+    ctp_probe_pkg::core_sample_t base;
+
+    if (!probes_mapped) begin
+      map_probes();
+    end
+    if (edge_number < JUDGE_FROM) begin
+      for (int kind = 0; kind < GATE_KINDS; kind++) begin
+        for (int index = 0; index < PROBE_TILES; index++) begin
+          if (kind != GATE_SHIFT && gate_slot[kind][index] >= 0) begin
+            ctp_probe_pkg::gate_pulsed[gate_slot[kind][index]] = 1'b0;
+          end
+        end
+      end
+      return;
+    end
+
+    reset = reset_release.size() == 0 || in_core_reset(edge_number);
+    find_live(edge_number);
+    base = ctp_probe_pkg::core_sample[0];
+
+    // Gates of the crossing schedule
+    for (int kind = 0; kind < GATE_KINDS; kind++) begin
+      gate_kind(kind, token, scope, first, last, step);
+      if (last >= first) begin
+        open = reset || live_within(first, last, step);
+        for (int index = 0; index < PROBE_TILES; index++) begin
+          if (scope != IN_TOP || index == 0) begin
+            judge_gate(kind, index, open, edge_number);
+          end
+        end
+      end
+    end
+
+    // Merge lists: all take the tile lists, then one moves at each pick
+    if (reset || live_within(49, 49)) begin
+      for (int index = 0; index < PROBE_TILES; index++) begin
+        judge_gate(GATE_MERGE, index, 1'b1, edge_number);
+      end
+    end else if (live_within(50, 57)) begin
+      winners = 0;
+      for (int index = 0; index < PROBE_TILES; index++) begin
+        winners += int'(pulsed(GATE_MERGE, index));
+      end
+      if (winners != 1) begin
+        fail($sformatf("%0d merge list gates open at pick edge %0d, not one", winners, edge_number));
+      end
+    end else begin
+      for (int index = 0; index < PROBE_TILES; index++) begin
+        judge_gate(GATE_MERGE, index, 1'b0, edge_number);
+      end
+    end
+
+    // Table sets from each tile's own load, coefficients with a first or
+    // idle load
+    parity = starting_parity();
+    for (int tile = 0; tile < PROBE_TILES; tile++) begin
+      sample = ctp_probe_pkg::core_sample[tile];
+      for (int set = 0; set < 2; set++) begin
+        open = reset || sample.cfg_apply && (!(sample.tw_valid && sample.tw_first) || parity == set);
+        judge_gate(GATE_SET + set, tile, open, edge_number);
+      end
+    end
+    load_first = !reset && base.cfg_apply && base.tw_valid && base.tw_first;
+    load_idle  = !reset && base.cfg_apply && !base.tw_valid;
+    judge_gate(GATE_COEFF, 0, reset || load_idle || load_first && !first_pending, edge_number);
+    if (reset || load_idle) begin
+      first_pending = 0;
+    end else if (load_first) begin
+      first_pending = !first_pending;
+    end
+
+    for (int kind = 0; kind < GATE_KINDS; kind++) begin
+      for (int index = 0; index < PROBE_TILES; index++) begin
+        if (kind != GATE_SHIFT && gate_slot[kind][index] >= 0) begin
+          ctp_probe_pkg::gate_pulsed[gate_slot[kind][index]] = 1'b0;
+        end
+      end
+    end
+
+    // Tile ports
+    for (int tile = 0; tile < PROBE_TILES; tile++) begin
+      sample = ctp_probe_pkg::core_sample[tile];
+      if (sample.rst_n !== !reset) begin
+        fail($sformatf("tile %0d: rst_n %b at edge %0d", tile, sample.rst_n, edge_number));
+      end
+      if (sample.tw_valid !== live_within(1, 13) || sample.tw_first !== live_within(1, 1)) begin
+        fail($sformatf("tile %0d: tw_valid %b, tw_first %b at edge %0d (crossing edges in flight:%s)",
+                       tile, sample.tw_valid, sample.tw_first, edge_number, live_text()));
+      end
+      if (sample.rp_valid !== live_within(27, 39) || sample.rp_first !== live_within(27, 27)) begin
+        fail($sformatf("tile %0d: rp_valid %b, rp_first %b at edge %0d (crossing edges in flight:%s)",
+                       tile, sample.rp_valid, sample.rp_first, edge_number, live_text()));
+      end
+      if (sample.row_valid !== live_within(5, 17) || sample.rgn_valid !== live_within(18, 18)
+          || sample.cl_valid !== live_within(49, 49)) begin
+        fail($sformatf("tile %0d: row_valid %b, rgn_valid %b, cl_valid %b at edge %0d (crossing edges in flight:%s)",
+                       tile, sample.row_valid, sample.rgn_valid, sample.cl_valid, edge_number, live_text()));
+      end
+      if (sample.cfg_apply !== base.cfg_apply) begin
+        fail($sformatf("tile %0d: cfg_apply %b at edge %0d, tile 0 has %b", tile, sample.cfg_apply, edge_number,
+                       base.cfg_apply));
+      end
+      if (sample.cfg_apply === 1'b1 && sample.tw_valid === 1'b1 && sample.tw_first !== 1'b1) begin
+        fail($sformatf("tile %0d: cfg_apply inside a crossing's words at edge %0d", tile, edge_number));
+      end
+
+      // rho held from edge 29 to 41
+      if (live_within(29, 29)) begin
+        rho_held[tile] = int'(sample.rho);
+      end else if (live_within(30, 41) && int'(sample.rho) != rho_held[tile]) begin
+        fail($sformatf("tile %0d: rho %0d at edge %0d, %0d at edge 29 of the crossing", tile, sample.rho,
+                       edge_number, rho_held[tile]));
+      end
+    end
+
+    // Loads: an idle one only with no crossing between its edges 1 and 49,
+    // all of them during an update, and none while the core side is Complete
+    if (reset && complete_watch) begin
+      complete_budget = 2;
+    end
+    if (!reset && base.cfg_apply === 1'b1) begin
+      loads = load_idle ? 2 : 1;
+      if (load_idle && live_within(2, 50)) begin
+        fail($sformatf("idle load at edge %0d with a crossing in flight (crossing edges in flight:%s)", edge_number - 1,
+                       live_text()));
+      end
+      if (edge_number > load_until) begin
+        fail($sformatf("cfg_apply at edge %0d with no update in progress", edge_number));
+      end
+      if (complete_watch && loads > complete_budget) begin
+        fail($sformatf("cfg_apply at edge %0d while the core side is Complete and sees the request", edge_number));
+      end else if (complete_watch) begin
+        complete_budget -= loads;
+      end
+    end
+  endtask
+
+  // Ring edges: the pins at the edge, ring_done before it
+  logic shift_pin_at_edge = 1'b0;
+  logic reset_pin_at_edge = 1'b0;
+  logic done_before_edge  = 1'b0;
+  logic done_seen_last    = 1'b0;
+  bit   ring_previous     = 0;
+
+  ctp_probe_pkg::ring_sample_t ring_last [0:PROBE_TILES-1];
+
+  always @(posedge ring_clk) begin
+    shift_pin_at_edge = ring_shift;
+    reset_pin_at_edge = ring_rst_n;
+  end
+
+  always @(negedge ring_clk) begin
+    ctp_probe_pkg::ring_sample_t sample;
+    ctp_probe_pkg::ring_sample_t base;
+    bit                          opened;
+
+    if (ring_armed && probes_mapped) begin
+      base   = ctp_probe_pkg::ring_sample[0];
+      opened = gate_slot[GATE_SHIFT][0] >= 0 && ctp_probe_pkg::gate_pulsed[gate_slot[GATE_SHIFT][0]];
+      if (opened && base.ring_shift !== 1'b1) begin
+        fail($sformatf("ring gate open with the tiles' ring_shift %b", base.ring_shift));
+      end else if (!opened && base.ring_shift !== 1'b0) begin
+        fail($sformatf("ring gate closed with the tiles' ring_shift %b", base.ring_shift));
+      end
+      if (base.ring_shift === 1'b1 && (shift_pin_at_edge !== 1'b1 || reset_pin_at_edge !== 1'b1
+                                       || done_before_edge !== 1'b0)) begin
+        fail($sformatf("tiles shift with ring_shift %b, ring_rst_n %b and ring_done %b at the block pins",
+                       shift_pin_at_edge, reset_pin_at_edge, done_before_edge));
+      end
+      for (int tile = 0; tile < PROBE_TILES; tile++) begin
+        sample = ctp_probe_pkg::ring_sample[tile];
+        if (sample.ring_shift !== base.ring_shift) begin
+          fail($sformatf("tile %0d: ring_shift %b, tile 0 has %b", tile, sample.ring_shift, base.ring_shift));
+        end
+        if (tile > 0 && sample.ring_din !== ctp_probe_pkg::ring_sample[tile - 1].ring_dout) begin
+          fail($sformatf("tile %0d: ring_din %h, not tile %0d's ring_dout %h", tile, sample.ring_din, tile - 1,
+                         ctp_probe_pkg::ring_sample[tile - 1].ring_dout));
+        end
+        if (ring_previous && sample.ring_dout !== ring_last[tile].ring_dout && ring_last[tile].ring_shift !== 1'b1) begin
+          fail($sformatf("tile %0d: ring_dout changed from %h to %h without a shift", tile,
+                         ring_last[tile].ring_dout, sample.ring_dout));
+        end
+        ring_last[tile] = sample;
+      end
+      ring_previous = 1;
+    end
+    if (probes_mapped && gate_slot[GATE_SHIFT][0] >= 0) begin
+      ctp_probe_pkg::gate_pulsed[gate_slot[GATE_SHIFT][0]] = 1'b0;
+    end
+
+    // Update in progress, and Complete as ring_done rises with the request
+    if (ring_update === 1'b1 || ring_done === 1'b1) begin
+      load_until = edge_count + LOAD_MARGIN;
+    end
+    if (ring_update !== 1'b1) begin
+      complete_watch = 0;
+    end else if (ring_done === 1'b1 && done_seen_last === 1'b0) begin
+      complete_watch  = 1;
+      complete_budget = 0;
+    end
+    done_seen_last   = ring_done;
+    done_before_edge = ring_done;
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // Ring loader
@@ -1403,7 +1899,8 @@ module ctp_tb;
   // ring_done high and traffic), ring_reset (ring resets and early falls
   // between the two loads), update_idle (crossings around the idle load) and
   // update_late show no difference. The specification and the interface
-  // forbid each of them at the gates and the tile ports.
+  // forbid each of them at the gates and the tile ports, where the probe
+  // section, built with CTP_PROBES, catches them.
   task automatic run_directed();
     run_start(0);
     send(case_crossings, SLOT, SLOT);
