@@ -1,0 +1,17 @@
+# ==============================================================================
+# probes.mk : clock gate and tile port probes in Poppy
+# ==============================================================================
+
+# tb/probes.py fills in {files}, {top} and {folder}, builds the bench once
+# with the probes bound, and runs the binary once for each run of the bench.
+# poppy verilate is two-state, as the sign-off bench is. Poppy's closing
+# lines, which begin with "- ", follow the bench's last line.
+PROBE_THREADS ?= 4
+
+PROBE_BUILD = $(POPPY) verilate --binary --timing -Wno-fatal -DCTP_PROBES --top-module {top} \
+    -f {files} --Mdir {folder} -j $(PROBE_THREADS)
+
+.PHONY: check-probes
+check-probes:
+	python3 tb/probes.py --jobs $(PROBE_THREADS) --tool-lines '^- ' \
+	    --build '$(PROBE_BUILD)' --run '{folder}/V{top}'
