@@ -8,7 +8,7 @@ all:
 
 ALL_TARGETS :=
 
-include tools/tools.mk tools/xcheck.mk
+include tools/tools.mk tools/xcheck.mk tools/probes.mk
 include flow/common/cells.mk
 include $(filter-out %/config.mk flow/common/cells.mk,$(sort $(wildcard flow/*/*.mk)))
 include checks/checks.mk

@@ -171,7 +171,7 @@ SIGNOFF_LOGS := build/checks/signoff
 signoff_step = echo "== $(1)" && { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/$(1).log; } && \
     { grep -E "^(SIGNOFF |CHECK |MISS |FLOORPLAN CHECK)" $(SIGNOFF_LOGS)/$(1).log || true; }
 
-SIGNOFF_STEPS := power_sources signoff_ctp_tile signoff_ctp scan_shift_tile scan_shift_top flat_timing \
+SIGNOFF_STEPS := power_sources signoff_ctp_tile signoff_ctp probes scan_shift_tile scan_shift_top flat_timing \
     clock_tree model_agreement pin_match floorplan_top block_targets
 
 # signoff-checks judges the layouts as they stand without rebuilding them.
@@ -191,6 +191,7 @@ signoff-checks:
 	@$(call signoff_step,power_sources,$(MAKE) --no-print-directory check-power-sources)
 	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile.toml $(signoff_flags))
 	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp.toml $(signoff_flags))
+	@$(call signoff_step,probes,$(MAKE) --no-print-directory check-probes)
 	@$(call signoff_step,scan_shift_tile,$(MAKE) --no-print-directory check-scan-tile CHECK_STAGE=final)
 	@$(call signoff_step,scan_shift_top,$(MAKE) --no-print-directory check-scan-top CHECK_STAGE=final)
 	@$(call signoff_step,flat_timing,$(MAKE) --no-print-directory check-flat CHECK_STAGE=final)

@@ -39,6 +39,7 @@ check function_tile signoff run signoff/ctp_tile.toml --only lock,design,bench,c
 check function_top signoff run signoff/ctp.toml --only lock,design,bench,coverage,mutants,goals \
     --out build/ci/signoff_top
 check reset_states make xcheck
+check probes make check-probes
 
 # ------------------------------------------------------------------------------
 # Layout of the tile through global placement
