@@ -1067,8 +1067,8 @@ module ctp_tb;
   localparam int LOAD_MARGIN   = 200;
 
   // Instance path of the gate, where it stands, and the crossing edges at
-  // which it opens (first to last in steps; none for the gates of loads,
-  // merge picks and shifts, which have rules of their own)
+  // which it opens, first to last in steps. The table set, coefficient,
+  // merge list and ring gates have rules of their own and no edges here.
   function automatic void gate_kind(input int kind, output string token, output int scope,
                                     output int first, output int last, output int step);
     scope = IN_TILE;
