@@ -166,12 +166,13 @@ Clock           Pin            Period, ``func``  Period, ``shift``
 Each timing model gives the minimum and maximum clock tree path from the
 level's clock pin to its registers at each corner. The block's tree is
 built to reach the tiles' clock pins at about 245 ps at SS and delays its
-own registers to the tiles' registers. For the signed-off layouts of *Handshake change,
-rebuild and sign-off* (section 4), timed flat with the tiles' registers,
-``clk`` has an insertion of 480.0 ps and a skew of 70.7 ps at SS, within the
-specification's 595 ps and 100 ps. The block's SS model, written from those
-layouts by ``make handoff``, gives clock tree paths of 362.8 to 444.7 ps for
-``clk`` and 338.2 to 405.0 ps for ``ring_clk`` at zero slew.
+own registers to the tiles' registers. The signed-off layouts are those of
+run *Closure on the frozen outline* (section 7). Timed flat at SS, their
+tree reaches the tiles' clock pins at 277.1 to 279.2 ps, and ``clk`` has an
+insertion of 480.0 ps and a skew of 70.7 ps with the tiles' registers,
+within the specification's 595 ps and 100 ps. The block's SS model, written
+from those layouts by ``make handoff``, gives clock tree paths of 362.6 to
+447.4 ps for ``clk`` and 338.4 to 409.4 ps for ``ring_clk`` at zero slew.
 
 Both clocks run at 100 MHz in mode ``shift``, with ``scan_en`` high. The
 block has 48 scan chains. Chain 5t+s is chain s of tile t, chain 40+j is
@@ -242,18 +243,20 @@ constraints.
 Input setup values are often negative, because the block's clock tree
 delays its capture registers by about 400 ps at SS. For example, for the
 signed-off layouts, the SS model of ``in_tower[0]`` has, for a rising input
-at zero slew, a setup of -197 ps and a hold of 283 ps, so its data may
-arrive up to 197 ps after the clock edge at the block's ``clk`` pin and
-must stay 283 ps after it.
+at zero slew, a setup of -200 ps and a hold of 287 ps, so its data may
+arrive up to 200 ps after the clock edge at the block's ``clk`` pin and
+must stay 287 ps after it.
 
 The port budgets of the specification (section 13.3), 400 ps for the tower
 inputs and 450 ps for the results, count from the mean clock arrival at the
 block's registers, not from the edge at the ``clk`` pin. The models' arcs
 carry the tree's delay, so the chip's timing sees it. For the signed-off
-layouts, the latest result output has its register clocked 440.3 ps after
+layouts (read in run *Handshake change, rebuild and sign-off*, whose layouts
+the closure run rebuilt unchanged), the latest result output has its
+register clocked 440.3 ps after
 the edge at the ``clk`` pin and its data at the pin 744.2 ps after that edge
 at SS, with 200.5 ps to spare against its budget, and the SS model gives
-``res_data[1]`` a late clock-to-output of 677 ps at zero slew without the
+``res_data[1]`` a late clock-to-output of 663 ps at zero slew without the
 derate. The chip's registers that take the results, and those that drive
 the tower inputs, must therefore be clocked with about the block's insertion
 delay.
@@ -280,7 +283,7 @@ tile's models, fails at either level.
   leaves out the clock latency that the models' setup arcs hold, so the
   models read 348 to 363 ps more setup slack there at SS (section 4.2).
 
-For the layouts rebuilt by ``make signoff`` at commit 2bbbda3, the worst
+For the signed-off layouts (run *Closure on the frozen outline*), the worst
 differences are listed below, in ps. Each pin's difference is the same in
 both modes within 0.01 ps, and no slack differs by more than 10 ps.
 
@@ -372,7 +375,7 @@ the pin order file. The signed-off block has 14 VDD and 16 VSS bumps.
 
 The drop limit of 3% a rail is split as 1% in the tile and 2% in the
 block. For the signed-off layouts, the block's sign-off drop, fed at the
-bumps alone, is 1.26% on VDD and 0.52% on VSS, and its power on the
+bumps alone, is 1.09% on VDD and 0.52% on VSS, and its power on the
 sustained workload at TT is 40.82 mW. Both figures take each SRAM at its
 estimated 4 mW and are therefore estimates.
 
