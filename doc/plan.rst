@@ -1108,14 +1108,13 @@ The checks run at three depths, as listed below.
 Entry             Runs                                                       When
 ================  =========================================================  =================
 ``make ci``       model self-tests; function at both levels (lock, design,   every landing, by
-                  bench, coverage and mutants, and goals at the top); the    ``.ci/run``
-                  four-state reset check and the gate and tile-port
-                  probes; the tile through global placement with the
-                  equivalence of its placed netlist, its layout check,
-                  floorplan and scan check and early sign-off, then the
-                  tile routed to its timing views, against which the top
-                  is synthesized; the top's early sign-off on its
-                  synthesized netlist
+                  bench, coverage and mutants); the four-state reset check   ``.ci/run``
+                  and the gate and tile-port probes; the tile through
+                  global placement with the equivalence of its placed
+                  netlist, its layout check, floorplan and scan check and
+                  early sign-off, then the tile routed to its timing
+                  views, against which the top is synthesized; the top's
+                  early sign-off on its synthesized netlist
 early sign-off    lock, sdc, constrained, exceptions and taps, with ideal    in ``make ci``
                   clocks, on a placed DEF or a synthesized netlist
 ``make signoff``  every level from a clean checkout to GDS, the command at   outside CI

@@ -36,7 +36,8 @@ check model python3 tests/test_model.py
 # ------------------------------------------------------------------------------
 check function_tile signoff run signoff/ctp_tile.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_tile
-check function_top signoff run signoff/ctp.toml --only lock,design,bench,coverage,mutants,goals \
+# The goals wait for make signoff, since the die-area goal needs the top's layout
+check function_top signoff run signoff/ctp.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_top
 check reset_states make xcheck
 check probes make check-probes
