@@ -167,10 +167,10 @@ named by their plusargs, and sections are those of the specification.
        7,415 at K = 4). No accepted K brings the tile near its estimate, and
        the planned tile of 42 x 108 um would be mostly empty.
      - medium
-     - No padding, since no logic is added to reach a size. K = 6 comes
-       nearest and is used. The estimate assumed the sorting network of DR-10
-       and wider pass-two datapaths. The tile's outline is derived from the final
-       cells of the routed tile at 58% utilization (section 14.1), and the README
+     - No padding, since no logic is added to reach a size. K = 6 comes nearest
+       and is used. The estimate assumed the sorting network of DR-10 and wider
+       pass-two datapaths. The tile's outline is derived from the final cells
+       of the routed tile at 58% utilization (section 14.1), and the README
        reports the measured cells of each level against the estimates.
      - The cell count in each run record, from the run of the first synthesis
        on (7,936 cells at K = 6 with the project's synthesis script).

@@ -24,10 +24,11 @@ handshake. Tile t (0 to 7) owns η rings 3t, 3t+1 and 3t+2.
 The number of clusters that a tile keeps, ``CLUSTERS_PER_TILE`` (K), is 6. It
 is a parameter of ``ctp_pkg`` with an accepted range of 3 to 6, and it is set
 to the value that brings a tile nearest its estimate of 22,000 cells. At the
-first synthesis (run 2026-12-19-size) a tile had 7,380 cells at K = 3, 7,415
-at K = 4 and 7,850 at K = 6, so K = 6 is used and the tile stays near a third of the estimate. The
-top had 16,980 cells against its estimate of 17,000. The estimate assumed a
-six-input sorting network in each tile, which 6.4 shows is not needed.
+first synthesis (run 2026-12-19-size) a tile had 7,380 cells at K = 3, 7,415 at
+K = 4 and 7,850 at K = 6, so K = 6 is used and the tile stays near a third of
+the estimate. The top had 16,980 cells against its estimate of 17,000. The
+estimate assumed a six-input sorting network in each tile, which 6.4 shows is
+not needed.
 
 The processing is based on the sliding-window cluster finder and the energy
 sums of the *Level-1 Global Calorimeter Trigger design*, and on the rank
@@ -718,14 +719,14 @@ Margin       four rows on each side                                        1.080
 Die          core and two margins                                          32.886 x 82.080 um
 ===========  ============================================================  ====================
 
-Until the freeze the outline followed the synthesized cells, each flop
-counted at the size of its scan twin (1,311.8 um2 for 7,936 cells, a core of
-29.538 x 76.680 um, run 2026-12-19-tile-place). The port buffers, the scan
-enable tree, the clock tree and timing repair then filled 62.9% of that core
-(run 2026-12-20-freeze), so the frozen outline
-counts the final cells instead. The floorplan check holds the outline to
-the recorded cell area, and the final tile's cells to its core, at 58%
-within one point. The tile places with a target density of 0.66.
+Until the freeze the outline followed the synthesized cells, each flop counted
+at the size of its scan twin (1,311.8 um2 for 7,936 cells, a core of 29.538 x
+76.680 um, run 2026-12-19-tile-place). The port buffers, the scan enable tree,
+the clock tree and timing repair then filled 62.9% of that core (run
+2026-12-20-freeze), so the frozen outline counts the final cells instead. The
+floorplan check holds the outline to the recorded cell area, and the final
+tile's cells to its core, at 58% within one point. The tile places with a
+target density of 0.66.
 
 14.2 Tile pins
 --------------

@@ -13,56 +13,63 @@ words. It accepts one crossing every 25 cycles of its 998 ps clock, with a
 fixed latency. Gains, thresholds and coefficients are loaded through a byte
 ring on its own 50 MHz clock. The design is built on ASAP7 as eight identical
 hardened tiles in one row and a top level with the feeder, four replay SRAMs,
-the median, the merge and the sums. The design is signed off: one run of
-`make signoff` from a clean checkout gave SIGNOFF PASS at both levels, and
-every check of the project's own passed (run 2026-12-20-handshake).
+the median, the merge and the sums. The design is signed off. One run of
+`make signoff` from a clean checkout gave SIGNOFF PASS at both levels, with
+the frozen outlines as goals in the limits, and every check of the project's
+own passed (run 2026-12-20-closure).
 
 ![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-20-handshake-top-route.png)
 
-The picture shows the routed block of that run, without its M8 and M9
-supply mesh.
+The picture shows the routed block, without its M8 and M9 supply mesh. It
+is drawn from run 2026-12-20-handshake, whose layouts run 2026-12-20-closure rebuilt
+unchanged.
 
 ## Targets and results
 
 The targets of the requirements are compared below with the figures of the
-final sign-off run. Every figure is from run 2026-12-20-handshake, which built commit ca6eedf
-from a clean checkout on the RTL of commit e456ea0.
-Timing is from sign-off's extraction, at SS (0.63 V, 100 C) for setup and at
-FF for hold, with 5% OCV. "Flat" marks the block timed with each level's
-netlist and parasitics, tile registers included.
+final sign-off run. Every figure is from run 2026-12-20-closure, which built
+commit 75ffc43 from a clean checkout on the RTL of commit e456ea0, unless its
+row names another run. Timing is from sign-off's extraction, at SS (0.63 V,
+100 C) for setup and at FF for hold, with 5% OCV. "Flat" marks the block timed
+with each level's netlist and parasitics, tile registers included.
 
-| Target | Specification | Measured | Run | Commit |
+| Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | 2026-12-20-handshake | ca6eedf |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 2026-12-20-handshake | ca6eedf |
-| Project's own checks | every check passes | MAKE SIGNOFF PASS: scan shift, flat timing, clock tree, model agreement, pin match, floorplan and block targets | 2026-12-20-handshake | ca6eedf |
-| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +44.4 ps, block +26.3 ps, flat +18.7 ps, no failing endpoint | 2026-12-20-handshake | ca6eedf |
-| Hold | 8 ps uncertainty, at SS and FF | tile +10.6 ps, block +9.7 ps, flat +6.1 ps, worst at FF | 2026-12-20-handshake | ca6eedf |
-| Scan shift | 100 MHz | setup tile +4,724.5 ps, block +4,545.0 ps, flat +4,512.2 ps; all 48 chains (19,752 flops) shifted in simulation | 2026-12-20-handshake | ca6eedf |
-| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner; port register skew tile 4.8 ps, block 18.6 ps | 2026-12-20-handshake | ca6eedf |
-| Insertion delay | 350 ps tile, 595 ps block | tile 200.8 ps from its pin, block 480.0 ps from the block pin (flat) | 2026-12-20-handshake | ca6eedf |
-| Skew | 80 ps tile, 100 ps block | tile 13.7 ps, block 70.7 ps (flat) | 2026-12-20-handshake | ca6eedf |
-| Tile models | within 10 ps of flat timing on every path through a tile port | worst 8.6 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-handshake | ca6eedf |
-| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-handshake | ca6eedf |
-| Outline | tiles in one row, about 4:1 | die 398.736 x 103.680 um, 3.85 : 1 | 2026-12-20-handshake | ca6eedf |
-| Tile utilization | 58% at RTL freeze | placed cells 58.0% of the core (core 30.726 x 79.920 um) | 2026-12-20-handshake | ca6eedf |
-| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-handshake | ca6eedf |
-| SLVT share | at most 25% a partition | tile 3.2%, top 9.4% of cells | 2026-12-20-handshake | ca6eedf |
-| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7; routing and DRC violations 0 at both levels | 2026-12-20-handshake | ca6eedf |
-| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.26%, together 1.37% (estimate, SRAMs at 4 mW each) | 2026-12-20-handshake | ca6eedf |
-| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-handshake | ca6eedf |
-| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-handshake | ca6eedf |
-| Testbench | coverage, and mutants caught (at least 85% of all, 70% of control) | lines and branches 100% at both levels; tile 28 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | 2026-12-20-handshake | ca6eedf |
-| Tile cells | estimate 22,000 | 7,973 synthesized, 9,164 placed | 2026-12-20-handshake | ca6eedf |
-| Top cells | estimate 17,000 | 17,975 synthesized, 27,595 placed | 2026-12-20-handshake | ca6eedf |
-| Block cells | about 193,000 placed | 100,907 placed (8 x 9,164 and 27,595) | 2026-12-20-handshake | ca6eedf |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | 2026-12-20-closure | 75ffc43 |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | 2026-12-20-closure | 75ffc43 |
+| Project's own checks | every check passes | MAKE SIGNOFF PASS: feed points, scan shift, gate and tile-port probes, flat timing, clock tree, model agreement, pin match, floorplan and block targets | 2026-12-20-closure | 75ffc43 |
+| Die area, tile | at most 2,700 um2 (frozen outline) | 2,699.3 um2 (32.886 x 82.080 um), goal passed | 2026-12-20-closure | 75ffc43 |
+| Die area, block | at most 41,350 um2 (frozen outline) | 41,340.9 um2 (398.736 x 103.680 um), goal passed | 2026-12-20-closure | 75ffc43 |
+| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +44.4 ps, block +26.3 ps, flat +18.7 ps, no failing endpoint | 2026-12-20-closure | 75ffc43 |
+| Hold | 8 ps uncertainty, at SS and FF | tile +10.6 ps, block +9.7 ps, flat +6.1 ps, worst at FF | 2026-12-20-closure | 75ffc43 |
+| Scan shift | 100 MHz | setup tile +4,724.5 ps, block +4,545.0 ps, flat +4,512.2 ps, and all 48 chains (19,752 flops) shifted in simulation | 2026-12-20-closure | 75ffc43 |
+| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner | 2026-12-20-closure | 75ffc43 |
+| Insertion delay | 350 ps tile, 595 ps block | tile 200.8 ps from its pin, block 480.0 ps from the block pin (flat) | 2026-12-20-closure | 75ffc43 |
+| Skew | 80 ps tile, 100 ps block | tile 13.7 ps, block 70.7 ps (flat) | 2026-12-20-closure | 75ffc43 |
+| Tile models, mode func | within 10 ps of flat timing on every path through a tile port | worst 8.6 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-closure | 75ffc43 |
+| Tile models, mode shift | within 10 ps of flat timing on every path through a tile port | worst 8.6 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-closure | 75ffc43 |
+| Block models | within 10 ps of the routed block at every port (not a stated target) | worst 6.5 ps at SS, 5.8 ps at TT, 4.3 ps at FF, in both modes | 2026-12-20-closure | 75ffc43 |
+| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-closure | 75ffc43 |
+| Outline | tiles in one row, about 4:1 | 3.85 : 1 | 2026-12-20-closure | 75ffc43 |
+| Tile utilization | 58% at RTL freeze | placed cells 58.0% of the core (core 30.726 x 79.920 um) | 2026-12-20-closure | 75ffc43 |
+| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-closure | 75ffc43 |
+| SLVT share | at most 25% a partition | tile 3.2%, top 9.4% of cells | 2026-12-20-closure | 75ffc43 |
+| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7, and routing violations 0 at both levels | 2026-12-20-closure | 75ffc43 |
+| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.09%, together 1.20% (estimate, SRAMs at 4 mW each) | 2026-12-20-closure | 75ffc43 |
+| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-closure | 75ffc43 |
+| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-closure | 75ffc43 |
+| Testbench coverage | lines and branches | 100% at both levels | 2026-12-20-closure | 75ffc43 |
+| Mutants caught | at least 85% of all, 70% of control | tile 28 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | 2026-12-20-closure | 75ffc43 |
+| Tile cells | estimate 22,000 | 7,973 synthesized, 9,164 placed | 2026-12-20-closure | 75ffc43 |
+| Top cells | estimate 17,000 | 17,975 synthesized, 27,595 placed | 2026-12-20-closure | 75ffc43 |
+| Block cells | about 193,000 placed | 100,907 placed (8 x 9,164 and 27,595) | 2026-12-20-closure | 75ffc43 |
 
 The tiles stay near a third of their estimate at every accepted number of
 clusters, because the estimate assumed a sorting network that the tile does
-not need. The design review (doc/design_review.rst, DR-10 and DR-11) gives the
-reasons, and no logic was added to reach a size.
+not need. The design review (DR-10 and DR-11) gives the reasons, and no
+logic was added to reach a size.
 
-## Closed and open
+## Status
 
 Closed:
 
@@ -73,31 +80,40 @@ Closed:
   commits 56c00f7 and e456ea0 (specification, section 15.6), with the
   reference model, its cases and the self-checking testbench, whose eleven
   runs pass at both levels
-- the cases of a second review of the plan (design review, DR-14 to DR-17):
-  updates complete without traffic, shifts wait until the core has made
-  every load, and directed tests cover a core reset with a partly shifted
-  ring and the input error cases
+- the cases of a second review of the plan (design review, DR-14 to DR-17)
+- the frozen outlines as goals of the limits, passed at both levels
 - both levels from a clean checkout to GDS by `make signoff`, with SIGNOFF
-  PASS at both levels and every project check passing: scan shift through
-  every chain, flat timing in both modes, insertion and skew, the tile
-  models against flat timing, the pin match, the floorplan and the block
-  targets
+  PASS at both levels and every project check passing: the drop's feed
+  points, scan shift through every chain, the clock gate and tile-port
+  probes, flat timing in both modes, insertion and skew, the tile models
+  against flat timing in both modes, the pin match, the floorplan and the
+  block targets
 - the hand-off views of both levels (GDS, LEF, Liberty at three corners,
   netlist, SPEF and SDC of both modes, pin order), which `make handoff`
-  writes from the signed-off layouts and reads back, as described in
-  [doc/integration.rst](doc/integration.rst)
+  writes from the signed-off layouts and reads back, with the block's own
+  models held to the routed block, as described in the integration notes
+  ([doc/integration.rst](doc/integration.rst))
 
 Nothing stands in `signoff/pending`. From the freeze on, a change to the RTL
 needs a reason from a run record, a review finding or a failing test.
 
 The known weaknesses are listed below.
 
-- Mutants that survive the testbench: clock-gate enables stuck open, which
-  only cost power; the lost resets of two valid flags of pass two, which the
-  reset flushes anyway from the flag before each; the feeder's `tw_valid`
-  held high in the idle slots of a crossing; and the handshake's first load
-  decoded without its state, which reloads the same bytes while the request
-  holds every shift off, so no port sequence shows it.
+- Ten mutants survive sign-off's testbench, which watches the block ports
+  alone, since none of them changes a block port. Eight break the gate table
+  of the specification (section 11) or the tile-port rules of the interface,
+  and `make check-probes`, which runs every testbench run with probes bound
+  to the clock gate cells and the tiles, fails on each of them. These are
+  clock-gate enables stuck open (tile 6, 92, 100 and 102, top 29 and 99),
+  the feeder's `tw_valid` held high in a crossing's idle slots (top 95), and
+  the handshake's first load decoded without its state (top 98). The probes
+  run on the RTL only, because sign-off's bench may not bind into the design.
+- No test can catch the lost resets of the pass-two valid flags
+  `product_valid` and `window_valid` (tile 27 and 97). The tile's reset lasts
+  at least two edges and each flag takes the stage before it, which the first
+  reset edge clears, so both flags are clear after the second edge whatever
+  their own reset does. The run `core_reset` tries one-cycle resets at every
+  odd edge of pass two.
 - A core reset that comes while the core still owes the second load of an
   update whose request has already fallen (after a ring reset or an early
   fall of `ring_update`) drops that load, and the two table sets differ until
@@ -106,9 +122,9 @@ The known weaknesses are listed below.
   taken is not checked, since the tables have no reset.
 - The tile's timing models are written on the layout session's own
   extraction, which sets most of their 8.6 ps difference from flat timing at
-  SS, against the 10 ps bound. The block's models, written on the sign-off's
-  parasitics, differ from the routed block by at most 6.5 ps. Both are
-  compared in modes func and shift, with the same figures in each.
+  SS, against the 10 ps bound.
+- The block models' reset pins are listed but not judged, because their 5 ns
+  bound ignores the clock latency that the models' setup arcs hold.
 - The scan shift simulation has no delays, so shift timing rests on flat
   timing in mode shift.
 - The ring clock's insertion and skew are measured but not judged, since the
@@ -130,18 +146,22 @@ The known weaknesses are listed below.
 
 ## Running
 
-`make ci` runs the checks of every landing and ends with a pass count:
-the model's self-tests, the function checks at both levels (testbench,
-coverage and mutants, and the latency and throughput goals at the top), the
-four-state reset check, the tile through global placement with its
-equivalence, layout, floorplan and early sign-off checks, and the top's early
-sign-off. `.ci/run` calls it. `make signoff` rebuilds every level from a
-clean checkout to GDS and runs the sign-off command and the project's own
-checks, outside CI, and `make handoff` then writes the hand-off views into
-`build/handoff`.
+`make ci` runs the checks of every landing and ends with a pass count. It
+covers the model's self-tests, the function checks at both levels (testbench,
+coverage and mutants), the four-state reset check, the gate and tile-port
+probes, the tile through global placement with its equivalence, layout,
+floorplan and early sign-off checks, then the tile routed to the timing views
+that the top is synthesized against, and the top's early sign-off. `.ci/run`
+calls it, and it took 6 min 26 s in a clean clone of commit 549c07c with an
+empty HOME (7 checks passed), against the 20 minutes aimed at. `make signoff`
+rebuilds every level from a clean checkout to GDS and runs the sign-off
+command and the project's own checks, outside CI, and `make handoff` then
+writes the hand-off views into `build/handoff`. `make release` does both, with
+the sign-off command's release bars, in one verdict.
 
-The project needs the installed `signoff` command, which is its sign-off, the
-ASAP7 platform of OpenROAD-flow-scripts, and Python 3. The tools that run
+The project needs the installed `signoff` command, which is its sign-off,
+the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, KLayout with its
+Python module, ImageMagick, and Python 3.11 or later. The tools that run
 synthesis, layout, simulation and equivalence, with their versions and the
 steps that each runs, are listed in [tools/README.rst](tools/README.rst).
 
