@@ -31,7 +31,10 @@ below without a title is one of this document.
 ---------
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL``,
-where LEVEL is ``ctp`` or ``ctp_tile``. The files of one level are listed
+where LEVEL is ``ctp`` or ``ctp_tile``. ``make release`` runs it after the
+release sign-off, and the views of release 1.0 are those of run
+*Release 1.0* (*Cliffside-CTP release 1.0*, section 2.2 lists their sizes).
+The views are built, not committed. The files of one level are listed
 below.
 
 =====================  =======================================================
@@ -87,7 +90,34 @@ parasitics and both modes' constraints. KLayout reads the GDS and checks
 that its one top cell has the level's name and the abstract's outline, and
 that no cell is empty except the SRAM's.
 
-2.3 SRAM layout
+2.3 Use
+-------
+
+The use that the chip makes of each view is listed below.
+
+==========  ================================================================
+View        Use in the chip
+==========  ================================================================
+GDS         merged into the chip's layout under the cell name ``ctp``, with
+            the SRAM layout added (2.4), for the chip's DRC and LVS
+LEF         placement and routing of the chip around the block, which the
+            chip's router treats as a macro with its pins and obstructions
+Liberty     the chip's timing at each corner, read with the block's derate
+            of 0.95 early and 1.05 late on cell delays (5.2)
+Netlist     the chip's netlist, gate-level simulation and LVS, and flat
+            timing with the tile's netlist (6)
+SPEF        flat timing of the chip with the block's own wires (6)
+SDC         the block's modes, clocks, budgets and exceptions, as a
+            reference for the chip's constraints at the block's pins (7)
+Pin order   the chip's bump and pad planning and the placement of the
+            block's neighbours (3)
+Manifest    a check that the files taken are those that were signed off
+==========  ================================================================
+
+The tile's views serve the same uses where the chip times the block flat or
+changes it by an ECO.
+
+2.4 SRAM layout
 ---------------
 
 The kit gives ``fakeram7_64x256`` as an abstract and a typical timing view,
@@ -432,7 +462,7 @@ below, which the chip must supply.
 Item                                What the chip supplies
 ==================================  ==================================================
 SRAM layout                         the layout of ``fakeram7_64x256`` under that
-                                    cell name, before the chip's DRC and LVS (2.3)
+                                    cell name, before the chip's DRC and LVS (2.4)
 Reset bounds                        a bound of 5 ns on every path from ``rst_n``
                                     and ``ring_rst_n``, which the timing models do
                                     not hold (4.2)
@@ -455,7 +485,7 @@ The views leave out the items listed below.
 ==================================  ============================================
 Item                                Reason
 ==================================  ============================================
-SRAM layout                         the kit has none (2.3)
+SRAM layout                         the kit has none (2.4)
 Antenna data in the abstracts       ASAP7 has no antenna rules
 Power data in the timing models     the models hold timing only
 Reset bounds in the timing models   not expressible as an arc (4.2)
