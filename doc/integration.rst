@@ -33,7 +33,8 @@ below without a title is one of this document.
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL``,
 where LEVEL is ``ctp`` or ``ctp_tile``. ``make release`` runs it after the
 release sign-off, and the views of release 1.0 are those of run
-*Release 1.0* (*Cliffside-CTP release 1.0*, section 2.2 lists their sizes).
+2026-12-20-release, whose sizes *Cliffside-CTP release 1.0*, section 2.2,
+lists.
 The views are built, not committed. The files of one level are listed
 below.
 
@@ -163,12 +164,12 @@ Level         Edge    Layer  Rows   Pins
                                     ``in_first``, ``clk``, ``rst_n``
 ``ctp``       north   M5     66     ``res_valid``, ``res_first``, ``res_data``
 ``ctp``       west    M4     118    ``ring_*``, ``scan_en``, ``scan_in``, ``scan_out``
-``ctp``       area    M9            ``VDD`` and ``VSS``, one row a bump landing
+``ctp``       area    M9     72     ``VDD`` and ``VSS``, one row a bump landing
 ``ctp_tile``  south   M5     116    ``tw_*``, ``rp_*`` and the control pins
 ``ctp_tile``  north   M5     238    ``rgn_*``, ``rho``, ``row_*``, ``cl_*``
 ``ctp_tile``  west    M4     44     ``ex_w_in``, ``ex_w_out``, ``ring_din``
 ``ctp_tile``  east    M4     44     ``ex_e_in``, ``ex_e_out``, ``ring_dout``
-``ctp_tile``  area    M5            ``VDD`` and ``VSS``, one row a strap
+``ctp_tile``  area    M5     12     ``VDD`` and ``VSS``, one row a strap
 ============  ======  =====  =====  ===================================================
 
 Each east pin of the tile has the offset and layer of its west partner
@@ -195,9 +196,10 @@ Clock           Pin            Period, ``func``  Period, ``shift``
 
 Each timing model gives the minimum and maximum clock tree path from the
 level's clock pin to its registers at each corner. The block's tree is
-built to reach the tiles' clock pins at about 245 ps at SS and delays its
-own registers to the tiles' registers. The signed-off layouts are those of
-run *Closure on the frozen outline* (section 7). Timed flat at SS, their
+built to reach the tiles' clock pins at about 245 ps at SS (specification,
+section 14.10) and delays its own registers to the tiles' registers. The
+signed-off layouts are those of run *Release 1.0*, which rebuilt those of
+run *Closure on the frozen outline* unchanged. Timed flat at SS, their
 tree reaches the tiles' clock pins at 277.1 to 279.2 ps, and ``clk`` has an
 insertion of 480.0 ps and a skew of 70.7 ps with the tiles' registers,
 within the specification's 595 ps and 100 ps. The block's SS model, written
@@ -245,7 +247,7 @@ The block's models are written at hand-off on the sign-off's parasitics,
 which are handed off beside them. With wires extracted in the session
 instead, the paths from the block's ports read up to 38.6 ps slower at SS
 (``scan_in[35]``), and the block's models differed from the routed block by
-as much.
+as much (run *Closure on the frozen outline*, section 3.2).
 
 The block's models take the tiles by the tile's own model of the same
 corner and the SRAMs by their typical view. The constraints are those of
@@ -311,11 +313,14 @@ tile's models, fails at either level.
   models and the SRAMs by their typical view, and a wrapper holds the
   block's model. The reset pins are not judged, because their 5 ns bound
   leaves out the clock latency that the models' setup arcs hold, so the
-  models read 348 to 363 ps more setup slack there at SS (section 4.2).
+  models read 347.6 ps (``ring_rst_n``) and 362.5 ps (``rst_n``) more
+  setup slack there at SS in run *Release 1.0* (section 4.2).
 
-For the signed-off layouts (run *Closure on the frozen outline*), the worst
-differences are listed below, in ps. Each pin's difference is the same in
-both modes within 0.01 ps, and no slack differs by more than 10 ps.
+For the signed-off layouts (run *Release 1.0*), the worst differences are
+listed below, in ps. Each tile pin's difference is the same in both modes
+within 0.006 ps (run *Closure on the frozen outline*, section 3.1), the
+block's worst differences are the same in both modes, and no slack differs
+by more than 10 ps.
 
 ======  =========================  =========================  ==================  =================
 Corner  Tile models, setup         Tile models, hold          Block model, setup  Block model, hold
@@ -327,7 +332,8 @@ FF      3.8 (u_tile0/row_sum[19])  3.5 (u_tile7/row_sum[19])  4.3 (scan_in[2])  
 
 Most of the tile's difference comes from the extraction in its view
 session. An SS model written on the tile's sign-off parasitics agreed with
-flat timing within 1.8 ps in both modes.
+flat timing within 1.8 ps in both modes (run *Closure on the frozen
+outline*, section 3.1).
 
 5.4 Estimates
 -------------
@@ -372,9 +378,7 @@ mean over the level's registers. The written files name that register as
 each budget's reference pin, so they stand alone and need no script of the
 project. The budgets, exceptions and their reasons are given in the
 specification, section 13.3, and in the constraints files
-(``constraints/ctp.func.sdc`` and the others). Read on each routed level at
-SS, the written files gave the same worst slacks, and the same slack at each
-port compared, as the constraints files, in both modes.
+(``constraints/ctp.func.sdc`` and the others).
 
 Mode ``func`` holds ``scan_en`` at 0, and mode ``shift`` holds it at 1. Both
 modes drive every input from a ``BUFx4_ASAP7_75t_R``, load every output with
@@ -404,8 +408,8 @@ landing, 2 um wide and 16 um tall, is a shape of the supply pin and a row of
 the pin order file. The signed-off block has 14 VDD and 16 VSS bumps.
 
 The drop limit of 3% a rail is split as 1% in the tile and 2% in the
-block. For the signed-off layouts, the block's sign-off drop, fed at the
-bumps alone, is 1.09% on VDD and 0.52% on VSS, and its power on the
+block. For the signed-off layouts (run *Release 1.0*), the block's sign-off
+drop, fed at the bumps alone, is 1.09% on VDD and 0.52% on VSS, and its power on the
 sustained workload at TT is 40.82 mW. Both figures take each SRAM at its
 estimated 4 mW and are therefore estimates.
 
@@ -438,12 +442,12 @@ Event                                     Loader action
 ``ring_rst_n`` asserted during an update  repeat the whole update, shifting from ring edge
                                           5 after the reset ends, since earlier shifts can
                                           be ignored while the core finishes its loads
-``rst_n`` asserted while ``ring_update``  keep ``ring_update`` high; the core restarts the
-is high and ``ring_done`` low             update after the reset and raises ``ring_done``
-``rst_n`` asserted after ``ring_done``    none; the tables are complete
+``rst_n`` asserted while ``ring_update``  keep ``ring_update`` high, and the core restarts
+is high and ``ring_done`` low             the update after the reset and raises ``ring_done``
+``rst_n`` asserted after ``ring_done``    none, since the tables are complete
 rose
-``ring_update`` lowered before            repeat the whole update; a core reset in
-``ring_done`` rose                        between can drop the second load, so the two
+``ring_update`` lowered before            repeat the whole update, because a core reset
+``ring_done`` rose                        in between can drop the second load, so the two
                                           table sets differ until then
 ========================================  ==================================================
 

@@ -344,9 +344,10 @@ own load enable. The ring gate has no reset term, because the ring bytes are
 kept through both resets. Synchronizers are behind ``ctp_sync`` (two flops).
 
 The gates and the edges of a crossing at which each is open are listed below.
-The edges follow from the schedule of section 9, one register stage a cycle
-after the edge given there, and each gate's edges span at most 13, so the
-edges of two crossings never meet at one gate. The tile gates are the same in
+Each gate opens at the edges at which its registers take their stage of the
+schedule of section 9, so the send gate, for example, opens one edge before
+each result word is seen at the port. Each gate's edges span at most 13, so
+the edges of two crossings never meet at one gate. The tile gates are the same in
 every tile, and the top has one median value, sums sample and merge list gate
 for each tile.
 
@@ -1118,9 +1119,11 @@ Entry             Runs                                                       Whe
                   early sign-off on its synthesized netlist
 early sign-off    lock, sdc, constrained, exceptions and taps, with ideal    in ``make ci``
                   clocks, on a placed DEF or a synthesized netlist
-``make signoff``  every level from a clean checkout to GDS, the command at   outside CI
-                  each level, the gate and tile-port probes and every
-                  project check of 15.4 from scan shift on
+``make signoff``  every level from a clean checkout to GDS, the feed         outside CI
+                  points, the command at each level, the gate and tile-port
+                  probes, scan shift, flat timing, clock trees, model
+                  agreement, the final floorplan checks of both levels with
+                  the pin match, and the block targets
 ``make handoff``  the hand-off views of both levels from the signed-off      after ``make
                   layouts, each read back, and the block's models against    signoff``
                   the routed block (*Cliffside-CTP integration notes*)

@@ -10,15 +10,14 @@ Cliffside-CTP release 1.0
 ==========
 
 Release 1.0 is the version of Cliffside-CTP that chip integration takes. Its
-figures come from run 2026-12-20-release, in which ``make release`` built
-both levels from a clean checkout of commit 5848cbe, judged each under the
-sign-off command's release bars, ran every check of the project's own, and
-wrote, read back and checked the hand-off views, all in one verdict, in
-18 min 18 s. The release commit, which brings the documents to that run, differs
-from commit 5848cbe in documents, run records and pictures only. The design, its ports and its
-hand-off are described in the specification (*Cliffside-CTP cluster and sum
-processor*), *Cliffside-CTP interface* and *Cliffside-CTP integration
-notes*.
+figures come from run 2026-12-20-release, in which ``make release`` built both
+levels from a clean checkout of commit 5848cbe, judged each under the sign-off
+command's release bars, ran every check of the project's own, and wrote, read
+back and checked the hand-off views, all in one verdict, in 18 min 18 s. The
+release commit, which brings the documents to that run, differs from commit
+5848cbe in documents, run records and pictures only. The design, its ports and
+its hand-off are described in the specification (*Cliffside-CTP cluster and sum
+processor*), *Cliffside-CTP interface* and *Cliffside-CTP integration notes*.
 
 2. Contents
 ===========
@@ -92,8 +91,9 @@ Floorplan of both levels               utilization, keep-outs, pin edges and lay
                                        routing layers and SLVT share within their targets
 Block targets                          tiles in one row, channels 5.130 um, 3.85 : 1, drops
                                        together 1.20%
-Hand-off read-back                     every view of both levels read in OpenROAD and the
-                                       GDS in KLayout
+Hand-off read-back                     each level's abstract, timing models, netlist with its
+                                       SS parasitics and both modes' constraints read in
+                                       OpenROAD, and its GDS in KLayout
 =====================================  ==========================================================
 
 3. Checks not run
@@ -113,17 +113,19 @@ DRC of the whole block                      the deck runs on 88 of the block's 4
 DRC and LVS inside the SRAMs                the kit's SRAM has no layout, so both take its LEF
                                             pins
 Antenna rules                               ASAP7 has none
-RTL against netlists, in full               266 of 19,187 compare points at the block (80 of 5,589 at the tile) rest on 20,000 random cycles
+RTL against netlists, in full               266 of 19,187 compare points at the block (80 of
+                                            5,589 at the tile) rest on 20,000 random cycles
                                             instead of a proof
 Equivalence in mode ``shift``               equivalence holds ``scan_en`` at 0 and leaves out
-                                            the scan outputs; the scan shift simulation covers
-                                            the chains
+                                            the scan outputs, which the scan shift simulation
+                                            covers
 Crossings in mode ``shift``                 the command searches mode ``func`` only, as mode
                                             ``shift`` only shifts the chains
 Scan shift with delays                      the shift simulation runs without delays, so shift
                                             timing rests on flat timing in mode ``shift``
 Gate and tile-port probes on netlists       the probes run on the RTL only, since the
-                                            command's netlist runs flatten the gate cells
+                                            command's bench may not bind into the design and
+                                            its netlist runs flatten the gate cells
 Ring clock insertion and skew               measured and not judged, since the specification
                                             sets no target
 Glitch power                                the power's activity comes from a run without
@@ -133,11 +135,11 @@ Glitch power                                the power's activity comes from a ru
 4. Estimates
 ============
 
-The SRAMs have a typical-only timing view, which every corner reads with a
-10% derate, and no layout. Every path into or out of an SRAM is therefore an
+The SRAMs have a typical-only timing view, which every corner reads with a 10%
+derate, and no layout. Every path into or out of an SRAM is therefore an
 estimate, at the slow and fast corners above all. The block's power on the
-sustained workload at TT, 40.82 mW, and its drop, 1.09% on VDD and 0.52% on VSS at the block, take each SRAM at
-its estimated 4 mW and are estimates too.
+sustained workload at TT, 40.82 mW, and its drop, 1.09% on VDD and 0.52% on VSS
+at the block, take each SRAM at its estimated 4 mW and are estimates too.
 
 5. Known weaknesses
 ===================

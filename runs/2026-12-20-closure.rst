@@ -16,26 +16,27 @@ models had been compared with the routed block only on a layout from before
 the freeze, and ten mutants survived the testbench. This run closes those
 items on the layouts of run 2026-12-20-handshake, whose RTL and layout
 scripts it keeps, and ends with one ``make signoff`` from a clean checkout.
-A reading of the repository before the run found that the block's drop
-analysis still read the bump feed points of the die before the freeze
-(section 4).
+The block's drop analysis also still read the bump feed points of the die
+before the freeze (section 4).
 
 2. Outline goals
 ================
 
-The locked limits were copied into the project unchanged. Sign-off's goals
-check, run with the lock and the placement checks on the layouts of the
-handshake run, passed at both levels.
+The limits files now hold the die-area goals of the frozen outlines.
+Sign-off's goals check, run with the lock and the placement checks (and the
+bench at the block) on the layouts of the handshake run, passed at both
+levels. The tile's lines come first, then the block's.
 
 .. code-block:: text
 
-   ctp_tile  pass die_area_um2: 2699.3 (at most 2700)
-   ctp       pass die_area_um2: 41341 (at most 41350)
-   ctp       pass bench_crossing_cycles: 25 (at most 25)
-   ctp       pass bench_max_latency_cycles: 66 (at most 72)
+   pass die_area_um2: 2699.3 (at most 2700)
 
-The tile's goals check, not applicable before, now applies. Neither goal
-misstates the specification, so nothing was added to ``signoff/pending``.
+   pass bench_crossing_cycles: 25 (at most 25)
+   pass bench_max_latency_cycles: 66 (at most 72)
+   pass die_area_um2: 41341 (at most 41350)
+
+The tile's goals check, not applicable before, now applies. Both goals
+pass, so ``signoff/pending`` stays empty.
 
 3. Timing models
 ================
@@ -75,12 +76,8 @@ block's own model, in both modes at each corner, and compares the worst
 setup and hold slack at each of the 606 block ports. The reset pins are
 listed but not judged, because their 5 ns bound ignores the clock latency
 that the model's setup arcs hold. The first comparison failed at every
-corner.
-
-.. code-block:: text
-
-   model_agreement_block ss: 68 of 1206 slacks off by more than 10 ps,
-       worst scan_in[35] setup 38.6 ps
+corner, at SS with 68 of 1,206 slacks off by more than 10 ps and the worst,
+``scan_in[35]`` in setup, off by 38.6 ps.
 
 The block's views had been written on an extraction made in the view
 session, which read the port paths up to 38.6 ps slower than the sign-off's
@@ -132,8 +129,8 @@ gates and the tile ports to those rules. Sign-off's design check refuses any
 ``bind`` in the bench files, and its netlist runs flatten the gate cells, so
 the section is built only for the project's own check, ``make
 check-probes``, which runs all eleven runs on the RTL. It passes on the
-design, and each survivor that it should catch, applied by hand to a scratch
-copy, failed all eleven runs. The first failing line of each is listed below.
+design, and each survivor that it should catch, applied to a scratch copy of
+the RTL, failed all eleven runs. The first failing line of each is listed below.
 
 ========  ======================================  ============================================================
 Mutant    Change                                  First failing line
@@ -219,7 +216,9 @@ outlines are those of the freeze, all 48 chains (19,752 flops) were flushed,
 and 44 of 44 east pins match their west partners. The picture of the routed
 block in the README is that of the handshake run, whose layouts this run
 rebuilt unchanged. ``make handoff`` then wrote and read back every view of
-both levels from this run's layouts in 48 s, and held the block's models to
+both levels from this run's layouts in 48 s, read back each level's
+abstract, timing models, netlist with its SS parasitics and both modes'
+constraints in OpenROAD and its GDS in KLayout, and held the block's models to
 the routed block (worst 6.5 ps at SS, 606 ports in both modes). Its block
 model at SS gives clock tree paths of 362.6 to 447.4 ps for ``clk`` and
 338.4 to 409.4 ps for ``ring_clk``, and ``in_tower[0]`` a setup of -200 ps

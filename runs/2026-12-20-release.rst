@@ -35,8 +35,9 @@ release 1.0*, sections 3 and 5.
 2. Figures
 ==========
 
-The commit differs from that of run 2026-12-20-closure in documents and
-CI's list of checks only, and every layout and figure came out the same.
+The commit differs from that of run 2026-12-20-closure in documents, run
+records and CI's top function step (the goals left to ``make signoff``)
+only, and every layout and figure came out the same.
 The main figures are listed below.
 
 =========================================  =====================  =====================
@@ -58,9 +59,9 @@ GDS holds ``ctp_tile`` eight times and four empty ``fakeram7_64x256``
 cells. The sizes of the views are listed in *Cliffside-CTP release 1.0*,
 section 2.2. The pictures ``2026-12-20-release-top-route.png`` and
 ``2026-12-20-release-tile-route.png`` beside this record are drawn from this
-run's final DEFs by ``make picture-route-top`` and ``make
-picture-route-tile``, the block without its M8 and M9 mesh and reduced to
-32 colours.
+run's final DEFs. The block's comes from ``make picture-route-top``,
+without its M8 and M9 mesh, reduced to 32 colours with ``convert -colors
+32``, and the tile's from ``make picture-route-tile``, which reduces it.
 
 3. Not checked or estimated
 ===========================

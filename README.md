@@ -16,12 +16,13 @@ hardened tiles in one row and a top level with the feeder, four replay SRAMs,
 the median, the merge and the sums.
 
 This is release 1.0 of the design, the version that chip integration takes
-([doc/release.rst](doc/release.rst)). It is signed off. One run of `make
-release` from a clean checkout of commit 5848cbe (run 2026-12-20-release)
-gave SIGNOFF PASS at both levels under the sign-off command's release bars,
-with the frozen outlines as goals in the limits, passed every check of the
-project's own, and wrote and read back the hand-off views. Nothing is open
-in `signoff/pending`. The known weaknesses are listed under Status below.
+([*Cliffside-CTP release 1.0*](doc/release.rst)). It is signed off. One run of
+`make release` from a clean checkout of commit 5848cbe (run
+2026-12-20-release) gave SIGNOFF PASS at both levels under the sign-off
+command's release bars, with the frozen outlines as goals in the limits,
+passed every check of the project's own, and wrote and read back the hand-off
+views. Nothing is open in `signoff/pending`. The known weaknesses are listed
+under Status below.
 
 ![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-20-release-top-route.png)
 
@@ -69,10 +70,10 @@ netlist and parasitics, tile registers included.
 | Top cells | estimate 17,000 | 17,975 synthesized, 27,595 placed | 2026-12-20-release | 5848cbe |
 | Block cells | about 193,000 placed | 100,907 placed (8 x 9,164 and 27,595) | 2026-12-20-release | 5848cbe |
 
-The tiles stay near a third of their estimate at every accepted number of
-clusters, because the estimate assumed a sorting network that the tile does
-not need. The design review (DR-10 and DR-11) gives the reasons, and no
-logic was added to reach a size.
+The tiles stay well under their estimate (9,164 placed cells against 22,000 at
+K = 6) at every accepted number of clusters, because the estimate assumed a
+sorting network that the tile does not need. The design review (DR-10 and
+DR-11) gives the reasons, and no logic was added to reach a size.
 
 ## Status
 
@@ -81,8 +82,8 @@ Closed:
 - the specification with its floorplan, clocking and sign-off plan, the
   interface description and the design review
 - the RTL of both levels at full size, frozen at the RTL of commit 71fb8c8
-  and changed once since, for design review findings DR-15 and DR-16, in
-  commits 56c00f7 and e456ea0 (specification, section 15.6), with the
+  and changed once since, for design review findings DR-15 and DR-16, in two
+  commits (56c00f7 and e456ea0, specification, section 15.6), with the
   reference model, its cases and the self-checking testbench, whose eleven
   runs pass at both levels
 - the cases of a second review of the plan (design review, DR-14 to DR-17)
@@ -97,11 +98,11 @@ Closed:
   netlist, SPEF and SDC of both modes, pin order), which `make handoff`
   writes from the signed-off layouts and reads back, with the block's own
   models held to the routed block, as described in the integration notes
-  ([doc/integration.rst](doc/integration.rst))
+  ([*Cliffside-CTP integration notes*](doc/integration.rst))
 - release 1.0: `make release` from a clean checkout, with both levels under
   the sign-off command's release bars and the hand-off in one verdict, its
   contents, checks and estimates in the release notes
-  ([doc/release.rst](doc/release.rst)), and the integrator's duties and the
+  ([*Cliffside-CTP release 1.0*](doc/release.rst)), and the integrator's duties and the
   configuration loader's rules in the integration notes
 
 Nothing stands in `signoff/pending`. From the freeze on, a change to the RTL
@@ -117,7 +118,8 @@ The known weaknesses are listed below.
   clock-gate enables stuck open (tile 6, 92, 100 and 102, top 29 and 99),
   the feeder's `tw_valid` held high in a crossing's idle slots (top 95), and
   the handshake's first load decoded without its state (top 98). The probes
-  run on the RTL only, because sign-off's bench may not bind into the design.
+  run on the RTL only, because sign-off's bench may not bind into the design
+  and its netlist runs flatten the gate cells.
 - No test can catch the lost resets of the pass-two valid flags
   `product_valid` and `window_valid` (tile 27 and 97). The tile's reset lasts
   at least two edges and each flag takes the stage before it, which the first
@@ -175,7 +177,8 @@ Python module, ImageMagick, and Python 3.11 or later. The tools that run
 synthesis, layout, simulation and equivalence, with their versions and the
 steps that each runs, are listed in [tools/README.rst](tools/README.rst).
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and handshake are
-described in [doc/interface.rst](doc/interface.rst), the hand-off in
-[doc/integration.rst](doc/integration.rst), and [runs/](runs/) holds the run
+The specification is [*Cliffside-CTP cluster and sum processor*](doc/plan.rst),
+the ports and handshake are described in [*Cliffside-CTP
+interface*](doc/interface.rst), the hand-off in [*Cliffside-CTP integration
+notes*](doc/integration.rst), and [runs/](runs/) holds the run
 table and a record of each run.
