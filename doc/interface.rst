@@ -223,8 +223,8 @@ An update passes through the steps below. Ring edges are rising edges of
 6. The loader lowers ``ring_update`` once it samples ``ring_done`` high.
 7. ``ring_done`` falls after the core has seen the request low and has no
    load left to make, at the ring edge that the specification gives
-   (section 12.2, step 4). The first shift of the next update is accepted at the
-   first ring edge at which ``ring_done`` is low.
+   (section 12.2, step 4). The first shift of the next update is accepted at
+   the first ring edge at which ``ring_done`` is low.
 
 With the input idle, steps 3 to 5 take about four ring cycles, so an update
 completes without traffic. Because the core sees the request only through the

@@ -346,8 +346,8 @@ kept through both resets. Synchronizers are behind ``ctp_sync`` (two flops).
 The gates and the edges of a crossing at which each is open are listed below.
 Each gate opens at the edges at which its registers take their stage of the
 schedule of section 9, so the send gate, for example, opens one edge before
-each result word is seen at the port. Each gate's edges span at most 13, so
-the edges of two crossings never meet at one gate. The tile gates are the same in
+each result word is seen at the port. Each gate's edges span at most 13, so the
+edges of two crossings never meet at one gate. The tile gates are the same in
 every tile, and the top has one median value, sums sample and merge list gate
 for each tile.
 
