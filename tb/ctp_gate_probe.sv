@@ -20,5 +20,5 @@ module ctp_gate_probe (
 
 endmodule
 
-// Every clock gate cell of the block
+// Every clock gate cell
 bind ICGx1_ASAP7_75t_R ctp_gate_probe u_gate_probe (.GCLK(GCLK));

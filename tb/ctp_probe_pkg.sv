@@ -10,8 +10,8 @@ package ctp_probe_pkg;
   // ---------------------------------------------------------------------------
   // Clock gates
   // ---------------------------------------------------------------------------
-  // Each probe registers its instance path and sets its flag at every pulse
-  // of its gated clock. The testbench reads and clears the flags.
+  // Each probe sets its flag at every pulse of its gated clock, and the
+  // testbench reads and clears the flags.
   string gate_path   [$];
   bit    gate_pulsed [MAX_GATES] = '{default: 1'b0};
 
@@ -23,7 +23,7 @@ package ctp_probe_pkg;
   // ---------------------------------------------------------------------------
   // Tile ports
   // ---------------------------------------------------------------------------
-  // Values that the tile samples at its last clk edge and ring edge
+  // Tile samples at last edges
   typedef struct packed {
     logic       rst_n;
     logic       cfg_apply;
@@ -48,7 +48,7 @@ package ctp_probe_pkg;
   core_sample_t core_sample [TILES];
   ring_sample_t ring_sample [TILES];
 
-  // Tile number from the u_tile<t> step of the path, -1 without one
+  // Tile number from path (-1 none)
   function automatic int tile_of(input string path);
     for (int position = 0; position + 6 < path.len(); position++) begin
       if (path.substr(position, position + 5) == "u_tile" && path[position + 6] >= "0" && path[position + 6] <= "9") begin

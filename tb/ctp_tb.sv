@@ -23,29 +23,28 @@ module ctp_tb;
   localparam int  MAX_SERIALS       = 4096;
   localparam int  MAX_REPORTS       = 40;
 
-  // A result later than this counts as lost
+  // Grace before a result is lost
   localparam int  RESULT_GRACE      = 16;
 
-  // Ring edge at which ring_done falls once the request is low
+  // ring_done fall after request low
   localparam int  RELEASE_EDGES     = 4;
 
-  // Core edges after the window opens from which the core acts on the
-  // request: two synchronizer flops, with an edge of margin either side
+  // The core acts on the request 2 to 4 edges after the window opens, which
+  // gives the two synchronizer flops an edge of margin either side.
   localparam int  SEEN_FIRST        = 2;
   localparam int  SEEN_LAST         = 4;
 
-  // First edge of a crossing at which the core is idle again
+  // Core idle again from here
   localparam int  IDLE_EDGE         = 50;
 
-  // Ring cycles from the load that completes an update until ring_done is
-  // seen high: the complete flag's synchronizer, the ring_done register and
-  // the half cycle to the sampling edge
+  // ring_done is seen 4 ring cycles after the completing load because of the
+  // flag synchronizer, the ring_done register and the half cycle to sampling.
   localparam int  DONE_CYCLES       = 4;
 
-  // Ring cycles from the request to ring_done with the input idle
+  // Request to ring_done, input idle
   localparam int  IDLE_DONE_CYCLES  = 8;
 
-  // Ring edge after a ring reset by which a shift is accepted
+  // Latest accepted shift after reset
   localparam int  SHIFT_LATEST      = 5;
 
   localparam real RING_PERIOD_NS    = 20.0;
@@ -84,14 +83,14 @@ module ctp_tb;
     end
   end
 
-  // Rising edges of clk so far
+  // Rising clk edges
   int edge_count = 0;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
   end
 
-  // Core edges in a number of ring cycles
+  // Ring cycles in core edges
   function automatic int ring_cycles_in_edges(input int cycles);
     return int'(cycles * RING_PERIOD_NS / period_ns) + 1;
   endfunction
@@ -182,7 +181,7 @@ module ctp_tb;
     $readmemh({folder, "ctrl.hex"},   case_ctrl);
     $readmemh({folder, "expect.hex"}, case_expect);
 
-    // Error flags agree with the control words
+    // Error flags against control words
     for (int src = 0; src < case_crossings; src++) begin
       for (int cfg = 0; cfg < case_configs; cfg++) begin
         logic [63:0] word;
@@ -235,7 +234,7 @@ module ctp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Crossing records, by serial number
+  // Crossing records by serial
   // ---------------------------------------------------------------------------
   int serial_next = 0;
   int serial_e0         [0:MAX_SERIALS-1];
@@ -250,18 +249,16 @@ module ctp_tb;
   // Serials in flight, oldest first
   int pending [$];
 
-  // Configuration in effect, -1 before the first update
   int cfg_current = -1;
 
-  // Configuration that a scenario names for the next crossing, or -1
+  // Forced configuration, next crossing
   int cfg_forced  = -1;
 
-  // Configuration by crossing count parity where the two table sets differ
-  // (a core reset that drops the second load of an update), or -1
+  // A core reset that drops the second load of an update leaves the two table
+  // sets different, so the configuration is then kept by count parity.
   int cfg_by_parity [0:1] = '{-1, -1};
 
-  // Results that matched each configuration, by count parity, and the
-  // counts at the start of a stretch that must cover both parities
+  // Parity result counts and bases
   int parity_seen [0:MAX_CONFIGS-1][0:1];
   int parity_base [0:MAX_CONFIGS-1][0:1];
 
@@ -269,7 +266,7 @@ module ctp_tb;
     parity_base = parity_seen;
   endtask
 
-  // Both parities, or only the one given
+  // Parity coverage
   function automatic void parity_end(input int cfg, input string where, input int only = -1);
     for (int parity = 0; parity < 2; parity++) begin
       if ((only < 0 || only == parity) && parity_seen[cfg][parity] == parity_base[cfg][parity]) begin
@@ -278,8 +275,8 @@ module ctp_tb;
     end
   endfunction
 
-  // Core resets as clk edges: the first edge with rst_n low and edge 0 of
-  // section 11 after it (edge 0 of the power-up reset is recorded alone)
+  // Core resets, from the first edge with rst_n low to edge 0 after it. The
+  // power-up reset records only its edge 0.
   int reset_fall    [$];
   int reset_release [$];
 
@@ -295,9 +292,8 @@ module ctp_tb;
   // ---------------------------------------------------------------------------
   // Update state
   // ---------------------------------------------------------------------------
-  // Edges are clk edge counts at the ring edge that registers the request
-  // (R) and at the ring edge after it, which opens the window in which the
-  // request reaches the core.
+  // Clk counts at the ring edge that registers the request and at the next
+  // one, which opens the window in which the request reaches the core.
   bit upd_active        = 0;
   int upd_old           = -1;
   int upd_new           = -1;
@@ -324,11 +320,9 @@ module ctp_tb;
     done_rise_edge    = -1;
   endtask
 
-  // Core side of the update as section 12.2 gives it, for a request that
-  // the core acts on from edge seen_edge: the edge of the first load, and
-  // that of the last load before limit_edge that completed the update (-1
-  // where none). A core reset returns the core side to waiting and drops
-  // the crossings in flight; the request stays high throughout.
+  // Predicted first and completing loads, -1 where none. A core reset returns
+  // the core side to waiting and drops the crossings in flight, while the
+  // request stays high.
   function automatic void predict_update(input int seen_edge, input int limit_edge,
                                          output int first_edge, output int complete_edge);
     int state;
@@ -342,8 +336,8 @@ module ctp_tb;
     complete_edge = -1;
     last_start    = -(1 << 20);
 
-    // From one idle span before the request, so that the crossings in
-    // flight are known
+    // Start one idle span before the request, so that the crossings in flight
+    // are known.
     from_edge = seen_edge - IDLE_EDGE;
     next      = serial_next;
     while (next > 0 && serial_e0[next - 1] >= from_edge) begin
@@ -373,7 +367,7 @@ module ctp_tb;
           state         = 2;
           complete_edge = edge_number;
 
-        // Idle load, which counts twice from waiting
+        // Idle load, counted twice from waiting
         end else if (!start && state != 2 && edge_number - last_start >= IDLE_EDGE) begin
           state         = 2;
           complete_edge = edge_number;
@@ -389,7 +383,7 @@ module ctp_tb;
     end
   endfunction
 
-  // First crossing with a result that starts at or after an edge
+  // First crossing from an edge
   function automatic int first_serial_from(input int edge_number);
     for (int serial = 0; serial < serial_next; serial++) begin
       if (serial_e0[serial] >= edge_number && !serial_dropped[serial]) begin
@@ -467,10 +461,9 @@ module ctp_tb;
       return;
     end
 
-    // Crossing during an update. One that starts before the request can
-    // reach the core runs on the old tables, one that starts after the core
-    // has seen it on the new tables, and after the first crossing on the new
-    // tables every later one does too.
+    // A crossing that starts before the request can reach the core runs on the
+    // old tables, and one that starts after the core has seen it on the new.
+    // Every crossing after the first on the new tables does too.
     match_old = (cfg_old >= 0) && result_matches(serial, cfg_old);
     match_new = result_matches(serial, cfg_new);
     must_old  = 0;
@@ -516,8 +509,8 @@ module ctp_tb;
       parity_seen[cfg_old][parity]++;
     end
 
-    // With the power-up tables unknown, a result that fits the new tables
-    // does not show the switch
+    // A result that fits the new tables does not show the switch while the
+    // power-up tables are unknown.
     if (match_new && !match_old && !upd_new_seen && cfg_old >= 0) begin
       upd_new_seen      = 1;
       upd_switch_serial = serial;
@@ -613,7 +606,7 @@ module ctp_tb;
   int reset_left     = 0;
   int reset_elapsed  = 0;
 
-  // Crossing timing of the block
+  // Block crossing timing
   int core_ready_edge = 1 << 30;
   int release_edge    = -1;
   int last_start      = -(1 << 20);
@@ -628,13 +621,12 @@ module ctp_tb;
   logic [31:0] drive_control;
   int          drive_early;
 
-  // Early in_first of a second crossing
+  // Early in_first, next crossing
   bit shadow_active = 0;
   int shadow_e0;
   int shadow_src;
 
-  // Words given edge by edge, for directed input sequences: source crossing
-  // (-1 for an idle edge), word, in_valid and in_first
+  // Directed input by edge (-1 idle)
   int script_src   [$];
   int script_word  [$];
   bit script_valid [$];
@@ -704,8 +696,8 @@ module ctp_tb;
     reset_fall.push_back(edge_number);
     reset_release.push_back(1 << 30);
 
-    // After ring_done both sets are loaded, and a reload copies the same
-    // bytes, so every later crossing runs on the new tables
+    // After ring_done both sets are loaded and a reload copies the same bytes,
+    // so every later crossing runs on the new tables.
     if (upd_active && done_seen) begin
       cfg_current = upd_new;
     end
@@ -727,8 +719,7 @@ module ctp_tb;
     end
   endtask
 
-  // Records a crossing that starts at edge_number by the rules of sections
-  // 3.1 and 11; serial -1 where the block must not start one
+  // Record a crossing start
   task automatic accept_crossing(input int edge_number, input int src, input bit flag, output int serial);
     int cfg;
 
@@ -775,7 +766,7 @@ module ctp_tb;
     traffic_sent++;
     accept_crossing(edge_number, src, control_flag(drive_control), drive_serial);
 
-    // Early in_first on a crossing without input errors
+    // Early in_first, no errors
     if (drive_control == 32'h1fff && $urandom_range(99) < early_percent) begin
       drive_early = $urandom_range(SLOT - 1, 1);
     end
@@ -784,7 +775,7 @@ module ctp_tb;
     drive_word(src, 0, 1'b1, 1'b1);
   endtask
 
-  // An in_first less than 25 edges after edge 0, which starts no crossing
+  // Ignored early in_first
   task automatic start_shadow(input int edge_number);
     shadow_active = 1;
     shadow_e0     = edge_number;
@@ -797,8 +788,7 @@ module ctp_tb;
     end
   endtask
 
-  // One edge of a directed sequence, with the crossings that it starts and
-  // the input errors of section 3.1 that it gives them
+  // One directed edge
   task automatic script_step(input int edge_number);
     int src;
     int word;
@@ -862,7 +852,7 @@ module ctp_tb;
       core_reset_release(edge_number);
     end
 
-    // Words before the first accepted edge are ignored
+    // Ignored before first accepted edge
     if (edge_number < core_ready_edge) begin
       drive_idle(0);
       in_valid = 1'($urandom_range(1));
@@ -870,7 +860,7 @@ module ctp_tb;
       return;
     end
 
-    // End of the crossing on the input
+    // Input crossing end
     if (drive_active && edge_number - drive_e0 >= SLOT) begin
       drive_active = 0;
     end
@@ -885,7 +875,7 @@ module ctp_tb;
       return;
     end
 
-    // Words 1 to 12, with E1 and E2
+    // Words 1 to 12, E1, E2
     if (drive_active && word < WORDS) begin
       if (word == drive_early) begin
         start_shadow(edge_number);
@@ -896,7 +886,7 @@ module ctp_tb;
       return;
     end
 
-    // Later words of the crossing that the early in_first meant to start
+    // Words after early in_first
     if (shadow_active) begin
       drive_word(shadow_src, edge_number - shadow_e0, 1'b1, 1'b0);
       return;
@@ -910,7 +900,7 @@ module ctp_tb;
         return;
       end
 
-      // Early in_first in the idle slot
+      // Early in_first, idle slot
       if (word == drive_early) begin
         start_shadow(edge_number);
         drive_word(shadow_src, 0, 1'b1, 1'b1);
@@ -930,7 +920,7 @@ module ctp_tb;
     drive_idle(1);
   endtask
 
-  // One step a cycle, between rising edges
+  // Step between rising edges
   always @(negedge clk) begin
 `ifdef CTP_PROBES
     probe_step(edge_count);
@@ -944,20 +934,18 @@ module ctp_tb;
   // ---------------------------------------------------------------------------
   bit ring_armed = 0;
 
-  // Ring edges since the one that sampled ring_update low (edge 0), -1
-  // while the request is high or the ring is in reset
+  // Ring edges since request fell
   int   fall_edge      = -1;
   bit   update_sampled = 0;
   bit   release_judged = 0;
   logic done_last      = 1'b0;
   int   releases       = 0;
 
-  // Set while the core has a load left when the request falls, so that the
-  // scenario judges the fall of ring_done itself
+  // Set when the request falls with a core load left, so that the scenario
+  // judges the fall of ring_done itself.
   bit   fall_by_scenario = 0;
 
-  // Clk edge count at the last ring edge, and ring edges since ring_rst_n
-  // rose (edge 0 is the first one with it high, -1 in the ring reset)
+  // Ring edge timing, ring reset age
   int   ring_edge_clk    = 0;
   int   ring_edge_number = -1;
   real  ring_edge_ns     = 0.0;
@@ -972,7 +960,7 @@ module ctp_tb;
     end
   end
 
-  // Ring edge that registers the request, and the one after it
+  // Request and window edges
   always @(posedge ring_clk) begin
     if (upd_active && upd_r_edge >= 0 && upd_open_edge < 0) begin
       upd_open_edge = edge_count;
@@ -1009,9 +997,8 @@ module ctp_tb;
         end
       end
 
-      // A ring_done that is high when the request falls stays high at ring
-      // edges 0 to 3 and falls at edge 4. It falls at no other time while
-      // the ring is out of reset.
+      // A ring_done that is high when the request falls stays high at ring edges
+      // 0 to 3 and falls at edge 4, and at no other time out of ring reset.
       if (fall_edge == 0) begin
         release_judged = (done_last === 1'b1) && !fall_by_scenario;
       end
@@ -1042,8 +1029,8 @@ module ctp_tb;
   // Probes bound to the clock gate cell and to ctp_tile report every gate's
   // pulses and every tile's port values. Each gate is held to the crossing
   // edges at which it may open, and each tile to its port sequence. The
-  // probes stand outside the sign-off bench, which may not bind into the
-  // design, so this section is built only with CTP_PROBES.
+  // sign-off bench may not bind into the design, so this section is built
+  // only with CTP_PROBES.
   localparam int GATE_KINDS    = 31;
   localparam int GATE_SHIFT    = 30;
   localparam int GATE_SET      = 16;
@@ -1051,24 +1038,22 @@ module ctp_tb;
   localparam int GATE_MERGE    = 26;
   localparam int PROBE_TILES   = 8;
 
-  // Gates are one in each tile, one in the top, or one for each tile in the top
+  // Gate locations
   localparam int IN_TILE       = 0;
   localparam int IN_TOP        = 1;
   localparam int FOR_EACH_TILE = 2;
 
-  // Edges before this one fall in the power-up reset, before it has acted
+  // Power-up reset before this edge
   localparam int JUDGE_FROM    = 4;
 
-  // Crossing edges that a check looks back over
+  // Look-back in crossing edges
   localparam int LOOK_BACK     = 70;
 
-  // Clk edges for which a load stays possible after the last ring edge with
-  // the request or ring_done high
+  // Late load window, clk edges
   localparam int LOAD_MARGIN   = 200;
 
-  // Instance path of the gate, where it stands, and the crossing edges at
-  // which it opens, first to last in steps. The table set, coefficient,
-  // merge list and ring gates have rules of their own and no edges here.
+  // Gate path, location and opening edges. The table set, coefficient, merge
+  // list and ring gates have rules of their own and no edges here.
   function automatic void gate_kind(input int kind, output string token, output int scope,
                                     output int first, output int last, output int step);
     scope = IN_TILE;
@@ -1110,8 +1095,7 @@ module ctp_tb;
     endcase
   endfunction
 
-  // Name of a gate that the top has once for each tile, # in the token
-  // standing for the tile number
+  // Top gate per tile (# is tile)
   function automatic string gate_name(input string token, input int number);
     string name;
     name = "";
@@ -1125,7 +1109,7 @@ module ctp_tb;
     return name;
   endfunction
 
-  // Instance path of one gate below dut, for reports
+  // Gate path below dut
   function automatic string gate_label(input int kind, input int index);
     string token;
     string label;
@@ -1152,7 +1136,7 @@ module ctp_tb;
     return 0;
   endfunction
 
-  // Probe index of each gate, -1 where none was found
+  // Gate probe index (-1 missing)
   int gate_slot [0:GATE_KINDS-1][0:PROBE_TILES-1];
   bit probes_mapped = 0;
 
@@ -1229,8 +1213,7 @@ module ctp_tb;
     $display("probes: %0d clock gates, %0d tiles", ctp_probe_pkg::gate_path.size(), ctp_probe_pkg::tile_path.size());
   endtask
 
-  // A core reset drops a crossing that started at edge e0 from its first
-  // edge after e0 on
+  // Crossing cut by core reset
   function automatic bit crossing_cut(input int e0, input int edge_number);
     foreach (reset_fall[index]) begin
       if (reset_fall[index] > e0 && reset_fall[index] <= edge_number) begin
@@ -1240,8 +1223,7 @@ module ctp_tb;
     return 0;
   endfunction
 
-  // Edge numbers of edge_number within the crossings still in flight, and
-  // the serial of each
+  // In-flight crossing edges and serials
   int live_offset [$];
   int live_serial [$];
 
@@ -1274,7 +1256,7 @@ module ctp_tb;
     return (text == "") ? " none" : text;
   endfunction
 
-  // Count parity of the crossing at its edge 1, -1 where none
+  // Count parity at crossing edge 1
   function automatic int starting_parity();
     foreach (live_offset[index]) begin
       if (live_offset[index] == 1) begin
@@ -1300,9 +1282,8 @@ module ctp_tb;
     end
   endfunction
 
-  // Update loads as the tiles see them: a first load waiting for its second,
-  // and the loads left to a core side in Complete that still sees the
-  // request (none, or those that follow a core reset)
+  // Update loads as the tiles see them. A core side in Complete that still
+  // sees the request has loads left only after a core reset.
   bit first_pending   = 0;
   bit complete_watch  = 0;
   int complete_budget = 0;
@@ -1343,7 +1324,7 @@ module ctp_tb;
     find_live(edge_number);
     base = ctp_probe_pkg::core_sample[0];
 
-    // Gates of the crossing schedule
+    // Crossing schedule gates
     for (int kind = 0; kind < GATE_KINDS; kind++) begin
       gate_kind(kind, token, scope, first, last, step);
       if (last >= first) begin
@@ -1356,7 +1337,7 @@ module ctp_tb;
       end
     end
 
-    // Merge lists: all take the tile lists, then one moves at each pick
+    // Merge lists all take the tile lists, then one moves at each pick.
     if (reset || live_within(49, 49)) begin
       for (int index = 0; index < PROBE_TILES; index++) begin
         judge_gate(GATE_MERGE, index, 1'b1, edge_number);
@@ -1375,8 +1356,7 @@ module ctp_tb;
       end
     end
 
-    // Table sets from each tile's own load, coefficients with a first or
-    // idle load
+    // Table set and coefficient gates
     parity = starting_parity();
     for (int tile = 0; tile < PROBE_TILES; tile++) begin
       sample = ctp_probe_pkg::core_sample[tile];
@@ -1438,8 +1418,8 @@ module ctp_tb;
       end
     end
 
-    // Loads: an idle one only with no crossing between its edges 1 and 49,
-    // all of them during an update, and none while the core side is Complete
+    // Every load falls in an update and none while the core side is Complete.
+    // An idle load needs no crossing between its edges 1 and 49.
     if (reset && complete_watch) begin
       complete_budget = 2;
     end
@@ -1460,7 +1440,7 @@ module ctp_tb;
     end
   endtask
 
-  // Ring edges: the pins at the edge, ring_done before it
+  // Ring pins, ring_done before edge
   logic shift_pin_at_edge = 1'b0;
   logic reset_pin_at_edge = 1'b0;
   logic done_before_edge  = 1'b0;
@@ -1513,7 +1493,7 @@ module ctp_tb;
       ctp_probe_pkg::gate_pulsed[gate_slot[GATE_SHIFT][0]] = 1'b0;
     end
 
-    // Update in progress, and Complete as ring_done rises with the request
+    // Update progress and completion
     if (ring_update === 1'b1 || ring_done === 1'b1) begin
       load_until = edge_count + LOAD_MARGIN;
     end
@@ -1531,9 +1511,9 @@ module ctp_tb;
   // ---------------------------------------------------------------------------
   // Ring loader
   // ---------------------------------------------------------------------------
-  // Bytes in the ring in shift order, ring_image[k] leaving at ring_dout
-  // after k more shifts; configuration, or -2 for other known bytes, -1
-  // unknown
+  // Ring contents in shift order, entry k leaving at ring_dout after k more
+  // shifts. An entry holds its configuration, -2 for other known bytes or -1
+  // when unknown.
   int         ring_contents = -1;
   logic [7:0] ring_image [0:RING_BYTES-1];
 
@@ -1547,7 +1527,7 @@ module ctp_tb;
   logic [7:0] load_image [0:RING_BYTES-1];
   int         load_cfg;
 
-  // A configuration to shift in (cfg -2 for random bytes)
+  // Configuration to shift (-2 random)
   task automatic ring_load_begin(input int cfg);
     load_cfg = cfg;
     for (int position = 0; position < RING_BYTES; position++) begin
@@ -1555,8 +1535,7 @@ module ctp_tb;
     end
   endtask
 
-  // Bytes first to first + count - 1 of it, one a ring cycle, with the
-  // previous contents checked at ring_dout
+  // Byte range with readback
   task automatic ring_load_bytes(input bit check, input int first, input int count, input int request,
                                  input bit immediate = 0);
     if (check && ring_contents == -1) begin
@@ -1592,19 +1571,15 @@ module ctp_tb;
     end
   endtask
 
-  // Shift a configuration in (cfg -2 for random bytes) and check the
-  // previous contents at ring_dout
+  // Configuration with readback
   task automatic ring_load(input int cfg, input bit check, input int request, input bit immediate = 0);
     ring_load_begin(cfg);
     ring_load_bytes(check, 0, RING_BYTES, request, immediate);
     ring_load_end(request);
   endtask
 
-  // Offers random bytes for a number of ring cycles from this ring negedge
-  // on and tells from ring_dout which shifts the block accepts. Gives the
-  // clk edge count and the ring edge number of the first accepted shift
-  // (-1 if none) and the number accepted. Once one is accepted, so must the
-  // rest be.
+  // Random bytes offered from this ring negedge on, with the accepted shifts
+  // told from ring_dout. Once one is accepted, so must the rest be.
   task automatic ring_offer(input int cycles, output int first_clk, output int first_ring_edge,
                             output int accepted, output real first_ns);
     logic [7:0] offered;
@@ -1642,7 +1617,7 @@ module ctp_tb;
     ring_shift = 1'b0;
   endtask
 
-  // Shifts that the block must ignore while the request or ring_done is high
+  // Shifts ignored while busy
   bit ring_noise = 0;
 
   task automatic ring_wait_done(input bit level, input int limit);
@@ -1662,7 +1637,7 @@ module ctp_tb;
     end
   endtask
 
-  // Wait until every crossing started so far has a result
+  // Wait for every result
   task automatic drain(input int limit);
     int last;
     int cycles;
@@ -1678,10 +1653,9 @@ module ctp_tb;
     end
   endtask
 
-  // Request lowered at this ring negedge: the monitor checks the fall of
-  // ring_done at ring edge 4, and a shift offered at that edge must be
-  // ignored. Ends after edge 4, so that a shift that the caller offers next
-  // comes at edge 5, the first accepted.
+  // Request lowered at this ring negedge. A shift offered at ring edge 4, where
+  // ring_done falls, must be ignored, so the task ends after it and the
+  // caller's next shift comes at edge 5.
   task automatic request_fall();
     for (int ring_edge = 0; ring_edge <= RELEASE_EDGES; ring_edge++) begin
       if (ring_edge == RELEASE_EDGES) begin
@@ -1698,9 +1672,8 @@ module ctp_tb;
     ring_wait_done(1'b0, 200);
   endtask
 
-  // Second half of the handshake; later crossings run on the new tables.
-  // The request is held a few ring cycles past ring_done, which must stay
-  // high until a ring edge samples the request low.
+  // Second half of the handshake. The request is held a few ring cycles past
+  // ring_done, which must stay high until a ring edge samples the request low.
   task automatic update_release();
     int hold;
     ring_wait_done(1'b1, 200);
@@ -1717,10 +1690,8 @@ module ctp_tb;
     cfg_current = upd_new;
   endtask
 
-  // Checks of the update once its crossings have results. The first
-  // crossing on the new tables and the rise of ring_done must agree with
-  // the loads of section 12.2 for a request that the core acts on from one
-  // of the edges that the synchronizer allows.
+  // The first crossing on the new tables and the rise of ring_done must match
+  // the predicted loads for one of the edges that the synchronizer allows.
   task automatic update_check();
     int    observed;
     bit    known;
@@ -1784,7 +1755,7 @@ module ctp_tb;
     end
   endtask
 
-  // Ends at the ring edge before the first accepted one
+  // Up to first accepted edge
   task automatic ring_reset(input int length);
     @(negedge ring_clk);
     ring_rst_n  = 1'b0;
@@ -1801,13 +1772,13 @@ module ctp_tb;
     traffic_on = on;
   endtask
 
-  // Stop the input and wait for every result
+  // Drain the input
   task automatic quiesce();
     traffic_on = 0;
     drain(2000);
   endtask
 
-  // A number of crossings, then every result
+  // Crossings, then drain
   task automatic send(input int count, input int low, input int high);
     traffic_limit = traffic_sent + count;
     traffic(1, low, high);
@@ -1818,8 +1789,7 @@ module ctp_tb;
     quiesce();
   endtask
 
-  // One crossing at a given edge, with the input free by then; a crossing
-  // after it follows gap_min to gap_max edges later if traffic is turned on
+  // Crossing at a given edge
   task automatic start_one_at(input int edge_number, output int serial);
     traffic_limit   = traffic_sent + 1;
     next_start_edge = edge_number;
@@ -1845,7 +1815,7 @@ module ctp_tb;
     end
   endtask
 
-  // Load a configuration and apply it through the handshake
+  // Load and apply a configuration
   task automatic update(input int cfg, input int delay_cycles);
     update_begin(cfg);
     if (delay_cycles == 0) begin
@@ -1858,8 +1828,7 @@ module ctp_tb;
     update_finish();
   endtask
 
-  // Resets and the first configuration, taken with traffic from the
-  // opening of the window or with the input idle
+  // Resets and first configuration
   task automatic run_start(input int cfg, input bit with_traffic = 1);
     reset_left = 20;
 
@@ -1887,20 +1856,17 @@ module ctp_tb;
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
-  // Three kinds of mutant change nothing at the block ports, which are all
-  // that the testbench may watch: a clock-gate enable stuck open, the
-  // feeder's tw_valid held high in a crossing's idle slot, and the
-  // handshake's first load decoded without its state. The extra gate pulses
-  // and tile words clock registers that are loaded again before any output
-  // reads them. The extra loads come at crossing starts while the core side
-  // is in First or Complete with the request seen, and the busy flag then
-  // holds every shift off, so they copy the bytes that the tables and
-  // coefficients already hold. Runs update_reset (a core reset with
-  // ring_done high and traffic), ring_reset (ring resets and early falls
-  // between the two loads), update_idle (crossings around the idle load) and
-  // update_late show no difference. The specification and the interface
-  // forbid each of them at the gates and the tile ports, where the probe
-  // section, built with CTP_PROBES, catches them.
+  // Three kinds of mutant change nothing at the block ports, which are all that
+  // the testbench may watch: a clock-gate enable stuck open, the feeder's
+  // tw_valid held high in a crossing's idle slot, and the handshake's first
+  // load decoded without its state. The extra gate pulses and tile words clock
+  // registers that are loaded again before any output reads them. The extra
+  // loads come at crossing starts while the core side is in First or Complete
+  // with the request seen, and the busy flag then holds every shift off, so
+  // they copy the bytes that the tables and coefficients already hold. Runs
+  // update_reset, ring_reset, update_idle and update_late show no difference.
+  // Each is a fault at the gates or tile ports, where the probe section (built
+  // with CTP_PROBES) catches it.
   task automatic run_directed();
     run_start(0);
     send(case_crossings, SLOT, SLOT);
@@ -1914,7 +1880,7 @@ module ctp_tb;
     run_start(0);
     send(60, SLOT, SLOT + 12);
 
-    // Ring contents after traffic, unused bits included
+    // Same, unused bits included
     ring_load(0, 1'b1, REQUEST_NONE);
   endtask
 
@@ -1934,7 +1900,7 @@ module ctp_tb;
     last = serial_next - 1;
     $display("FIGURE workload_end_ns %0d", int'($realtime));
 
-    // Spacing of results
+    // Result spacing
     gap_largest = 0;
     for (int serial = first + 1; serial <= last; serial++) begin
       if (serial_e0[serial] - serial_e0[serial - 1] != SLOT) begin
@@ -1955,7 +1921,7 @@ module ctp_tb;
     $display("FIGURE crossing_cycles %0d", gap_largest);
   endtask
 
-  // Updates at three phases of sustained traffic
+  // Updates in sustained traffic
   task automatic run_update_traffic();
     run_start(0);
     traffic(1, SLOT, SLOT);
@@ -1968,8 +1934,7 @@ module ctp_tb;
     quiesce();
   endtask
 
-  // Request in the ring cycle after the last shift, with shifts that must be
-  // ignored until ring_done falls
+  // Request after the last shift
   task automatic run_update_late();
     int early;
 
@@ -1982,13 +1947,13 @@ module ctp_tb;
     update_release();
     ring_noise = 0;
 
-    // Read back from the first ring edge with ring_done low
+    // Readback once ring_done is low
     ring_load(1, 1'b1, REQUEST_NONE, 1'b1);
     update_check();
 
-    // Request together with the last shift, and a crossing three edges
-    // after that ring edge, which must run on the old tables because no
-    // load comes within a ring cycle of the last shift
+    // Request with the last shift and a crossing three edges after that ring
+    // edge. The crossing must run on the old tables because no load comes within
+    // a ring cycle of the last shift.
     update_begin(0);
     ring_load_begin(0);
     ring_load_bytes(1'b1, 0, RING_BYTES - 3, REQUEST_NONE);
@@ -2013,7 +1978,7 @@ module ctp_tb;
     ring_load(0, 1'b1, REQUEST_NONE);
   endtask
 
-  // First crossing after a core reset at the first accepted edge
+  // Crossing right after core reset
   task automatic check_first_after_reset();
     int serial;
     serial = serial_next;
@@ -2026,8 +1991,7 @@ module ctp_tb;
     end
   endtask
 
-  // The last crossing of the resets case, which uses every gain of every
-  // ring, on both count parities and so on both table sets
+  // Every gain, both table sets
   task automatic send_every_bin();
     for (int parity = 0; parity < 2; parity++) begin
       src_next = case_crossings - 1;
@@ -2035,7 +1999,7 @@ module ctp_tb;
     end
   endtask
 
-  // Core resets in mid-traffic, with the tables kept
+  // Core resets in mid-traffic
   task automatic run_core_reset();
     run_start(0);
     traffic(1, SLOT, SLOT);
@@ -2055,7 +2019,7 @@ module ctp_tb;
     check_first_after_reset();
     wait_edges(300);
 
-    // With other bytes in the ring than in the tables
+    // Ring bytes unlike the tables
     ring_load(RING_RANDOM, 1'b1, REQUEST_NONE);
     core_reset($urandom_range(24), 20);
     check_first_after_reset();
@@ -2064,8 +2028,8 @@ module ctp_tb;
 
     partial_shift_reset(1);
 
-    // Configuration 1, the complement of configuration 0 in every table
-    // bit, in effect, so that a bit that a reset loses shows with one of them
+    // Configuration 1 complements configuration 0 in every table bit, so a bit
+    // that a reset loses shows with one of them.
     traffic(1, SLOT, SLOT);
     wait_edges(100);
     core_reset($urandom_range(24), 20);
@@ -2079,15 +2043,13 @@ module ctp_tb;
     short_resets();
   endtask
 
-  // Core resets of one cycle at each odd edge of a crossing's pass two, each
-  // followed by a crossing at the first accepted edge.
+  // One-cycle resets in pass two
   //
-  // A pass-two valid flag that has lost its reset still shows nothing here,
-  // nor at any other port. The tile's rst_n is low for at least two edges,
-  // and each flag takes the stage before it, which the first reset edge
-  // clears, so the flag is clear after the second edge whatever its own
-  // reset does. Until then the stage after it is held in reset and its
-  // clock gate is open anyway.
+  // A pass-two valid flag that has lost its reset shows at no port. The tile's
+  // rst_n is low for at least two edges and each flag takes the stage before
+  // it, which the first reset edge clears, so the flag is clear after the
+  // second edge anyway. Until then the next stage is held in reset and its
+  // clock gate is open regardless.
   task automatic short_resets();
     int serial;
 
@@ -2105,9 +2067,8 @@ module ctp_tb;
     end
   endtask
 
-  // Core reset with a configuration a third shifted in, and shifts going on
-  // through the reset. Crossings of both parities after the reset run on
-  // the tables that it had. The rest is then shifted in and taken.
+  // Core reset a third of the way into a shift, with shifting going on through
+  // it. Crossings of both parities after it run on the tables held before.
   task automatic partial_shift_reset(input int cfg);
     int old_cfg;
 
@@ -2135,20 +2096,15 @@ module ctp_tb;
     parity_end(cfg, "after the update that followed");
   endtask
 
-  // Cuts of an update between its two loads: a ring reset, a fall of
-  // ring_update after the first load, and a fall two ring cycles after the
-  // rise, before the core's busy flag has reached the ring side
+  // Update cuts between loads. A fall two ring cycles after the rise comes
+  // before the core's busy flag has reached the ring side.
   localparam int CUT_RING_RESET = 0;
   localparam int CUT_FALL       = 1;
   localparam int CUT_FALL_SOON  = 2;
 
-  // An update to cfg taken by one crossing (the first load), then cut by a
-  // ring reset or by an early fall of ring_update, with the input stopped
-  // (gap 0) or crossings every gap edges. The core still makes its second
-  // load (the idle one at edge 50 of that crossing, or the next crossing's),
-  // raises no ring_done and holds every shift off until then, so crossings
-  // of both parities run on cfg. The loader then offers other bytes, and
-  // finally repeats the update.
+  // Update cut after the first load. The core still makes its second load (the
+  // idle one at edge 50 or the next crossing's), raises no ring_done and holds
+  // every shift off until then, so crossings of both parities run on cfg.
   task automatic cut_between_loads(input int how, input int gap, input int cfg);
     int    base;
     int    previous;
@@ -2174,9 +2130,7 @@ module ctp_tb;
       ring_load(cfg, 1'b1, REQUEST_NONE);
     end
 
-    // Request at a ring negedge, a crossing that keeps the core busy while
-    // the request arrives (about 33 edges later), and the crossing that
-    // takes it
+    // Request, busy crossing, taker
     @(negedge ring_clk);
     ring_update = 1'b1;
     base        = edge_count;
@@ -2195,8 +2149,7 @@ module ctp_tb;
       traffic_on = 1;
     end
 
-    // Cut at the next ring negedge, then other bytes offered: from ring
-    // edge 2 after the ring reset, or from the edge that samples the fall
+    // Cut, then other bytes
     if (how == CUT_RING_RESET) begin
       ring_reset(1);
       @(negedge ring_clk);
@@ -2210,7 +2163,7 @@ module ctp_tb;
     ring_done_low(4, $sformatf("after the %s", what));
     traffic_on = 0;
 
-    // The second load, at the next crossing or at edge 50
+    // Second load
     second_edge = serial_e0[taker] + IDLE_EDGE;
     if (taker + 1 < serial_next && serial_e0[taker + 1] < second_edge) begin
       second_edge = serial_e0[taker + 1];
@@ -2236,7 +2189,7 @@ module ctp_tb;
     send(4, SLOT, SLOT);
     parity_end(cfg, $sformatf("after the %s", what));
 
-    // The loader repeats the update
+    // Repeated update
     update(cfg, 0);
   endtask
 
@@ -2247,12 +2200,12 @@ module ctp_tb;
     traffic(1, SLOT, SLOT);
     wait_edges(150);
 
-    // Ring reset alone, then shifts from the first accepted edge
+    // Ring reset alone
     ring_reset(3);
     update(1, 1);
     wait_edges(200);
 
-    // Ring reset once the window has opened
+    // Ring reset after window opens
     traffic(1, 60, 60);
     update_begin(0);
     ring_load(0, 1'b1, REQUEST_AFTER);
@@ -2273,7 +2226,7 @@ module ctp_tb;
     upd_active  = 0;
     $display("update cut by the ring reset: %s", upd_new_seen ? "taken by the core" : "not taken");
 
-    // The loader repeats the update, then a new one
+    // Repeated update, then another
     traffic(1, SLOT, SLOT);
     update(0, 0);
     wait_edges(100);
@@ -2299,8 +2252,8 @@ module ctp_tb;
     traffic(1, SLOT, SLOT);
     wait_edges(100);
 
-    // Core reset as the request reaches the core, input idle: the core
-    // takes it again by an idle load at edge 2 after the reset
+    // A core reset as the request reaches the core, with the input idle, is
+    // followed by an idle load at edge 2 after the reset.
     quiesce();
     update_begin(1);
     ring_load(1, 1'b1, REQUEST_AFTER);
@@ -2314,8 +2267,7 @@ module ctp_tb;
     send(4, SLOT, SLOT);
     parity_end(1, "after a core reset as the request arrived");
 
-    // The same with a crossing at edge 2 after the reset, which makes the
-    // normal load
+    // Same, crossing at edge 2
     update_begin(0);
     ring_load(0, 1'b1, REQUEST_AFTER);
     while (upd_open_edge < 0) begin
@@ -2334,8 +2286,7 @@ module ctp_tb;
     update_finish();
     wait_edges(100);
 
-    // Request taken by one crossing, which a core reset drops with the
-    // request high: the core takes it again after the reset
+    // Taker dropped by core reset
     quiesce();
     update_begin(1);
     ring_load(1, 1'b1, REQUEST_NONE);
@@ -2350,9 +2301,9 @@ module ctp_tb;
     send(4, SLOT, SLOT);
     parity_end(1, "after a core reset that dropped the crossing of the first load");
 
-    // Core reset with ring_done high: ring_done stays high while the
-    // request is, shifts stay ignored, and the core's reloads copy the same
-    // bytes, so the crossings after the reset run on the new tables
+    // Core reset with ring_done high. ring_done stays high while the request
+    // is, shifts stay ignored, and the reloads copy the same bytes, so later
+    // crossings run on the new tables.
     traffic(1, SLOT, SLOT);
     update_begin(0);
     ring_load(0, 1'b1, REQUEST_AFTER);
@@ -2386,12 +2337,10 @@ module ctp_tb;
     core_reset_drops_second_load(0, 1, 2);
   endtask
 
-  // Core resets with ring_done high and the input idle. With the request
-  // high, ring_done stays high through the reset, every shift is ignored,
-  // and the core reloads at once (an idle load at edge 2 after the reset).
-  // Then a reset with a crossing at edge 2 after it and the request lowered
-  // right after that crossing's load: ring_done stays high, with shifts
-  // ignored, until the core's idle load at edge 50 of that crossing.
+  // With the request high, ring_done stays high through a core reset and the
+  // core reloads by an idle load at edge 2. With a crossing at edge 2 and the
+  // request lowered after its load, ring_done stays high until the idle load
+  // at edge 50.
   task automatic core_reset_done_idle(input int cfg);
     int taker;
     int second_edge;
@@ -2430,8 +2379,7 @@ module ctp_tb;
     send(4, SLOT, SLOT);
     parity_end(cfg, "after a core reset with ring_done high and the input idle");
 
-    // Reset with a crossing at its edge 2, and the request lowered after
-    // that crossing's load
+    // Reset, then crossing at edge 2
     $display("core reset with ring_done high, a crossing at edge 2 and the request lowered after it");
     next_start_edge = 1 << 30;
     traffic_limit   = traffic_sent + 1;
@@ -2474,7 +2422,7 @@ module ctp_tb;
     end
     $display("second load at edge %0d, ring_done fell at the ring edge after clk edge %0d", second_edge, fall_clk);
 
-    // The shifts offered after the fall were taken; read back and restore
+    // Readback and restore
     ring_contents = -1;
     @(negedge ring_clk);
     ring_load(cfg, 1'b0, REQUEST_NONE);
@@ -2485,11 +2433,10 @@ module ctp_tb;
     parity_end(cfg, "after the second reset with ring_done high");
   endtask
 
-  // An update from from_cfg to to_cfg taken by one crossing, its request
-  // lowered by a ring reset, and a core reset before the second load. The
-  // reset drops that load, so until the update is repeated the crossings of
-  // the taker's count parity run on to_cfg, and the others on the gains and
-  // thresholds of from_cfg with the coefficients of to_cfg (mixed_cfg).
+  // An update taken by one crossing, then a ring reset and a core reset before
+  // the second load. Until the update is repeated, crossings of the taker's
+  // parity run on to_cfg and the others on mixed_cfg (gains and thresholds of
+  // from_cfg, coefficients of to_cfg).
   task automatic core_reset_drops_second_load(input int from_cfg, input int to_cfg, input int mixed_cfg);
     int base;
     int previous;
@@ -2520,8 +2467,8 @@ module ctp_tb;
     start_one_at(base + 45, taker);
     parity      = serial_count[taker] % 2;
 
-    // Ring reset at the next ring negedge, core reset before edge 50 of the
-    // taker, which would be the idle load
+    // Ring reset, then a core reset before edge 50 of the taker, where the idle
+    // load would be.
     reset_length  = 20;
     reset_at_edge = serial_e0[taker] + 40;
     ring_reset(1);
@@ -2529,7 +2476,7 @@ module ctp_tb;
       @(negedge clk);
     end
 
-    // Both parities after the reset, the counts starting again at 0
+    // Both parities, counts from 0
     cfg_by_parity[parity]     = to_cfg;
     cfg_by_parity[1 - parity] = mixed_cfg;
     parity_begin();
@@ -2539,17 +2486,14 @@ module ctp_tb;
     cfg_by_parity[0] = -1;
     cfg_by_parity[1] = -1;
 
-    // The loader repeats the update
+    // Repeated update
     update(to_cfg, 0);
     parity_begin();
     send(4, SLOT, SLOT);
     parity_end(to_cfg, "after the repeated update");
   endtask
 
-  // Updates with the input idle or stopping: the first configuration with
-  // no traffic, one with the input stopped in mid-session, one whose traffic
-  // stops after the first load, and crossings that start around the edge of
-  // the idle load
+  // Updates around idle input
   task automatic run_update_idle();
     int base;
     int previous;
@@ -2574,8 +2518,7 @@ module ctp_tb;
     send(6, SLOT, SLOT);
     parity_end(1, "after an update with the input stopped");
 
-    // Traffic that stops after the first load: the second load is the idle
-    // one at edge 50 of the taker
+    // Traffic stopping after first load
     update_begin(0);
     ring_load(0, 1'b1, REQUEST_NONE);
     @(negedge ring_clk);
@@ -2597,9 +2540,8 @@ module ctp_tb;
     send(6, SLOT, SLOT);
     parity_end(0, "after an update whose traffic stopped after the first load");
 
-    // A crossing at edges around the one at which the core can first act
-    // on the request (about 33 edges after the request is raised), then
-    // three more: either outcome is allowed, as update_check finds
+    // Crossings around the edge at which the core can first act on the request,
+    // about 33 edges after it rises. Either outcome is allowed.
     for (int offset = -4; offset <= 4; offset++) begin
       cfg = 1 - cfg_current;
       quiesce();
@@ -2623,7 +2565,7 @@ module ctp_tb;
     end
   endtask
 
-  // Input errors: directed sequences, then random traffic with errors
+  // Input errors
   task automatic run_errors();
     order_random = 1;
     junk_percent = 20;
@@ -2633,7 +2575,7 @@ module ctp_tb;
     send(4 * case_crossings, SLOT, SLOT + 15);
   endtask
 
-  // Crossings of the errors case for the directed sequences
+  // Directed error crossings
   localparam int SOURCE_WORD_FIVE = 12;
   localparam int SOURCE_AT_0      = 13;
   localparam int SOURCE_AT_13     = 14;
@@ -2657,10 +2599,9 @@ module ctp_tb;
     end
   endtask
 
-  // E1 on word 5 alone. Then in_first at edges 0, 13 and 26 with in_valid
-  // high throughout: the crossing at 0 is flagged by E3, the word at 25 is
-  // ignored without a flag, the source's crossing at 13 gives no result,
-  // and the one at 26 is clean.
+  // E1 on word 5 alone, then in_first at edges 0, 13 and 26 with in_valid high
+  // throughout. The crossing at 0 is flagged by E3, the word at 25 is ignored
+  // without a flag, the one meant for 13 gives no result, and 26 is clean.
   task automatic errors_directed();
     int first;
     int at_0;

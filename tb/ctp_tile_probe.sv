@@ -26,7 +26,7 @@ module ctp_tile_probe (
     tile = ctp_probe_pkg::tile_register($sformatf("%m"));
   end
 
-  // Values as the tile's own registers take them at the edge
+  // Port values at clk edge
   always @(posedge clk) begin
     if (tile >= 0) begin
       ctp_probe_pkg::core_sample[tile] = '{rst_n, cfg_apply, tw_valid, tw_first, rp_valid, rp_first,

@@ -111,7 +111,7 @@ module ctp_xcheck_tb;
     end
   endfunction
 
-  // Core outputs, sampled between rising edges
+  // Core outputs between rising edges
   always @(negedge clk) begin
     if ($isunknown({res_valid, res_first})) begin
       unknown_seen = 1;
@@ -150,12 +150,12 @@ module ctp_xcheck_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Table loads after the last accepted shift
+  // Loads after last shift
   // ---------------------------------------------------------------------------
-  // Every load of the table sets or the coefficients comes at least one ring
-  // cycle after the last shift that the ring accepted, so that the copy
-  // paths have settled. A load is the core's apply out of reset, the
-  // registered coefficient load, or a tile's cfg_apply at a clk edge.
+  // Every load of the table sets or the coefficients must come at least one
+  // ring cycle after the last accepted shift, so that the copy paths have
+  // settled. A load is the core's apply out of reset, the registered
+  // coefficient load, or a tile's cfg_apply at a clk edge.
   real last_shift_ns = -1.0e9;
   int  load_edges    = 0;
   int  load_errors   = 0;
@@ -199,8 +199,8 @@ module ctp_xcheck_tb;
     in_first = 1'b0;
   endtask
 
-  // Shift the configuration in, with the request raised together with the
-  // last shift, so that the load order is held at its tightest
+  // The request is raised with the last shift to hold the load order at its
+  // tightest.
   task automatic load_with_request();
     @(negedge ring_clk);
     for (int position = 0; position < RING_BYTES; position++) begin
@@ -233,7 +233,7 @@ module ctp_xcheck_tb;
     $readmemh("tests/cases/directed/cfg.hex",   case_cfg);
     $readmemh("tests/cases/directed/words.hex", case_words);
 
-    // Every input known, both resets asserted
+    // Known inputs, both resets asserted
     rst_n       = 1'b0;
     ring_rst_n  = 1'b0;
     in_valid    = 1'b0;
@@ -246,20 +246,20 @@ module ctp_xcheck_tb;
     scan_en     = 1'b0;
     scan_in     = '0;
 
-    // Outputs judged once the reset has acted
+    // Judged once reset has acted
     repeat (3) @(negedge clk);
     core_checked = 1;
     repeat (2) @(negedge ring_clk);
     ring_checked = 1;
 
-    // Held for 20 cycles with the ring idle
+    // 20 cycles, ring idle
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (100) @(negedge clk);
 
-    // Ring bytes have no reset: ring_dout is judged once they are loaded
+    // Ring bytes have no reset, so ring_dout is judged only once they are loaded.
     @(negedge ring_clk);
     for (int position = 0; position < RING_BYTES; position++) begin
       @(negedge ring_clk);
@@ -282,14 +282,14 @@ module ctp_xcheck_tb;
     wait_ring_done(1'b0);
     repeat (100) @(negedge clk);
 
-    // Request with the last shift and the input idle: an idle load
+    // Last-shift request, input idle
     load_with_request();
     wait_ring_done(1'b1);
     @(negedge ring_clk);
     ring_update = 1'b0;
     wait_ring_done(1'b0);
 
-    // The same with crossings back to back: loads at crossing starts
+    // Same, back-to-back crossings
     fork
       load_with_request();
       for (int crossing = 0; crossing < 260; crossing++) begin

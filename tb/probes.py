@@ -3,11 +3,6 @@
 # probes.py : clock gate and tile port probes on every run
 # =============================================================================
 
-# The simulator's build and run commands come from the make include in
-# tools/, with {files}, {top} and {folder} filled in here. The bench is
-# built once with the probes bound and run once for each run of the design's
-# bench, with the first clock's period added as the sign-off bench adds it.
-
 import argparse
 import concurrent.futures
 import json
@@ -29,7 +24,7 @@ OUTPUT      = os.path.join("build", "tb", "probes")
 BUILD_LIMIT = 600
 RUN_LIMIT   = 300
 
-# The bench prints this once it has found every gate and tile probe
+# Printed once every probe is found
 PROBES_LINE = re.compile(r"probes: \d+ clock gates, \d+ tiles$")
 
 
@@ -164,6 +159,7 @@ def main():
     # Runs
     def one_run(plusargs):
         name = run_name(plusargs)
+        # The first clock's period is added, as the sign-off bench adds it.
         words = fill(arguments.run, values) + plusargs.split() + [f"+period_ns={period}"]
         log_path = os.path.join(folder, "runs", name + ".log")
         output, status, timed_out, seconds = execute(words, log_path, RUN_LIMIT)

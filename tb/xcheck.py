@@ -2,12 +2,6 @@
 # =============================================================================
 # xcheck.py : four-state reset check of the control outputs
 # =============================================================================
-#
-# Usage: python3 tb/xcheck.py -- SIMULATOR COMMAND ...
-#
-# The command is the simulator's own, given by the make include in tools/.
-# In it, {files} stands for a file that lists the sources, one a line, and
-# {top} for the testbench module.
 
 import json
 import os

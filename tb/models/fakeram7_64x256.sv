@@ -13,7 +13,7 @@ module fakeram7_64x256 (
 
   reg [255:0] memory [0:63];
 
-  // A write stores all 256 bits and leaves the read data as it was
+  // A write stores all 256 bits and leaves the read data as it was.
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
