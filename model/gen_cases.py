@@ -237,7 +237,7 @@ def fill_rows(crossing, rows, raw):
 
 
 def edge_seed_raw(tile):
-    # Raw value that passes each tile's directed threshold
+    # Raw meeting each directed threshold
     values = [100, 90, 80, 180, 60, 50, 255, 30]
     return values[tile]
 
@@ -672,8 +672,7 @@ def resets_case():
                       [-value - 1 for value in first.cx],
                       [-value - 1 for value in first.cy])
 
-    # Every gain bin of every ring, rows 0 to 23, with halo rows and rings
-    # left at zero
+    # Every gain bin, halo zero
     every_bin = Grid()
     for phi in range(model.ROWS):
         for eta in range(model.RINGS):
@@ -731,8 +730,8 @@ def errors_case():
 
         case.add(crossing, text, control=control)
 
-    # E1 on word 5 alone, with towers in every word, so that a block that
-    # took word 6 as word 5 (and each later word one place early) shows
+    # E1 on word 5 alone, with towers in every word, so that a block that slips
+    # each later word one place early shows.
     crossing = random_crossing(rng, "typical")
     for word in range(1, model.WORDS):
         crossing.set(1 + word, 2 * word - 1, 60 + 10 * word)
@@ -747,10 +746,9 @@ def errors_case():
     case.add(crossing, "E1 on word 5 alone: word 5 taken as zero, word 6 and later at their places",
              control=control)
 
-    # A source that sends in_first at edges 0, 13 and 26 with in_valid high
-    # throughout (testbench run errors). The block starts crossings at 0 and
-    # 26 only: the first is flagged by E3, the one that the source meant to
-    # start at 13 gives no result, and the one at 26 is clean.
+    # A source with in_first at edges 0, 13 and 26 and in_valid high throughout.
+    # The block starts crossings at 0 and 26 only, the first flagged by E3, and
+    # the one meant for 13 gives no result.
     case.add(random_crossing(rng, "typical"), "source crossing at edge 0, the next source word 0 at edge 13: "
                                               "E3 at edge 13", control=InputControl(extra_edge=13))
     case.add(random_crossing(rng, "hot"), "source crossing at edge 13, inside the idle slot of the one "

@@ -10,7 +10,7 @@ passed=0
 failed=0
 failures=""
 
-# One check: its name, then its command; output to build/ci/NAME.log
+# One check, logged by name
 check() {
     local name=$1
     shift
@@ -36,7 +36,7 @@ check model python3 tests/test_model.py
 # ------------------------------------------------------------------------------
 check function_tile signoff run signoff/ctp_tile.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_tile
-# The goals wait for make signoff, since the die-area goal needs the top's layout
+# Goals wait for make signoff, because the die-area goal needs the top's layout.
 check function_top signoff run signoff/ctp.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_top
 check reset_states make xcheck
