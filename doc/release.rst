@@ -11,11 +11,11 @@ Cliffside-CTP release 1.0
 
 Release 1.0 is the version of Cliffside-CTP that chip integration takes. Its
 figures come from run 2026-12-20-release, in which ``make release`` built both
-levels from a clean checkout of commit 5848cbe, judged each under the sign-off
+levels from a clean checkout of commit 7c0145c, judged each under the sign-off
 command's release bars, ran every check of the project's own, and wrote, read
-back and checked the hand-off views, all in one verdict, in 18 min 18 s. The
+back and checked the hand-off views, all in one verdict, in 16 min 16 s. The
 release commit, which brings the documents to that run, differs from commit
-5848cbe in documents, run records and pictures only. The design, its ports and
+7c0145c in documents, run records and pictures only. The design, its ports and
 its hand-off are described in the specification (*Cliffside-CTP cluster and sum
 processor*), *Cliffside-CTP interface* and *Cliffside-CTP integration notes*.
 

@@ -9,21 +9,36 @@ Release 1.0
 1. Run
 ======
 
-``make release`` ran in a fresh clone of commit 5848cbe with an empty build
-folder and passed in 18 min 18 s. It built both levels to GDS, ran the
+``make release`` ran twice, each time in a fresh clone with an empty build
+folder. The first run, of commit 5848cbe, passed in 18 min 18 s. The
+comments of the testbench, the case generator and the CI scripts were then
+tightened, with their code unchanged, and the second run, of commit 7c0145c,
+passed in 16 min 16 s with the same figures, layouts and view sizes. Release
+1.0 takes the second. Each run built both levels to GDS, ran the
 sign-off command at each level under its release bars (``--release``), ran
 every check of the project's own with no open item allowed, and then wrote
 the hand-off views, read them back and held the block's models to the
-routed block, all in one verdict. Its last lines are listed below.
+routed block, all in one verdict. The last lines of the second run are
+listed below.
 
 .. code-block:: text
 
-   signoff_ctp_tile   PASS   SIGNOFF PASS ctp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   signoff_ctp        PASS   SIGNOFF PASS ctp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   probes             PASS   CHECK PASS probes: 11 runs
-   model_agreement    PASS
-   block_targets      PASS   drop: tile 0.11%, top 1.09%, together 1.20% of the supply
-   handoff            PASS   CHECK PASS block_models
+   step                         verdict
+   power_sources                PASS
+   signoff_ctp_tile             PASS
+       SIGNOFF PASS ctp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff_ctp                  PASS
+       SIGNOFF PASS ctp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   probes                       PASS
+   scan_shift_tile              PASS
+   scan_shift_top               PASS
+   flat_timing                  PASS
+   clock_tree                   PASS
+   model_agreement              PASS
+   pin_match                    PASS
+   floorplan_top                PASS
+   block_targets                PASS
+   handoff                      PASS
    MAKE RELEASE PASS
 
 The release bars found nothing open. ``signoff/pending`` does not exist,
@@ -35,9 +50,11 @@ release 1.0*, sections 3 and 5.
 2. Figures
 ==========
 
-The commit differs from that of run 2026-12-20-closure in documents, run
-records and CI's top function step (the goals left to ``make signoff``)
-only, and every layout and figure came out the same.
+Commit 7c0145c differs from that of run 2026-12-20-closure in documents, run
+records, comments and CI's top function step (the goals left to ``make
+signoff``) only, and every layout and figure came out the same. The sign-off
+reports of the two release runs differ only in the simulator's time, and the
+views only in the time stamps inside the GDS files.
 The main figures are listed below.
 
 =========================================  =====================  =====================

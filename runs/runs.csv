@@ -26,3 +26,6 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,ctp_tile,2026-12-20-release,gds,44.4,0.0,10.6,4,0,1424.9
 2026-12-20,ctp,2026-12-20-release,gds,26.3,0.0,9.7,13,0,4087.1
 2026-12-20,ctp flat,2026-12-20-release,gds,18.7,0.0,6.1,not a layout,not a layout,not a layout
+2026-12-20,ctp_tile,2026-12-20-release,gds,44.4,0.0,10.6,4,0,1424.9
+2026-12-20,ctp,2026-12-20-release,gds,26.3,0.0,9.7,13,0,4087.1
+2026-12-20,ctp flat,2026-12-20-release,gds,18.7,0.0,6.1,not a layout,not a layout,not a layout

@@ -17,7 +17,7 @@ the median, the merge and the sums.
 
 This is release 1.0 of the design, the version that chip integration takes
 ([*Cliffside-CTP release 1.0*](doc/release.rst)). It is signed off. One run of
-`make release` from a clean checkout of commit 5848cbe (run
+`make release` from a clean checkout of commit 7c0145c (run
 2026-12-20-release) gave SIGNOFF PASS at both levels under the sign-off
 command's release bars, with the frozen outlines as goals in the limits,
 passed every check of the project's own, and wrote and read back the hand-off
@@ -33,7 +33,7 @@ supply mesh.
 
 The targets of the requirements are compared below with the figures of the
 release run. Every figure is from run 2026-12-20-release, which built commit
-5848cbe from a clean checkout on the RTL of commit e456ea0, and repeated the
+7c0145c from a clean checkout on the RTL of commit e456ea0, and repeated the
 layouts and figures of run 2026-12-20-closure (commit 75ffc43) exactly.
 Timing is from sign-off's extraction, at SS (0.63 V, 100 C) for setup and at
 FF for hold, with 5% OCV. "Flat" marks the block timed with each level's
@@ -41,34 +41,34 @@ netlist and parasitics, tile registers included.
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS under the release bars, 28 checks passed | 2026-12-20-release | 5848cbe |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks passed | 2026-12-20-release | 5848cbe |
-| Project's own checks | every check passes | MAKE RELEASE PASS: feed points, scan shift, gate and tile-port probes, flat timing, clock tree, model agreement, pin match, floorplan, block targets, and the hand-off read back with the block models | 2026-12-20-release | 5848cbe |
-| Die area, tile | at most 2,700 um2 (frozen outline) | 2,699.3 um2 (32.886 x 82.080 um), goal passed | 2026-12-20-release | 5848cbe |
-| Die area, block | at most 41,350 um2 (frozen outline) | 41,340.9 um2 (398.736 x 103.680 um), goal passed | 2026-12-20-release | 5848cbe |
-| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +44.4 ps, block +26.3 ps, flat +18.7 ps, no failing endpoint | 2026-12-20-release | 5848cbe |
-| Hold | 8 ps uncertainty, at SS and FF | tile +10.6 ps, block +9.7 ps, flat +6.1 ps, worst at FF | 2026-12-20-release | 5848cbe |
-| Scan shift | 100 MHz | setup tile +4,724.5 ps, block +4,545.0 ps, flat +4,512.2 ps, and all 48 chains (19,752 flops) shifted in simulation | 2026-12-20-release | 5848cbe |
-| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner | 2026-12-20-release | 5848cbe |
-| Insertion delay | 350 ps tile, 595 ps block | tile 200.8 ps from its pin, block 480.0 ps from the block pin (flat) | 2026-12-20-release | 5848cbe |
-| Skew | 80 ps tile, 100 ps block | tile 13.7 ps, block 70.7 ps (flat) | 2026-12-20-release | 5848cbe |
-| Tile models, mode func | within 10 ps of flat timing on every path through a tile port | worst 8.6 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-release | 5848cbe |
-| Tile models, mode shift | within 10 ps of flat timing on every path through a tile port | worst 8.6 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-release | 5848cbe |
-| Block models | within 10 ps of the routed block at every port (not a stated target) | worst 6.5 ps at SS, 5.8 ps at TT, 4.3 ps at FF, in both modes | 2026-12-20-release | 5848cbe |
-| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-release | 5848cbe |
-| Outline | tiles in one row, about 4:1 | 3.85 : 1 | 2026-12-20-release | 5848cbe |
-| Tile utilization | 58% at RTL freeze | placed cells 58.0% of the core (core 30.726 x 79.920 um) | 2026-12-20-release | 5848cbe |
-| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-release | 5848cbe |
-| SLVT share | at most 25% a partition | tile 3.2%, top 9.4% of cells | 2026-12-20-release | 5848cbe |
-| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7, and routing violations 0 at both levels | 2026-12-20-release | 5848cbe |
-| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.09%, together 1.20% (estimate, SRAMs at 4 mW each) | 2026-12-20-release | 5848cbe |
-| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-release | 5848cbe |
-| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-release | 5848cbe |
-| Testbench coverage | lines and branches | 100% at both levels | 2026-12-20-release | 5848cbe |
-| Mutants caught | at least 85% of all, 70% of control | tile 28 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | 2026-12-20-release | 5848cbe |
-| Tile cells | estimate 22,000 | 7,973 synthesized, 9,164 placed | 2026-12-20-release | 5848cbe |
-| Top cells | estimate 17,000 | 17,975 synthesized, 27,595 placed | 2026-12-20-release | 5848cbe |
-| Block cells | about 193,000 placed | 100,907 placed (8 x 9,164 and 27,595) | 2026-12-20-release | 5848cbe |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS under the release bars, 28 checks passed | 2026-12-20-release | 7c0145c |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS under the release bars, 30 checks passed | 2026-12-20-release | 7c0145c |
+| Project's own checks | every check passes | MAKE RELEASE PASS: feed points, scan shift, gate and tile-port probes, flat timing, clock tree, model agreement, pin match, floorplan, block targets, and the hand-off read back with the block models | 2026-12-20-release | 7c0145c |
+| Die area, tile | at most 2,700 um2 (frozen outline) | 2,699.3 um2 (32.886 x 82.080 um), goal passed | 2026-12-20-release | 7c0145c |
+| Die area, block | at most 41,350 um2 (frozen outline) | 41,340.9 um2 (398.736 x 103.680 um), goal passed | 2026-12-20-release | 7c0145c |
+| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +44.4 ps, block +26.3 ps, flat +18.7 ps, no failing endpoint | 2026-12-20-release | 7c0145c |
+| Hold | 8 ps uncertainty, at SS and FF | tile +10.6 ps, block +9.7 ps, flat +6.1 ps, worst at FF | 2026-12-20-release | 7c0145c |
+| Scan shift | 100 MHz | setup tile +4,724.5 ps, block +4,545.0 ps, flat +4,512.2 ps, and all 48 chains (19,752 flops) shifted in simulation | 2026-12-20-release | 7c0145c |
+| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner | 2026-12-20-release | 7c0145c |
+| Insertion delay | 350 ps tile, 595 ps block | tile 200.8 ps from its pin, block 480.0 ps from the block pin (flat) | 2026-12-20-release | 7c0145c |
+| Skew | 80 ps tile, 100 ps block | tile 13.7 ps, block 70.7 ps (flat) | 2026-12-20-release | 7c0145c |
+| Tile models, mode func | within 10 ps of flat timing on every path through a tile port | worst 8.6 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-release | 7c0145c |
+| Tile models, mode shift | within 10 ps of flat timing on every path through a tile port | worst 8.6 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-release | 7c0145c |
+| Block models | within 10 ps of the routed block at every port (not a stated target) | worst 6.5 ps at SS, 5.8 ps at TT, 4.3 ps at FF, in both modes | 2026-12-20-release | 7c0145c |
+| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-release | 7c0145c |
+| Outline | tiles in one row, about 4:1 | 3.85 : 1 | 2026-12-20-release | 7c0145c |
+| Tile utilization | 58% at RTL freeze | placed cells 58.0% of the core (core 30.726 x 79.920 um) | 2026-12-20-release | 7c0145c |
+| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-release | 7c0145c |
+| SLVT share | at most 25% a partition | tile 3.2%, top 9.4% of cells | 2026-12-20-release | 7c0145c |
+| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7, and routing violations 0 at both levels | 2026-12-20-release | 7c0145c |
+| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.09%, together 1.20% (estimate, SRAMs at 4 mW each) | 2026-12-20-release | 7c0145c |
+| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-release | 7c0145c |
+| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-release | 7c0145c |
+| Testbench coverage | lines and branches | 100% at both levels | 2026-12-20-release | 7c0145c |
+| Mutants caught | at least 85% of all, 70% of control | tile 28 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | 2026-12-20-release | 7c0145c |
+| Tile cells | estimate 22,000 | 7,973 synthesized, 9,164 placed | 2026-12-20-release | 7c0145c |
+| Top cells | estimate 17,000 | 17,975 synthesized, 27,595 placed | 2026-12-20-release | 7c0145c |
+| Block cells | about 193,000 placed | 100,907 placed (8 x 9,164 and 27,595) | 2026-12-20-release | 7c0145c |
 
 The tiles stay well under their estimate (9,164 placed cells against 22,000 at
 K = 6) at every accepted number of clusters, because the estimate assumed a
@@ -164,7 +164,7 @@ coverage and mutants), the four-state reset check, the gate and tile-port
 probes, the tile through global placement with its equivalence, layout,
 floorplan and early sign-off checks, then the tile routed to the timing views
 that the top is synthesized against, and the top's early sign-off. `.ci/run`
-calls it, and it took 6 min 26 s in a clean clone of commit 549c07c with an
+calls it, and it took 5 min 40 s in a clean clone of commit 7c0145c with an
 empty HOME (7 checks passed), against the 20 minutes aimed at. `make signoff`
 rebuilds every level from a clean checkout to GDS and runs the sign-off
 command and the project's own checks, outside CI, and `make handoff` then
