@@ -29,19 +29,20 @@ cell_liberty = $(foreach vt,$(CELL_VT), \
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# $(call synthesize,TOP,SDC,SOURCES,OPTIONS): build/synth/TOP.v with its
-# reports, and the inner stages that guide the equivalence check
+# $(call synthesize,TOP,SDC,SOURCES,OPTIONS[,FOLDER]): FOLDER/TOP.v with its
+# reports, and the inner stages that guide the equivalence check; FOLDER is
+# build/synth unless given
 define synthesize
-	@mkdir -p build/synth
-	@rm -rf build/synth/$(1).stages
-	@echo "synthesis of $(1), log in build/synth/$(1).log"
-	@$(GATESYN) tools/synth.tcl -top $(1) -out build/synth/$(1).v -sdc $(2) \
-	    -stages build/synth/$(1).stages -threads $(THREADS) \
+	@mkdir -p $(or $(5),build/synth)
+	@rm -rf $(or $(5),build/synth)/$(1).stages
+	@echo "synthesis of $(1), log in $(or $(5),build/synth)/$(1).log"
+	@$(GATESYN) tools/synth.tcl -top $(1) -out $(or $(5),build/synth)/$(1).v -sdc $(2) \
+	    -stages $(or $(5),build/synth)/$(1).stages -threads $(THREADS) \
 	    -dont_use "$(CELL_DONT_USE)" $(foreach lib,$(call cell_liberty,SS),-lib $(lib)) \
 	    $(4) $(foreach file,$(3),-source $(file)) \
-	    > build/synth/$(1).log 2>&1 || { tail -40 build/synth/$(1).log; false; }
-	@grep -h "FLOW-040" build/synth/$(1).log
-	@cat build/synth/$(1).vt.txt
+	    > $(or $(5),build/synth)/$(1).log 2>&1 || { tail -40 $(or $(5),build/synth)/$(1).log; false; }
+	@grep -h "FLOW-040" $(or $(5),build/synth)/$(1).log
+	@cat $(or $(5),build/synth)/$(1).vt.txt
 endef
 
 # ------------------------------------------------------------------------------
