@@ -104,9 +104,10 @@ simulate = $(POPPY) sim -f $(1) --top $(2) $(3)
 # Equivalence
 # ------------------------------------------------------------------------------
 
-# $(call equivalence,TOP,FOLDER,SOURCES,NETLIST,CLOCKS,CONSTANTS,REMOVED_PORTS,REFERENCE_WORDS,LIBERTY):
+# $(call equivalence,TOP,FOLDER,SOURCES,NETLIST,CLOCKS,CONSTANTS,REMOVED_PORTS,REFERENCE_WORDS,LIBERTY[,SYNTH]):
 # the netlist against a reference of the RTL, with macros' and blocks' Liberty
-# in LIBERTY. eqcheck refuses links and inputs in its own folder, so it runs
+# in LIBERTY, guided by the stages of the synthesis in folder SYNTH
+# (build/synth unless given). eqcheck refuses links and inputs in its own folder, so it runs
 # in the real folder with the inputs below.
 define equivalence
 	@rm -rf $(2) && mkdir -p $(2)/in
@@ -115,7 +116,7 @@ define equivalence
 	    $(foreach port,$(7),--remove-port $(port)) $(8) --findings $(2)/ref.found \
 	    -o $(2)/in/ref.v -I rtl $(3) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; false; }
 	@cp $(4) $(2)/in/net.v
-	@cp -r build/synth/$(1).stages $(2)/in/stages
+	@cp -r $(or $(10),build/synth)/$(1).stages $(2)/in/stages
 	@sed -e "s|@TOP@|$(1)|" \
 	    -e "s|@LIBERTY@|$(call comma_list,$(foreach lib,$(call cell_liberty,SS) $(9),'$(lib)'))|" \
 	    -e "s|@CLOCKS@|$(call comma_list,$(foreach clock,$(5),'$(clock)'))|" \
