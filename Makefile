@@ -8,11 +8,6 @@ all:
 
 ALL_TARGETS :=
 
-include tools/tools.mk tools/xcheck.mk tools/probes.mk
-include flow/common/cells.mk
-include $(filter-out %/config.mk flow/common/cells.mk,$(sort $(wildcard flow/*/*.mk)))
-include checks/checks.mk
-
 # ------------------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------------------
@@ -20,6 +15,17 @@ include checks/checks.mk
 RTL_PACKAGE := rtl/ctp_pkg.sv
 TILE_RTL    := $(RTL_PACKAGE) rtl/ctp_clock_gate.sv $(sort $(wildcard rtl/ctp_tile*.sv))
 TOP_RTL     := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk flow/common/cells.mk
+
+include tools/tools.mk tools/xcheck.mk tools/probes.mk
+include flow/common/cells.mk
+include $(filter-out %/config.mk flow/common/cells.mk,$(sort $(wildcard flow/*/*.mk)))
+include checks/checks.mk
+
+# ------------------------------------------------------------------------------
+# Macro views
+# ------------------------------------------------------------------------------
 
 SRAM_LIBERTY := $(CELL_LIBRARY_DIR)/fakeram7_64x256.lib
 
@@ -30,8 +36,6 @@ SRAM_LIBERTY := $(CELL_LIBRARY_DIR)/fakeram7_64x256.lib
 .PHONY: synth-tile synth-top
 synth-tile: build/synth/ctp_tile.v
 synth-top: build/synth/ctp.v
-
-SYNTH_INPUTS := tools/synth.tcl tools/tools.mk flow/common/cells.mk
 
 build/synth/ctp_tile.v: $(TILE_RTL) constraints/ctp_tile.func.sdc $(SYNTH_INPUTS)
 	$(call synthesize,ctp_tile,constraints/ctp_tile.func.sdc,$(TILE_RTL),-reset rst_n)

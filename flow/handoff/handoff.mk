@@ -28,10 +28,10 @@ handoff_need = for file in $(1); do test -s $$file || \
 # Views common to both levels
 # ------------------------------------------------------------------------------
 
-# $(call handoff_layout,LEVEL,RESULTS)
+# $(call handoff_layout,LEVEL,RESULTS,GDS)
 define handoff_layout
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)
-	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(3) $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
 endef
 
@@ -67,20 +67,21 @@ handoff_manifest = @cd $(HANDOFF)/$(1) && { echo "file,size_bytes,sha256"; \
 # Tile
 # ------------------------------------------------------------------------------
 
-# The tile views are those that the top was built and signed off with.
-TILE_HANDOFF_INPUTS = $(addprefix $(TILE_RESULTS)/,6_final.gds 6_final.v 6_final.def 6_final.odb) \
-    $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF) \
+# The tile views are those of RELEASE_TILE, with which the block was signed
+# off.
+TILE_HANDOFF_INPUTS = $(addprefix $(RELEASE_TILE_RESULTS)/,6_final.gds 6_final.v 6_final.def 6_final.odb) \
+    $(RELEASE_TILE_LEF) $(RELEASE_VIEW_SS) $(RELEASE_VIEW_TT) $(RELEASE_VIEW_FF) \
     $(foreach corner,SS TT FF,build/signoff/ctp_tile/parasitics/$(corner).spef) \
     build/signoff/ctp_tile/layout/final.def
 
 handoff-tile:
 	@$(call handoff_need,$(TILE_HANDOFF_INPUTS))
-	$(call handoff_layout,ctp_tile,$(TILE_RESULTS))
-	cp $(TILE_LEF) $(HANDOFF_TILE)/ctp_tile.lef
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(TILE_VIEW_$(call handoff_upper,$(corner))) $(HANDOFF_TILE)/ctp_tile_$(corner).lib && ) true
-	$(call handoff_spef,ctp_tile,$(TILE_RESULTS))
-	@$(call handoff_sdc,ctp_tile,func,$(TILE_RESULTS)/6_final.odb,)
-	@$(call handoff_sdc,ctp_tile,shift,$(TILE_RESULTS)/6_final.odb,)
+	$(call handoff_layout,ctp_tile,$(RELEASE_TILE_RESULTS),$(RELEASE_TILE_RESULTS)/6_final.gds)
+	cp $(RELEASE_TILE_LEF) $(HANDOFF_TILE)/ctp_tile.lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(RELEASE_VIEW_$(call handoff_upper,$(corner))) $(HANDOFF_TILE)/ctp_tile_$(corner).lib && ) true
+	$(call handoff_spef,ctp_tile,$(RELEASE_TILE_RESULTS))
+	@$(call handoff_sdc,ctp_tile,func,$(RELEASE_TILE_RESULTS)/6_final.odb,)
+	@$(call handoff_sdc,ctp_tile,shift,$(RELEASE_TILE_RESULTS)/6_final.odb,)
 	$(call handoff_pins,ctp_tile)
 	$(call handoff_manifest,ctp_tile)
 
@@ -88,7 +89,9 @@ handoff-tile:
 # Block
 # ------------------------------------------------------------------------------
 
-TOP_HANDOFF_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.def 6_final.odb) \
+# The block's database is the released one, and its GDS is merged with the
+# release tile.
+TOP_HANDOFF_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.v 6_final.def 6_final.odb) $(ECO_TOP_RESULTS)/6_final.gds \
     $(foreach corner,SS TT FF,build/signoff/ctp/parasitics/$(corner).spef) \
     build/signoff/ctp/layout/final.def
 
@@ -103,7 +106,7 @@ handoff_top_view = echo "timing view ctp $(1)" && \
 
 handoff-top: handoff-tile
 	@$(call handoff_need,$(TOP_HANDOFF_INPUTS))
-	$(call handoff_layout,ctp,$(TOP_RESULTS))
+	$(call handoff_layout,ctp,$(TOP_RESULTS),$(ECO_TOP_RESULTS)/6_final.gds)
 	$(call handoff_spef,ctp,$(TOP_RESULTS))
 	@$(call handoff_top_view,ss,$(HANDOFF_TOP)/ctp.lef)
 	@$(call handoff_top_view,tt,)
