@@ -6,12 +6,19 @@
 # with the probes bound, and runs the binary once for each run of the bench.
 # poppy verilate is two-state, as the sign-off bench is. Poppy's closing
 # lines, which begin with "- ", follow the bench's last line.
-PROBE_THREADS ?= 4
+PROBE_THREADS    ?= 4
+PROBE_ECO_DESIGN ?= designs/ctp_eco.json
 
 PROBE_BUILD = $(POPPY) verilate --binary --timing -Wno-fatal -DCTP_PROBES --top-module {top} \
     -f {files} --Mdir {folder} -j $(PROBE_THREADS)
 
-.PHONY: check-probes
+probe_check = python3 tb/probes.py --jobs $(PROBE_THREADS) --tool-lines '^- ' \
+    --build '$(PROBE_BUILD)' --run '{folder}/V{top}' $(1)
+
+.PHONY: check-probes check-probes-eco
 check-probes:
-	python3 tb/probes.py --jobs $(PROBE_THREADS) --tool-lines '^- ' \
-	    --build '$(PROBE_BUILD)' --run '{folder}/V{top}'
+	$(call probe_check,)
+
+# Release 1.1 from the patched copy, with the case folder in every run
+check-probes-eco: eco-source
+	$(call probe_check,--design $(PROBE_ECO_DESIGN) --out build/tb/probes_eco)

@@ -5,6 +5,14 @@
 # tb/xcheck.py writes the source list, fills it in for {files} and the bench
 # for {top}, and passes only on the bench's XCHECK PASS with exit status 0.
 # Needs simulate from tools.mk.
-.PHONY: xcheck
+XCHECK_SIMULATION = $(call simulate,{files},{top},--seed 1)
+XCHECK_ECO_DESIGN ?= designs/ctp_eco.json
+
+.PHONY: xcheck xcheck-eco
 xcheck:
-	python3 tb/xcheck.py -- $(call simulate,{files},{top},--seed 1)
+	python3 tb/xcheck.py -- $(XCHECK_SIMULATION)
+
+# Release 1.1 from the patched copy, whose bench reads the copy's cases
+xcheck-eco: eco-source
+	python3 tb/xcheck.py --design $(XCHECK_ECO_DESIGN) --root $(ECO_SOURCE) --out build/tb/xcheck_eco \
+	    -- $(XCHECK_SIMULATION)
