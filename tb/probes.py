@@ -35,15 +35,15 @@ class CannotRun(Exception):
 # -----------------------------------------------------------------------------
 # Design and sources
 # -----------------------------------------------------------------------------
-def read_design():
-    if not os.path.isfile(DESIGN):
-        raise CannotRun(f"{DESIGN} is missing")
-    with open(DESIGN) as design_file:
+def read_design(path):
+    if not os.path.isfile(path):
+        raise CannotRun(f"{path} is missing")
+    with open(path) as design_file:
         design = json.load(design_file)
 
     bench = design.get("bench") or {}
     if not bench.get("plusargs"):
-        raise CannotRun(f"{DESIGN} names no bench runs")
+        raise CannotRun(f"{path} names no bench runs")
 
     files = list(design["files"])
     for macro in design.get("macros") or []:
@@ -98,8 +98,10 @@ def execute(words, log_path, limit):
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
+# The case folder is left out of the name, as every run of a design shares it.
 def run_name(plusargs):
-    return ",".join(word.lstrip("+") for word in plusargs.split())
+    words = [word.lstrip("+") for word in plusargs.split() if not word.startswith("+cases=")]
+    return ",".join(words).replace("/", "_")
 
 
 def judge_run(output, status, timed_out, tool_lines):
@@ -128,7 +130,8 @@ def main():
     parser.add_argument("--run", required=True, help="command that runs the built bench")
     parser.add_argument("--tool-lines", default="^$", help="pattern of the simulator's own output lines")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--out", default=OUTPUT)
+    parser.add_argument("--design", default=DESIGN, help="design file that names the sources and bench runs")
+    parser.add_argument("--out", default=OUTPUT, help="output folder")
     arguments = parser.parse_args()
 
     os.chdir(REPOSITORY)
@@ -137,10 +140,11 @@ def main():
     tool_lines = re.compile(arguments.tool_lines)
 
     try:
-        files, top, runs, period = read_design()
+        files, top, runs, period = read_design(arguments.design)
     except CannotRun as fault:
         print(f"CHECK FAIL probes: {fault}")
         return 1
+    print(f"probes: {arguments.design}, {len(runs)} runs")
 
     # Build
     file_list = os.path.join(folder, "files.f")
