@@ -19,15 +19,27 @@ check_spef          = $(CHECK_DIR)/$(1).spef
 else
 CHECK_TILE_NETLIST := build/signoff/ctp_tile/layout/final.v
 CHECK_TOP_NETLIST  := build/signoff/ctp/layout/final.v
-CHECK_TILE_DEF     := $(TILE_RESULTS)/6_final.def
+CHECK_TILE_DEF     := $(RELEASE_TILE_RESULTS)/6_final.def
 CHECK_TOP_DEF      := $(TOP_RESULTS)/6_final.def
 CHECK_CLOCKS       := propagated
 check_spef          = build/signoff/$(1)/parasitics/$(2).spef
 endif
 
-CHECK_VIEW_SS := $(TILE_VIEW_SS)
-CHECK_VIEW_TT := $(TILE_VIEW_TT)
-CHECK_VIEW_FF := $(TILE_VIEW_FF)
+# Final checks judge the release tile of RELEASE_TILE, and its synthesized
+# netlist, which is the patched RTL's for 1.1.
+ifeq ($(CHECK_STAGE),place)
+CHECK_VIEW_SS    := $(TILE_VIEW_SS)
+CHECK_VIEW_TT    := $(TILE_VIEW_TT)
+CHECK_VIEW_FF    := $(TILE_VIEW_FF)
+CHECK_TILE_LEF   := $(TILE_LEF)
+CHECK_TILE_SYNTH := build/synth/ctp_tile.v
+else
+CHECK_VIEW_SS    := $(RELEASE_VIEW_SS)
+CHECK_VIEW_TT    := $(RELEASE_VIEW_TT)
+CHECK_VIEW_FF    := $(RELEASE_VIEW_FF)
+CHECK_TILE_LEF   := $(RELEASE_TILE_LEF)
+CHECK_TILE_SYNTH := $(RELEASE_TILE_SYNTH)
+endif
 
 # No layout prerequisites
 .PHONY: checks check-scan check-scan-tile check-scan-top check-clock check-flat check-models
@@ -134,13 +146,13 @@ check-block-models:
 # Tile floorplan and pin partners
 check-pins:
 	python3 flow/check_floorplan.py --level ctp_tile --def $(CHECK_TILE_DEF) --config $(TILE_CONFIG) \
-	    --netlist build/synth/ctp_tile.v --chains $(TILE_REPORTS)/scan_chains.txt \
+	    --netlist $(CHECK_TILE_SYNTH) --chains $(TILE_REPORTS)/scan_chains.txt \
 	    $(if $(filter final,$(CHECK_STAGE)),--final)
 
 check-floorplan-top:
 	python3 flow/check_floorplan.py --level ctp --def $(CHECK_TOP_DEF) --config $(TOP_CONFIG) \
 	    --netlist $(TOP_NETLIST) --chains $(TOP_REPORTS)/scan_chains.txt \
-	    --lef $(TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+	    --lef $(CHECK_TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 # The drop analysis reads the committed bump feed points, which must match
 # those that the grid step wrote for this floorplan.
@@ -152,17 +164,18 @@ check-power-sources:
 
 # Row, outline and combined drop
 check-block:
-	python3 checks/targets.py --def $(CHECK_TOP_DEF) --lef $(TILE_LEF) \
+	python3 checks/targets.py --def $(CHECK_TOP_DEF) --lef $(CHECK_TILE_LEF) \
 	    --tile-report build/signoff/ctp_tile/report.json --top-report build/signoff/ctp/report.json
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Layouts and tile views
+# Release 1.0 layouts and tile views, then the ECO tile, its views and the
+# block's GDS with it
 SIGNOFF_BUILD = $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
     $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF) \
-    $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+    $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds eco
 
 SIGNOFF_LOGS := build/checks/signoff
 
@@ -171,8 +184,8 @@ SIGNOFF_LOGS := build/checks/signoff
 signoff_step = echo "== $(1)" && { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/$(1).log; } && \
     { grep -E "^(SIGNOFF |CHECK |MISS |FLOORPLAN CHECK)" $(SIGNOFF_LOGS)/$(1).log || true; }
 
-SIGNOFF_STEPS := power_sources signoff_ctp_tile signoff_ctp probes scan_shift_tile scan_shift_top flat_timing \
-    clock_tree model_agreement pin_match floorplan_top block_targets
+SIGNOFF_STEPS := power_sources eco_equivalence signoff_ctp_tile signoff_ctp probes reset_states rule scan_shift_tile \
+    scan_shift_top flat_timing clock_tree model_agreement pin_match floorplan_top block_targets
 
 # signoff-checks judges the layouts as they stand without rebuilding them.
 # SIGNOFF_BARS=release applies the release bars, under which nothing may stay
@@ -189,9 +202,12 @@ signoff: signoff-build
 signoff-checks:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(call signoff_step,power_sources,$(MAKE) --no-print-directory check-power-sources)
-	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile.toml $(signoff_flags))
-	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp.toml $(signoff_flags))
-	@$(call signoff_step,probes,$(MAKE) --no-print-directory check-probes)
+	@$(call signoff_step,eco_equivalence,$(MAKE) --no-print-directory eq-eco-tile)
+	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile_eco.toml $(signoff_flags))
+	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp_eco.toml -D tile=$(RELEASE_TILE) $(signoff_flags))
+	@$(call signoff_step,probes,$(MAKE) --no-print-directory check-probes-eco)
+	@$(call signoff_step,reset_states,$(MAKE) --no-print-directory xcheck-eco)
+	@$(call signoff_step,rule,$(MAKE) --no-print-directory check-rule)
 	@$(call signoff_step,scan_shift_tile,$(MAKE) --no-print-directory check-scan-tile CHECK_STAGE=final)
 	@$(call signoff_step,scan_shift_top,$(MAKE) --no-print-directory check-scan-top CHECK_STAGE=final)
 	@$(call signoff_step,flat_timing,$(MAKE) --no-print-directory check-flat CHECK_STAGE=final)

@@ -162,3 +162,21 @@ $(ECO_TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.def
 
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(RELEASE_TILE_RESULTS)/6_final.gds $(RELEASE_TILE_LEF)
 	$(call layout,$(ECO_TOP_CONFIG),do-gds)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+ECO_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The ECO tile and a close-up, with the new cells and their nets marked, in
+# 32 colours
+.PHONY: picture-eco-tile
+picture-eco-tile: $(ECO_TILE_RESULTS)/6_final.def flow/eco/image.tcl
+	@mkdir -p build/pictures
+	IMAGE_DEF=$< IMAGE_PNG=$(CURDIR)/runs/$(RUN_DATE)-eco-tile.png IMAGE_CLOSE_PNG=$(CURDIR)/runs/$(RUN_DATE)-eco-close.png \
+	    IMAGE_MARK='eco_*' IMAGE_MARK_NETS='eco_*' IMAGE_LEFS="$(ECO_PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -no_init -gui -exit flow/eco/image.tcl > build/pictures/eco_tile.log 2>&1
+	convert runs/$(RUN_DATE)-eco-tile.png -colors 32 runs/$(RUN_DATE)-eco-tile.png
+	convert runs/$(RUN_DATE)-eco-close.png -colors 32 runs/$(RUN_DATE)-eco-close.png
