@@ -183,6 +183,11 @@ The byte registers keep their value through either reset (section 11). Unused
 bits are stored and shifted like the others, and they take no part in the
 tables.
 
+A tile's threshold (positions 26t + 24 and 26t + 25) is a strict bound, so a
+tower is a seed only when its e is above it (section 6.3). A threshold of 511
+turns the clusters of that tile off, and a threshold of 0 leaves only the
+neighbour tests. Release 1.0 also took a tower whose e equals the threshold.
+
 4.2 Read-back at ring_dout
 --------------------------
 

@@ -35,6 +35,10 @@ sums of the *Level-1 Global Calorimeter Trigger design*, and on the rank
 sorting with position of the *CMS trigger TDR, CSC track finder* (sorter
 section).
 
+This specification describes release 1.1. It was made as an ECO on the routed
+tile of release 1.0 (section 16), and differs from release 1.0 only in the
+seed threshold of 6.3.
+
 2. Conventions
 ==============
 
@@ -154,13 +158,19 @@ holds the low row in bits 8:0 and the high row in bits 17:9.
 
 A seed is a tower of rows 0 to 23 and of the tile's own rings whose e
 
-* is at least the 9-bit threshold of the crossing's table set,
+* is greater than the 9-bit threshold of the crossing's table set,
 * is greater than e at (η-1, φ-1), (η, φ-1), (η+1, φ-1) and (η-1, φ), and
 * is not less than e at (η+1, φ), (η-1, φ+1), (η, φ+1) and (η+1, φ+1).
 
 Halo towers are neighbours only. A zero tower is never a seed, because it
 cannot be greater than its lower neighbours. The cluster ET is the sum of e
 over the 3 x 3 towers centred on the seed (13 bits, at most 4,599).
+
+Thresholds are strict bounds (ET above T). A threshold of 511 admits no seed,
+so every tile list and every cluster slot of the results is empty, while ΣET,
+Ex and Ey are unchanged. A threshold of 0 gives the same seeds as a tower
+test without threshold, because a zero tower is never a seed. Release 1.0
+took a tower whose e equals the threshold as a seed (section 16).
 
 Clusters are ranked by ET, larger first. Equal ET goes to the lower position
 24φ + η. Each tile keeps its K best clusters of the crossing.
@@ -1020,19 +1030,25 @@ off.
 15.1 Levels
 -----------
 
-The two levels are listed below. The tile is signed off first and the top
-after it, with the tile's views. The top's check of levels needs a passing
-run of the tile on the same GDS and RTL.
+The two levels are listed below with the configurations of release 1.1. The
+tile is signed off first and the top after it, with the tile's views. The
+top's check of levels needs a passing run of the tile on the same GDS and
+RTL, so each configuration carries its level's name.
 
-============  =========================  ==================================================================
-Level         Configuration              Contents
-============  =========================  ==================================================================
-``ctp_tile``  ``signoff/ctp_tile.toml``  one tile as a block, tested where it stands by the top's testbench
-                                         (instance ``u_tile0``, every copy tested)
-``ctp``       ``signoff/ctp.toml``       the top, with the tile as a hardened macro (abstract, GDS and
-                                         timing views at the slow, typical and fast corners) and the four
-                                         SRAMs, simulated with their own model
-============  =========================  ==================================================================
+============  =============================  ==================================================================
+Level         Configuration                  Contents
+============  =============================  ==================================================================
+``ctp_tile``  ``signoff/ctp_tile_eco.toml``  the ECO tile as a block, tested where it stands by the top's
+                                             testbench (instance ``u_tile0``, every copy tested)
+``ctp``       ``signoff/ctp_eco.toml``       the released top, with the ECO tile as a hardened macro
+                                             (abstract, GDS and timing views at the slow, typical and fast
+                                             corners) and the four SRAMs, simulated with their own model
+============  =============================  ==================================================================
+
+The configurations of release 1.0, ``signoff/ctp_tile.toml`` and
+``signoff/ctp.toml``, judge its layouts, which make still builds as the ECO's
+start (section 16). Both releases include the same settings of each level,
+``signoff/NAME.settings.toml``.
 
 15.2 Configurations
 -------------------
@@ -1086,10 +1102,15 @@ Level         From                                 Scheme        Reason
                                                                  synchronizer, while shifts are held off
 ============  ===================================  ============  =======================================
 
-The testbench has eleven runs, named by their plusargs: ``test=directed``,
-``random``, ``workload``, ``update_traffic``, ``update_late``,
-``update_idle``, ``core_reset``, ``ring_reset``, ``update_reset``,
-``errors`` and ``early_first``. Both levels run all eleven.
+The design descriptions of release 1.1 (``designs/NAME_eco.json``) name the
+patched copy of the sources (16.2). Its testbench has twelve runs, named by
+their plusargs: ``test=directed``, ``random``, ``workload``,
+``update_traffic``, ``update_late``, ``update_idle``, ``core_reset``,
+``ring_reset``, ``update_reset``, ``errors``, ``early_first`` and
+``thresholds``. Both levels run all twelve. Each run also carries
+``+cases=build/eco/src/tests/cases/``, the copy's cases, and the 1.1
+testbench fails without it, because the cases at the project root are those
+of release 1.0. The testbench of release 1.0 has the first eleven runs.
 
 The testbench has one more section, built only with the macro
 ``CTP_PROBES``, which reads probes bound to every clock gate cell and to every
@@ -1110,8 +1131,10 @@ The checks run at three depths, as listed below.
 Entry             Runs                                                       When
 ================  =========================================================  =================
 ``make ci``       model self-tests; function at both levels (lock, design,   every landing, by
-                  bench, coverage and mutants); the four-state reset check   ``.ci/run``
-                  and the gate and tile-port probes; the tile through
+                  bench, coverage and mutants), for release 1.0 and on the   ``.ci/run``
+                  patched copy for 1.1 with the copy's model self-tests;
+                  the rule check; the four-state reset check and the gate
+                  and tile-port probes, for both releases; the tile through
                   global placement with the equivalence of its placed
                   netlist, its layout check, floorplan and scan check and
                   early sign-off, then the tile routed to its timing
@@ -1119,9 +1142,12 @@ Entry             Runs                                                       Whe
                   early sign-off on its synthesized netlist
 early sign-off    lock, sdc, constrained, exceptions and taps, with ideal    in ``make ci``
                   clocks, on a placed DEF or a synthesized netlist
-``make signoff``  every level from a clean checkout to GDS, the feed         outside CI
-                  points, the command at each level, the gate and tile-port
-                  probes, scan shift, flat timing, clock trees, model
+``make signoff``  every level from a clean checkout to GDS, release 1.0      outside CI
+                  first and then the ECO (section 16), the feed points, the
+                  ECO equivalence, the command at each level with its 1.1
+                  configuration, the gate and tile-port probes and the
+                  four-state reset check on the patched copy, the rule
+                  check, scan shift, flat timing, clock trees, model
                   agreement, the final floorplan checks of both levels with
                   the pin match, and the block targets
 ``make handoff``  the hand-off views of both levels from the signed-off      after ``make
@@ -1144,13 +1170,16 @@ Check                      What it holds                                        
 Model self-tests           each unit of the model against values worked by hand,     ``tests/test_model.py``
                            every result word of every case recomputed from the case
                            files, and the cases regenerated byte for byte
-Four-state reset           no control output unknown after reset, in a four-state    ``make xcheck``
-                           simulation of the block
-Gate and tile-port probes  every clock gate open exactly at its crossing edges       ``make check-probes``
-                           of section 11, and the tile ports in their sequences
-                           of *Cliffside-CTP interface*, section 3, in every
+Four-state reset           no control output unknown after reset, in a four-state    ``make xcheck``,
+                           simulation of the block                                   ``xcheck-eco`` (1.1)
+Gate and tile-port probes  every clock gate open exactly at its crossing edges       ``make check-probes``,
+                           of section 11, and the tile ports in their sequences      ``check-probes-eco``
+                           of *Cliffside-CTP interface*, section 3, in every         (1.1)
                            run of the testbench with probes bound to the gate
                            cells and the tiles
+Rule check                 the directed run of the 1.0 testbench fails on the 1.1    ``make check-rule``
+                           RTL and ``test=thresholds`` of the 1.1 testbench fails
+                           on the 1.0 RTL, while each passes on its own RTL
 Layout check               every constraint query matches, every endpoint and        ``make constraints-tile``,
                            register is constrained, every supply pin is connected,   ``constraints-top``
                            and macros and cells are legal, in both modes
@@ -1162,6 +1191,8 @@ Floorplan and scan         tile utilization 58% within one point and its aspect,
                            the limits, SLVT at most 25% of cells
 Equivalence                the placed tile's netlist against the RTL, with           ``make eq-tile``
                            ``scan_en`` at 0
+ECO equivalence            the routed ECO tile's netlist against the patched RTL,    ``make eq-eco-tile``
+                           with ``scan_en`` at 0, proved
 Scan shift                 a random pattern through every chain of both levels,      ``make check-scan``
                            with both clocks and with each alone, in a simulation
                            of the final netlists without delays
@@ -1208,8 +1239,9 @@ The RTL was frozen at the RTL of commit 71fb8c8, on which the first signed-off
 ``make signoff`` run built both levels. The tile's outline (14.1) and the
 block's outline (14.4) were fixed with it. From the freeze on, a change to the
 RTL needs a reason from a run record, a review finding or a failing test, and
-that reason is given with the change. No ECO exists, so ``make signoff``
-builds none.
+that reason is given with the change. Release 1.1 changes the RTL after the
+release as an ECO (section 16). The frozen RTL stays as it is, and the change
+is a patch.
 
 One change followed the freeze, for findings DR-15 and DR-16 of the design
 review: the idle load of the update handshake and the hold of shifts while
@@ -1217,3 +1249,113 @@ the core side is busy (12.2). It touches the handshake, the schedule, the
 feeder and the ring side in the top, and the table-set load select in the
 tile. Both outlines stay as frozen, and both levels were built again and
 signed off on them.
+
+16. ECO flow
+============
+
+Release 1.1 is the block's first functional ECO. It changes the seed test of
+6.3 from "at least the threshold" to "greater than the threshold". The change
+is one compare in pass two of the tile, so the top's RTL, the ports, the ring
+byte map, the tables, the schedule, the latency of 66 cycles and the 25
+cycles a crossing all stay as in release 1.0.
+
+16.1 Inputs
+-----------
+
+The ECO starts from the routed tile of release 1.0, as make builds it from the
+frozen RTL and scripts, and it never writes a file of that build. Its other
+inputs are the patch ``eco/seed_strict.patch`` and the release's synthesis
+script and constraints. The patch holds the change to the RTL and every model,
+generator, self-test, model note and testbench change that goes with it. The
+cases are not in it, since the generator writes them again.
+
+16.2 Steps
+----------
+
+The steps are listed below. Each is a make target of ``flow/eco/eco.mk``, and
+each redoes only what changed.
+
+====  ================================================================  ===============================
+Step  Action                                                            Output
+====  ================================================================  ===============================
+1     copy every tracked file, apply the patch, generate the cases       ``build/eco/src``
+2     synthesize the patched tile RTL with the release's script          ``build/eco/synth/ctp_tile.v``
+3     find the smallest patch of the released routed netlist             ``build/eco/tile/edits.txt``
+4     place the new cells on fillers, reroute the nets whose pins        ``5_route.odb`` of the ECO
+      changed, run detailed routing, the antenna check and fill
+5     extract, report and write the netlist, DEF and GDS as the          ``6_final.*`` of the ECO
+      release flow does
+6     write the tile's LEF and Liberty at SS, TT and FF, each corner     ``build/eco/tile``
+      in a session of its own
+7     merge the block's GDS again with the ECO tile, beside a copy of    ``build/eco/top``
+      the released block DEF, and read that DEF into the frozen
+      check's start database
+====  ================================================================  ===============================
+
+The patch search of step 3 matches registers by name between the routed
+netlist and the patched netlist, and compares their next-state functions by
+random simulation with ``scan_en`` at 0. For each register that differs, it
+looks for a gate of the old fan-in cone where one or two input pins, tied to
+one new signal, give the new function. That signal is an existing net or one
+two-input gate of existing nets, and the edit with the fewest new cells is
+taken. The search only proposes the edit. The ECO equivalence (15.4) and the
+sign-off's equivalence checks decide. In step 4 a new cell takes the nearest run of fillers
+that is wide enough, within three rows of the gate that it drives, so no
+logic cell moves. The nets whose pins change lose their wires and are routed
+again, incrementally, and the router may move neighbouring wires.
+
+The make variable ``RELEASE_TILE`` names the tile folder that the block's GDS
+merge, the block's 1.1 configuration, the project's checks and the hand-off
+take. It is ``build/eco/tile`` for release 1.1 and ``build/tile`` for release
+1.0. The block's own database is never rebuilt, because its synthesis and
+placement read the 1.0 tile views, which the ECO leaves in place.
+
+16.3 Frozen items
+-----------------
+
+The sign-off compares each final layout with a start, as listed below. Fillers
+are not counted as cells.
+
+============  ==========================  ============================================  =====================
+Level         Start                       Kept                                          Layers kept
+============  ==========================  ============================================  =====================
+``ctp_tile``  released tile DEF           ports, pins, pin order, outline, clock tree,  none
+                                          placement (no start cell moved or removed)
+``ctp``       released block DEF, read    ports, netlist, clock tree, placement, pins,  M1 to M9, V1 to V8
+              into a database of its own  pin order, outline
+============  ==========================  ============================================  =====================
+
+The block's final layout is the released DEF itself, beside its new GDS. A
+frozen check whose start is the final layout cannot run, and the sign-off's
+OpenROAD cannot read the layout tool's databases, so OpenROAD writes the
+start database from the released DEF (step 7).
+
+16.4 Targets
+------------
+
+The ECO's targets were set before its sign-off and are goals of the 1.1
+configurations, not limits. They are listed below.
+
+===============  ====  =====  =============================================================
+Figure           Tile  Block  Derivation
+===============  ====  =====  =============================================================
+cells added      6     0      one AND2 for each of the six seed compares (2 rows x 3
+                              rings): the compare's low-bit term, e(0) or not t(0), is
+                              replaced by e(0) and not t(0), which turns "at least" into
+                              "greater than"
+cells removed    0     0      the patch rewires input pins, and every old cell stays in use
+cells resized    0     0      the compare paths have slack, so nothing is resized
+cells moved      0     0      new cells take fillers, and no detailed placement runs
+nets rerouted    18    0      the 13 nets whose pins change (6 new nets, the 6 low bits
+                              of e at the compares and threshold bit 0), and 5 neighbours
+                              that the trial incremental route moved (run 2026-12-20-eco)
+===============  ====  =====  =============================================================
+
+16.5 Release 1.0
+----------------
+
+Release 1.0 (tag v1.0) took a tower whose e equals the threshold as a seed.
+Its RTL, testbench, cases and model stay in the repository as they were, and
+make builds its layouts as the ECO's start. Its configurations judge the 1.0
+rule with the 1.0 testbench, and ``make signoff`` at tag v1.0 signs it off.
+
