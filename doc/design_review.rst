@@ -26,6 +26,9 @@ carries the clock tree's delay to the chip. On the layout of run
 2026-12-20-handshake, the worst result output has 200.5 ps of setup slack at
 SS.
 
+The ECO plan of release 1.1 was read against the requirements before the
+ECO was built. Its five findings are DR-18 to DR-22.
+
 2. Findings
 ===========
 
@@ -272,3 +275,64 @@ named by their plusargs, and sections are those of the specification.
      - ``test=errors``, with directed crossings for a missing word 5 and for
        ``in_first`` at edges 0, 13 and 26, checked against the model, and its
        random errors.
+   * - DR-18
+     - The ECO writes the new tile's views over those of release 1.0. The
+       block's synthesis reads the tile's slow view and its placement the
+       abstract, so make synthesizes and lays out the block again. Its
+       released database is lost, and the block no longer matches the one
+       that the ECO claims to keep.
+     - high
+     - Adopted. The ECO writes only below ``build/eco``, and the make variable
+       ``RELEASE_TILE`` selects the tile folder for the block's GDS merge, its
+       1.1 configuration, the project's checks and the hand-off (section 16.2).
+     - Run 2026-12-20-eco: the block's frozen check keeps ports, netlist,
+       clock tree, placement, pins, pin order, outline and every routing
+       layer of the released block, with 0 changes, and no block layout
+       step ran after the ECO.
+   * - DR-19
+     - The sign-off command runs the testbench from the project root, where
+       ``tests/cases`` holds the cases of release 1.0. A 1.1 testbench that
+       reads them, or a 1.1 design description that names the tile RTL in
+       ``rtl/``, judges the old rule, and a run can pass on the wrong rule.
+     - high
+     - Adopted. The 1.1 testbench takes its case folder only from
+       ``+cases=`` and fails without it, and both 1.1 design descriptions
+       name the patched copy's RTL, testbench, model and cases (section
+       15.2).
+     - ``make check-rule``: the directed run of the 1.0 testbench fails on
+       the 1.1 RTL, and ``test=thresholds`` of the 1.1 testbench fails on the
+       1.0 RTL, while each passes on its own RTL.
+   * - DR-20
+     - A target for nets rerouted taken from the patch's cone counts only the
+       nets whose pins change (13). The router also moves neighbouring wires,
+       so the ECO fails its own target although the layout is right. A target
+       for cells moved that assumes a legalization of the new cells fails in
+       the same way.
+     - medium
+     - Adopted. Nets rerouted comes from a trial incremental route (18), and
+       no detailed placement runs: new cells take fillers, so no cell moves
+       (section 16.4).
+     - Run 2026-12-20-eco: the tile's frozen figures and goals, 6 cells
+       added, 0 removed, resized or moved, 18 nets rerouted.
+   * - DR-21
+     - CI runs coverage and mutants on the release 1.0 configurations only.
+       The 1.1 RTL, testbench and cases are then judged for coverage and
+       mutants only by a whole sign-off, and a weak 1.1 test lands unseen.
+     - medium
+     - Adopted. CI runs lock, design, bench, coverage and mutants for both
+       1.1 configurations on the patched copy, with the copy's model
+       self-tests (section 15.3).
+     - ``make ci``, steps ``function_tile_eco`` and ``function_top_eco``.
+   * - DR-22
+     - The block's database does not change in the ECO. A frozen check whose
+       start is the final layout itself compares a file with itself and
+       cannot run.
+     - low
+     - Adopted. The final layout is a copy of the released block DEF beside
+       the GDS merged with the ECO tile, and the start is that DEF read into
+       a database of its own by OpenROAD, since the sign-off cannot read the
+       layout tool's databases (section 16.3).
+     - Run 2026-12-20-eco: a trial with a copy of the DEF as the start ended
+       with "frozen.start is the final layout itself", and the block's frozen
+       check then ran on the start database and passed, 0 changes in 24
+       items.
