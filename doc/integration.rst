@@ -32,9 +32,10 @@ below without a title is one of this document.
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL``,
 where LEVEL is ``ctp`` or ``ctp_tile``. ``make release`` runs it after the
-release sign-off, and the views of release 1.0 are those of run
-2026-12-20-release, whose sizes *Cliffside-CTP release 1.0*, section 2.2,
-lists.
+release sign-off. The views of release 1.1 are those of run 2026-12-20-eco,
+whose sizes *Cliffside-CTP release 1.1*, section 3, lists, and those of
+release 1.0 are those of run 2026-12-20-release. Section 2.5 gives the views
+that changed.
 The views are built, not committed. The files of one level are listed
 below.
 
@@ -100,7 +101,7 @@ The use that the chip makes of each view is listed below.
 View        Use in the chip
 ==========  ================================================================
 GDS         merged into the chip's layout under the cell name ``ctp``, with
-            the SRAM layout added (2.4), for the chip's DRC and LVS
+            the SRAM layout added (2.6), for the chip's DRC and LVS
 LEF         placement and routing of the chip around the block, which the
             chip's router treats as a macro with its pins and obstructions
 Liberty     the chip's timing at each corner, read with the block's derate
@@ -118,7 +119,43 @@ Manifest    a check that the files taken are those that were signed off
 The tile's views serve the same uses where the chip times the block flat or
 changes it by an ECO.
 
-2.4 SRAM layout
+2.4 Release 1.1
+---------------
+
+Release 1.1 changes the tile by an ECO (specification, section 16). The tile's
+views are taken from the ECO tile in ``build/eco/tile``, and the block's GDS
+is its released layout merged again with the ECO tile. The make variable
+``RELEASE_TILE`` names the tile folder that the hand-off takes.
+
+2.5 Changes from release 1.0
+----------------------------
+
+The views of release 1.1 are compared below with those of release 1.0, as
+the manifests of runs 2026-12-20-eco and 2026-12-20-release-check (a
+``make release`` of tag v1.0) give them. An unchanged view is equal byte for
+byte, except the block's parasitics, whose header carries the date of the
+extraction.
+
+===============  ==============================================  ==============================================
+View             Tile                                            Block
+===============  ==============================================  ==============================================
+GDS              changed: six AND2 cells and their wires         changed: holds the ECO tile as cell
+                                                                 ``ctp_tile``
+LEF              unchanged                                       unchanged
+Liberty          changed: area 0.525 um2 more, and arc values    changed: area 4.2 um2 more, and arc values
+                 by at most 0.14 ps                              by at most 0.08 ps
+Netlist          changed: six cells and twelve pins              unchanged
+SPEF             changed: the 18 rerouted nets and the six       unchanged
+                 cells' pins
+SDC              unchanged                                       unchanged
+Pin order        unchanged                                       unchanged
+===============  ==============================================  ==============================================
+
+A chip that was built with the views of release 1.0 takes the new GDS of the
+block and the new Liberty views. Its placement and routing around the block
+stand, since the abstract and the pin order are unchanged.
+
+2.6 SRAM layout
 ---------------
 
 The kit gives ``fakeram7_64x256`` as an abstract and a typical timing view,
@@ -466,7 +503,7 @@ below, which the chip must supply.
 Item                                What the chip supplies
 ==================================  ==================================================
 SRAM layout                         the layout of ``fakeram7_64x256`` under that
-                                    cell name, before the chip's DRC and LVS (2.4)
+                                    cell name, before the chip's DRC and LVS (2.6)
 Reset bounds                        a bound of 5 ns on every path from ``rst_n``
                                     and ``ring_rst_n``, which the timing models do
                                     not hold (4.2)
@@ -489,7 +526,7 @@ The views leave out the items listed below.
 ==================================  ============================================
 Item                                Reason
 ==================================  ============================================
-SRAM layout                         the kit has none (2.4)
+SRAM layout                         the kit has none (2.6)
 Antenna data in the abstracts       ASAP7 has no antenna rules
 Power data in the timing models     the models hold timing only
 Reset bounds in the timing models   not expressible as an arc (4.2)
