@@ -47,7 +47,7 @@ layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 # ECO targets
 # ------------------------------------------------------------------------------
 
-# Nothing of the block changes (specification, section 15)
+# Nothing of the block changes (specification, section 16.4)
 [[goal]]
 figure = "cells_added"
 max    = 0

@@ -31,7 +31,7 @@ keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # ------------------------------------------------------------------------------
 
 # One AND2 for each of the six seed compares, and nothing removed, resized or
-# moved (specification, section 15)
+# moved (specification, section 16.4)
 [[goal]]
 figure = "cells_added"
 max    = 6

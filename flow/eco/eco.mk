@@ -2,9 +2,10 @@
 # eco.mk : release 1.1 as an ECO on the released layouts
 # ==============================================================================
 
-# The ECO writes only below build/eco. RELEASE_TILE names the tile folder of
-# the release that the block's GDS merge, its sign-off, the project's checks
-# and the hand-off take: build/eco/tile for 1.1, build/tile for 1.0.
+# The ECO writes only below build/eco. RELEASE_TILE names the tile folder
+# that the block's GDS merge, its 1.1 sign-off, the project's checks and the
+# hand-off take, build/eco/tile for release 1.1. Release 1.0 is signed off
+# from its tag.
 ECO_PATCH    := eco/seed_strict.patch
 ECO_SOURCE   := build/eco/src
 ECO_SYNTH    := build/eco/synth
@@ -160,8 +161,20 @@ $(ECO_TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.def
 	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/logs/asap7/ctp/base
 	cp $< $@
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(RELEASE_TILE_RESULTS)/6_final.gds $(RELEASE_TILE_LEF)
+# The merge is redone when RELEASE_TILE names another folder.
+$(ECO_TOP)/release_tile.txt: eco-force
+	@mkdir -p $(ECO_TOP)
+	@echo "$(RELEASE_TILE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(RELEASE_TILE_RESULTS)/6_final.gds $(RELEASE_TILE_LEF) \
+    $(ECO_TOP)/release_tile.txt
 	$(call layout,$(ECO_TOP_CONFIG),do-gds)
+
+.PHONY: clean-eco
+clean: clean-eco
+clean-eco:
+	rm -rf build/eco
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -2,16 +2,9 @@
 # ==============================================================================
 # find_patch.py : smallest logic patch of a routed netlist
 # ==============================================================================
-"""Find the edits that make a routed netlist compute what a resynthesized one does.
 
-Registers are matched by name. Their next-state functions are compared by
-random simulation, with scan held off. For each register that differs, the
-search looks for a gate in its old fan-in cone where one or two input pins,
-tied together to a new signal, give the new function. That signal must be an
-existing net, or one two-input gate of existing nets. The edit with the fewest
-new cells wins. The result is only a candidate: the equivalence checks after
-the ECO decide.
-"""
+# The simulation only proposes the edits. The equivalence proofs after the
+# ECO decide whether they are right.
 
 import argparse
 import gzip
