@@ -27,7 +27,8 @@ carries the clock tree's delay to the chip. On the layout of run
 SS.
 
 The ECO plan of release 1.1 was read against the requirements before the
-ECO was built. Its five findings are DR-18 to DR-22.
+ECO was built. Its five findings are DR-18 to DR-22, each covered by a run or
+check of the ECO.
 
 2. Findings
 ===========

@@ -72,12 +72,12 @@ View        Source
 ==========  ===============================================================
 GDS         the layout flow's final GDS of the level. The block's holds the
             tile's layout as cell ``ctp_tile``, placed eight times.
-LEF         for the tile, the abstract that the block was built and signed
-            off with. For the block, an abstract written from the routed
-            block.
-Liberty     for the tile, the views that the block was built and signed off
-            with. For the block, models written from the routed block as
-            section 5 describes.
+LEF         for the tile, the abstract that the block was signed off with,
+            which is also the one that it was built with (2.5). For the
+            block, an abstract written from the routed block.
+Liberty     for the tile, the views that the block was signed off with. For
+            the block, models written from the routed block as section 5
+            describes.
 Netlist     the layout flow's final netlist
 SPEF        the sign-off's extraction of the routed level, copied only when
             the layout that it read is the final DEF of the level
@@ -235,13 +235,13 @@ Each timing model gives the minimum and maximum clock tree path from the
 level's clock pin to its registers at each corner. The block's tree is
 built to reach the tiles' clock pins at about 245 ps at SS (specification,
 section 14.10) and delays its own registers to the tiles' registers. The
-signed-off layouts are those of run *Release 1.0*, which rebuilt those of
-run *Closure on the frozen outline* unchanged. Timed flat at SS, their
-tree reaches the tiles' clock pins at 277.1 to 279.2 ps, and ``clk`` has an
-insertion of 480.0 ps and a skew of 70.7 ps with the tiles' registers,
-within the specification's 595 ps and 100 ps. The block's SS model, written
-from those layouts by ``make handoff``, gives clock tree paths of 362.6 to
-447.4 ps for ``clk`` and 338.4 to 409.4 ps for ``ring_clk`` at zero slew.
+signed-off layouts are those of run 2026-12-20-eco, the block of release 1.0
+with the ECO tile. Timed flat at SS, their tree reaches the tiles' clock pins
+at 277.1 to 279.2 ps, and ``clk`` has an insertion of 480.1 ps and a skew of
+70.9 ps with the tiles' registers, within the specification's 595 ps and 100
+ps. The block's SS model, written from those layouts by ``make handoff``,
+gives clock tree paths of 362.6 to 447.5 ps for ``clk`` and 338.4 to 409.4 ps
+for ``ring_clk`` at zero slew.
 
 Both clocks run at 100 MHz in mode ``shift``, with ``scan_en`` high. The
 block has 48 scan chains. Chain 5t+s is chain s of tile t, chain 40+j is
@@ -351,9 +351,9 @@ tile's models, fails at either level.
   block's model. The reset pins are not judged, because their 5 ns bound
   leaves out the clock latency that the models' setup arcs hold, so the
   models read 347.6 ps (``ring_rst_n``) and 362.5 ps (``rst_n``) more
-  setup slack there at SS in run *Release 1.0* (section 4.2).
+  setup slack there at SS in run 2026-12-20-eco (section 4.2).
 
-For the signed-off layouts (run *Release 1.0*), the worst differences are
+For the signed-off layouts (run 2026-12-20-eco), the worst differences are
 listed below, in ps. Each tile pin's difference is the same in both modes
 within 0.006 ps (run *Closure on the frozen outline*, section 3.1), the
 block's worst differences are the same in both modes, and no slack differs
@@ -445,7 +445,7 @@ landing, 2 um wide and 16 um tall, is a shape of the supply pin and a row of
 the pin order file. The signed-off block has 14 VDD and 16 VSS bumps.
 
 The drop limit of 3% a rail is split as 1% in the tile and 2% in the
-block. For the signed-off layouts (run *Release 1.0*), the block's sign-off
+block. For the signed-off layouts (run 2026-12-20-eco), the block's sign-off
 drop, fed at the bumps alone, is 1.09% on VDD and 0.52% on VSS, and its power on the
 sustained workload at TT is 40.82 mW. Both figures take each SRAM at its
 estimated 4 mW and are therefore estimates.

@@ -1228,8 +1228,9 @@ removed. A target that three different, well-founded attempts have missed,
 or a fault of the command, stays listed with its best figure and cause, and
 the hand-off goes on from the best routed database.
 
-The final run of ``make signoff`` passed at both levels with every project
-check, so the list is empty and ``signoff/pending`` does not exist. The
+The final run, ``make release`` of commit 19131b2 (run 2026-12-20-eco),
+passed at both levels with every project check, so the list is empty and
+``signoff/pending`` does not exist. The
 final figures and the known weaknesses stand in the README.
 
 15.6 RTL freeze
@@ -1306,9 +1307,10 @@ again, incrementally, and the router may move neighbouring wires.
 
 The make variable ``RELEASE_TILE`` names the tile folder that the block's GDS
 merge, the block's 1.1 configuration, the project's checks and the hand-off
-take. It is ``build/eco/tile`` for release 1.1 and ``build/tile`` for release
-1.0. The block's own database is never rebuilt, because its synthesis and
-placement read the 1.0 tile views, which the ECO leaves in place.
+take, ``build/eco/tile`` for release 1.1. Release 1.0 is signed off from its
+tag (16.5). The ECO never makes the block's database again, because the
+block's synthesis and placement read the 1.0 tile views, which the ECO
+leaves in place.
 
 16.3 Frozen items
 -----------------

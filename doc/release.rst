@@ -9,15 +9,18 @@ Cliffside-CTP release 1.0
 1. Release
 ==========
 
-Release 1.0 is the version of Cliffside-CTP that chip integration takes. Its
-figures come from run 2026-12-20-release, in which ``make release`` built both
+Release 1.0 was the version of Cliffside-CTP that chip integration took
+until release 1.1 replaced it (*Cliffside-CTP release 1.1*). Release 1.0 took
+a tower whose e equals its tile's threshold as a seed (specification, section
+16.5). Its figures come from run 2026-12-20-release, in which ``make release`` built both
 levels from a clean checkout of commit 7c0145c, judged each under the sign-off
 command's release bars, ran every check of the project's own, and wrote, read
 back and checked the hand-off views, all in one verdict, in 16 min 16 s. The
 release commit, which brings the documents to that run, differs from commit
 7c0145c in documents, run records and pictures only. The design, its ports and
 its hand-off are described in the specification (*Cliffside-CTP cluster and sum
-processor*), *Cliffside-CTP interface* and *Cliffside-CTP integration notes*.
+processor*), *Cliffside-CTP interface* and *Cliffside-CTP integration notes*,
+which now describe release 1.1.
 
 2. Contents
 ===========

@@ -17,10 +17,14 @@ from a clean checkout of commit 19131b2, judged each level with its 1.1
 configuration under the sign-off command's release bars, ran every check of
 the project's own, and wrote, read back and checked the hand-off views, all
 in one verdict, in 23 min 48 s. The release commit differs from commit
-19131b2 in documents, run records, pictures and the CI entry script, which
-now installs ``patch`` and ``rsync`` where they are missing. ``make release``
-of tag v1.0 still passes (run 2026-12-20-release-check). Everything that this
-note leaves out is as in *Cliffside-CTP release 1.0*.
+19131b2 in documents, run records and pictures, in the CI entry script, which
+now installs ``patch`` and ``rsync`` where they are missing, in comments, and
+in two make rules that a clean build does not reach: the block's GDS merge is
+redone when ``RELEASE_TILE`` names another folder, and ``make clean`` removes
+``build/eco``. ``make release`` of tag v1.0 still passes (run
+2026-12-20-release-check). Everything that this
+note leaves out is as in *Cliffside-CTP release 1.0*, with the figures of run
+2026-12-20-eco that section 4 gives.
 
 2. Change
 =========
@@ -75,6 +79,7 @@ below.
 =====================================  ==========================================================
 Check                                  Result in run 2026-12-20-eco
 =====================================  ==========================================================
+Bump feed points of the drop           committed copy equal to the grid step's
 Sign-off of ``ctp_tile``, release      SIGNOFF PASS, 29 checks passed, frozen among them, 5 not
 bars                                   applicable (macros, antenna, rebuilt, levels, faults)
 Sign-off of ``ctp``, release bars      SIGNOFF PASS, 31 checks passed, frozen and levels among
@@ -108,8 +113,10 @@ Hand-off read-back                     each level's views read in OpenROAD and i
 ===================
 
 The checks not run, the estimates and the weaknesses of release 1.0 hold for
-release 1.1 (*Cliffside-CTP release 1.0*, sections 3 to 5), with the changes
-below.
+release 1.1 (*Cliffside-CTP release 1.0*, sections 3 to 5), with the figures
+of this run and the changes below. A tile has 9,170 placed cells and the
+block 100,955. The command's rtl check rests 79 of 5,589 compare points of
+the tile and 266 of 19,187 of the block on random cycles.
 
 - The block's surviving mutants are numbered 30, 95, 98 and 99 in this run,
   since the block's draw has a new mutant on the patched compare, which is
@@ -117,8 +124,7 @@ below.
   are those of release 1.0.
 - The patch search compares registers by random simulation. It only
   proposes the edits, and the proofs after the ECO (ECO equivalence, and the
-  command's equiv and rtl checks) decide. The command's rtl check rests 79 of
-  5,589 compare points of the tile on random cycles.
+  command's equiv and rtl checks) decide.
 - The directed case gives tile 6 a threshold of 511, so under release 1.1
   tile 6 never seeds in it and its tile-list ties of 511 towers are no longer
   checked there. Case ``thresholds`` and the other cases cover tile-list
