@@ -135,6 +135,7 @@ Tile models, worst setup difference     8.6, 5.8, 3.8 ps        8.6, 5.8, 3.8 ps
 Block models, worst setup difference    6.5, 5.8, 4.3 ps        6.5, 5.8, 4.3 ps
 Block insertion, skew (flat)            480.0 ps, 70.7 ps       480.1 ps, 70.9 ps
 Tile insertion, skew                    200.8 ps, 13.7 ps       200.9 ps, 13.8 ps
+Tile synthesized cells                  7,973                   7,955, patched RTL
 Tile placed cells, cell area            9,164, 1,424.9 um2      9,170, 1,425.4 um2
 Tile power, drop                        0.916 mW, 0.11%         0.916 mW, 0.11%
 Block power, drop                       40.82 mW, 1.09%         40.82 mW, 1.09%
@@ -142,7 +143,11 @@ Mutants caught, tile                    28 of 30, 16 of 20      28 of 30, 16 of 
 Mutants caught, block                   29 of 30, 17 of 20      29 of 30, 17 of 20
 ======================================  ======================  ======================
 
-The seed compares lost at most 3.3 ps each (seed 3, from 234.4 to 231.0 ps).
+The synthesized count is that of the patched RTL's own synthesis, against
+which the sign-off's equiv check compares the ECO tile. The ECO tile itself
+keeps the released netlist with six cells added. The seed compares lost at
+most 3.3 ps each (seed 3, from 234.38 to 231.03
+ps).
 The tile's Liberty views differ from those of release 1.0 in the area (0.525
 um2 more) and by at most 0.14 ps in the values of some arcs (0.09 ps at TT,
 0.06 ps at FF), and its abstract not at all. The tile and block
@@ -153,9 +158,9 @@ survivor 29 of release 1.0 is numbered 30 here.
 6. Checks of the change
 =======================
 
-- ECO equivalence: eqcheck proved the routed ECO tile equal to the patched
-  RTL with ``scan_en`` at 0 (``EQUIVALENT (exit 0)``), and the sign-off's
-  equiv and rtl checks passed on the patched netlist and RTL.
+- ECO equivalence: the equivalence checker proved the routed ECO tile equal
+  to the patched RTL with ``scan_en`` at 0 (``make eq-eco-tile``), and the
+  sign-off's equiv and rtl checks passed on the patched netlist and RTL.
 - Rule check: the directed run of the 1.0 testbench fails on the 1.1 RTL with
   14 result mismatches, and ``test=thresholds`` of the 1.1 testbench fails on
   the 1.0 RTL with 62 errors, while each passes on its own RTL.

@@ -32,3 +32,6 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,ctp_tile,2026-12-20-eco,eco,44.4,0.0,10.6,not reported by the incremental route,0,1425.4
 2026-12-20,ctp,2026-12-20-eco,eco,26.3,0.0,9.7,13 (released database),0,4087.1
 2026-12-20,ctp flat,2026-12-20-eco,eco,18.7,0.0,6.1,not a layout,not a layout,not a layout
+2026-12-20,ctp_tile,2026-12-20-release-check,gds,44.4,0.0,10.6,4,0,1424.9
+2026-12-20,ctp,2026-12-20-release-check,gds,26.3,0.0,9.7,13,0,4087.1
+2026-12-20,ctp flat,2026-12-20-release-check,gds,18.7,0.0,6.1,not a layout,not a layout,not a layout
