@@ -324,8 +324,8 @@ named by their plusargs, and sections are those of the specification.
        1.1 configurations on the patched copy, with the copy's model
        self-tests (section 15.3).
      - ``make ci``, steps ``function_tile_eco`` and ``function_top_eco``,
-       which passed with the other twelve steps in a clean clone of commit
-       2484f27.
+       which passed with the other twelve steps in clean clones of commits
+       2484f27 and 8424435.
    * - DR-22
      - The block's database does not change in the ECO. A frozen check whose
        start is the final layout itself compares a file with itself and

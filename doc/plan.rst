@@ -1228,7 +1228,8 @@ removed. A target that three different, well-founded attempts have missed,
 or a fault of the command, stays listed with its best figure and cause, and
 the hand-off goes on from the best routed database.
 
-The final run, ``make release`` of commit 19131b2 (run 2026-12-20-eco),
+The final runs, ``make release`` of commits 19131b2 and 4e2e97c (run
+2026-12-20-eco),
 passed at both levels with every project check, so the list is empty and
 ``signoff/pending`` does not exist. The
 final figures and the known weaknesses stand in the README.

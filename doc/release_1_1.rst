@@ -13,16 +13,14 @@ Release 1.1 is the version of Cliffside-CTP that chip integration takes from
 now on. It changes one rule of release 1.0 as an ECO on the released routed
 tile, and the block's own layout is unchanged. Its figures come from run
 2026-12-20-eco, in which ``make release`` built release 1.0 and then the ECO
-from a clean checkout of commit 19131b2, judged each level with its 1.1
-configuration under the sign-off command's release bars, ran every check of
-the project's own, and wrote, read back and checked the hand-off views, all
-in one verdict, in 23 min 48 s. The release commit differs from commit
-19131b2 in documents, run records and pictures, in the CI entry script, which
-now installs ``patch`` and ``rsync`` where they are missing, in comments, and
-in two make rules that a clean build does not reach: the block's GDS merge is
-redone when ``RELEASE_TILE`` names another folder, and ``make clean`` removes
-``build/eco``. ``make release`` of tag v1.0 still passes (run
-2026-12-20-release-check). Everything that this
+from a clean checkout, judged each level with its 1.1 configuration under
+the sign-off command's release bars, ran every check of the project's own,
+and wrote, read back and checked the hand-off views, all in one verdict. It
+ran on commit 19131b2 in 23 min 48 s and again on commit 4e2e97c in 22 min 35
+s, after the make rules of the block's GDS merge and of ``make clean``, the
+CI entry script, comments and documents had changed, with the same figures
+and views. The release commit differs from commit 4e2e97c in documents only.
+``make release`` of tag v1.0 still passes (run 2026-12-20-release-check). Everything that this
 note leaves out is as in *Cliffside-CTP release 1.0*, with the figures of run
 2026-12-20-eco that section 4 gives.
 

@@ -11,10 +11,15 @@ Release 1.1 ECO, strict threshold
 
 Release 1.1 changes the seed test from "e at least the threshold" to "e
 greater than the threshold" (specification, sections 6.3 and 16) as an ECO
-on the released routed tile. ``make release`` of commit 19131b2 ran in a
-fresh clone with an empty build folder. It built the release 1.0 layouts,
-then the ECO, and signed off both levels with their 1.1 configurations under
-the release bars, in 23 min 48 s. Its last lines are listed below.
+on the released routed tile. ``make release`` ran twice, each time in a
+fresh clone with an empty build folder. Each run built the release 1.0
+layouts, then the ECO, and signed off both levels with their 1.1
+configurations under the release bars. The first run, of commit 19131b2,
+passed in 23 min 48 s. The second, of commit 4e2e97c after the make rules
+of the GDS merge and ``make clean``, comments and documents had changed,
+passed in 22 min 35 s. Every figure, report and view came out the same,
+except the time stamps inside the GDS and parasitics files and the
+simulator's times. The last lines, the same in both runs, are listed below.
 
 .. code-block:: text
 

@@ -21,22 +21,21 @@ when its energy is greater than its tile's threshold, where release 1.0 (tag
 v1.0, [*Cliffside-CTP release 1.0*](doc/release.rst)) also took a tower at the
 threshold. Release 1.1 was made as an ECO on the routed tile of release 1.0:
 six AND2 cells in each tile, no cell moved, and the block's own layout
-unchanged (specification, section 16). It is signed off. One run of `make
+unchanged (specification, section 16). It is signed off. A run of `make
 release` from a clean checkout of commit 19131b2 (run 2026-12-20-eco) built
 release 1.0 and then the ECO, gave SIGNOFF PASS at both levels with their 1.1
 configurations under the sign-off command's release bars, with the frozen
 outlines and the ECO's targets as goals, passed every check of the project's
-own, and wrote and read back the hand-off views. Nothing is open in
+own, and wrote and read back the hand-off views. The same run of commit
+4e2e97c, whose code is that of the release, gave the same figures. Nothing is open in
 `signoff/pending`. The known weaknesses are listed under Status below.
 
 ![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-20-release-top-route.png)
 
 The picture shows the routed block of run 2026-12-20-release, without its M8
-and M9 supply mesh. The ECO left the block's layout as it is. The six new
-cells of each tile are marked below in the patched region of the ECO tile of
-run 2026-12-20-eco.
-
-![The patched region of the ECO tile, with the six new cells and their nets marked](runs/2026-12-20-eco-close.png)
+and M9 supply mesh. The ECO left the block's layout as it is, and the run
+record of run 2026-12-20-eco shows the ECO tile with its six new cells
+marked.
 
 ## Targets and results
 
@@ -179,7 +178,7 @@ The known weaknesses are listed below.
   on 88 of the die's 440 windows, and markers in the 15 rules that stock
   blocks also break are not judged.
 - Sign-off's check of the netlists against the RTL rests 266 of 19,187
-  compare points at the block (80 of 5,589 at the tile) on 20,000 random
+  compare points at the block (79 of 5,589 at the tile) on 20,000 random
   cycles instead of a proof.
 - The cell counts are far under the estimates (design review, DR-11).
 - The ECO's patch search compares registers by random simulation, so it only
@@ -200,7 +199,7 @@ coverage and mutants) for release 1.0 and, on the patched copy, for release
 and the gate and tile-port probes of both releases, the tile through global
 placement with its equivalence, layout, floorplan and early sign-off checks,
 then the tile routed to the timing views that the top is synthesized against,
-and the top's early sign-off. `.ci/run` calls it, and it took 11 min 30 s in a clean clone of commit 2484f27 with an empty HOME (14 checks passed), against
+and the top's early sign-off. `.ci/run` calls it, and it took 10 min 56 s in a clean clone of commit 8424435 with an empty HOME (14 checks passed), against
 the 20 minutes aimed at. `make signoff` rebuilds every level from a clean
 checkout to GDS, release 1.0 first and then the ECO of release 1.1, and runs
 the sign-off command with the 1.1 configurations and the project's own
@@ -211,7 +210,8 @@ release bars, in one verdict. `make signoff` at tag v1.0 signs off release
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, KLayout with its
-Python module, ImageMagick, and Python 3.11 or later. The tools that run
+Python module, ImageMagick, Python 3.11 or later, and git, patch and rsync,
+with which make builds the patched copy of release 1.1. The tools that run
 synthesis, layout, simulation and equivalence, with their versions and the
 steps that each runs, are listed in [tools/README.rst](tools/README.rst).
 
