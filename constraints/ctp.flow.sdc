@@ -31,20 +31,18 @@ set_max_transition 60 -clock_path [all_clocks]
 # Hold margin
 # ------------------------------------------------------------------------------
 
-# Sign-off's extraction read hold up to 5.3 ps worse than the flow's last
-# estimate (tower inputs into the feeder, and ring inputs of tile 0, whose
-# long trunk wires put its ring clock pin later at FF). The 5 ps of spare is
-# added through the clock uncertainty, because a positive repair margin
-# would also pad paths that already meet hold.
-set_clock_uncertainty -hold 13 [all_clocks]
+# Hold is repaired on the global routes. Sign-off's extraction read the
+# scan hops' hold within 5 ps of those routes at 19 in 20 of them, and the
+# tower inputs' hold 12 ps better in the middle, so 3 ps is added to
+# sign-off's uncertainty and the repair's own excess of about 7 ps covers
+# the rest (run 2026-12-20-recovery-trials).
+set_clock_uncertainty -hold 11 [all_clocks]
 
 # The inputs into the tiles' ring and scan pins met hold at FF in the flow
 # but missed it at sign-off by up to 17 ps (ring_din and scan_in[0] into
 # tile 0) after the tile outline grew. Their minimum input delay is 25 ps
 # below sign-off's so that repair keeps that much more margin, which their
-# setup budgets can spare. The tower inputs keep sign-off's minimum, because
-# the same margin left them 52 to 68 ps of hold slack at FF and cost in_first
-# 16 ps of setup in flat timing.
+# setup budgets can spare.
 set_input_delay {*}$ring -min -25 [get_ports [concat ring_shift ring_update ring_din[*] $ring_scan_in]]
 set_input_delay {*}$core -min -25 [get_ports $core_scan_in]
 

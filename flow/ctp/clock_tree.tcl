@@ -219,22 +219,44 @@ proc nearest_leaf_net { port_name x y } {
   return $best
 }
 
-# Macro clock pin leaf
-proc hang_on_leaf { name port_name iterm } {
+# Macro clock pin on a buffer of its own, fed from the lowest net above the
+# nearest ungated leaf from which the pin is reached by the target
+proc hang_early { name port_name iterm target } {
   lassign [iterm_centre $iterm] x y
   set leaf [nearest_leaf_net $port_name $x $y]
   if { $leaf == "NULL" } {
-    utl::error FLW 945 "No register clock net near [[$iterm getInst] getName]."
+    utl::error FLW 947 "No register clock net near [[$iterm getInst] getName]."
   }
-  foreach driver [$leaf getITerms] {
-    if { [$driver isOutputSignal] } {
-      set leaf_buffer [$driver getInst]
+  set pin  [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set feed $leaf
+  set cell ""
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set driver NULL
+    foreach candidate [$feed getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
     }
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    if { $cell == "" } {
+      set cell [[[$driver getInst] getMaster] getName]
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+    set net  [clock_buffer $name $cell $feed $x $y]
+    $iterm connect $net
+    estimate_parasitics -placement
+    if { [get_property $pin arrival_max_rise] <= $target } {
+      return $net
+    }
+    $iterm disconnect
+    set inst [[ord::get_db_block] findInst $name]
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
   }
-  set feed [[$leaf_buffer findITerm A] getNet]
-  set net  [clock_buffer $name [[$leaf_buffer getMaster] getName] $feed $x $y]
-  $iterm connect $net
-  return $net
+  utl::error FLW 948 "[[$iterm getInst] getName] cannot be clocked by $target ps."
 }
 
 # -----------------------------------------------------------------------------

@@ -13,7 +13,8 @@ export WORK_HOME       = build/top
 # Netlist, constraints and macro views
 # -----------------------------------------------------------------------------
 
-TILE_VIEWS = build/tile
+# Release 1.1's ECO tile
+TILE_VIEWS = build/eco/tile
 SRAM_LIB   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 export SYNTH_NETLIST_FILES  = build/synth/ctp.v
@@ -85,9 +86,14 @@ export PRE_CTS_TCL          = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL         = $(TOP_DIR)/post_cts.tcl
 export CTP_SDC              = $(SDC_FILE)
 export CTP_TILE_VIEW_SLOW   = $(TILE_VIEWS)/ctp_tile_ss.lib
+
 # The tiles' clock pins are reached at 245 ps at SS, so that a tile's
 # insertion of up to 350 ps stays within the block's 595 ps.
 export CTP_TILE_PIN_ARRIVAL = 245
+
+# The SRAMs are clocked 60 ps at SS, about 36 ps at FF, ahead of the
+# registers, for their inputs' 50 ps hold.
+export CTP_SRAM_LEAD        = 60
 
 # The skew bound of 30 ps on the top's registers is a third of the block's
 # 100 ps.
@@ -99,10 +105,9 @@ export CLOCK_SKEW_BOUND_PS = 30
 # The port budgets follow the built tree, so timing repair runs in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is repaired to zero on the 5 ps of extra uncertainty in the flow's
-# constraints. A margin of zero or more also pads paths that barely meet
-# hold, which cost 1,800 buffers a repair in the crowded south strip, so the
-# margin is just under zero.
+# Hold is repaired on global routes alone, to zero on the flow's hold
+# uncertainty. A margin of zero or more also pads paths that barely meet
+# hold, so the margin is just under zero.
 export HOLD_SLACK_MARGIN = -0.01
 
 # -----------------------------------------------------------------------------

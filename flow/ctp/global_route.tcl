@@ -7,6 +7,10 @@
 # That was 12,600 buffers on the first routes, and global routing then
 # overflowed. Setup and hold are repaired here instead.
 
+# Hold padding takes the library's delay cells as well as buffers. A delay
+# cell gives about 2.7 times a BUFx2's delay for 1.4 times its area.
+unset_dont_use {HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 

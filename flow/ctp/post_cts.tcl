@@ -25,15 +25,6 @@ estimate_parasitics -placement
 lassign [root_buffer clk clk_root $root_cell] clock_root register_loads root_x root_y
 build_trunk clk_trunk $clock_root $tile_pins $trunk_y $trunk_cell
 
-# Each SRAM clock pin gets its own leaf buffer, because on a shared leaf its
-# load and wire slowed that leaf's edges to 88.5 ps.
-set index 0
-foreach iterm [detached_pins clk "fakeram*"] {
-  set net [hang_on_leaf clk_sram_$index clk $iterm]
-  puts "SRAM [[$iterm getInst] getName] clocked by [$net getName]"
-  incr index
-}
-
 estimate_parasitics -placement
 
 set tile_sinks     [macro_clock_pins "ctp_tile*" clk]
@@ -55,6 +46,22 @@ incr trunk_pads [pad_to clk_trunk_late {clk_trunk/A} $tile_sinks \
 
 puts [format "Core clock: tile pins %.1f ps after %d trunk pads, tile insertion %.1f ps, registers %.1f ps after %d pads" \
   [mean_arrival $tile_sinks] $trunk_pads $tile_insertion [mean_arrival $register_sinks] $register_pads]
+
+# Each SRAM clock pin gets a buffer of its own, fed from the register tree
+# early enough that the SRAM is clocked CTP_SRAM_LEAD ahead of the registers.
+# The inputs then meet the SRAM's 50 ps hold without padding, and its read
+# data gains that much setup.
+set sram_target [expr { [mean_arrival $register_sinks] - $::env(CTP_SRAM_LEAD) }]
+set index 0
+foreach iterm [detached_pins clk "fakeram*"] {
+  set net  [hang_early clk_sram_$index clk $iterm $sram_target]
+  set pin  "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  estimate_parasitics -placement
+  set pads [pad_to clk_sram_${index}_pad [list $pin] [get_pins $pin] $sram_target $pad_cell [iterm_centre $iterm]]
+  puts [format "SRAM %s clocked by %s at %.1f ps after %d pads" [[$iterm getInst] getName] [$net getName] \
+    [mean_arrival [get_pins $pin]] $pads]
+  incr index
+}
 
 # -----------------------------------------------------------------------------
 # Ring clock
@@ -117,6 +124,9 @@ set ::clock_tree_built 1
 read_sdc $::env(CTP_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold waits for the global routes, whose wires and clock arrivals come
+# close to sign-off's. On placed wires it had padded paths that met hold
+# once routed.
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
