@@ -43,7 +43,7 @@ endif
 
 # No layout prerequisites
 .PHONY: checks check-scan check-scan-tile check-scan-top check-clock check-flat check-models
-.PHONY: check-pins check-floorplan-top check-block timing-sessions export-placed
+.PHONY: check-pins check-floorplan-top check-block check-hold-buffers timing-sessions export-placed
 checks: check-scan check-clock check-flat check-models check-pins check-floorplan-top check-block
 
 # ------------------------------------------------------------------------------
@@ -168,14 +168,34 @@ check-block:
 	    --tile-report build/signoff/ctp_tile/report.json --top-report build/signoff/ctp/report.json
 
 # ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+
+# At most this many hold buffers in the top (specification, section 17)
+HOLD_BUFFER_TARGET := 1000
+
+HOLD_BUFFER_CLASSES := build/checks/final/buffer_classes_FF.tsv
+
+# Buffer paths at FF, then counts and power
+check-hold-buffers:
+	@mkdir -p $(dir $(HOLD_BUFFER_CLASSES))
+	@echo "buffer classes $(HOLD_BUFFER_CLASSES)"
+	@CLASSES_OUT=$(HOLD_BUFFER_CLASSES) CLASSES_LIBERTY="$(call cell_liberty,FF) $(SRAM_LIBERTY)" \
+	    CLASSES_VIEW=$(RELEASE_VIEW_FF) CLASSES_NETLIST=build/signoff/ctp/layout/final.v \
+	    CLASSES_SPEF=build/signoff/ctp/parasitics/FF.spef CLASSES_SDC=constraints/ctp.flow.sdc \
+	    $(call layout_session,checks/buffer_classes.tcl,$(HOLD_BUFFER_CLASSES:.tsv=.log))
+	python3 checks/buffer_table.py --classes $(HOLD_BUFFER_CLASSES) --def $(TOP_RESULTS)/6_final.def \
+	    --lef $(RELEASE_TILE_LEF) --power build/signoff/ctp/power/instances.tsv --max-hold $(HOLD_BUFFER_TARGET)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.0 layouts and tile views, then the ECO tile, its views and the
-# block's GDS with it
+# Release 1.0 tile and views, the ECO tile and its views, the block laid out
+# on the ECO tile, and release 1.1's block from its own commit
 SIGNOFF_BUILD = $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
-    $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF) \
-    $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds eco
+    $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF) eco \
+    $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds release-1-1-start
 
 SIGNOFF_LOGS := build/checks/signoff
 
@@ -185,7 +205,7 @@ signoff_step = echo "== $(1)" && { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "E
     { grep -E "^(SIGNOFF |CHECK |MISS |FLOORPLAN CHECK)" $(SIGNOFF_LOGS)/$(1).log || true; }
 
 SIGNOFF_STEPS := power_sources eco_equivalence signoff_ctp_tile signoff_ctp probes reset_states rule scan_shift_tile \
-    scan_shift_top flat_timing clock_tree model_agreement pin_match floorplan_top block_targets
+    scan_shift_top flat_timing clock_tree model_agreement pin_match floorplan_top block_targets hold_buffers
 
 # signoff-checks judges the layouts as they stand without rebuilding them.
 # SIGNOFF_BARS=release applies the release bars, under which nothing may stay
@@ -204,7 +224,7 @@ signoff-checks:
 	@$(call signoff_step,power_sources,$(MAKE) --no-print-directory check-power-sources)
 	@$(call signoff_step,eco_equivalence,$(MAKE) --no-print-directory eq-eco-tile)
 	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile_eco.toml $(signoff_flags))
-	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp_eco.toml -D tile=$(RELEASE_TILE) $(signoff_flags))
+	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp_1_2.toml $(signoff_flags))
 	@$(call signoff_step,probes,$(MAKE) --no-print-directory check-probes-eco)
 	@$(call signoff_step,reset_states,$(MAKE) --no-print-directory xcheck-eco)
 	@$(call signoff_step,rule,$(MAKE) --no-print-directory check-rule)
@@ -216,6 +236,7 @@ signoff-checks:
 	@$(call signoff_step,pin_match,$(MAKE) --no-print-directory check-pins CHECK_STAGE=final)
 	@$(call signoff_step,floorplan_top,$(MAKE) --no-print-directory check-floorplan-top CHECK_STAGE=final)
 	@$(call signoff_step,block_targets,$(MAKE) --no-print-directory check-block CHECK_STAGE=final)
+	@$(call signoff_step,hold_buffers,$(MAKE) --no-print-directory check-hold-buffers)
 	@$(if $(filter release,$(SIGNOFF_BARS)),$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff))
 	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) \
 	    $(foreach step,$(SIGNOFF_STEPS) $(if $(filter release,$(SIGNOFF_BARS)),handoff),$(SIGNOFF_LOGS)/$(step).log)
@@ -223,3 +244,8 @@ signoff-checks:
 # Release verdict with hand-off
 release: signoff-build
 	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_BARS=release
+
+.PHONY: clean-checks
+clean: clean-checks
+clean-checks:
+	rm -rf build/checks

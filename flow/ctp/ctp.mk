@@ -8,13 +8,15 @@ TOP_NETLIST := build/synth/ctp.v
 TOP_RESULTS := build/top/results/asap7/ctp/base
 TOP_REPORTS := build/top/reports/asap7/ctp/base
 
-# Tile views and layout
-TOP_TILE_LEF   := build/tile/ctp_tile.lef
-TOP_TILE_LIBS  := build/tile/ctp_tile_ss.lib build/tile/ctp_tile_tt.lib build/tile/ctp_tile_ff.lib
-TOP_TILE_GDS   := build/tile/results/asap7/ctp_tile/base/6_final.gds
+# Release 1.1's ECO tile, which eco.mk builds. The folder is spelt out
+# because eco.mk is read after this file.
+TOP_TILE       := build/eco/tile
+TOP_TILE_LEF   := $(TOP_TILE)/ctp_tile.lef
+TOP_TILE_LIBS  := $(TOP_TILE)/ctp_tile_ss.lib $(TOP_TILE)/ctp_tile_tt.lib $(TOP_TILE)/ctp_tile_ff.lib
+TOP_TILE_GDS   := $(TOP_TILE)/results/asap7/ctp_tile/base/6_final.gds
 TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 
-TOP_MACRO_LIBERTY = $(SRAM_LIBERTY) build/tile/ctp_tile_ss.lib
+TOP_MACRO_LIBERTY = $(SRAM_LIBERTY) $(TOP_TILE)/ctp_tile_ss.lib
 
 ALL_TARGETS += gds-top
 
@@ -46,7 +48,7 @@ final-top: $(TOP_RESULTS)/6_final.def
 gds-top: $(TOP_RESULTS)/6_final.gds
 
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDC) constraints/ctp.func.sdc $(TOP_CONFIG) \
-    flow/common/config.mk flow/common/cells.mk flow/common/scan_swap.tcl $(TOP_TILE_LEF) \
+    flow/common/config.mk flow/common/cells.mk flow/common/scan_swap.tcl $(TOP_TILE_VIEWS) \
     $(addprefix flow/ctp/,grid.tcl floorplan.tcl macro_place.tcl pins.tcl pdn.tcl bumps.tcl wire_rc.tcl)
 
 TOP_PLACE_INPUTS := flow/common/scan_stitch.tcl flow/ctp/global_place.tcl flow/ctp/place_repair.tcl $(TOP_TILE_LIBS)
@@ -118,7 +120,7 @@ constraints-top: $(TOP_RESULTS)/3_place.odb
 check-top: $(TOP_RESULTS)/3_place.def constraints-top
 	python3 flow/check_floorplan.py --level ctp --def $< --config $(TOP_CONFIG) \
 	    --netlist $(TOP_NETLIST) --chains $(TOP_REPORTS)/scan_chains.txt \
-	    --lef build/tile/ctp_tile.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+	    --lef $(TOP_TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 # Early sign-off on synthesis
 .PHONY: early-top
@@ -133,13 +135,13 @@ early-top: $(TOP_NETLIST)
 # such run may go at a time.
 .PHONY: signoff-top
 signoff-top: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_NETLIST)
-	signoff run signoff/ctp.toml > build/top/signoff.log 2>&1; \
+	signoff run signoff/ctp_1_2.toml > build/top/signoff.log 2>&1; \
 	    status=$$?; tail -50 build/top/signoff.log; exit $$status
 
 # Timing and electrical only
 .PHONY: signoff-timing-top
 signoff-timing-top: $(TOP_RESULTS)/6_final.def $(TOP_NETLIST)
-	signoff run signoff/ctp.toml --only slack,electrical --out build/top/signoff_timing \
+	signoff run signoff/ctp_1_2.toml --only slack,electrical --out build/top/signoff_timing \
 	    > build/top/signoff_timing.log 2>&1; status=$$?; tail -30 build/top/signoff_timing.log; exit $$status
 
 # -----------------------------------------------------------------------------
@@ -149,7 +151,7 @@ signoff-timing-top: $(TOP_RESULTS)/6_final.def $(TOP_NETLIST)
 # Pictures without the mesh
 TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef build/tile/ctp_tile.lef
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_TILE_LEF)
 
 .PHONY: picture-top picture-route-top
 picture-top: build/top/ctp_place.png

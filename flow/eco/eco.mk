@@ -1,22 +1,20 @@
 # ==============================================================================
-# eco.mk : release 1.1 as an ECO on the released layouts
+# eco.mk : release 1.1, its ECO tile and its released block
 # ==============================================================================
 
 # The ECO writes only below build/eco. RELEASE_TILE names the tile folder
-# that the block's GDS merge, its 1.1 sign-off, the project's checks and the
-# hand-off take, build/eco/tile for release 1.1. Release 1.0 is signed off
+# that the project's checks and the tile's hand-off take, build/eco/tile, on
+# which the block is laid out (TOP_TILE in ctp.mk). Release 1.0 is signed off
 # from its tag.
 ECO_PATCH    := eco/seed_strict.patch
 ECO_SOURCE   := build/eco/src
 ECO_SYNTH    := build/eco/synth
 ECO_TILE     := build/eco/tile
-ECO_TOP      := build/eco/top
 RELEASE_TILE ?= $(ECO_TILE)
 export RELEASE_TILE
 
 ECO_TILE_RESULTS := $(ECO_TILE)/results/asap7/ctp_tile/base
 ECO_TILE_REPORTS := $(ECO_TILE)/reports/asap7/ctp_tile/base
-ECO_TOP_RESULTS  := $(ECO_TOP)/results/asap7/ctp/base
 
 RELEASE_TILE_RESULTS := $(RELEASE_TILE)/results/asap7/ctp_tile/base
 RELEASE_TILE_LEF     := $(RELEASE_TILE)/ctp_tile.lef
@@ -26,12 +24,11 @@ RELEASE_VIEW_FF      := $(RELEASE_TILE)/ctp_tile_ff.lib
 RELEASE_TILE_SYNTH   := $(if $(filter $(ECO_TILE),$(RELEASE_TILE)),$(ECO_SYNTH),build/synth)/ctp_tile.v
 
 ECO_TILE_CONFIG := flow/eco/ctp_tile_eco/config.mk
-ECO_TOP_CONFIG  := flow/eco/ctp_eco/config.mk
 
 ALL_TARGETS += eco
 
-.PHONY: eco eco-source eco-tile eco-views eco-top
-eco: eco-tile eco-views eco-top
+.PHONY: eco eco-source eco-tile eco-views
+eco: eco-tile eco-views
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -139,37 +136,63 @@ $(ECO_TILE)/ctp_tile_ff.lib: $(ECO_VIEW_INPUTS)
 	$(call layout_view,flow/ctp_tile/views.tcl,$<,$(TILE_SDC),FF,$@,)
 
 # ------------------------------------------------------------------------------
-# Block with the release tile
+# Release 1.1 block
 # ------------------------------------------------------------------------------
 
-# The block's routed database stays as released. Its DEF is copied beside the
-# new GDS, and the frozen check's start is the released DEF read into a
-# database of its own.
-eco-top: $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP)/start.odb
+# Release 1.1's block is the frozen start of the block's layout. It is built
+# by the make of its own commit, in an exported copy with its own build
+# folder, so that no change of the flow here reaches it. The hash stands for
+# the tag, which a clone may lack.
+RELEASE_1_1_COMMIT  := 620a78a20c74d6695cf3862123ebc2fe1cd0595b
+RELEASE_1_1         := build/release_1_1
+RELEASE_1_1_SOURCE  := $(RELEASE_1_1)/src
+RELEASE_1_1_RESULTS := $(RELEASE_1_1_SOURCE)/build/top/results/asap7/ctp/base
 
-ECO_START_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-    $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TILE_LEF)
+.PHONY: release-1-1-start
+release-1-1-start: $(RELEASE_1_1_RESULTS)/6_final.def $(RELEASE_1_1)/ctp.lef $(RELEASE_1_1)/ctp.pins.csv
 
-$(ECO_TOP)/start.odb: $(TOP_RESULTS)/6_final.def $(TILE_LEF) flow/eco/start_db.tcl
-	@mkdir -p $(ECO_TOP)
-	@echo "start database $@"
-	@START_LEFS="$(ECO_START_LEFS)" START_DEF=$< START_ODB=$@ \
-	    openroad -no_splash -exit flow/eco/start_db.tcl > $@.log 2>&1 || { tail -20 $@.log; false; }
-
-$(ECO_TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.def
-	@mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP)/logs/asap7/ctp/base
-	cp $< $@
-
-# The merge is redone when RELEASE_TILE names another folder.
-$(ECO_TOP)/release_tile.txt: eco-force
-	@mkdir -p $(ECO_TOP)
-	@echo "$(RELEASE_TILE)" > $@.new
+# Exported and built afresh only when the commit changes
+$(RELEASE_1_1)/commit.txt: eco-force
+	@mkdir -p $(RELEASE_1_1)
+	@echo "$(RELEASE_1_1_COMMIT)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(RELEASE_TILE_RESULTS)/6_final.gds $(RELEASE_TILE_LEF) \
-    $(ECO_TOP)/release_tile.txt
-	$(call layout,$(ECO_TOP_CONFIG),do-gds)
+$(RELEASE_1_1_SOURCE)/.exported: $(RELEASE_1_1)/commit.txt
+	@echo "release 1.1 sources of commit $(RELEASE_1_1_COMMIT) in $(RELEASE_1_1_SOURCE)"
+	@rm -rf $(RELEASE_1_1_SOURCE) && mkdir -p $(RELEASE_1_1_SOURCE)
+	@git archive --output=$(RELEASE_1_1)/source.tar $(RELEASE_1_1_COMMIT)
+	@tar -x -f $(RELEASE_1_1)/source.tar -C $(RELEASE_1_1_SOURCE) && rm $(RELEASE_1_1)/source.tar
+	@touch $@
+
+# Tile and views, then the block, by the copy's own rules. The block's first
+# stage reads every tile view but waits only for the abstract, so the views
+# are made in a call of their own.
+$(RELEASE_1_1_RESULTS)/6_final.def: $(RELEASE_1_1_SOURCE)/.exported
+	@echo "release 1.1 tile and block layouts, log in $(RELEASE_1_1)/build.log"
+	@{ $(MAKE) --no-print-directory -C $(RELEASE_1_1_SOURCE) tile-views && \
+	    $(MAKE) --no-print-directory -C $(RELEASE_1_1_SOURCE) final-top; } \
+	    > $(RELEASE_1_1)/build.log 2>&1 || { tail -30 $(RELEASE_1_1)/build.log; false; }
+
+# Abstract and pin order as release 1.1's hand-off writes them, by its own
+# scripts. The session reads the flow's extraction and the copy's tile view
+# in place of sign-off's parasitics and the ECO tile's view, which the copy
+# does not make. The abstract depends on neither, and the session's timing
+# view is not used.
+$(RELEASE_1_1)/ctp.lef: $(RELEASE_1_1_RESULTS)/6_final.def
+	@echo "release 1.1 block abstract $@"
+	@VIEW_LIBERTY="$(call cell_liberty,SS) $(SRAM_LIBERTY) $(RELEASE_1_1_SOURCE)/build/tile/ctp_tile_ss.lib" \
+	    VIEW_ODB=$(RELEASE_1_1_RESULTS)/6_final.odb VIEW_SPEF=$(RELEASE_1_1_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(RELEASE_1_1_SOURCE)/constraints/ctp.func.sdc VIEW_FREE_PORTS=scan_en \
+	    VIEW_CORNER=ss VIEW_LIB=$(RELEASE_1_1)/ctp_ss.lib VIEW_LEF=$@ \
+	    $(call layout_session,$(RELEASE_1_1_SOURCE)/flow/handoff/views.tcl,$(RELEASE_1_1)/ctp.lef.log)
+
+$(RELEASE_1_1)/ctp.pins.csv: $(RELEASE_1_1)/ctp.lef
+	python3 $(RELEASE_1_1_SOURCE)/flow/handoff/pin_order.py --lef $< --macro ctp --out $@
+
+.PHONY: clean-release-1-1
+clean: clean-release-1-1
+clean-release-1-1:
+	rm -rf $(RELEASE_1_1)
 
 .PHONY: clean-eco
 clean: clean-eco

@@ -13,8 +13,9 @@ HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # The hand-off never starts a layout step, since a layout made again would
 # not be the signed-off one.
-.PHONY: handoff handoff-tile handoff-top handoff-check clean-handoff
+.PHONY: handoff handoff-tile handoff-top handoff-check check-abstract clean-handoff
 handoff: handoff-check
+	@$(MAKE) --no-print-directory check-abstract
 	@$(MAKE) --no-print-directory check-block-models
 
 # $(call handoff_upper,CORNER)
@@ -89,9 +90,8 @@ handoff-tile:
 # Block
 # ------------------------------------------------------------------------------
 
-# The block's database is the released one, and its GDS is merged with the
-# release tile.
-TOP_HANDOFF_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.v 6_final.def 6_final.odb) $(ECO_TOP_RESULTS)/6_final.gds \
+# The block's GDS is merged with the ECO tile, on which it is laid out.
+TOP_HANDOFF_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.v 6_final.def 6_final.odb 6_final.gds) \
     $(foreach corner,SS TT FF,build/signoff/ctp/parasitics/$(corner).spef) \
     build/signoff/ctp/layout/final.def
 
@@ -106,7 +106,7 @@ handoff_top_view = echo "timing view ctp $(1)" && \
 
 handoff-top: handoff-tile
 	@$(call handoff_need,$(TOP_HANDOFF_INPUTS))
-	$(call handoff_layout,ctp,$(TOP_RESULTS),$(ECO_TOP_RESULTS)/6_final.gds)
+	$(call handoff_layout,ctp,$(TOP_RESULTS),$(TOP_RESULTS)/6_final.gds)
 	$(call handoff_spef,ctp,$(TOP_RESULTS))
 	@$(call handoff_top_view,ss,$(HANDOFF_TOP)/ctp.lef)
 	@$(call handoff_top_view,tt,)
@@ -115,6 +115,17 @@ handoff-top: handoff-tile
 	@$(call handoff_sdc,ctp,shift,$(TOP_RESULTS)/6_final.odb,$(SRAM_LIBERTY) $(HANDOFF_TILE)/ctp_tile_ss.lib)
 	$(call handoff_pins,ctp)
 	$(call handoff_manifest,ctp)
+
+# The block's abstract and pin order must stay those of release 1.1, which
+# make signoff writes from that release's own commit.
+RELEASE_1_1_VIEWS = $(RELEASE_1_1)/ctp.lef $(RELEASE_1_1)/ctp.pins.csv
+
+check-abstract:
+	@$(call handoff_need,$(HANDOFF_TOP)/ctp.lef $(HANDOFF_TOP)/ctp.pins.csv $(RELEASE_1_1_VIEWS))
+	@for file in ctp.lef ctp.pins.csv; do cmp -s $(HANDOFF_TOP)/$$file $(RELEASE_1_1)/$$file || \
+	    { echo "handoff: $(HANDOFF_TOP)/$$file differs from release 1.1's $(RELEASE_1_1)/$$file:"; \
+	    diff $(RELEASE_1_1)/$$file $(HANDOFF_TOP)/$$file | head -20; exit 1; }; done
+	@echo "abstract and pin order of the block equal to release 1.1's"
 
 # ------------------------------------------------------------------------------
 # Reading the views back
