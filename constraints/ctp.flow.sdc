@@ -31,11 +31,11 @@ set_max_transition 60 -clock_path [all_clocks]
 # Hold margin
 # ------------------------------------------------------------------------------
 
-# Hold is repaired on the global routes. Sign-off's extraction read the
-# scan hops' hold within 5 ps of those routes at 19 in 20 of them, and the
-# tower inputs' hold 12 ps better in the middle, so 3 ps is added to
-# sign-off's uncertainty and the repair's own excess of about 7 ps covers
-# the rest (run 2026-12-20-recovery-trials).
+# Hold is repaired on the global routes. Sign-off's extraction read the hold
+# of the scan hops within 2 ps of those routes at 19 in 20 of them, and that
+# of the tower inputs 4 ps worse in the middle and 18 ps at worst. The flow
+# adds 3 ps to sign-off's uncertainty, and the repair's own excess of about
+# 7 ps covers the rest (run 2026-12-20-recovery-trials, trial I).
 set_clock_uncertainty -hold 11 [all_clocks]
 
 # The inputs into the tiles' ring and scan pins met hold at FF in the flow
