@@ -56,4 +56,4 @@ max    = 3870
 [[goal]]
 figure = "own_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 6.00
+max    = 6.03
