@@ -30,6 +30,12 @@ The ECO plan of release 1.1 was read against the requirements before the
 ECO was built. Its five findings are DR-18 to DR-22, each covered by a run or
 check of the ECO.
 
+The recovery plan of release 1.2, which lays the top out again on release
+1.1's tile (specification, section 17), was read in the same way against the
+requirements and the measured classes of release 1.1's hold buffers. Its
+findings are DR-23 to DR-28, each covered by a check of ``make release`` or a
+run.
+
 2. Findings
 ===========
 
@@ -339,3 +345,90 @@ named by their plusargs, and sections are those of the specification.
        with "frozen.start is the final layout itself", and the block's frozen
        check then ran on the start database and passed, 0 changes in 24
        items.
+   * - DR-23
+     - Release 1.1's routed block is the start of release 1.2's frozen
+       check. Built by the make of the current sources, it is laid out by
+       the changed top flow, so the check compares release 1.2 with itself
+       and passes whatever moved. The top's own layout rules also read the
+       release 1.0 tile, so the 1.2 block would be merged with the 1.0
+       tile's GDS while its sign-off names the ECO tile.
+     - high
+     - Adopted. The start is rebuilt from release 1.1's own commit
+       (620a78a, tag v1.1) in ``build/release_1_1`` by that commit's make.
+       The block's layout, GDS merge and views take the ECO tile in
+       ``build/eco/tile`` (sections 17.1 and 17.4).
+     - The frozen check of the block's 1.2 configuration in ``make
+       release``, and the hand-off's comparison of the block's abstract and
+       pin order with release 1.1's (``make check-abstract``).
+   * - DR-24
+     - A frozen check that keeps the block's netlist, as release 1.1's did,
+       cannot pass on a top whose chains are stitched again after placement
+       and whose hold and repair buffers are put in again.
+     - medium
+     - Adopted. Only the ports, pins, pin order and outline are kept. The
+       function is held by sign-off's equivalence of the final netlist with
+       the synthesized netlist and its check against the RTL, and by the
+       scan shift simulation through every chain (section 17.4).
+     - The sign-off equivalence and RTL checks of the block's 1.2
+       configuration and ``make check-scan``, both in ``make release``.
+   * - DR-25
+     - Targets that do not follow from the measured classes can sit above
+       what the fixes give, so a layout that leaves one cause in place still
+       passes. Trial F of run 2026-12-20-recovery-trials, with the SRAMs
+       clocked early and the repair on the global routes but the chains in
+       placed order, had 1,805 hold buffers, 946 of them on scan hops, and
+       would pass a bound of 1,950, about half of release 1.1's count.
+     - medium
+     - Adopted. The targets are derived from the class table of run
+       2026-12-20-recovery-table (section 17.5): at most 1,000 hold buffers,
+       24,700 placed cells, 3,870 um2 of cell area and 6.03 mW of the top's
+       own power.
+     - The goals of the block's 1.2 configuration and ``make
+       check-hold-buffers``, both in ``make release``.
+   * - DR-26
+     - The flow's hold uncertainty is cut from 13 to 11 ps on the top's own
+       agreement with sign-off. The paths into tile pins are timed at the
+       top on the tile's views, and in release 1.1 the tile registers were
+       clocked about 25 ps after the top's at FF. The ring and scan inputs
+       of tile 0 had met hold in the flow and missed it at sign-off at FF by
+       up to 16.8 ps (run 2026-12-20-freeze), so a cut that reached them
+       would fail flat hold at FF.
+     - high
+     - Adopted. The ring and scan inputs into tile pins keep their minimum
+       input delay 25 ps below sign-off's, the tile clock plan of release
+       1.1 is kept, and flat hold at FF was judged on the routed trial whose
+       flow release 1.2 takes: +3.6 ps on trial I of run
+       2026-12-20-recovery-trials (sections 14.10 and 14.11).
+     - ``make check-flat`` in ``make release``.
+   * - DR-27
+     - Moving the top's register clock, later for example to meet the tower
+       inputs' hold without padding, moves every arc of the block's models
+       by as much. A chip closed on release 1.1 is timed with those arcs,
+       and the abstract check passes, since the LEF does not change.
+     - high
+     - Adopted. The register tree and its padding stay as in release 1.1,
+       so the registers' arrival is set by the same plan, and only clocks
+       inside the block move: the SRAMs' in release 1.2, and the tile pins'
+       in trial A alone (DR-28). In trial I of run
+       2026-12-20-recovery-trials the top's registers were reached at
+       420.8 ps at SS in flat timing, against 428.0 ps in release 1.1 (run
+       2026-12-20-recovery-table).
+     - The comparison of the release run's block models with release 1.1's,
+       which the *Cliffside-CTP integration notes* will hold, and ``make
+       check-block-models``, which holds the models to the routed block.
+   * - DR-28
+     - Closing the clock gap between the tile registers and the top's,
+       45 ps at SS in release 1.1 (run 2026-12-20-recovery-table), puts the
+       tile registers ahead of the top's at FF. The tile outputs into the
+       median, sums and merge then need hold padding. In trial A of run
+       2026-12-20-recovery-trials, with the tile pins 218 ps ahead of the
+       registers, they took 1,082 hold buffers against 5 in release 1.1,
+       and the top had 3,905 in all.
+     - medium
+     - Adopted. The tile clock plan of release 1.1 is kept, with the tile
+       pins at 245 ps and the tower input budget of the layout constraints
+       (sections 14.10 and 14.11). In release 1.1 no hold buffer sat on the
+       paths from the feeder and the replay into tile pins, whose tile-side
+       paths are long.
+     - Trials A and F of run 2026-12-20-recovery-trials, and ``make
+       check-hold-buffers`` in ``make release``.

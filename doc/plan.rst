@@ -35,9 +35,11 @@ sums of the *Level-1 Global Calorimeter Trigger design*, and on the rank
 sorting with position of the *CMS trigger TDR, CSC track finder* (sorter
 section).
 
-This specification describes release 1.1. It was made as an ECO on the routed
-tile of release 1.0 (section 16), and differs from release 1.0 only in the
-seed threshold of 6.3.
+This specification describes release 1.2, which has the function of release
+1.1. Release 1.1 was made as an ECO on the routed tile of release 1.0
+(section 16), and differs from release 1.0 only in the seed threshold of 6.3.
+Release 1.2 lays the top out again from the same netlist on release 1.1's
+tile, to recover power and area (section 17).
 
 2. Conventions
 ==============
@@ -816,16 +818,18 @@ specification's limit of 10 um.
 14.5 Strips and channels
 ------------------------
 
-The top has 17,975 cells after synthesis and 27,595 (4,087.1 um2) in the
-final layout of run 2026-12-20-handshake, with scan flops, clock trees, hold
-buffers and repair. Of its registers, 72% belong to the median, sums, merge,
-results and ring bytes. Rows stop 2.7 um beside and 2.16 um above and below
-each macro, so the channels between tiles hold no cells and the exchange and
-ring wires cross them straight. The rows cover 5,742 um2, of which the final
-cells use 71%. The south strip holds the
-feeder's registers under their tiles. The channels beside the SRAMs hold the
-write and read registers and the hold buffers at the SRAM pins, and the north
-strip holds the median, sums, merge, results and ring bytes.
+The top has 17,975 cells after synthesis and had 27,595 (4,087.1 um2) in
+release 1.1's final layout (run 2026-12-20-handshake), with scan flops, clock
+trees, hold buffers and repair. Release 1.2 aims at fewer cells (17.5). Of its
+registers, 72% belong to the median, sums, merge, results and ring bytes. Rows
+stop 2.7 um beside and 2.16 um above and below each macro, so the channels
+between tiles hold no cells and the exchange and ring wires cross them
+straight. The rows cover 5,742 um2, of which release 1.1's final cells used
+71%. The south strip holds the feeder's registers under their tiles. The
+channels beside the SRAMs hold the write and read registers, whose paths into
+the SRAM pins need almost no hold buffers since the SRAMs are clocked ahead of
+them (14.10). The north strip holds the median, sums, merge, results and ring
+bytes.
 
 14.6 Macros
 -----------
@@ -933,11 +937,14 @@ The top's clock structure is built in the steps below.
    to the tiles' registers, that is to the tile pins' arrival plus the
    tile's insertion from its slow view. Where the register tree alone is
    later, the trunk is padded instead.
-5. Each SRAM clock pin gets a leaf buffer of its own beside it, fed from the
-   input of the nearest leaf buffer of the register tree, so that the SRAM
-   is clocked like the registers around it. Hung on a leaf itself, the
-   macro's pin and wire had slowed that leaf's edges to 88.5 ps at TT (run
-   2026-12-20-top-route).
+5. Each SRAM clock pin gets a buffer of its own beside it, of the cell of
+   the nearest ungated leaf buffer of the register tree. It is fed from the
+   lowest net above that leaf from which the SRAM is clocked at least 60 ps
+   (``CTP_SRAM_LEAD``) ahead of the mean arrival at the top's registers, at
+   SS in the flow's estimate, and ``BUFx4`` pads ahead of it bring it to that
+   time. The lead is about 36 ps at FF. A buffer of its own keeps the
+   macro's pin and wire off the register leaves, whose edges they had slowed
+   to 88.5 ps at TT on a shared leaf (run 2026-12-20-top-route).
 6. ``ring_clk`` enters at the west edge. A root buffer and two repeaters
    bring it along the south strip to the middle of the row, where a trunk
    like the core clock's drives the tiles' ring clock pins. The root also
@@ -946,9 +953,31 @@ The top's clock structure is built in the steps below.
    come straight from the block pins and their hold at FF was 3.5 ps short
    with both sides even (run 2026-12-20-top-route), while at 20 ns the ring has setup to spare.
 
-The trunks, pads and SRAM leaf buffers are kept from timing repair, which
-would otherwise size or remove them. The figures of the final layouts stand
-in the README and the run records.
+The trunks, pads and SRAM buffers are kept from timing repair, which would
+otherwise size or remove them.
+
+The SRAM holds each input 50 ps after its clock at every corner, and its
+inputs come from registers of the same tree, so the lead of step 5 lets them
+meet hold without padding. In release 1.1 the SRAMs were clocked like the
+registers around them, and the paths into their pins took 542 hold buffers
+(run 2026-12-20-recovery-table). The lead costs the write paths 60 ps of
+setup at SS, where they had at least 232 ps in release 1.1, and the read
+paths gain it. The SRAM clock pins are memories, not registers, so they are
+counted in neither the top's register skew nor the block's, as in the
+clock-tree check (15.4).
+
+The tile clock plan of release 1.1 is kept. In release 1.1 the tile
+registers were reached 45 ps after the top's at SS and 25 ps after them at
+FF (run 2026-12-20-recovery-table), yet no hold buffer sat on a path from
+the feeder or the replay into a tile pin, because the tile's input paths
+behind those pins are long. Trial A of run 2026-12-20-recovery-trials closed
+the gap, with the tile pins 218 ps ahead of the top's registers. The tile
+registers were then clocked about 25 ps ahead of the top's at FF, and the
+tile outputs into the median, sums and merge took 1,082 hold buffers,
+against 5 in release 1.1. The tile pins therefore stay planned at 245 ps,
+and the tower input budget of 14.11 keeps its reason.
+
+The figures of the final layouts stand in the README and the run records.
 
 14.11 Layout constraints
 ------------------------
@@ -987,11 +1016,15 @@ alone (15.2).
      - Sign-off holds the slew at the clock pins to 60 ps at the typical
        corner.
    * - top
-     - hold uncertainty 5 ps above sign-off's
-     - Sign-off's extraction read hold up to 5.3 ps worse than the flow's
-       last estimate (run 2026-12-20-top-route). A positive hold repair margin would also pad paths that
-       meet hold already, which cost 1,800 buffers a repair in the south
-       strip.
+     - hold uncertainty 11 ps, 3 ps above sign-off's
+     - Hold is repaired on the global routes (14.12). On trial I of run
+       2026-12-20-recovery-trials, sign-off's extraction read the hold of
+       19 in 20 scan hops within 1.9 ps of the flow's estimate on those
+       routes (median -0.4 ps, worst -7.0 ps), and that of the tower inputs
+       4.3 ps worse in the middle and 18.0 ps at worst. With the 3 ps and the
+       repair's own excess (least hold slack after repair +6.6 ps), sign-off's
+       hold was +7.5 ps at FF and flat hold +3.6 ps. A positive hold repair
+       margin would also pad paths that meet hold already.
    * - top
      - minimum input delay 25 ps below sign-off's on the ring and scan inputs
      - On the frozen tile outline these inputs met hold in the flow and
@@ -1003,10 +1036,12 @@ alone (15.2).
      - input delay of the tower inputs (towers, halo, ``in_valid``,
        ``in_first``) 455 ps, 55 ps above sign-off's
      - Flat timing counts the block's input budgets from the mean clock
-       arrival over every register, the tiles' included, about 55 ps later at
-       SS than the mean over the top's own registers that the flow sees. In
-       run 2026-12-20-handshake, ``in_first`` missed setup in flat timing by
-       16 ps without it.
+       arrival over every register, the tiles' included, which at SS was
+       55 ps later than the mean over the top's own registers that the flow
+       sees in release 1.1, and 16 ps later in trial I of run
+       2026-12-20-recovery-trials. In run 2026-12-20-handshake, ``in_first``
+       missed setup in flat timing by 16 ps without it. Release 1.2 keeps the
+       55 ps, which the tower inputs' setup can spare.
    * - top
      - data slew held to 250 ps
      - Sign-off's extraction read up to 398 ps at two repair buffers whose
@@ -1016,6 +1051,37 @@ The tile's hold is repaired 10 ps past zero by its flow settings, because
 hold can read several ps worse in flat timing of the block than in the tile
 alone. In run 2026-12-20-handshake the tile's hold was +10.6 ps alone and
 the block's flat hold +6.1 ps.
+
+14.12 Hold repair and scan order of the top
+-------------------------------------------
+
+The top's hold is repaired on the global routes only, whose wires and clock
+arrivals come close to sign-off's. After the clock tree, timing repair fixes
+setup alone. It works to the hold uncertainty of 14.11, with a repair margin
+just under zero. In release 1.1 the repair after the tree put 3,032 of the
+top's 3,913 hold buffers on placed wires (918 endpoints, worst -38.9 ps),
+and the padded paths kept 22 to 50 ps of hold slack at FF in the middle
+(run 2026-12-20-recovery-table).
+
+The hold repair may use the delay cells ``HB2xp67``, ``HB3xp67`` and
+``HB4xp67`` (RVT) as well as buffers. The platform bars them with all
+fractional-drive cells, and they are released for this repair on the top's
+global routes alone. An ``HB4xp67`` gives about 37 ps at FF for 0.102 um2,
+against about 13 ps for 0.073 um2 of a ``BUFx2``, which is 2.7 times the
+delay for 1.4 times the area. On release 1.1's top, the padding that
+sign-off's timing asks for at a margin of 3 ps is 1,632 cells as ``BUFx2``
+and 943 as ``HB4xp67`` (17.2).
+
+The top's chains are stitched by location after the first global placement,
+like the tile's (14.3), and each chain is then ordered by clock net. The
+flops of one clock net (the output of one clock gate, or the ungated clock)
+follow one another in their placed order, and these runs follow one another
+by their mean place in that order. A hop between clock nets crosses clock
+paths that part near the root and get no common-path credit. In release 1.1
+the chains ran in placed order across clock gates, and the scan hops took
+1,698 hold buffers (17.2). In trial I of run 2026-12-20-recovery-trials the
+eight chains changed clock net 72 times, and the scan hops took 104 hold
+buffers.
 
 15. Sign-off
 ============
@@ -1030,25 +1096,29 @@ off.
 15.1 Levels
 -----------
 
-The two levels are listed below with the configurations of release 1.1. The
-tile is signed off first and the top after it, with the tile's views. The
-top's check of levels needs a passing run of the tile on the same GDS and
-RTL, so each configuration carries its level's name.
+The two levels are listed below with the configurations of release 1.2. The
+tile is release 1.1's and keeps its configuration. It is signed off first and
+the top after it, with the tile's views. The top's check of levels needs a
+passing run of the tile on the same GDS and RTL, so each configuration carries
+its level's name.
 
 ============  =============================  ==================================================================
 Level         Configuration                  Contents
 ============  =============================  ==================================================================
 ``ctp_tile``  ``signoff/ctp_tile_eco.toml``  the ECO tile as a block, tested where it stands by the top's
                                              testbench (instance ``u_tile0``, every copy tested)
-``ctp``       ``signoff/ctp_eco.toml``       the released top, with the ECO tile as a hardened macro
-                                             (abstract, GDS and timing views at the slow, typical and fast
-                                             corners) and the four SRAMs, simulated with their own model
+``ctp``       ``signoff/ctp_1_2.toml``       the top of release 1.2, laid out on the ECO tile as a hardened
+                                             macro (abstract, GDS and timing views at the slow, typical and
+                                             fast corners), with the four SRAMs simulated with their own model
 ============  =============================  ==================================================================
 
-The configurations of release 1.0, ``signoff/ctp_tile.toml`` and
-``signoff/ctp.toml``, judge its layouts, which make still builds as the ECO's
-start (section 16). Both releases include the same settings of each level,
-``signoff/NAME.settings.toml``.
+Release 1.1's block configuration is not on the current sources. Release 1.1
+is signed off from its tag, v1.1, and release 1.0 from tag v1.0. The
+configurations of release 1.0, ``signoff/ctp_tile.toml`` and
+``signoff/ctp.toml``, still serve CI's function checks of release 1.0 and
+the early sign-off of both levels, and make still builds release 1.0's tile
+as the ECO's start (section 16). Every release includes the same settings
+of each level, ``signoff/NAME.settings.toml``.
 
 15.2 Configurations
 -------------------
@@ -1112,6 +1182,12 @@ their plusargs: ``test=directed``, ``random``, ``workload``,
 testbench fails without it, because the cases at the project root are those
 of release 1.0. The testbench of release 1.0 has the first eleven runs.
 
+The block configuration of release 1.2 names the block's design description
+of release 1.1, ``designs/ctp_eco.json``, because the function is that of
+release 1.1. Its netlist is the synthesized netlist of the top,
+``build/synth/ctp.v``, and its DEF and GDS are those of the top's own layout
+on the ECO tile. It adds the frozen items of 17.4 and the goals of 17.5.
+
 The testbench has one more section, built only with the macro
 ``CTP_PROBES``, which reads probes bound to every clock gate cell and to every
 tile. It holds each gate to its crossing edges of section 11 and the tile
@@ -1132,7 +1208,8 @@ Entry             Runs                                                       Whe
 ================  =========================================================  =================
 ``make ci``       model self-tests; function at both levels (lock, design,   every landing, by
                   bench, coverage and mutants), for release 1.0 and on the   ``.ci/run``
-                  patched copy for 1.1 with the copy's model self-tests;
+                  patched copy for 1.1 (the block's through its 1.2
+                  configuration) with the copy's model self-tests;
                   the rule check; the four-state reset check and the gate
                   and tile-port probes, for both releases; the tile through
                   global placement with the equivalence of its placed
@@ -1142,17 +1219,23 @@ Entry             Runs                                                       Whe
                   early sign-off on its synthesized netlist
 early sign-off    lock, sdc, constrained, exceptions and taps, with ideal    in ``make ci``
                   clocks, on a placed DEF or a synthesized netlist
-``make signoff``  every level from a clean checkout to GDS, release 1.0      outside CI
-                  first and then the ECO (section 16), the feed points, the
-                  ECO equivalence, the command at each level with its 1.1
+``make signoff``  release 1.0's tile, the ECO tile of release 1.1 (section   outside CI
+                  16) and the block of release 1.2 on the ECO tile, each
+                  from a clean checkout to GDS, and release 1.1's routed
+                  block with its abstract and pin order, built from its
+                  own commit in ``build/release_1_1`` as the frozen start
+                  (17.4); then the feed points, the ECO equivalence, the
+                  command with the tile's 1.1 and the block's 1.2
                   configuration, the gate and tile-port probes and the
                   four-state reset check on the patched copy, the rule
                   check, scan shift, flat timing, clock trees, model
                   agreement, the final floorplan checks of both levels with
-                  the pin match, and the block targets
+                  the pin match, the block targets and the hold buffers
 ``make handoff``  the hand-off views of both levels from the signed-off      after ``make
-                  layouts, each read back, and the block's models against    signoff``
-                  the routed block (*Cliffside-CTP integration notes*)
+                  layouts, each read back, the block's abstract and pin      signoff``
+                  order against release 1.1's, and the block's models
+                  against the routed block (*Cliffside-CTP integration
+                  notes*)
 ``make release``  as ``make signoff``, with the command at each level under  before a release
                   its release bars and no open item allowed, then ``make
                   handoff``, all in one verdict
@@ -1214,6 +1297,11 @@ Pin match                  each east exchange and ring pin of the final tile at 
 Block targets              the tiles in one row west to east, the channels at most   ``make check-block``
                            10 um, the die about 4:1, and the drops of both levels
                            added within 3%
+Hold buffers               the top's hold buffers in sign-off's netlist, each        ``make
+                           classed by its worst hold path at FF, at most the         check-hold-buffers``
+                           target of 17.5
+Abstract                   the block's LEF and pin order equal to release 1.1's      ``make check-abstract``,
+                           byte for byte                                             in ``make handoff``
 =========================  ========================================================  ==========================
 
 15.5 Pending list
@@ -1228,11 +1316,11 @@ removed. A target that three different, well-founded attempts have missed,
 or a fault of the command, stays listed with its best figure and cause, and
 the hand-off goes on from the best routed database.
 
-The final runs, ``make release`` of commits 19131b2 and 4e2e97c (run
-2026-12-20-eco),
-passed at both levels with every project check, so the list is empty and
-``signoff/pending`` does not exist. The
-final figures and the known weaknesses stand in the README.
+Release 1.1's final runs, ``make release`` of commits 19131b2 and 4e2e97c
+(run 2026-12-20-eco), passed at both levels with every project check, and
+``signoff/pending`` does not exist. The state of release 1.2 will be written
+here after its release run. The final figures and the known weaknesses stand
+in the README.
 
 15.6 RTL freeze
 ---------------
@@ -1243,7 +1331,8 @@ block's outline (14.4) were fixed with it. From the freeze on, a change to the
 RTL needs a reason from a run record, a review finding or a failing test, and
 that reason is given with the change. Release 1.1 changes the RTL after the
 release as an ECO (section 16). The frozen RTL stays as it is, and the change
-is a patch.
+is a patch. Release 1.2 leaves the RTL and the synthesized netlist as they
+are (section 17).
 
 One change followed the freeze, for findings DR-15 and DR-16 of the design
 review: the idle load of the update handshake and the hold of shifts while
@@ -1274,8 +1363,8 @@ cases are not in it, since the generator writes them again.
 16.2 Steps
 ----------
 
-The steps are listed below. Each is a make target of ``flow/eco/eco.mk``, and
-each redoes only what changed.
+The steps are listed below. Each was a make target of ``flow/eco/eco.mk`` at
+tag v1.1, and each redoes only what changed. Steps 1 to 6 still are.
 
 ====  ================================================================  ===============================
 Step  Action                                                            Output
@@ -1306,12 +1395,16 @@ that is wide enough, within three rows of the gate that it drives, so no
 logic cell moves. The nets whose pins change lose their wires and are routed
 again, incrementally, and the router may move neighbouring wires.
 
-The make variable ``RELEASE_TILE`` names the tile folder that the block's GDS
-merge, the block's 1.1 configuration, the project's checks and the hand-off
-take, ``build/eco/tile`` for release 1.1. Release 1.0 is signed off from its
-tag (16.5). The ECO never makes the block's database again, because the
-block's synthesis and placement read the 1.0 tile views, which the ECO
-leaves in place.
+In release 1.1 the make variable ``RELEASE_TILE`` named the tile folder that
+the block's GDS merge, the block's 1.1 configuration, the project's checks
+and the hand-off take, ``build/eco/tile``. The ECO never made the block's
+database again, because the block's synthesis and placement read the 1.0
+tile views, which the ECO leaves in place. Step 7 and the block's 1.1
+configuration belong to tag v1.1, from which release 1.1 is signed off, as
+release 1.0 is from its own tag (16.5). On the current sources the block is
+laid out again on the ECO tile, ``RELEASE_TILE`` names the tile folder of the
+project's checks and the tile's hand-off, and release 1.1's block is rebuilt
+from its own commit as the frozen start of release 1.2 (section 17).
 
 16.3 Frozen items
 -----------------
@@ -1328,10 +1421,12 @@ Level         Start                       Kept                                  
               into a database of its own  pin order, outline
 ============  ==========================  ============================================  =====================
 
-The block's final layout is the released DEF itself, beside its new GDS. A
-frozen check whose start is the final layout cannot run, and the sign-off's
-OpenROAD cannot read the layout tool's databases, so OpenROAD writes the
-start database from the released DEF (step 7).
+In release 1.1 the block's final layout was the released DEF itself, beside
+its new GDS. A frozen check whose start is the final layout cannot run, and
+the sign-off's OpenROAD cannot read the layout tool's databases, so OpenROAD
+wrote the start database from the released DEF (step 7). The block's row of
+the table and its start database belong to tag v1.1. The tile's row still
+holds, since release 1.2 keeps the ECO tile and its configuration.
 
 16.4 Targets
 ------------
@@ -1359,6 +1454,225 @@ nets rerouted    18    0      the 13 nets whose pins change (6 new nets, the 6 l
 
 Release 1.0 (tag v1.0) took a tower whose e equals the threshold as a seed.
 Its RTL, testbench, cases and model stay in the repository as they were, and
-make builds its layouts as the ECO's start. Its configurations judge the 1.0
+make builds its tile as the ECO's start. Its configurations judge the 1.0
 rule with the 1.0 testbench, and ``make signoff`` at tag v1.0 signs it off.
 
+
+17. Release 1.2
+===============
+
+Release 1.2 recovers power and area in the top. The top is laid out again
+from release 1.1's netlist on release 1.1's ECO tile, with the clock plan of
+14.10 and the hold repair and scan order of 14.12. The tile, the function
+and the block's abstract stay those of release 1.1.
+
+17.1 Inputs and limits
+----------------------
+
+The layout starts from the top's synthesized netlist, ``build/synth/ctp.v``,
+made from the frozen RTL as for release 1.1, and from the ECO tile's views
+and GDS in ``build/eco/tile`` (section 16). The RTL, the netlist and the tile
+do not change. The top's chains are stitched again, so the function is held
+by sign-off's equivalence of the final netlist with the synthesized netlist,
+with its check of the netlists against the RTL, and by the scan shift
+simulation through every chain (15.4). The limits are those of release 1.1
+(15.2).
+
+17.2 Release 1.1's top
+----------------------
+
+Release 1.1's routed top was measured on sign-off's netlist and parasitics,
+with the ECO tile's views and the flow's constraints (``scan_en`` free), at
+FF (run 2026-12-20-recovery-table). Each hold buffer is classed by the worst
+hold path through it. The 3,913 hold buffers are listed below by class and
+place.
+
+=========================================  =======  =========  ======  ======  =======
+Path class                                 Buffers  Endpoints  South   North   SRAM
+                                                               strip   strip   columns
+=========================================  =======  =========  ======  ======  =======
+block inputs into the feeder               1,555    425        1,381   0       174
+feeder and replay into tile pins           0        0          0       0       0
+tile pins into the median, sums and merge  5        5          0       5       0
+register into SRAM pin                     542      246        3       0       539
+register to register inside the top        64       53         21      35      8
+scan input port into its first flop        21       8          12      0       9
+scan hop along a chain                     1,698    1,277      197     1,199   302
+ring                                       28       9          0       0       28
+total                                      3,913    2,023      1,614   1,239   1,060
+=========================================  =======  =========  ======  ======  =======
+
+The flow put 3,032 of them in after the clock tree on placed wires, 877
+after global routing and 4 at placement. With sign-off's own constraints in
+mode ``func`` and the buffers' delay taken off, the paths of the three large
+classes had the hold slack listed below. After padding, the flow left these
+paths 22 to 50 ps of hold slack at FF in the middle.
+
+============================  ==========  =========  ==========  =========
+Path class                    FF median   FF worst   SS median   SS worst
+============================  ==========  =========  ==========  =========
+block inputs into the feeder  -24.9 ps    -42.5 ps   -16.4 ps    -40.7 ps
+register into SRAM pin        +2.3 ps     -28.6 ps
+scan hop along a chain        +5.3 ps     -28.3 ps
+============================  ==========  =========  ==========  =========
+
+Every block input needed padding, while 527 of the 1,698 scan-hop buffers
+sat on paths that missed hold without them. The padding that sign-off's
+timing needs, counted in cells for each endpoint at the worse of FF and SS,
+is listed below.
+
+===========  ==================  ====================  ====================
+Cell         Delay (FF, SS)      Cells at 0 ps margin  Cells at 3 ps margin
+===========  ==================  ====================  ====================
+``BUFx2``    13 ps, 22 ps        1,399                 1,632
+``HB4xp67``  37 ps, 60 ps        783                   943
+===========  ==================  ====================  ====================
+
+With ``HB4xp67`` at 3 ps of margin, the 943 cells are 485 for the block
+inputs, 368 for the scan hops and 77 for the SRAM pins.
+
+The top's own power on the workload at TT, from sign-off's power by
+instance, is listed below by group. It is the block's 40.819 mW less the
+macros' 34.661 mW. Each SRAM counts as its view's 2.833 mW on the workload
+and the 4 mW that the limits add, and each tile as its own run's 0.916 mW.
+
+=================================  ======  ==========
+Group                              Cells   Power (mW)
+=================================  ======  ==========
+registers and clock gates          5,614   2.963
+clock buffers                      610     1.788
+repair buffers                     3,982   0.643
+hold buffers                       3,913   0.173
+port and load buffers              939     0.131
+other logic                        12,537  0.462
+total                              27,595  6.158
+=================================  ======  ==========
+
+The repair buffers include those of splits, long wires and cell remapping.
+The replay and feeder registers are clocked at every edge. Gating them is a
+change of the RTL, which release 1.2 leaves out.
+
+17.3 Causes and fixes
+---------------------
+
+The causes of release 1.1's hold buffers and the fixes of release 1.2 are
+listed below by class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 38 30
+
+   * - Path class
+     - Hold buffers in 1.1
+     - Cause
+     - Fix
+   * - block inputs into the feeder
+     - 1,555
+     - The inputs have no minimum delay, and the feeder registers are
+       clocked about 224 ps after the clock pin at FF, so every path needs
+       padding. The repair padded them with buffers on placed wires and left
+       them padded past their need.
+     - Hold repaired on the global routes only, with the delay cells
+       (14.12).
+   * - scan hop along a chain
+     - 1,698
+     - The chains ran in placed order across clock gates, and 1,393 of the
+       buffers sat on hops between modules, where the capture clock was 30
+       to 40 ps later than the launch clock at FF for most. More than half
+       of the hops needed no buffer.
+     - Chains ordered by clock net, and hold repaired on the global routes
+       only (14.12).
+   * - register into SRAM pin
+     - 542
+     - The SRAM holds every input 50 ps after its clock, and it was clocked
+       like the registers that drive it.
+     - Each SRAM clocked 60 ps ahead of the registers at SS (14.10).
+   * - register to register inside the top, scan input port into its first
+       flop, ring
+     - 64, 21, 28
+     - Padded on placed wires after the tree, to 5 ps over sign-off's hold
+       uncertainty.
+     - Hold repaired on the global routes only, 3 ps over sign-off's hold
+       uncertainty (14.11).
+   * - tile pins into the median, sums and merge
+     - 5
+     - None. The tile registers are clocked 25 ps after the top's at FF.
+     - None. The tile clock plan is kept, since closing the gap cost 1,082
+       hold buffers on these paths (14.10).
+   * - feeder and replay into tile pins
+     - 0
+     - None. The tile's input paths behind these pins are long.
+     - None.
+
+The trials of run 2026-12-20-recovery-trials, each laid out from the
+released netlist on the ECO tile's views, are listed below with the hold
+buffers of the top and sign-off's setup at SS and hold at FF.
+
+=====  ==============================================================  ============  =============================
+Trial  Flow                                                            Hold buffers  Sign-off
+=====  ==============================================================  ============  =============================
+A      tile pins 218 ps ahead of the registers, registers kept at      3,905         setup and hold passed
+       433 ps at SS, hold repaired on the global routes only, tower
+       input delay 400 ps in the flow
+B      A with the delay cells                                          2,568
+F      tile clock plan of release 1.1, tower input delay 455 ps,       1,805         setup +57.3 ps, hold +4.7 ps
+       SRAMs clocked early, delay cells
+I      F with the chains ordered by clock net, the flow of release     828           setup +57.1 ps, hold +7.5 ps
+       1.2
+=====  ==============================================================  ============  =============================
+
+Three variants were not taken: F with the repair's aim past the margin set
+to zero (1,793 hold buffers at the global routes, no fewer than F), that
+variant with the hold repair's wire estimates taken from the extraction
+rules (1,748 at the global routes, setup +32.7 ps, and no closer agreement
+with sign-off), and I with the constraints read again on the global routes
+(959). Trial I's 828 hold buffers are 615 on block inputs, 104 on scan hops,
+43 between registers of the top, 43 on tile pins into the median, sums and
+merge, 12 on the ring, 9 on scan inputs, 1 at an SRAM pin and 1 on no path.
+
+17.4 Frozen items
+-----------------
+
+The sign-off compares each final layout with a start, as listed below.
+
+============  ===============================  ===================================  ===========
+Level         Start                            Kept                                 Layers kept
+============  ===============================  ===================================  ===========
+``ctp_tile``  released tile DEF of release     as for release 1.1 (16.3)            none
+              1.0
+``ctp``       routed block DEF of release 1.1  ports, pins, pin order, outline      none
+============  ===============================  ===================================  ===========
+
+Release 1.1's routed block is rebuilt from its own commit, 620a78a (tag
+v1.1), in ``build/release_1_1``. Make exports that commit's sources there
+and builds the tile views and the block by that commit's own make, so that
+no change of the flow on the current sources reaches the start. The logic,
+placement and clock tree are not kept, because the top is laid out again
+and its chains are stitched again. The hand-off also compares the block's
+abstract and pin order with those that release 1.1's own scripts write from
+that start (15.4).
+
+17.5 Targets
+------------
+
+The targets of release 1.2 are derived from release 1.1's figures of 17.2,
+as listed below. Release 1.1's cell area, skew and insertion are those of
+run 2026-12-20-eco, which built the same layout. The placed cells, cell area and own power are goals of
+``signoff/ctp_1_2.toml``, the hold buffer count is held by ``make
+check-hold-buffers``, and insertion and skew by ``make check-clock``.
+
+===============================  =================  =====================  ======================================================
+Figure                           Release 1.1        Target                 Derivation
+===============================  =================  =====================  ======================================================
+hold buffers of the top          3,913              at most 1,000          sign-off's need at 3 ps of margin in delay cells, 943,
+                                                                           less the 77 of the SRAM pins, which the early clock
+                                                                           removes, is 866, with room for the flow's estimate
+placed cells of the top          27,595             at most 24,700         27,595 - 3,913 + 1,000 = 24,682
+cell area of the top             4,087.1 um2        at most 3,870 um2      4,087.1 less the hold buffers' 325, and about 100 for
+                                                                           1,000 delay cells and buffers
+own power on the workload at TT  6.158 mW           at most 6.03 mW        6.158 less the hold buffers' 0.173, and 0.044 for 1,000
+                                                                           new hold cells at the old cells' 44 nW each
+block skew and insertion, flat   70.9 ps, 480.1 ps  within 100 ps, 595 ps  the clock targets of 14.10, as before
+===============================  =================  =====================  ======================================================
+
+The figures of the final layout stand in the README and the run records.

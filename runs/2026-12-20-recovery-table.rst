@@ -286,8 +286,9 @@ placed cells               27,595        at most 24,700     27,595 - 3,913 + 1,0
 cell area                  4,087.1 um2   at most 3,870 um2  4,087.1 um2 less 325 um2 of hold buffers,
                                                             plus about 100 um2 for 1,000 delay cells
                                                             and buffers
-own power, workload at TT  6.158 mW      at most 6.00 mW    6.158 mW less 0.173 mW of hold buffers,
-                                                            plus about 0.02 mW for the new hold cells
+own power, workload at TT  6.158 mW      at most 6.03 mW    6.158 mW less 0.173 mW of hold buffers,
+                                                            plus 0.044 mW for 1,000 new hold cells
+                                                            at the old cells' 44 nW each
 block skew, flat           70.9 ps       within 100 ps      as before
 block insertion, flat      480.1 ps      within 595 ps      as before
 =========================  ============  =================  ============================================

@@ -166,7 +166,7 @@ hold buffers                     3,913        828          at most 1,000
 repair buffers                   3,915        3,609
 placed cells                     27,595       24,350       at most 24,700
 cell area (um2)                  4,087.1      3,830.4      at most 3,870
-own power, workload at TT (mW)   6.158        5.964        at most 6.00
+own power, workload at TT (mW)   6.158        5.964        at most 6.03
 sign-off setup, SS (ps)          +26.3        +57.1
 sign-off hold, FF (ps)           +9.7         +7.5
 ===============================  ===========  ===========  =================
