@@ -17,8 +17,9 @@ TABLE = re.compile(r'^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|ri
 
 
 def read_arcs(path):
-    """{(pin, related pin, timing type, table): mean of the table's values}"""
+    """{(pin, related pin, timing type, table, order): mean of the table's values}"""
     arcs = {}
+    count = collections.Counter()
     pin = related = kind = None
     table = None
     values = []
@@ -52,7 +53,9 @@ def read_arcs(path):
                 if ");" in line and text:
                     if not values:
                         sys.exit(f"port_arcs: {path}: an arc table of {pin} has no values")
-                    arcs[(pin, related, kind, table)] = sum(values) / len(values)
+                    key = (pin, related, kind, table)
+                    count[key] += 1
+                    arcs[key + (count[key],)] = sum(values) / len(values)
                     table = None
     if not arcs:
         sys.exit(f"port_arcs: {path} holds no timing arc")
@@ -77,7 +80,7 @@ def main():
 
     groups = collections.defaultdict(list)
     for key in sorted(set(old) & set(new)):
-        pin, related, kind, table = key
+        pin, related, kind, table, order = key
         groups[(pin.split("[")[0], kind)].append(new[key] - old[key])
 
     print(f"{'port group':<14} {'arc':<28} {'arcs':>5} {'least ps':>9} {'most ps':>9}")
