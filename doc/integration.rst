@@ -16,6 +16,12 @@ pair at each end of the row. Towers enter on the south edge, results leave
 on the north edge, and the configuration ring and the scan ports are on the
 west edge.
 
+These notes describe release 1.2 (*Cliffside-CTP release 1.2*). Its tile is
+the ECO tile of release 1.1, and its top is laid out again on that tile from
+the same synthesized netlist, with fewer hold buffers, less cell area and
+less power (specification, section 17). The function, the ports and the
+block's abstract are those of release 1.1.
+
 The block's views are what a chip needs to place, route, time and check it.
 The tile's views are handed off with them, so that the block can be timed
 flat or changed by an ECO. Ports, formats, the schedule, clocks and resets
@@ -32,10 +38,11 @@ below without a title is one of this document.
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL``,
 where LEVEL is ``ctp`` or ``ctp_tile``. ``make release`` runs it after the
-release sign-off. The views of release 1.1 are those of run 2026-12-20-eco,
-whose sizes *Cliffside-CTP release 1.1*, section 3, lists, and those of
-release 1.0 are those of run 2026-12-20-release. Section 2.5 gives the views
-that changed.
+release sign-off. The views of release 1.2 are those of run
+2026-12-20-recovery, whose sizes *Cliffside-CTP release 1.2*, section 3,
+lists. Those of release 1.1 are those of run 2026-12-20-eco, and those of
+release 1.0 are those of run 2026-12-20-release. Sections 2.5 and 2.6 give the
+views that changed from one release to the next.
 The views are built, not committed. The files of one level are listed
 below.
 
@@ -74,7 +81,8 @@ GDS         the layout flow's final GDS of the level. The block's holds the
             tile's layout as cell ``ctp_tile``, placed eight times.
 LEF         for the tile, the abstract that the block was signed off with,
             which is also the one that it was built with (2.5). For the
-            block, an abstract written from the routed block.
+            block, an abstract written from the routed block, which must
+            equal release 1.1's (2.4).
 Liberty     for the tile, the views that the block was signed off with. For
             the block, models written from the routed block as section 5
             describes.
@@ -90,7 +98,9 @@ integrator would. OpenROAD reads the abstract with the kit's technology and
 cell LEF, the three timing models, and the netlist with the slow corner's
 parasitics and both modes' constraints. KLayout reads the GDS and checks
 that its one top cell has the level's name and the abstract's outline, and
-that no cell is empty except the SRAM's.
+that no cell is empty except the SRAM's. The hand-off then compares the
+block's abstract and pin order with release 1.1's (2.4) and the block's
+models with the routed block (5.3).
 
 2.3 Use
 -------
@@ -101,7 +111,7 @@ The use that the chip makes of each view is listed below.
 View        Use in the chip
 ==========  ================================================================
 GDS         merged into the chip's layout under the cell name ``ctp``, with
-            the SRAM layout added (2.6), for the chip's DRC and LVS
+            the SRAM layout added (2.7), for the chip's DRC and LVS
 LEF         placement and routing of the chip around the block, which the
             chip's router treats as a macro with its pins and obstructions
 Liberty     the chip's timing at each corner, read with the block's derate
@@ -119,13 +129,21 @@ Manifest    a check that the files taken are those that were signed off
 The tile's views serve the same uses where the chip times the block flat or
 changes it by an ECO.
 
-2.4 Release 1.1
----------------
+2.4 Releases 1.1 and 1.2
+------------------------
 
-Release 1.1 changes the tile by an ECO (specification, section 16). The tile's
-views are taken from the ECO tile in ``build/eco/tile``, and the block's GDS
-is its released layout merged again with the ECO tile. The make variable
-``RELEASE_TILE`` names the tile folder that the hand-off takes.
+Release 1.1 changed the tile by an ECO (specification, section 16). The
+tile's views are taken from the ECO tile in ``build/eco/tile``, and the make
+variable ``RELEASE_TILE`` names the tile folder that the hand-off takes.
+
+Release 1.2 keeps that tile and lays the top out again on it (specification,
+section 17). The block's views are taken from the new layout, whose GDS
+holds the ECO tile. Release 1.1's routed block is built again from its own
+commit (tag v1.1) in ``build/release_1_1``. Sign-off holds the new layout's
+ports, pins, pin order and outline to that block, and ``make
+check-abstract``, which ``make handoff`` runs, holds the block's abstract and
+pin order equal byte for byte to those that release 1.1's scripts write from
+it.
 
 2.5 Changes from release 1.0
 ----------------------------
@@ -155,7 +173,66 @@ A chip that was built with the views of release 1.0 takes the new GDS of the
 block and the new Liberty views. Its placement and routing around the block
 stand, since the abstract and the pin order are unchanged.
 
-2.6 SRAM layout
+2.6 Changes from release 1.1
+----------------------------
+
+The views of release 1.2 are compared below with those of release 1.1, as
+the manifests of runs 2026-12-20-recovery and 2026-12-20-eco give them. Every
+tile view is that of release 1.1's ECO tile and is unchanged. Of the block's
+views, the abstract and the pin order are equal byte for byte, which the
+hand-off checks (2.4), and the others are written from the new layout. The
+block's views are listed below with their sizes in bytes.
+
+===============  ==================  ===========  ===========  ==============================================
+View             Block file          Release 1.1  Release 1.2  Change
+===============  ==================  ===========  ===========  ==============================================
+GDS              ``ctp.gds``          63,406,788   60,861,078  the top laid out again on the same tile
+LEF              ``ctp.lef``              98,354       98,354  none
+Liberty, SS      ``ctp_ss.lib``        1,686,934    1,687,852  arc values (5.5)
+Liberty, TT      ``ctp_tt.lib``        1,701,041    1,700,387  arc values (5.5)
+Liberty, FF      ``ctp_ff.lib``        1,688,850    1,691,575  arc values (5.5)
+Netlist          ``ctp.v``             3,218,187    2,972,452  fewer hold and repair buffers, and the top's
+                                                               chains in a new order
+SPEF, SS         ``ctp_ss.spef``      66,017,664   61,416,373  the wires of the new layout
+SPEF, TT         ``ctp_tt.spef``      66,017,664   61,416,373  the wires of the new layout
+SPEF, FF         ``ctp_ff.spef``      66,017,664   61,416,373  the wires of the new layout
+SDC, mode func   ``ctp.func.sdc``        274,562      280,160  the reference register of each port budget
+SDC, mode shift  ``ctp.shift.sdc``       274,505      280,095  the reference register of each port budget
+Pin order        ``ctp.pins.csv``         51,296       51,296  none
+===============  ==================  ===========  ===========  ==============================================
+
+The constraints files differ only in the register that each port budget
+names as its reference pin (section 7), because another register is nearest
+the mean clock arrival in the new layout. The budgets, exceptions and modes
+are those of release 1.1.
+
+A chip that was closed on the views of release 1.1 takes every block view
+that changed. Its placement and routing around the block stand, since the
+abstract and the pin order are unchanged, and so do the tile's views where
+the chip times the block flat. Its timing at the block's pins does not
+stand. The block's port registers are clocked at other times, and the arcs of
+the block's models moved by up to 223.6 ps at SS (5.5), so the chip's
+interface must be timed again with the models of release 1.2. The moves
+that matter most are listed below.
+
+- The tower inputs' hold arcs rise where their padding was cut. The block
+  inputs into the feeder took 1,555 hold buffers in release 1.1 (run
+  2026-12-20-recovery-table), and release 1.2 repairs their hold only on
+  the global routes, 3 ps over sign-off's hold uncertainty
+  (specification, sections 14.11 and 14.12). At SS, the hold of the
+  ``in_tower`` arcs moved by -50.9 to +66.7 ps.
+- The scan ports now meet other flops, because the top's chains were
+  stitched again in the order of their clock nets (specification, section
+  14.12). Their arcs moved by up to 223.6 ps (``scan_out`` at SS).
+- The ring registers are clocked 23 to 38 ps later, because the ring's tree
+  was built one to two levels deeper on the new placement. The ring ports'
+  arcs moved by up to 109.4 ps (setup of ``ring_shift`` at SS).
+
+Sign-off's own port budgets (specification, section 13.3) are met in both
+releases. A chip built on release 1.0 takes the same block views, and the
+tile's views of release 1.1 (2.5).
+
+2.7 SRAM layout
 ---------------
 
 The kit gives ``fakeram7_64x256`` as an abstract and a typical timing view,
@@ -234,19 +311,42 @@ Clock           Pin            Period, ``func``  Period, ``shift``
 Each timing model gives the minimum and maximum clock tree path from the
 level's clock pin to its registers at each corner. The block's tree is
 built to reach the tiles' clock pins at about 245 ps at SS (specification,
-section 14.10) and delays its own registers to the tiles' registers. The
-signed-off layouts are those of run 2026-12-20-eco, the block of release 1.0
-with the ECO tile. Timed flat at SS, their tree reaches the tiles' clock pins
-at 277.1 to 279.2 ps, and ``clk`` has an insertion of 480.1 ps and a skew of
-70.9 ps with the tiles' registers, within the specification's 595 ps and 100
-ps. The block's SS model, written from those layouts by ``make handoff``,
-gives clock tree paths of 362.6 to 447.5 ps for ``clk`` and 338.4 to 409.4 ps
-for ``ring_clk`` at zero slew.
+section 14.10) and delays its own registers to the tiles' registers. Each
+SRAM's clock pin is driven 60 ps ahead of the top's registers at SS in the
+flow's estimate, so that the SRAMs' inputs meet hold without padding. The
+SRAMs are memories, not registers, and count in neither the insertion nor
+the skew.
+
+The layouts of release 1.2 are those of run 2026-12-20-recovery, the top
+laid out again on the ECO tile of release 1.1. Their clock figures, timed
+flat at SS, are listed below with those of release 1.1 (run
+2026-12-20-eco).
+
+============================================  =================  =================
+Figure                                        Release 1.1        Release 1.2
+============================================  =================  =================
+``clk`` at the tiles' clock pins              277.1 to 279.2 ps  244.2 to 249.8 ps
+``clk`` at the SRAMs' clock pins                                 351.6 to 357.6 ps
+``clk`` insertion, tile registers included    480.1 ps           450.4 ps
+``clk`` skew, tile registers included         70.9 ps            42.3 ps
+Tile insertion from its clock pin             at most 200.9 ps   200.5 to 201.3 ps
+Tile skew                                     13.8 ps            13.8 ps
+============================================  =================  =================
+
+Both releases are within the specification's 595 ps and 100 ps for the
+block and 350 ps and 80 ps for the tile. The block's SS model of release
+1.1, written from its layouts by ``make handoff``, gave clock tree paths of
+362.6 to 447.5 ps for ``clk`` and 338.4 to 409.4 ps for ``ring_clk`` at zero
+slew. In the SS model of release 1.2, the mean of each ``clk`` tree path
+table is 28.1 to 47.4 ps lower and that of each ``ring_clk`` table 32.8 to
+38.5 ps higher (5.5).
 
 Both clocks run at 100 MHz in mode ``shift``, with ``scan_en`` high. The
 block has 48 scan chains. Chain 5t+s is chain s of tile t, chain 40+j is
 the top's chain j, and chains 0, 5, 10, 15, 20, 25, 30, 35 and 40 are on
-``ring_clk`` (specification, section 11).
+``ring_clk`` (specification, section 11). In release 1.2 the top's chains
+are ordered by clock net (specification, section 14.12), so their scan
+ports meet other flops than in release 1.1.
 
 4.2 Resets
 ----------
@@ -310,25 +410,27 @@ uncertainty, input drivers and output loads are left to the chip's
 constraints.
 
 Input setup values are often negative, because the block's clock tree
-delays its capture registers by about 400 ps at SS. For example, for the
-signed-off layouts, the SS model of ``in_tower[0]`` has, for a rising input
-at zero slew, a setup of -200 ps and a hold of 287 ps, so its data may
+delays its capture registers by about 400 ps at SS. For example, in the SS
+model of release 1.1 (run 2026-12-20-eco), ``in_tower[0]`` has, for a rising
+input at zero slew, a setup of -200 ps and a hold of 287 ps, so its data may
 arrive up to 200 ps after the clock edge at the block's ``clk`` pin and
-must stay 287 ps after it.
+must stay 287 ps after it. The arcs of release 1.2 differ from these by the
+moves of section 5.5.
 
 The port budgets of the specification (section 13.3), 400 ps for the tower
 inputs and 450 ps for the results, count from the mean clock arrival at the
 block's registers, not from the edge at the ``clk`` pin. The models' arcs
-carry the tree's delay, so the chip's timing sees it. For the signed-off
-layouts (read in run *Handshake change, rebuild and sign-off*, whose layouts
-the closure run rebuilt unchanged), the latest result output has its
-register clocked 440.3 ps after
-the edge at the ``clk`` pin and its data at the pin 744.2 ps after that edge
-at SS, with 200.5 ps to spare against its budget, and the SS model gives
+carry the tree's delay, so the chip's timing sees it. For the block layout
+of releases 1.0 and 1.1 (read in run *Handshake change, rebuild and
+sign-off*, whose layouts the closure run rebuilt unchanged), the latest
+result output has its register clocked 440.3 ps after the edge at the
+``clk`` pin and its data at the pin 744.2 ps after that edge at SS, with
+200.5 ps to spare against its budget, and the SS model of release 1.1 gives
 ``res_data[1]`` a late clock-to-output of 663 ps at zero slew without the
-derate. The chip's registers that take the results, and those that drive
-the tower inputs, must therefore be clocked with about the block's insertion
-delay.
+derate. In release 1.2 the result registers are clocked 14.2 ps earlier at
+SS (5.5), and sign-off's port budgets are met (run 2026-12-20-recovery). The
+chip's registers that take the results, and those that drive the tower
+inputs, must therefore be clocked with about the block's insertion delay.
 
 5.3 Agreement with the routed block
 -----------------------------------
@@ -350,22 +452,37 @@ tile's models, fails at either level.
   models and the SRAMs by their typical view, and a wrapper holds the
   block's model. The reset pins are not judged, because their 5 ns bound
   leaves out the clock latency that the models' setup arcs hold, so the
-  models read 347.6 ps (``ring_rst_n``) and 362.5 ps (``rst_n``) more
-  setup slack there at SS in run 2026-12-20-eco (section 4.2).
+  models of release 1.1 read 347.6 ps (``ring_rst_n``) and 362.5 ps
+  (``rst_n``) more setup slack there at SS in run 2026-12-20-eco (section
+  4.2).
 
-For the signed-off layouts (run 2026-12-20-eco), the worst differences are
-listed below, in ps. Each tile pin's difference is the same in both modes
-within 0.006 ps (run *Closure on the frozen outline*, section 3.1), the
-block's worst differences are the same in both modes, and no slack differs
-by more than 10 ps.
+The worst differences of the tile's models, for the layouts of release 1.2
+(run 2026-12-20-recovery), are listed below in ps with those of release 1.1
+(run 2026-12-20-eco). In each run they are the same in both modes, and no
+slack differs by more than 10 ps. Each tile pin's difference was the same
+in both modes within 0.006 ps in run *Closure on the frozen outline*,
+section 3.1.
 
-======  =========================  =========================  ==================  =================
-Corner  Tile models, setup         Tile models, hold          Block model, setup  Block model, hold
-======  =========================  =========================  ==================  =================
-SS      8.6 (u_tile0/row_sum[19])  8.4 (u_tile0/row_sum[19])  6.5 (scan_in[2])    5.7 (scan_in[2])
-TT      5.8 (u_tile0/row_sum[19])  5.3 (u_tile0/row_sum[19])  5.8 (scan_in[2])    5.1 (scan_in[2])
-FF      3.8 (u_tile0/row_sum[19])  3.5 (u_tile7/row_sum[19])  4.3 (scan_in[2])    3.7 (scan_in[2])
-======  =========================  =========================  ==================  =================
+======  =========================  =========================  =========================  =========================
+Corner  Setup, release 1.1         Hold, release 1.1          Setup, release 1.2         Hold, release 1.2
+======  =========================  =========================  =========================  =========================
+SS      8.6 (u_tile0/row_sum[19])  8.4 (u_tile0/row_sum[19])  8.7 (u_tile0/row_sum[19])  8.4 (u_tile0/row_sum[19])
+TT      5.8 (u_tile0/row_sum[19])  5.3 (u_tile0/row_sum[19])  6.0 (u_tile0/row_sum[19])  5.4 (u_tile0/row_sum[19])
+FF      3.8 (u_tile0/row_sum[19])  3.5 (u_tile7/row_sum[19])  3.9 (u_tile0/row_sum[19])  3.6 (u_tile0/row_sum[19])
+======  =========================  =========================  =========================  =========================
+
+The worst differences of the block's models of release 1.1 (run
+2026-12-20-eco) are listed below in ps. They are the same in both modes.
+The block's models of release 1.2 are held to the same bound by the hand-off
+of run 2026-12-20-recovery.
+
+======  ==================  =================
+Corner  Setup               Hold
+======  ==================  =================
+SS      6.5 (scan_in[2])    5.7 (scan_in[2])
+TT      5.8 (scan_in[2])    5.1 (scan_in[2])
+FF      4.3 (scan_in[2])    3.7 (scan_in[2])
+======  ==================  =================
 
 Most of the tile's difference comes from the extraction in its view
 session. An SS model written on the tile's sign-off parasitics agreed with
@@ -379,6 +496,90 @@ The SRAMs have a typical view only, which every corner reads with a 10%
 derate. Every figure of a path into or out of an SRAM is therefore an
 estimate, at the slow and fast corners above all. No SRAM pin is a block
 port, so the SRAMs reach the block's arcs only through its registers.
+
+5.5 Changes from release 1.1
+----------------------------
+
+The new layout of the top moved the clocks of the registers at the block's
+ports. The moves of the mean late clock arrival of each register group,
+timed flat, release 1.2 less release 1.1 (runs 2026-12-20-recovery and
+2026-12-20-recovery-table), are listed below in ps.
+
+=================================  ============================================  ======  ======
+Register group                     Block ports                                   SS      FF
+=================================  ============================================  ======  ======
+feeder                             ``in_valid``, ``in_first``, ``in_tower``,     -9.2    -4.3
+                                   ``in_halo``
+results                            ``res_valid``, ``res_first``, ``res_data``    -14.2   -8.5
+ring registers of the top          ``ring_shift``, ``ring_update``,              +37.5   +22.6
+                                   ``ring_done``, ``ring_dout``
+ring registers of the tiles        ``ring_din``, into tile 0                     +36.2   +23.3
+=================================  ============================================  ======  ======
+
+The feeder and result registers are clocked 4 to 14 ps earlier, as are
+most of the top's other ``clk`` registers. The ring registers are clocked
+23 to 38 ps later, because the ring's tree was built one to two levels
+deeper on the new placement. The scan ports meet the first and last flops of the chains,
+which the new scan order changed (4.1).
+
+The arcs of the block's models moved as listed below. Each move is the mean
+of one arc table, release 1.2 less release 1.1, as ``checks/port_arcs.py``
+reads them from the hand-off Liberty views of the two releases at each
+corner. For every port group and kind of arc, the table gives the number of
+tables and the least and the most move among them, in ps. An output's
+clock-to-output arc (``rising_edge``) counts both its groups, early and late,
+with their delay and transition tables.
+
+===============  =======================  ======  =======  =======  =======  =======  =======  =======
+                                                  SS                TT                FF
+---------------  -----------------------  ------  ----------------  ----------------  ----------------
+Port group       Arc                      Tables    least     most    least     most    least     most
+===============  =======================  ======  =======  =======  =======  =======  =======  =======
+``clk``          ``max_clock_tree_path``       2    -31.8    -28.1    -20.8    -19.3    -14.7    -14.2
+``clk``          ``min_clock_tree_path``       2    -47.4    -43.1    -30.6    -29.5    -22.3    -21.4
+``clk``          ``min_pulse_width``           2     -7.1     -6.4     -4.8     -3.5     -3.9     -3.4
+``clk``          ``minimum_period``            2    -32.1    -32.1     -5.6     -5.6     +3.8     +3.8
+``in_first``     ``hold_rising``               2     +8.0    +15.5     -0.1     +8.4     -2.2     +4.8
+``in_first``     ``setup_rising``              2     -8.0    +21.0    -12.5     -0.6     -8.2     -0.6
+``in_halo``      ``hold_rising``              72    -46.7    +51.1    -23.8    +29.3     -9.8    +17.9
+``in_halo``      ``setup_rising``             72    -64.0    +50.0    -39.8    +24.0    -25.2    +11.1
+``in_tower``     ``hold_rising``             768    -50.9    +66.7    -28.8    +39.0    -16.2    +27.3
+``in_tower``     ``setup_rising``            768    -80.0    +57.2    -50.4    +32.5    -36.4    +19.6
+``in_valid``     ``hold_rising``               2     -2.5    +20.8     -0.7    +11.8     +1.7     +1.9
+``in_valid``     ``setup_rising``              2    -21.9    -19.1    -13.9     -6.6     -5.2     -2.3
+``res_data``     ``rising_edge``             512   -134.3    +51.1    -75.5    +37.4    -47.1    +31.9
+``res_first``    ``rising_edge``               8     +0.2    +53.9     +0.3    +34.8     +0.3    +22.4
+``res_valid``    ``rising_edge``               8    -13.8    +21.4    -11.0     +1.6     -8.6    +12.9
+``ring_clk``     ``max_clock_tree_path``       2    +32.8    +38.5    +26.1    +29.4    +22.3    +24.1
+``ring_clk``     ``min_clock_tree_path``       2    +33.1    +38.1    +26.6    +28.9    +22.5    +23.4
+``ring_clk``     ``min_pulse_width``           2     +0.3    +15.6     +1.5     +5.7     +1.8     +4.2
+``ring_clk``     ``minimum_period``            2   -106.6   -106.6    -70.9    -70.9    -52.1    -52.1
+``ring_din``     ``hold_rising``              16    +33.6    +64.6    +27.2    +47.3    +23.2    +37.4
+``ring_din``     ``setup_rising``             16    -62.1    -27.1    -45.9    -23.2    -36.2    -20.2
+``ring_done``    ``rising_edge``               8     +1.0    +24.5     +1.2    +22.4     +1.5    +21.4
+``ring_dout``    ``rising_edge``              64    -16.6    +73.9     -1.6    +61.7     -3.0    +66.2
+``ring_rst_n``   ``setup_rising``              1    +35.3    +35.3    +17.4    +17.4     +8.3     +8.3
+``ring_shift``   ``hold_rising``               2    +61.8    +64.9    +44.3    +46.0    +34.4    +34.9
+``ring_shift``   ``setup_rising``              2   -109.4    -99.1    -78.3    -75.3    -59.4    -58.3
+``ring_update``  ``hold_rising``               2    +26.7    +36.1    +22.7    +30.6    +22.6    +26.9
+``ring_update``  ``setup_rising``              2    -30.9    -20.4    -28.9    -19.1    -24.7    -18.4
+``rst_n``        ``setup_rising``              1     +7.1     +7.1     +6.0     +6.0     +5.8     +5.8
+``scan_en``      ``hold_rising``               4     -5.9    +36.8     -2.1    +28.3     -0.2    +26.7
+``scan_en``      ``setup_rising``              4    -74.9   +101.2    -50.5    +40.6    -33.2    +13.8
+``scan_in``      ``hold_rising``              96    -69.3   +104.6    -54.4    +79.7    -48.0    +64.9
+``scan_in``      ``setup_rising``             96   -109.5    +77.7    -83.7    +63.8    -68.1    +51.7
+``scan_out``     ``rising_edge``             384   -223.6    +93.6   -181.9    +92.6   -190.0   +102.1
+===============  =======================  ======  =======  =======  =======  =======  =======  =======
+
+The largest move is 223.6 ps at SS, 181.9 ps at TT and 190.0 ps at FF, over
+2,930 tables at each corner, each on a ``scan_out`` arc. The hold of the
+tower and halo inputs rises by up to 66.7 ps at SS where their padding was
+cut, and falls by up to 50.9 ps at others. The ring ports' hold rises at
+every corner, by 22.6 to 64.9 ps, with their later clock. Sign-off's own
+port budgets (specification, section 13.3), with a minimum input delay of 0
+from the mean clock arrival, are met in both releases. A chip's interface
+that was closed on the models of release 1.1 must be timed again with those
+of release 1.2 (2.6).
 
 6. Parasitics and flat timing
 =============================
@@ -445,10 +646,13 @@ landing, 2 um wide and 16 um tall, is a shape of the supply pin and a row of
 the pin order file. The signed-off block has 14 VDD and 16 VSS bumps.
 
 The drop limit of 3% a rail is split as 1% in the tile and 2% in the
-block. For the signed-off layouts (run 2026-12-20-eco), the block's sign-off
-drop, fed at the bumps alone, is 1.09% on VDD and 0.52% on VSS, and its power on the
-sustained workload at TT is 40.82 mW. Both figures take each SRAM at its
-estimated 4 mW and are therefore estimates.
+block. For the layouts of release 1.1 (run 2026-12-20-eco), the block's
+sign-off drop, fed at the bumps alone, was 1.09% on VDD and 0.52% on VSS,
+and its power on the sustained workload at TT was 40.82 mW. Both figures
+take each SRAM at its estimated 4 mW and are therefore estimates. In
+release 1.2 the top's own power on the workload at TT,
+without the tiles and the SRAMs, is 5.964 mW against 6.158 mW in release
+1.1 (runs 2026-12-20-recovery and 2026-12-20-recovery-table).
 
 9. Configuration loader
 =======================
@@ -503,7 +707,7 @@ below, which the chip must supply.
 Item                                What the chip supplies
 ==================================  ==================================================
 SRAM layout                         the layout of ``fakeram7_64x256`` under that
-                                    cell name, before the chip's DRC and LVS (2.6)
+                                    cell name, before the chip's DRC and LVS (2.7)
 Reset bounds                        a bound of 5 ns on every path from ``rst_n``
                                     and ``ring_rst_n``, which the timing models do
                                     not hold (4.2)
@@ -526,7 +730,7 @@ The views leave out the items listed below.
 ==================================  ============================================
 Item                                Reason
 ==================================  ============================================
-SRAM layout                         the kit has none (2.6)
+SRAM layout                         the kit has none (2.7)
 Antenna data in the abstracts       ASAP7 has no antenna rules
 Power data in the timing models     the models hold timing only
 Reset bounds in the timing models   not expressible as an arc (4.2)

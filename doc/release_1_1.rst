@@ -9,9 +9,10 @@ Cliffside-CTP release 1.1
 1. Release
 ==========
 
-Release 1.1 is the version of Cliffside-CTP that chip integration takes from
-now on. It changes one rule of release 1.0 as an ECO on the released routed
-tile, and the block's own layout is unchanged. Its figures come from run
+Release 1.1 was the version of Cliffside-CTP that chip integration took
+until release 1.2 replaced it (*Cliffside-CTP release 1.2*). It changes
+one rule of release 1.0 as an ECO on the released routed tile, and the
+block's own layout is unchanged. Its figures come from run
 2026-12-20-eco, in which ``make release`` built release 1.0 and then the ECO
 from a clean checkout, judged each level with its 1.1 configuration under
 the sign-off command's release bars, ran every check of the project's own,
