@@ -409,13 +409,17 @@ named by their plusargs, and sections are those of the specification.
      - Adopted. The register tree and its padding stay as in release 1.1,
        so the registers' arrival is set by the same plan, and only clocks
        inside the block move: the SRAMs' in release 1.2, and the tile pins'
-       in trial A alone (DR-28). In trial I of run
-       2026-12-20-recovery-trials the top's registers were reached at
-       420.8 ps at SS in flat timing, against 428.0 ps in release 1.1 (run
-       2026-12-20-recovery-table).
-     - The comparison of the release run's block models with release 1.1's,
-       which the *Cliffside-CTP integration notes* will hold, and ``make
-       check-block-models``, which holds the models to the routed block.
+       in trial A alone (DR-28). The fix is partial. In run
+       2026-12-20-recovery the feeder and results registers were reached
+       9.2 and 14.2 ps earlier at SS than in release 1.1, and the ring
+       registers 37.5 ps later, since the ring's tree came out deeper on the
+       new placement. The tower inputs' hold arcs rose by up to 66.7 ps at
+       SS where their padding was cut. A chip closed on release 1.1 must
+       time its interface again with release 1.2's models.
+     - The comparison of every port arc of the block's models with release
+       1.1's at SS, TT and FF in *Cliffside-CTP integration notes*, section
+       5.5, and ``make check-block-models``, which holds the models to the
+       routed block.
    * - DR-28
      - Closing the clock gap between the tile registers and the top's,
        45 ps at SS in release 1.1 (run 2026-12-20-recovery-table), puts the

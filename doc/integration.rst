@@ -471,18 +471,17 @@ TT      5.8 (u_tile0/row_sum[19])  5.3 (u_tile0/row_sum[19])  6.0 (u_tile0/row_s
 FF      3.8 (u_tile0/row_sum[19])  3.5 (u_tile7/row_sum[19])  3.9 (u_tile0/row_sum[19])  3.6 (u_tile0/row_sum[19])
 ======  =========================  =========================  =========================  =========================
 
-The worst differences of the block's models of release 1.1 (run
-2026-12-20-eco) are listed below in ps. They are the same in both modes.
-The block's models of release 1.2 are held to the same bound by the hand-off
-of run 2026-12-20-recovery.
+The worst differences of the block's models against the routed block are
+listed below in ps, for release 1.1 (run 2026-12-20-eco) and release 1.2
+(run 2026-12-20-recovery). They are the same in both modes.
 
-======  ==================  =================
-Corner  Setup               Hold
-======  ==================  =================
-SS      6.5 (scan_in[2])    5.7 (scan_in[2])
-TT      5.8 (scan_in[2])    5.1 (scan_in[2])
-FF      4.3 (scan_in[2])    3.7 (scan_in[2])
-======  ==================  =================
+======  ==================  =================  ===================  ===================
+Corner  Setup, 1.1          Hold, 1.1          Setup, 1.2           Hold, 1.2
+======  ==================  =================  ===================  ===================
+SS      6.5 (scan_in[2])    5.7 (scan_in[2])   3.6 (scan_in[3])     3.1 (scan_in[16])
+TT      5.8 (scan_in[2])    5.1 (scan_in[2])   3.9 (scan_in[16])    3.4 (scan_in[16])
+FF      4.3 (scan_in[2])    3.7 (scan_in[2])   3.7 (scan_in[16])    3.3 (scan_in[16])
+======  ==================  =================  ===================  ===================
 
 Most of the tile's difference comes from the extraction in its view
 session. An SS model written on the tile's sign-off parasitics agreed with
@@ -646,13 +645,13 @@ landing, 2 um wide and 16 um tall, is a shape of the supply pin and a row of
 the pin order file. The signed-off block has 14 VDD and 16 VSS bumps.
 
 The drop limit of 3% a rail is split as 1% in the tile and 2% in the
-block. For the layouts of release 1.1 (run 2026-12-20-eco), the block's
-sign-off drop, fed at the bumps alone, was 1.09% on VDD and 0.52% on VSS,
-and its power on the sustained workload at TT was 40.82 mW. Both figures
-take each SRAM at its estimated 4 mW and are therefore estimates. In
-release 1.2 the top's own power on the workload at TT,
-without the tiles and the SRAMs, is 5.964 mW against 6.158 mW in release
-1.1 (runs 2026-12-20-recovery and 2026-12-20-recovery-table).
+block. For the layouts of release 1.2 (run 2026-12-20-recovery), the
+block's sign-off drop, fed at the bumps alone, was 1.09% on VDD and 0.52% on
+VSS, as in release 1.1, and its power on the sustained workload at TT was
+40.62 mW, against 40.82 mW. Both figures take each SRAM at its estimated
+4 mW and are therefore estimates. The top's own power on the workload at
+TT, without the tiles and the SRAMs, is 5.964 mW against 6.158 mW in release
+1.1 (run 2026-12-20-recovery-table).
 
 9. Configuration loader
 =======================

@@ -1318,9 +1318,10 @@ the hand-off goes on from the best routed database.
 
 Release 1.1's final runs, ``make release`` of commits 19131b2 and 4e2e97c
 (run 2026-12-20-eco), passed at both levels with every project check, and
-``signoff/pending`` does not exist. The state of release 1.2 will be written
-here after its release run. The final figures and the known weaknesses stand
-in the README.
+``signoff/pending`` does not exist. Release 1.2's release run, ``make
+release`` of commit f754fc7 (run 2026-12-20-recovery), passed at both levels
+with every project check and the hand-off, so the list stays empty. The
+final figures and the known weaknesses stand in the README.
 
 15.6 RTL freeze
 ---------------
@@ -1568,10 +1569,11 @@ listed below by class.
      - Fix
    * - block inputs into the feeder
      - 1,555
-     - The inputs have no minimum delay, and the feeder registers are
-       clocked about 224 ps after the clock pin at FF, so every path needs
-       padding. The repair padded them with buffers on placed wires and left
-       them padded past their need.
+     - The inputs' minimum delay of 0 counts from the registers' mean clock
+       arrival read early, while the feeder registers capture on their late
+       arrival, and no common clock path is credited between the two. Every
+       input path needed 25 to 42 ps at FF. The repair padded them with
+       buffers on placed wires and left them padded past their need.
      - Hold repaired on the global routes only, with the delay cells
        (14.12).
    * - scan hop along a chain

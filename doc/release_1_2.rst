@@ -136,10 +136,12 @@ Block abstract and pin order     equal to release 1.1's     the reference       
 
 The block's own clock, in sign-off's figures of the same run, has a skew of
 24.3 ps and a latency of 404.8 ps. The targets of the requirements that the
-table leaves out (latency, throughput, drop, coverage, mutants, pin match,
-floorplan and the block models' agreement) are judged by the checks of
-section 5, and release 1.1's figures for them stand in *Cliffside-CTP
-release 1.1*, section 4.
+table leaves out are met with release 1.1's figures: a latency of 66 cycles
+with no spread, 25 cycles a crossing, full line and branch coverage, the
+same mutants caught, 44 of 44 pins matched, and a drop of 1.09% in the top
+and 1.20% with the tile's. The block's models agree with the routed block
+within 3.6 ps at SS, 3.9 ps at TT and 3.7 ps at FF, against 6.5, 5.8 and
+4.3 ps in release 1.1.
 
 The top's own power on the workload at TT is listed below by group, from
 sign-off's power of each instance. It is the block's power less that of the
@@ -200,9 +202,14 @@ Block models against the routed block  within 10 ps at SS, TT and FF, in both mo
                                        not judged
 =====================================  ==========================================================
 
-The verdict of run 2026-12-20-recovery is given below.
-
-.. release verdict
+Run 2026-12-20-recovery, ``make release`` from a clean clone of commit
+f754fc7, passed in 28 min 20 s (MAKE RELEASE PASS). Both levels gave SIGNOFF
+PASS under the release bars, with 29 checks passed at the tile and 31 at the
+block, and every check above passed. The block's hold buffers were counted
+at 828, its models agreed with the routed block within 3.6 ps at SS, 3.9 ps
+at TT and 3.7 ps at FF, and its LEF and pin order were equal to release
+1.1's. Release 1.1, built again by ``make release`` of tag v1.1 in a fresh
+clone after the change, also passed, in 26 min 55 s.
 
 6. Estimates
 ============
@@ -254,7 +261,3 @@ below.
 - The replay and feeder registers are still clocked at every edge. Gating
   them is a change of the RTL, which release 1.2 leaves out (specification,
   section 17.2).
-- This note gives no figure of release 1.2 for the block's drop, its power
-  on the workload or its models' agreement with the routed block. The
-  checks of the release run judge them (section 5), and release 1.1's
-  figures stand in *Cliffside-CTP release 1.1*.
