@@ -15,78 +15,112 @@ ring on its own 50 MHz clock. The design is built on ASAP7 as eight identical
 hardened tiles in one row and a top level with the feeder, four replay SRAMs,
 the median, the merge and the sums.
 
-This is release 1.1 of the design, the version that chip integration takes
-([*Cliffside-CTP release 1.1*](doc/release_1_1.rst)). A tower is a seed only
-when its energy is greater than its tile's threshold, where release 1.0 (tag
-v1.0, [*Cliffside-CTP release 1.0*](doc/release.rst)) also took a tower at the
-threshold. Release 1.1 was made as an ECO on the routed tile of release 1.0:
-six AND2 cells in each tile, no cell moved, and the block's own layout
-unchanged (specification, section 16). It is signed off. A run of `make
-release` from a clean checkout of commit 19131b2 (run 2026-12-20-eco) built
-release 1.0 and then the ECO, gave SIGNOFF PASS at both levels with their 1.1
-configurations under the sign-off command's release bars, with the frozen
-outlines and the ECO's targets as goals, passed every check of the project's
-own, and wrote and read back the hand-off views. The same run of commit
-4e2e97c, whose code is that of the release, gave the same figures. Nothing is open in
+This is release 1.2 of the design, the version that chip integration takes
+([*Cliffside-CTP release 1.2*](doc/release_1_2.rst)). It has the function and
+the tile of release 1.1 (tag v1.1, [*Cliffside-CTP release
+1.1*](doc/release_1_1.rst)), in which a tower is a seed only when its energy
+is greater than its tile's threshold, and the block's abstract of release 1.1
+byte for byte. Its top is laid out again from the same RTL and netlist to
+recover the top's hold buffers, area and power (specification, section 17).
+It is signed off. A run of `make release` from a clean clone of commit
+f754fc7 (run 2026-12-20-recovery) built release 1.0's tile, release 1.1's
+ECO tile, release 1.1's block from its own commit and the block of release
+1.2, gave SIGNOFF PASS at both levels under the sign-off command's release
+bars, passed every check of the project's own, and wrote and read back the
+hand-off views, with the block's abstract equal to release 1.1's. The top
+now holds 828 hold buffers against 3,913, 24,350 placed cells against
+27,595, and draws 5.96 mW of its own against 6.16 mW. Nothing is open in
 `signoff/pending`. The known weaknesses are listed under Status below.
 
-![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-20-release-top-route.png)
+![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-20-recovery-top-route.png)
 
-The picture shows the routed block of run 2026-12-20-release, without its M8
-and M9 supply mesh. The ECO left the block's layout as it is, and the run
-record of run 2026-12-20-eco shows the ECO tile with its six new cells
-marked.
+The picture shows the routed block of run 2026-12-20-recovery, without its
+M8 and M9 supply mesh.
 
 ## Targets and results
 
-The targets of the requirements and of the ECO are compared below with the
-figures of the release run. Every figure is from run 2026-12-20-eco, which
-built commit 19131b2 from a clean checkout: release 1.0 on the RTL of commit
-e456ea0, then the ECO with the patch of that commit.
-Timing is from sign-off's extraction, at SS (0.63 V, 100 C) for setup and at
-FF for hold, with 5% OCV. "Flat" marks the block timed with each level's
-netlist and parasitics, tile registers included.
+The targets of the requirements and of release 1.2 are compared below with
+the figures of the release run. Every figure is from run 2026-12-20-recovery,
+`make release` from a clean clone of commit f754fc7, which built release
+1.0's tile, release 1.1's ECO tile, release 1.1's block from its own commit
+as the frozen start, and the block of release 1.2. Timing is from sign-off's
+extraction, at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV.
+"Flat" marks the block timed with each level's netlist and parasitics, tile
+registers included.
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed | 2026-12-20-eco | 19131b2 |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks passed | 2026-12-20-eco | 19131b2 |
-| Project's own checks | every check passes | MAKE RELEASE PASS: feed points, ECO equivalence, gate and tile-port probes, four-state reset and rule checks on 1.1, scan shift, flat timing, clock tree, model agreement, pin match, floorplan, block targets, and the hand-off read back with the block models | 2026-12-20-eco | 19131b2 |
-| ECO cells added | tile 6, block 0 (specification, section 16.4) | tile 6, block 0 | 2026-12-20-eco | 19131b2 |
-| ECO cells removed, resized, moved | 0 at both levels | 0 at both levels | 2026-12-20-eco | 19131b2 |
-| ECO nets rerouted | tile 18, block 0 | tile 18, block 0 | 2026-12-20-eco | 19131b2 |
-| ECO frozen items | tile pins, pin order, outline, clock tree, placement; block netlist, placement, clock tree, pins, outline, layers M1 to M9 | 0 changes at both levels | 2026-12-20-eco | 19131b2 |
-| ECO equivalence | routed ECO tile equal to the patched RTL | proved | 2026-12-20-eco | 19131b2 |
-| Die area, tile | at most 2,700 um2 (frozen outline) | 2,699.3 um2 (32.886 x 82.080 um), goal passed | 2026-12-20-eco | 19131b2 |
-| Die area, block | at most 41,350 um2 (frozen outline) | 41,340.9 um2 (398.736 x 103.680 um), goal passed | 2026-12-20-eco | 19131b2 |
-| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +44.4 ps, block +26.3 ps, flat +18.7 ps, no failing endpoint | 2026-12-20-eco | 19131b2 |
-| Hold | 8 ps uncertainty, at SS and FF | tile +10.6 ps, block +9.7 ps, flat +6.1 ps, worst at FF | 2026-12-20-eco | 19131b2 |
-| Scan shift | 100 MHz | setup tile +4,724.4 ps, block +4,545.0 ps (recovery), flat +4,512.2 ps, and all 48 chains (19,752 flops) shifted in simulation | 2026-12-20-eco | 19131b2 |
-| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner | 2026-12-20-eco | 19131b2 |
-| Insertion delay | 350 ps tile, 595 ps block | tile 200.9 ps from its pin, block 480.1 ps from the block pin (flat) | 2026-12-20-eco | 19131b2 |
-| Skew | 80 ps tile, 100 ps block | tile 13.8 ps, block 70.9 ps (flat) | 2026-12-20-eco | 19131b2 |
-| Tile models, mode func | within 10 ps of flat timing on every path through a tile port | worst 8.6 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-eco | 19131b2 |
-| Tile models, mode shift | within 10 ps of flat timing on every path through a tile port | worst 8.6 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-eco | 19131b2 |
-| Block models | within 10 ps of the routed block at every port (not a stated target) | worst 6.5 ps at SS, 5.8 ps at TT, 4.3 ps at FF, in both modes | 2026-12-20-eco | 19131b2 |
-| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-eco | 19131b2 |
-| Outline | tiles in one row, about 4:1 | 3.85 : 1 | 2026-12-20-eco | 19131b2 |
-| Tile utilization | 58% at RTL freeze | placed cells 58.0% of the core (core 30.726 x 79.920 um) | 2026-12-20-eco | 19131b2 |
-| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-eco | 19131b2 |
-| SLVT share | at most 25% a partition | tile 3.2%, top 9.4% of cells | 2026-12-20-eco | 19131b2 |
-| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7, and routing violations 0 at both levels | 2026-12-20-eco | 19131b2 |
-| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.09%, together 1.20% (estimate, SRAMs at 4 mW each) | 2026-12-20-eco | 19131b2 |
-| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-eco | 19131b2 |
-| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-eco | 19131b2 |
-| Testbench coverage | lines and branches | 100% at both levels, twelve runs | 2026-12-20-eco | 19131b2 |
-| Mutants caught | at least 85% of all, 70% of control | tile 28 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | 2026-12-20-eco | 19131b2 |
-| Tile cells | estimate 22,000 | 7,955 synthesized from the patched RTL, 9,170 placed | 2026-12-20-eco | 19131b2 |
-| Top cells | estimate 17,000 | 17,975 synthesized, 27,595 placed | 2026-12-20-eco | 19131b2 |
-| Block cells | about 193,000 placed | 100,955 placed (8 x 9,170 and 27,595) | 2026-12-20-eco | 19131b2 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed | 2026-12-20-recovery | f754fc7 |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks passed | 2026-12-20-recovery | f754fc7 |
+| Project's own checks | every check passes | MAKE RELEASE PASS: feed points, ECO equivalence, gate and tile-port probes, four-state reset and rule checks, scan shift, flat timing, clock tree, model agreement, pin match, floorplan, block targets, hold buffers, and the hand-off read back with the block models and the abstract compared with release 1.1's | 2026-12-20-recovery | f754fc7 |
+| Hold buffers, top | at most 1,000 (specification, section 17.5) | 828 (release 1.1: 3,913) | 2026-12-20-recovery | f754fc7 |
+| Placed cells, top | at most 24,700 | 24,350 (release 1.1: 27,595) | 2026-12-20-recovery | f754fc7 |
+| Cell area, top | at most 3,870 um2 | 3,830.4 um2 (release 1.1: 4,087.1 um2) | 2026-12-20-recovery | f754fc7 |
+| Top's own power, workload at TT | at most 6.03 mW | 5.964 mW (release 1.1: 6.158 mW) | 2026-12-20-recovery | f754fc7 |
+| Frozen items, block | ports, pins, pin order and outline of release 1.1's block | unchanged, against release 1.1's block rebuilt from commit 620a78a | 2026-12-20-recovery | f754fc7 |
+| Block abstract | LEF and pin order equal to release 1.1's | equal byte for byte | 2026-12-20-recovery | f754fc7 |
+| Die area, tile | at most 2,700 um2 (frozen outline) | 2,699.3 um2 (32.886 x 82.080 um) | 2026-12-20-recovery | f754fc7 |
+| Die area, block | at most 41,350 um2 (frozen outline) | 41,340.9 um2 (398.736 x 103.680 um) | 2026-12-20-recovery | f754fc7 |
+| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +44.4 ps, block +57.1 ps, flat +44.1 ps, no failing endpoint | 2026-12-20-recovery | f754fc7 |
+| Hold | 8 ps uncertainty, at SS and FF | tile +10.6 ps, block +7.5 ps, flat +3.6 ps, worst at FF | 2026-12-20-recovery | f754fc7 |
+| Scan shift | 100 MHz | setup tile +4,724.4 ps, block +4,467.8 ps, flat +4,422.5 ps, and every chain shifted in simulation | 2026-12-20-recovery | f754fc7 |
+| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner | 2026-12-20-recovery | f754fc7 |
+| Insertion delay | 350 ps tile, 595 ps block | tile 201.3 ps from its pin, block 450.4 ps from the block pin (flat) | 2026-12-20-recovery | f754fc7 |
+| Skew | 80 ps tile, 100 ps block | tile 13.8 ps, block 42.3 ps (flat) | 2026-12-20-recovery | f754fc7 |
+| Tile models, modes func and shift | within 10 ps of flat timing on every path through a tile port | worst 8.7 ps at SS, 6.0 ps at TT, 3.9 ps at FF | 2026-12-20-recovery | f754fc7 |
+| Block models | within 10 ps of the routed block at every port (not a stated target) | worst 3.6 ps at SS, 3.9 ps at TT, 3.7 ps at FF, in both modes | 2026-12-20-recovery | f754fc7 |
+| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-recovery | f754fc7 |
+| Outline | tiles in one row, about 4:1 | 3.85 : 1 | 2026-12-20-recovery | f754fc7 |
+| Tile utilization | 58% at RTL freeze | placed cells 58.0% of the core (core 30.726 x 79.920 um) | 2026-12-20-recovery | f754fc7 |
+| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-recovery | f754fc7 |
+| SLVT share | at most 25% a partition | tile 3.2%, top 7.4% of cells | 2026-12-20-recovery | f754fc7 |
+| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7, and routing violations 0 at both levels | 2026-12-20-recovery | f754fc7 |
+| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.09%, together 1.20% (estimate, SRAMs at 4 mW each) | 2026-12-20-recovery | f754fc7 |
+| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-recovery | f754fc7 |
+| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-recovery | f754fc7 |
+| Testbench coverage | lines and branches | 100% at both levels, twelve runs | 2026-12-20-recovery | f754fc7 |
+| Mutants caught | at least 85% of all, 70% of control | tile 28 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | 2026-12-20-recovery | f754fc7 |
+| Tile cells | estimate 22,000 | 7,955 synthesized, 9,170 placed | 2026-12-20-recovery | f754fc7 |
+| Top cells | estimate 17,000 | 17,975 synthesized, 24,350 placed | 2026-12-20-recovery | f754fc7 |
+| Block cells | about 193,000 placed | 97,710 placed (8 x 9,170 and 24,350) | 2026-12-20-recovery | f754fc7 |
 
 The tiles stay well under their estimate (9,170 placed cells against 22,000 at
 K = 6) at every accepted number of clusters, because the estimate assumed a
 sorting network that the tile does not need. The design review (DR-10 and
 DR-11) gives the reasons, and no logic was added to reach a size.
+
+## Recovery
+
+Release 1.1's top was measured by the class of path that each hold buffer
+serves (run 2026-12-20-recovery-table), and each class was fixed at its cause
+(run 2026-12-20-recovery-trials, specification, section 17). The hold
+buffers of each class are compared below, counted on sign-off's netlist and
+parasitics at FF by `make check-hold-buffers`.
+
+| Class | Release 1.1 | Release 1.2 | Cause and fix |
+|---|---|---|---|
+| block inputs into the feeder | 1,555 | 616 | input budgets count from the mean clock arrival read early, against the feeder's late clock; hold now repaired on the global routes alone, with delay cells and 3 ps over sign-off's uncertainty in place of 5 |
+| scan hop along a chain | 1,698 | 104 | chains stitched by place hopped between clock gates; each chain now takes the flops of one clock net in a run (72 hops between clock nets) |
+| register into SRAM pin | 542 | 1 | the SRAM's view holds every input 50 ps; each SRAM is now clocked 60 ps ahead of the registers at SS |
+| tile pins into the median, sums and merge | 5 | 43 | the tile clock plan of release 1.1 is kept; closing the gap cost 1,082 buffers here in trial A |
+| register to register, scan inputs, ring | 113 | 64 | the smaller margin and repair on the global routes |
+| total | 3,913 | 828 | |
+
+The top's own power on the workload at TT is compared below by group, from
+sign-off's power of each instance. The SRAMs count their view's 2.83 mW on
+the workload and the 4 mW that the limits add, and each tile its own run's
+0.916 mW. Neither is part of the top's own power.
+
+| Group | Release 1.1 (mW) | Release 1.2 (mW) |
+|---|---|---|
+| registers and clock gates | 2.963 | 2.935 |
+| clock buffers | 1.788 | 1.799 |
+| repair buffers | 0.643 | 0.601 |
+| hold buffers | 0.173 | 0.019 |
+| port and load buffers | 0.131 | 0.153 |
+| other logic | 0.462 | 0.457 |
+| top's own power | 6.158 | 5.964 |
+| block (`power_mw`) | 40.82 | 40.62 |
 
 ## Status
 
@@ -127,6 +161,17 @@ Closed:
   function checks in CI, the ECO plan's review findings DR-18 to DR-22, and
   the views that changed in the integration notes, section 2.5
   ([*Cliffside-CTP release 1.1*](doc/release_1_1.rst))
+- release 1.2: release 1.1's top measured by the class of path that each
+  hold and repair buffer serves, with the clock arrivals of each group and
+  the power by group (run 2026-12-20-recovery-table); the causes fixed in the
+  top's flow and constraints, class by class, after seven trials (run
+  2026-12-20-recovery-trials); targets set from that table and held as goals
+  of `signoff/ctp_1_2.toml` and by `make check-hold-buffers`; release 1.1's
+  block rebuilt by the make of its own commit as the frozen start; the
+  block's abstract compared with release 1.1's in the hand-off; the plan's
+  review findings DR-23 to DR-28; and `make release` of tag v1.1 in a fresh
+  clone after the change, which passed in 26 min 55 s with the same views
+  as release 1.1's release run (run 2026-12-20-recovery)
 
 Nothing stands in `signoff/pending`. From the freeze on, a change to the RTL
 needs a reason from a run record, a review finding or a failing test.
@@ -159,7 +204,7 @@ The known weaknesses are listed below.
 - In each testbench run, a crossing that runs before the first tables are
   taken is not checked, since the tables have no reset.
 - The tile's timing models are written on the layout session's own
-  extraction, which sets most of their 8.6 ps difference from flat timing at
+  extraction, which sets most of their 8.7 ps difference from flat timing at
   SS, against the 10 ps bound.
 - The block models' reset pins are listed but not judged, because their 5 ns
   bound ignores the clock latency that the models' setup arcs hold.
@@ -170,14 +215,14 @@ The known weaknesses are listed below.
 - The drop check adds the worst rail of each level, which bounds the sum of
   the drops on any rail but is not that sum.
 - The SRAMs have a typical-only timing view and no layout, so every path
-  through them, the block's power (40.82 mW on the workload at TT) and its
+  through them, the block's power (40.62 mW on the workload at TT) and its
   drop are estimates, and DRC and LVS take them as their LEF pins. The
   integrator must supply their layout.
 - ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias
   to the cells' pins and extracts no device. At the block, the DRC deck ran
-  on 88 of the die's 440 windows, and markers in the 15 rules that stock
+  on 88 of the die's 440 windows, and markers in the 16 rules that stock
   blocks also break are not judged.
-- Sign-off's check of the netlists against the RTL rests 266 of 19,187
+- Sign-off's check of the netlists against the RTL rests 267 of 19,187
   compare points at the block (79 of 5,589 at the tile) on 20,000 random
   cycles instead of a proof.
 - The cell counts are far under the estimates (design review, DR-11).
@@ -189,6 +234,40 @@ The known weaknesses are listed below.
   exactly 511 on a threshold of 511, which rests on case `thresholds`.
 - The ECO's incremental global route reports no overflow figure. The
   router's own check and sign-off's routing check found no violation.
+- Release 1.2 moves the block's port arcs, although its abstract is that of
+  release 1.1. The tower inputs' hold arcs rise by up to 66.7 ps at SS and
+  27.3 ps at FF where their padding was cut, the scan ports meet other flops
+  since the chains were stitched again, and the ring registers are clocked
+  23 to 38 ps later, because the ring's tree came out one to two levels
+  deeper on the new placement. A chip closed on release 1.1 must time its
+  interface again with release 1.2's models (integration notes, section 5.5).
+  The port arcs of release 1.1 were read from the hand-off views of its
+  release run, which make cannot write again without that run's sign-off
+  parasitics, so the comparison was made once.
+- The layout constraints keep the tower inputs' budget 55 ps tighter than
+  sign-off's for flat timing, from release 1.1's clock gap. In release 1.2
+  that gap is 16 ps, so the tower inputs' setup is over-constrained by
+  about 39 ps, which their slack spares.
+- The top's hold repair on the global routes adds 3 ps to sign-off's
+  uncertainty. Sign-off read the tower inputs' hold up to 18 ps worse than
+  those routes (run 2026-12-20-recovery-trials), which the repair's own
+  excess of about 7 ps and the inputs' spread covered in this layout. A
+  change of the repair that leaves less excess can leave hold misses that
+  only sign-off shows.
+- The hold repair takes the delay cells HB2xp67, HB3xp67 and HB4xp67, which
+  the platform bars with every fractional-drive cell. Sign-off's electrical
+  checks pass on them.
+- The correlation figures of the trials were read by
+  `checks/endpoint_slack.tcl`, which has no make target, and trials G and H
+  ran on six threads against eight.
+- The feeder's and the replay's 1,476 flops are clocked at every edge and
+  draw 1.9 mW of the top's 6.0 mW. Gating them would save an estimated 1.2
+  to 1.8 mW (run 2026-12-20-recovery-table), but it is a change of the RTL.
+- `signoff/ctp.toml`, release 1.0's block configuration, stays on main for
+  the function checks and early sign-off of CI. Its layout files are those
+  of `build/top`, which now holds release 1.2's block, so a whole run of it
+  on main would pair that block with release 1.0's tile. Release 1.0 is
+  signed off at tag v1.0.
 
 ## Running
 
@@ -199,14 +278,18 @@ coverage and mutants) for release 1.0 and, on the patched copy, for release
 and the gate and tile-port probes of both releases, the tile through global
 placement with its equivalence, layout, floorplan and early sign-off checks,
 then the tile routed to the timing views that the top is synthesized against,
-and the top's early sign-off. `.ci/run` calls it, and it took 10 min 56 s in a clean clone of commit 8424435 with an empty HOME (14 checks passed), against
+and the top's early sign-off. `.ci/run` calls it, and it took 11 min 0 s in a
+clean clone of commit 7a39a51 with an empty HOME (14 checks passed), against
 the 20 minutes aimed at. `make signoff` rebuilds every level from a clean
-checkout to GDS, release 1.0 first and then the ECO of release 1.1, and runs
-the sign-off command with the 1.1 configurations and the project's own
-checks, outside CI, and `make handoff` then writes the hand-off views into
-`build/handoff`. `make release` does both, with the sign-off command's
-release bars, in one verdict. `make signoff` at tag v1.0 signs off release
-1.0.
+checkout to GDS: release 1.0's tile, the ECO tile of release 1.1, the block
+of release 1.2 and, from release 1.1's own commit in `build/release_1_1`,
+the block that is its frozen start. It runs the sign-off command with the
+tile's 1.1 configuration and the block's 1.2 configuration and the project's
+own checks, outside CI, and `make handoff` then writes the hand-off views
+into `build/handoff` and compares the block's abstract with release 1.1's.
+`make release` does both, with the sign-off command's release bars, in one
+verdict. `make release` at tags v1.0 and v1.1 builds and signs off those
+releases.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, KLayout with its
