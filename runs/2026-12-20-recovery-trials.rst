@@ -27,7 +27,8 @@ and I, in that order, and one for the flat timing of trial I.
 
 The trials are listed below in the order in which they ran. Each starts from
 the one named in its change. Setup is sign-off's worst slack at SS and hold
-its worst at FF. The count of G is that of its global routes, and the others
+its worst at FF. Trial A's worst hold of all was +0.7 ps, at SS, and the
+others' at FF. The count of G is that of its global routes, and the others
 are those of the final layouts.
 
 =====  ======================================================  =======  =======  ======  ==========
@@ -57,9 +58,9 @@ with a hold uncertainty of 11 ps (16 ps at the tile clock pins), and the
 tower inputs were timed at sign-off's 400 ps. Trial A gave 3,905 hold
 buffers, hardly fewer than the 3,913 of release 1.1. The tile registers were
 now clocked about 25 ps ahead of the top's at FF, and the tile outputs into
-the median, sums and merge took 1,082 buffers against 5. The tile clock pins were reached at
-120 ps at FF (164 ps in release 1.1), and the tree was 13 levels deep
-against 10. The clock plan was dropped, although sign-off's setup and
+the median, sums and merge took 1,082 buffers against 5. The tile clock
+pins were reached at 120 ps at FF (164 ps in release 1.1), and the tree was
+13 levels deep against 10. The clock plan was dropped, although sign-off's setup and
 hold passed.
 
 Trial B allowed the hold repair the library's delay cells and gave 2,568

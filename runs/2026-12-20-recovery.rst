@@ -140,6 +140,9 @@ estimate, against four pads and 260.1 ps in release 1.1. A fourth pad would
 have passed the planned 245 ps by more than the third fell short of it. The ring's tree came out one
 to two levels deeper on the new placement, so its registers moved later.
 
+The routed block of this run is shown in
+``runs/2026-12-20-recovery-top-route.png``, without its M8 and M9 mesh.
+
 4. Models and abstract
 ======================
 

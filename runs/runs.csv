@@ -35,7 +35,7 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,ctp_tile,2026-12-20-release-check,gds,44.4,0.0,10.6,4,0,1424.9
 2026-12-20,ctp,2026-12-20-release-check,gds,26.3,0.0,9.7,13,0,4087.1
 2026-12-20,ctp flat,2026-12-20-release-check,gds,18.7,0.0,6.1,not a layout,not a layout,not a layout
-2026-12-20,ctp,2026-12-20-recovery-trials,gds,49.9,0.0,4.3,not read,not read,not read
+2026-12-20,ctp,2026-12-20-recovery-trials,gds,49.9,0.0,0.7,not read,not read,not read
 2026-12-20,ctp,2026-12-20-recovery-trials,gds,57.3,0.0,4.7,not read,not read,not read
 2026-12-20,ctp,2026-12-20-recovery-trials,gds,32.7,0.0,7.2,not read,not read,not read
 2026-12-20,ctp,2026-12-20-recovery-trials,gds,57.1,0.0,7.5,not read,not read,3830.4
