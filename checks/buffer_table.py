@@ -262,7 +262,6 @@ def main():
             if not group:
                 continue
             counts = collections.Counter()
-            area = 0.0
             for entry in group:
                 cell, x, y = places[entry["buffer"]]
                 counts[place_of(x, y, tiles)] += 1

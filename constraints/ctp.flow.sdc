@@ -52,9 +52,9 @@ set_input_delay {*}$core -min -25 [get_ports $core_scan_in]
 
 # Flat timing counts input budgets from the mean clock arrival over every
 # register, tiles included, which at SS was 55 ps later than the mean over
-# the top's registers seen here in release 1.1, and 16 ps later in trial I of
-# run 2026-12-20-recovery-trials. The tower inputs keep 55 ps less, which
-# their setup can spare.
+# the top's registers seen here in run 2026-12-20-handshake, 32.5 ps in
+# release 1.1 and 16 ps in release 1.2. The tower inputs keep 55 ps less,
+# which their setup can spare.
 set_input_delay {*}$core -max 455 [get_ports {in_valid in_first in_tower[*] in_halo[*]}]
 
 # ------------------------------------------------------------------------------

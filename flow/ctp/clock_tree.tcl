@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_tree.tcl : clock trunk, padding and arrival helpers
+# clock_tree.tcl : clock trunk, padding and arrival procedures
 # =============================================================================
 
 source [file join [file dirname [info script]] grid.tcl]

@@ -105,7 +105,7 @@ export CLOCK_SKEW_BOUND_PS = 30
 # The port budgets follow the built tree, so timing repair runs in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is repaired on global routes alone, to zero on the flow's hold
+# Hold is repaired on the global routes, to zero on the flow's hold
 # uncertainty. A margin of zero or more also pads paths that barely meet
 # hold, so the margin is just under zero.
 export HOLD_SLACK_MARGIN = -0.01

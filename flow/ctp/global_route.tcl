@@ -4,7 +4,7 @@
 
 # The flow's repair at this step is skipped, because its design repair also
 # buffered every net into or over the tiles against switching neighbours.
-# That was 12,600 buffers on the first routes, and global routing then
+# That was 22,659 buffers on the first routes, and global routing then
 # overflowed. Setup and hold are repaired here instead.
 
 # Hold padding takes the library's delay cells as well as buffers. A delay

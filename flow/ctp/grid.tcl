@@ -1,5 +1,5 @@
 # =============================================================================
-# grid.tcl : placement grid and unit helpers for the top
+# grid.tcl : placement grid and unit procedures for the top
 # =============================================================================
 
 proc to_microns { value } {

@@ -86,7 +86,7 @@ puts [format "Ring clock before padding: tile pins %.1f ps, registers %.1f ps" \
   [mean_arrival $ring_tile_sinks] [mean_arrival $ring_register_sinks]]
 
 # The ring clock has no planned arrival, so the earlier side waits for the
-# other, but the tiles' registers are kept 20 ps ahead of the top's. The
+# other, but the tiles' registers are aimed 20 ps ahead of the top's. The
 # ring has setup to spare at 20 ns, while tile 0's ring inputs come straight
 # from the port and missed hold at FF by 3.5 ps with both sides even.
 set ring_lead 20.0
