@@ -289,9 +289,10 @@ named by their plusargs, and sections are those of the specification.
        released database is lost, and the block no longer matches the one
        that the ECO claims to keep.
      - high
-     - Adopted. The ECO writes only below ``build/eco``, and the make variable
-       ``RELEASE_TILE`` selects the tile folder for the block's GDS merge, its
-       1.1 configuration, the project's checks and the hand-off (section 16.2).
+     - Adopted. The ECO writes only below ``build/eco``, and in release 1.1
+       (tag v1.1) the make variable ``RELEASE_TILE`` selected the tile folder
+       for the block's GDS merge, its 1.1 configuration, the project's checks
+       and the hand-off (section 16.2).
      - Run 2026-12-20-eco: the block's frozen check keeps ports, netlist,
        clock tree, placement, pins, pin order, outline and every routing
        layer of the released block, with 0 changes, and no block layout
@@ -337,10 +338,10 @@ named by their plusargs, and sections are those of the specification.
        start is the final layout itself compares a file with itself and
        cannot run.
      - low
-     - Adopted. The final layout is a copy of the released block DEF beside
-       the GDS merged with the ECO tile, and the start is that DEF read into
-       a database of its own by OpenROAD, since the sign-off cannot read the
-       layout tool's databases (section 16.3).
+     - Adopted in release 1.1 (tag v1.1). The final layout was a copy of the
+       released block DEF beside the GDS merged with the ECO tile, and the
+       start was that DEF read into a database of its own by OpenROAD, since
+       the sign-off cannot read the layout tool's databases (section 16.3).
      - Run 2026-12-20-eco: a trial with a copy of the DEF as the start ended
        with "frozen.start is the final layout itself", and the block's frozen
        check then ran on the start database and passed, 0 changes in 24

@@ -948,10 +948,14 @@ The top's clock structure is built in the steps below.
 6. ``ring_clk`` enters at the west edge. A root buffer and two repeaters
    bring it along the south strip to the middle of the row, where a trunk
    like the core clock's drives the tiles' ring clock pins. The root also
-   drives the tree of the top's ring registers. The tiles' ring registers
-   are clocked 20 ps ahead of the top's, because the ring inputs of tile 0
-   come straight from the block pins and their hold at FF was 3.5 ps short
-   with both sides even (run 2026-12-20-top-route), while at 20 ns the ring has setup to spare.
+   drives the tree of the top's ring registers. The flow aims the tiles'
+   ring registers 20 ps ahead of the top's in its estimate, because the
+   ring inputs of tile 0 come straight from the block pins and their hold
+   at FF was 3.5 ps short with both sides even (run 2026-12-20-top-route),
+   while at 20 ns the ring has setup to spare. Routed, the tiles' ring
+   registers trail the top's by about 50 ps at SS, in release 1.1 (447.1
+   against 396.6 ps) as in release 1.2 (483.3 against 434.0 ps, run
+   2026-12-20-recovery), and the ring's hold is met at every corner.
 
 The trunks, pads and SRAM buffers are kept from timing repair, which would
 otherwise size or remove them.
@@ -1038,10 +1042,11 @@ alone (15.2).
      - Flat timing counts the block's input budgets from the mean clock
        arrival over every register, the tiles' included, which at SS was
        55 ps later than the mean over the top's own registers that the flow
-       sees in release 1.1, and 16 ps later in trial I of run
-       2026-12-20-recovery-trials. In run 2026-12-20-handshake, ``in_first``
-       missed setup in flat timing by 16 ps without it. Release 1.2 keeps the
-       55 ps, which the tower inputs' setup can spare.
+       sees in run 2026-12-20-handshake, 32.5 ps in release 1.1 and 16 ps in
+       release 1.2 (runs 2026-12-20-recovery-table and 2026-12-20-recovery).
+       In run 2026-12-20-handshake, ``in_first`` missed setup in flat timing
+       by 16 ps without it. Release 1.2 keeps the 55 ps, which the tower
+       inputs' setup can spare.
    * - top
      - data slew held to 250 ps
      - Sign-off's extraction read up to 398 ps at two repair buffers whose
@@ -1055,10 +1060,12 @@ the block's flat hold +6.1 ps.
 14.12 Hold repair and scan order of the top
 -------------------------------------------
 
-The top's hold is repaired on the global routes only, whose wires and clock
-arrivals come close to sign-off's. After the clock tree, timing repair fixes
-setup alone. It works to the hold uncertainty of 14.11, with a repair margin
-just under zero. In release 1.1 the repair after the tree put 3,032 of the
+The top's hold is repaired on the global routes, whose wires and clock
+arrivals come close to sign-off's. After the clock tree, timing repair is
+asked for setup alone. It works to the hold uncertainty of 14.11, with a
+repair margin just under zero. In run 2026-12-20-recovery the repair on the
+global routes put in 823 of the top's 828 hold buffers, and the setup
+repairs at placement and after the tree put in 3 and 2. In release 1.1 the repair after the tree put 3,032 of the
 top's 3,913 hold buffers on placed wires (918 endpoints, worst -38.9 ps),
 and the padded paths kept 22 to 50 ps of hold slack at FF in the middle
 (run 2026-12-20-recovery-table).
@@ -1572,10 +1579,10 @@ listed below by class.
      - The inputs' minimum delay of 0 counts from the registers' mean clock
        arrival read early, while the feeder registers capture on their late
        arrival, and no common clock path is credited between the two. Every
-       input path needed 25 to 42 ps at FF. The repair padded them with
+       input path needed padding, 24.9 ps in the middle and up to 42.5 ps at
+       FF. The repair padded them with
        buffers on placed wires and left them padded past their need.
-     - Hold repaired on the global routes only, with the delay cells
-       (14.12).
+     - Hold repaired on the global routes, with the delay cells (14.12).
    * - scan hop along a chain
      - 1,698
      - The chains ran in placed order across clock gates, and 1,393 of the
@@ -1583,7 +1590,7 @@ listed below by class.
        to 40 ps later than the launch clock at FF for most. More than half
        of the hops needed no buffer.
      - Chains ordered by clock net, and hold repaired on the global routes
-       only (14.12).
+       (14.12).
    * - register into SRAM pin
      - 542
      - The SRAM holds every input 50 ps after its clock, and it was clocked
@@ -1594,7 +1601,7 @@ listed below by class.
      - 64, 21, 28
      - Padded on placed wires after the tree, to 5 ps over sign-off's hold
        uncertainty.
-     - Hold repaired on the global routes only, 3 ps over sign-off's hold
+     - Hold repaired on the global routes, 3 ps over sign-off's hold
        uncertainty (14.11).
    * - tile pins into the median, sums and merge
      - 5
@@ -1614,7 +1621,7 @@ buffers of the top and sign-off's setup at SS and hold at FF.
 Trial  Flow                                                            Hold buffers  Sign-off
 =====  ==============================================================  ============  =============================
 A      tile pins 218 ps ahead of the registers, registers kept at      3,905         setup and hold passed
-       433 ps at SS, hold repaired on the global routes only, tower
+       433 ps at SS, hold repaired on the global routes, tower
        input delay 400 ps in the flow
 B      A with the delay cells                                          2,568
 F      tile clock plan of release 1.1, tower input delay 455 ps,       1,805         setup +57.3 ps, hold +4.7 ps

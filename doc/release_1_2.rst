@@ -39,15 +39,15 @@ Path class                      Hold          Change in release 1.2             
                                 buffers in
                                 release 1.1
 ==============================  ============  ============================================  ============
-block inputs into the feeder    1,555         hold repaired on the global routes only,      14.11, 14.12
+block inputs into the feeder    1,555         hold repaired on the global routes,           14.11, 14.12
                                               with the library's delay cells, 3 ps over
                                               sign-off's hold uncertainty
 scan hop along a chain          1,698         the top's chains ordered by clock net, and    14.12
-                                              hold repaired on the global routes only
+                                              hold repaired on the global routes
 register into SRAM pin          542           each SRAM clocked 60 ps ahead of the          14.10
                                               registers at SS
-register to register, scan      64, 21, 28    hold repaired on the global routes only, 3    14.11, 14.12
-input port into its first                     ps over sign-off's hold uncertainty
+register to register, scan      64, 21, 28    hold repaired on the global routes, 3 ps      14.11, 14.12
+input port into its first                     over sign-off's hold uncertainty
 flop, ring
 ==============================  ============  ============================================  ============
 
@@ -244,9 +244,10 @@ below.
   their setup arcs fall by up to 109.4 ps at SS.
 - The tower input budget of the layout constraints, 455 ps, still counts
   the 55 ps by which the mean clock arrival over every register trailed the
-  mean over the top's own registers at SS in release 1.1. In the layout of
-  release 1.2 (trial I of run 2026-12-20-recovery-trials) the gap is 16 ps,
-  so the flow times the tower inputs' setup tighter than flat timing needs.
+  mean over the top's own registers at SS in run 2026-12-20-handshake. In
+  release 1.1 the gap was 32.5 ps, and in release 1.2 (run
+  2026-12-20-recovery) it is 16 ps, so the flow times the tower inputs'
+  setup tighter than flat timing needs.
   Their setup can spare it (specification, section 14.11).
 - The top's hold is repaired on the global routes to 3 ps over sign-off's
   hold uncertainty. In trial I, sign-off's extraction read the tower inputs'

@@ -97,6 +97,9 @@ total                                      3,913        828
 
 By place, release 1.2's hold buffers stand 640 in the south strip, 108 in
 the north strip and 80 in the SRAM columns, against 1,614, 1,239 and 1,060.
+With sign-off's own constraints in place of the flow's, one of the block
+inputs' buffers lies on no constrained path, so the trials' record, which
+classes with those, counts 615 block inputs and 1 without a path.
 The top's own power on the workload at TT is listed below by group.
 
 =========================  ===========  ===========
@@ -170,6 +173,5 @@ but for the GDS and parasitics files, whose time stamps differ.
 ==============
 
 The port arcs of release 1.1 come from its release run's hand-off views,
-since make cannot write that block's views again without that run's
-sign-off parasitics. Every SRAM path, the power and the drop rest on the
+which ``make release`` of tag v1.1 wrote again byte for byte (section 5). Every SRAM path, the power and the drop rest on the
 SRAM's typical-only view and are estimates.

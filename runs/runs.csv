@@ -40,6 +40,6 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,ctp,2026-12-20-recovery-trials,gds,32.7,0.0,7.2,not read,not read,not read
 2026-12-20,ctp,2026-12-20-recovery-trials,gds,57.1,0.0,7.5,not read,not read,3830.4
 2026-12-20,ctp flat,2026-12-20-recovery-trials,gds,44.1,0.0,3.6,not a layout,not a layout,not a layout
-2026-12-20,ctp_tile,2026-12-20-recovery,gds,44.4,0.0,10.6,4,0,1424.9
+2026-12-20,ctp_tile,2026-12-20-recovery,eco,44.4,0.0,10.6,not reported by the incremental route,0,1425.4
 2026-12-20,ctp,2026-12-20-recovery,gds,57.1,0.0,7.5,2,0,3830.4
 2026-12-20,ctp flat,2026-12-20-recovery,gds,44.1,0.0,3.6,not a layout,not a layout,not a layout

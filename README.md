@@ -99,11 +99,11 @@ parasitics at FF by `make check-hold-buffers`.
 
 | Class | Release 1.1 | Release 1.2 | Cause and fix |
 |---|---|---|---|
-| block inputs into the feeder | 1,555 | 616 | input budgets count from the mean clock arrival read early, against the feeder's late clock; hold now repaired on the global routes alone, with delay cells and 3 ps over sign-off's uncertainty in place of 5 |
-| scan hop along a chain | 1,698 | 104 | chains stitched by place hopped between clock gates; each chain now takes the flops of one clock net in a run (72 hops between clock nets) |
-| register into SRAM pin | 542 | 1 | the SRAM's view holds every input 50 ps; each SRAM is now clocked 60 ps ahead of the registers at SS |
-| tile pins into the median, sums and merge | 5 | 43 | the tile clock plan of release 1.1 is kept; closing the gap cost 1,082 buffers here in trial A |
-| register to register, scan inputs, ring | 113 | 64 | the smaller margin and repair on the global routes |
+| block inputs into the feeder | 1,555 | 616 | The input budgets count from the mean clock arrival read early, against the feeder's late clock. Hold is now repaired on the global routes, with delay cells and 3 ps over sign-off's uncertainty in place of 5. |
+| scan hop along a chain | 1,698 | 104 | Chains stitched by place hopped between clock gates. Each chain now takes the flops of one clock net in a run (72 hops between clock nets). |
+| register into SRAM pin | 542 | 1 | The SRAM's view holds every input 50 ps after its clock. Each SRAM is now clocked 60 ps ahead of the registers at SS. |
+| tile pins into the median, sums and merge | 5 | 43 | The tile clock plan of release 1.1 is kept, since closing the gap cost 1,082 buffers here in trial A. |
+| register to register, scan inputs, ring | 113 | 64 | The smaller margin and the repair on the global routes. |
 | total | 3,913 | 828 | |
 
 The top's own power on the workload at TT is compared below by group, from
@@ -161,17 +161,18 @@ Closed:
   function checks in CI, the ECO plan's review findings DR-18 to DR-22, and
   the views that changed in the integration notes, section 2.5
   ([*Cliffside-CTP release 1.1*](doc/release_1_1.rst))
-- release 1.2: release 1.1's top measured by the class of path that each
-  hold and repair buffer serves, with the clock arrivals of each group and
-  the power by group (run 2026-12-20-recovery-table); the causes fixed in the
-  top's flow and constraints, class by class, after seven trials (run
-  2026-12-20-recovery-trials); targets set from that table and held as goals
-  of `signoff/ctp_1_2.toml` and by `make check-hold-buffers`; release 1.1's
-  block rebuilt by the make of its own commit as the frozen start; the
-  block's abstract compared with release 1.1's in the hand-off; the plan's
-  review findings DR-23 to DR-28; and `make release` of tag v1.1 in a fresh
-  clone after the change, which passed in 26 min 55 s with the same views
-  as release 1.1's release run (run 2026-12-20-recovery)
+- release 1.2: release 1.1's top was measured by the class of path that
+  each hold and repair buffer serves, with the clock arrivals of each group
+  and the power by group (run 2026-12-20-recovery-table). The causes were
+  fixed in the top's flow and constraints, class by class, after seven
+  trials (run 2026-12-20-recovery-trials). The targets were set from that
+  table and are held as goals of `signoff/ctp_1_2.toml` and by `make
+  check-hold-buffers`. Release 1.1's block is rebuilt by the make of its own
+  commit as the frozen start, and the hand-off compares the block's abstract
+  with release 1.1's. The plan's review findings are DR-23 to DR-28. `make
+  release` of tag v1.1 in a fresh clone after the change passed in 26 min
+  55 s, with the same views as release 1.1's release run (run
+  2026-12-20-recovery).
 
 Nothing stands in `signoff/pending`. From the freeze on, a change to the RTL
 needs a reason from a run record, a review finding or a failing test.
@@ -189,7 +190,7 @@ The known weaknesses are listed below.
   run on the RTL only, because sign-off's bench may not bind into the design
   and its netlist runs flatten the gate cells. In run 2026-12-20-eco the top's
   draw holds one more mutant, on the patched compare, which is caught, so the
-  top's survivor 29 is numbered 30 there. The survivors are the same mutants
+  top's survivor 29 is numbered 30 there, as in run 2026-12-20-recovery. The survivors are the same mutants
   in both releases.
 - No test can catch the lost resets of the pass-two valid flags
   `product_valid` and `window_valid` (tile 27 and 97). The tile's reset lasts
@@ -223,7 +224,7 @@ The known weaknesses are listed below.
   on 88 of the die's 440 windows, and markers in the 16 rules that stock
   blocks also break are not judged.
 - Sign-off's check of the netlists against the RTL rests 267 of 19,187
-  compare points at the block (79 of 5,589 at the tile) on 20,000 random
+  compare points at the block (115 of 5,589 at the tile) on 20,000 random
   cycles instead of a proof.
 - The cell counts are far under the estimates (design review, DR-11).
 - The ECO's patch search compares registers by random simulation, so it only
@@ -242,12 +243,14 @@ The known weaknesses are listed below.
   deeper on the new placement. A chip closed on release 1.1 must time its
   interface again with release 1.2's models (integration notes, section 5.5).
   The port arcs of release 1.1 were read from the hand-off views of its
-  release run, which make cannot write again without that run's sign-off
-  parasitics, so the comparison was made once.
+  release run, which `make release` of tag v1.1 wrote again byte for byte
+  (run 2026-12-20-recovery).
 - The layout constraints keep the tower inputs' budget 55 ps tighter than
-  sign-off's for flat timing, from release 1.1's clock gap. In release 1.2
-  that gap is 16 ps, so the tower inputs' setup is over-constrained by
-  about 39 ps, which their slack spares.
+  sign-off's for flat timing, the gap between the mean clock arrival over
+  every register and that over the top's own in run 2026-12-20-handshake.
+  That gap was 32.5 ps in release 1.1 and is 16 ps in release 1.2, so the
+  tower inputs' setup is over-constrained by about 39 ps, which their slack
+  spares.
 - The top's hold repair on the global routes adds 3 ps to sign-off's
   uncertainty. Sign-off read the tower inputs' hold up to 18 ps worse than
   those routes (run 2026-12-20-recovery-trials), which the repair's own
@@ -261,7 +264,7 @@ The known weaknesses are listed below.
   `checks/endpoint_slack.tcl`, which has no make target, and trials G and H
   ran on six threads against eight.
 - The feeder's and the replay's 1,476 flops are clocked at every edge and
-  draw 1.9 mW of the top's 6.0 mW. Gating them would save an estimated 1.2
+  drew 1.91 mW of the top's 6.16 mW in release 1.1. Gating them would save an estimated 1.2
   to 1.8 mW (run 2026-12-20-recovery-table), but it is a change of the RTL.
 - `signoff/ctp.toml`, release 1.0's block configuration, stays on main for
   the function checks and early sign-off of CI. Its layout files are those
