@@ -1325,8 +1325,8 @@ the hand-off goes on from the best routed database.
 
 Release 1.1's final runs, ``make release`` of commits 19131b2 and 4e2e97c
 (run 2026-12-20-eco), passed at both levels with every project check, and
-``signoff/pending`` does not exist. Release 1.2's release run, ``make
-release`` of commit f754fc7 (run 2026-12-20-recovery), passed at both levels
+``signoff/pending`` does not exist. Release 1.2's release runs, ``make
+release`` of commits f754fc7 and 2c64756 (run 2026-12-20-recovery), passed at both levels
 with every project check and the hand-off, so the list stays empty. The
 final figures and the known weaknesses stand in the README.
 

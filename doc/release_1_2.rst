@@ -203,7 +203,9 @@ Block models against the routed block  within 10 ps at SS, TT and FF, in both mo
 =====================================  ==========================================================
 
 Run 2026-12-20-recovery, ``make release`` from a clean clone of commit
-f754fc7, passed in 28 min 20 s (MAKE RELEASE PASS). Both levels gave SIGNOFF
+f754fc7 and again of commit 2c64756, whose code differs only in comments and
+one unused line, passed in 28 min 20 s and 25 min 6 s (MAKE RELEASE PASS),
+with the same figures. Both levels gave SIGNOFF
 PASS under the release bars, with 29 checks passed at the tile and 31 at the
 block, and every check above passed. The block's hold buffers were counted
 at 828, its models agreed with the routed block within 3.6 ps at SS, 3.9 ps

@@ -11,13 +11,16 @@ Release 1.2 release run, recovery
 
 Release 1.2 lays the top out again on release 1.1's ECO tile with the flow of
 trial I of run 2026-12-20-recovery-trials (specification, section 17).
-``make release`` ran in a fresh clone of commit f754fc7 with an empty
-build folder and the locked files beside it. It built release 1.0's tile and
+``make release`` ran twice, each time in a fresh clone with an empty build
+folder and the locked files beside it, first of commit f754fc7 and then of
+commit 2c64756, whose code differs only in comments and one unused line. It built release 1.0's tile and
 views, the ECO tile of release 1.1 and its views, release 1.2's block, and
 release 1.1's block from commit 620a78a in ``build/release_1_1`` as the
 frozen start, then judged both levels under the release bars, ran every
-project check and wrote the hand-off. It passed in 28 min 20 s, with
-SIGNOFF PASS at both levels. The last lines are listed below.
+project check and wrote the hand-off. The runs passed in 28 min 20 s and
+25 min 6 s, with SIGNOFF PASS at both levels, and gave the same figures and
+views but for the simulator's time and the time stamps inside the GDS and
+parasitics files. The last lines, the same in both runs, are listed below.
 
 .. code-block:: text
 

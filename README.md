@@ -23,14 +23,16 @@ is greater than its tile's threshold, and the block's abstract of release 1.1
 byte for byte. Its top is laid out again from the same RTL and netlist to
 recover the top's hold buffers, area and power (specification, section 17).
 It is signed off. A run of `make release` from a clean clone of commit
-f754fc7 (run 2026-12-20-recovery) built release 1.0's tile, release 1.1's
+2c64756 (run 2026-12-20-recovery) built release 1.0's tile, release 1.1's
 ECO tile, release 1.1's block from its own commit and the block of release
 1.2, gave SIGNOFF PASS at both levels under the sign-off command's release
 bars, passed every check of the project's own, and wrote and read back the
 hand-off views, with the block's abstract equal to release 1.1's. The top
 now holds 828 hold buffers against 3,913, 24,350 placed cells against
 27,595, and draws 5.96 mW of its own against 6.16 mW. Nothing is open in
-`signoff/pending`. The known weaknesses are listed under Status below.
+`signoff/pending`. The same run of commit f754fc7, whose code differs only
+in comments and one unused line, gave the same figures. The known
+weaknesses are listed under Status below.
 
 ![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-20-recovery-top-route.png)
 
@@ -41,7 +43,7 @@ M8 and M9 supply mesh.
 
 The targets of the requirements and of release 1.2 are compared below with
 the figures of the release run. Every figure is from run 2026-12-20-recovery,
-`make release` from a clean clone of commit f754fc7, which built release
+`make release` from a clean clone of commit 2c64756, which built release
 1.0's tile, release 1.1's ECO tile, release 1.1's block from its own commit
 as the frozen start, and the block of release 1.2. Timing is from sign-off's
 extraction, at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV.
@@ -50,39 +52,39 @@ registers included.
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed | 2026-12-20-recovery | f754fc7 |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks passed | 2026-12-20-recovery | f754fc7 |
-| Project's own checks | every check passes | MAKE RELEASE PASS: feed points, ECO equivalence, gate and tile-port probes, four-state reset and rule checks, scan shift, flat timing, clock tree, model agreement, pin match, floorplan, block targets, hold buffers, and the hand-off read back with the block models and the abstract compared with release 1.1's | 2026-12-20-recovery | f754fc7 |
-| Hold buffers, top | at most 1,000 (specification, section 17.5) | 828 (release 1.1: 3,913) | 2026-12-20-recovery | f754fc7 |
-| Placed cells, top | at most 24,700 | 24,350 (release 1.1: 27,595) | 2026-12-20-recovery | f754fc7 |
-| Cell area, top | at most 3,870 um2 | 3,830.4 um2 (release 1.1: 4,087.1 um2) | 2026-12-20-recovery | f754fc7 |
-| Top's own power, workload at TT | at most 6.03 mW | 5.964 mW (release 1.1: 6.158 mW) | 2026-12-20-recovery | f754fc7 |
-| Frozen items, block | ports, pins, pin order and outline of release 1.1's block | unchanged, against release 1.1's block rebuilt from commit 620a78a | 2026-12-20-recovery | f754fc7 |
-| Block abstract | LEF and pin order equal to release 1.1's | equal byte for byte | 2026-12-20-recovery | f754fc7 |
-| Die area, tile | at most 2,700 um2 (frozen outline) | 2,699.3 um2 (32.886 x 82.080 um) | 2026-12-20-recovery | f754fc7 |
-| Die area, block | at most 41,350 um2 (frozen outline) | 41,340.9 um2 (398.736 x 103.680 um) | 2026-12-20-recovery | f754fc7 |
-| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +44.4 ps, block +57.1 ps, flat +44.1 ps, no failing endpoint | 2026-12-20-recovery | f754fc7 |
-| Hold | 8 ps uncertainty, at SS and FF | tile +10.6 ps, block +7.5 ps, flat +3.6 ps, worst at FF | 2026-12-20-recovery | f754fc7 |
-| Scan shift | 100 MHz | setup tile +4,724.4 ps, block +4,467.8 ps, flat +4,422.5 ps, and every chain shifted in simulation | 2026-12-20-recovery | f754fc7 |
-| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner | 2026-12-20-recovery | f754fc7 |
-| Insertion delay | 350 ps tile, 595 ps block | tile 201.3 ps from its pin, block 450.4 ps from the block pin (flat) | 2026-12-20-recovery | f754fc7 |
-| Skew | 80 ps tile, 100 ps block | tile 13.8 ps, block 42.3 ps (flat) | 2026-12-20-recovery | f754fc7 |
-| Tile models, modes func and shift | within 10 ps of flat timing on every path through a tile port | worst 8.7 ps at SS, 6.0 ps at TT, 3.9 ps at FF | 2026-12-20-recovery | f754fc7 |
-| Block models | within 10 ps of the routed block at every port (not a stated target) | worst 3.6 ps at SS, 3.9 ps at TT, 3.7 ps at FF, in both modes | 2026-12-20-recovery | f754fc7 |
-| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-recovery | f754fc7 |
-| Outline | tiles in one row, about 4:1 | 3.85 : 1 | 2026-12-20-recovery | f754fc7 |
-| Tile utilization | 58% at RTL freeze | placed cells 58.0% of the core (core 30.726 x 79.920 um) | 2026-12-20-recovery | f754fc7 |
-| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-recovery | f754fc7 |
-| SLVT share | at most 25% a partition | tile 3.2%, top 7.4% of cells | 2026-12-20-recovery | f754fc7 |
-| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7, and routing violations 0 at both levels | 2026-12-20-recovery | f754fc7 |
-| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.09%, together 1.20% (estimate, SRAMs at 4 mW each) | 2026-12-20-recovery | f754fc7 |
-| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-recovery | f754fc7 |
-| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-recovery | f754fc7 |
-| Testbench coverage | lines and branches | 100% at both levels, twelve runs | 2026-12-20-recovery | f754fc7 |
-| Mutants caught | at least 85% of all, 70% of control | tile 28 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | 2026-12-20-recovery | f754fc7 |
-| Tile cells | estimate 22,000 | 7,955 synthesized, 9,170 placed | 2026-12-20-recovery | f754fc7 |
-| Top cells | estimate 17,000 | 17,975 synthesized, 24,350 placed | 2026-12-20-recovery | f754fc7 |
-| Block cells | about 193,000 placed | 97,710 placed (8 x 9,170 and 24,350) | 2026-12-20-recovery | f754fc7 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed | 2026-12-20-recovery | 2c64756 |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks passed | 2026-12-20-recovery | 2c64756 |
+| Project's own checks | every check passes | MAKE RELEASE PASS: feed points, ECO equivalence, gate and tile-port probes, four-state reset and rule checks, scan shift, flat timing, clock tree, model agreement, pin match, floorplan, block targets, hold buffers, and the hand-off read back with the block models and the abstract compared with release 1.1's | 2026-12-20-recovery | 2c64756 |
+| Hold buffers, top | at most 1,000 (specification, section 17.5) | 828 (release 1.1: 3,913) | 2026-12-20-recovery | 2c64756 |
+| Placed cells, top | at most 24,700 | 24,350 (release 1.1: 27,595) | 2026-12-20-recovery | 2c64756 |
+| Cell area, top | at most 3,870 um2 | 3,830.4 um2 (release 1.1: 4,087.1 um2) | 2026-12-20-recovery | 2c64756 |
+| Top's own power, workload at TT | at most 6.03 mW | 5.964 mW (release 1.1: 6.158 mW) | 2026-12-20-recovery | 2c64756 |
+| Frozen items, block | ports, pins, pin order and outline of release 1.1's block | unchanged, against release 1.1's block rebuilt from commit 620a78a | 2026-12-20-recovery | 2c64756 |
+| Block abstract | LEF and pin order equal to release 1.1's | equal byte for byte | 2026-12-20-recovery | 2c64756 |
+| Die area, tile | at most 2,700 um2 (frozen outline) | 2,699.3 um2 (32.886 x 82.080 um) | 2026-12-20-recovery | 2c64756 |
+| Die area, block | at most 41,350 um2 (frozen outline) | 41,340.9 um2 (398.736 x 103.680 um) | 2026-12-20-recovery | 2c64756 |
+| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +44.4 ps, block +57.1 ps, flat +44.1 ps, no failing endpoint | 2026-12-20-recovery | 2c64756 |
+| Hold | 8 ps uncertainty, at SS and FF | tile +10.6 ps, block +7.5 ps, flat +3.6 ps, worst at FF | 2026-12-20-recovery | 2c64756 |
+| Scan shift | 100 MHz | setup tile +4,724.4 ps, block +4,467.8 ps, flat +4,422.5 ps, and every chain shifted in simulation | 2026-12-20-recovery | 2c64756 |
+| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner | 2026-12-20-recovery | 2c64756 |
+| Insertion delay | 350 ps tile, 595 ps block | tile 201.3 ps from its pin, block 450.4 ps from the block pin (flat) | 2026-12-20-recovery | 2c64756 |
+| Skew | 80 ps tile, 100 ps block | tile 13.8 ps, block 42.3 ps (flat) | 2026-12-20-recovery | 2c64756 |
+| Tile models, modes func and shift | within 10 ps of flat timing on every path through a tile port | worst 8.7 ps at SS, 6.0 ps at TT, 3.9 ps at FF | 2026-12-20-recovery | 2c64756 |
+| Block models | within 10 ps of the routed block at every port (not a stated target) | worst 3.6 ps at SS, 3.9 ps at TT, 3.7 ps at FF, in both modes | 2026-12-20-recovery | 2c64756 |
+| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-recovery | 2c64756 |
+| Outline | tiles in one row, about 4:1 | 3.85 : 1 | 2026-12-20-recovery | 2c64756 |
+| Tile utilization | 58% at RTL freeze | placed cells 58.0% of the core (core 30.726 x 79.920 um) | 2026-12-20-recovery | 2c64756 |
+| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-recovery | 2c64756 |
+| SLVT share | at most 25% a partition | tile 3.2%, top 7.4% of cells | 2026-12-20-recovery | 2c64756 |
+| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7, and routing violations 0 at both levels | 2026-12-20-recovery | 2c64756 |
+| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.09%, together 1.20% (estimate, SRAMs at 4 mW each) | 2026-12-20-recovery | 2c64756 |
+| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-recovery | 2c64756 |
+| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-recovery | 2c64756 |
+| Testbench coverage | lines and branches | 100% at both levels, twelve runs | 2026-12-20-recovery | 2c64756 |
+| Mutants caught | at least 85% of all, 70% of control | tile 28 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | 2026-12-20-recovery | 2c64756 |
+| Tile cells | estimate 22,000 | 7,955 synthesized, 9,170 placed | 2026-12-20-recovery | 2c64756 |
+| Top cells | estimate 17,000 | 17,975 synthesized, 24,350 placed | 2026-12-20-recovery | 2c64756 |
+| Block cells | about 193,000 placed | 97,710 placed (8 x 9,170 and 24,350) | 2026-12-20-recovery | 2c64756 |
 
 The tiles stay well under their estimate (9,170 placed cells against 22,000 at
 K = 6) at every accepted number of clusters, because the estimate assumed a
@@ -281,9 +283,10 @@ coverage and mutants) for release 1.0 and, on the patched copy, for release
 and the gate and tile-port probes of both releases, the tile through global
 placement with its equivalence, layout, floorplan and early sign-off checks,
 then the tile routed to the timing views that the top is synthesized against,
-and the top's early sign-off. `.ci/run` calls it, and it took 11 min 0 s in a
-clean clone of commit 7a39a51 with an empty HOME (14 checks passed), against
-the 20 minutes aimed at. `make signoff` rebuilds every level from a clean
+and the top's early sign-off. `.ci/run` calls it, and it took 11 min 48 s in a
+clean clone of commit 2c64756 with an empty HOME (14 checks passed, beside a
+`make release` on the same machine), and 11 min 0 s on commit 7a39a51,
+against the 20 minutes aimed at. `make signoff` rebuilds every level from a clean
 checkout to GDS: release 1.0's tile, the ECO tile of release 1.1, the block
 of release 1.2 and, from release 1.1's own commit in `build/release_1_1`,
 the block that is its frozen start. It runs the sign-off command with the
