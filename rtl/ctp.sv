@@ -138,6 +138,7 @@ module ctp
   ctp_feeder u_feeder (
     .clk          (clk),
     .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
     .start        (start),
     .word         (word),
     .apply        (apply),
@@ -165,6 +166,7 @@ module ctp
   ctp_replay u_replay (
     .clk           (clk),
     .core_reset_n  (core_reset_n),
+    .scan_en       (scan_en),
     .early_edge    (early_edge),
     .middle_edge   (middle_edge),
     .early_bank    (early_bank),

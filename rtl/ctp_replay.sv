@@ -7,6 +7,7 @@ module ctp_replay
 (
   input  logic                                            clk,
   input  logic                                            core_reset_n,
+  input  logic                                            scan_en,
   input  logic [4:0]                                      early_edge,
   input  logic [5:0]                                      middle_edge,
   input  logic                                            early_bank,
@@ -37,7 +38,12 @@ module ctp_replay
   localparam logic [5:0] REPLAY_LAST  = 6'(int'(REPLAY_FIRST) + WORDS - 1);
 
   // Stages from the read capture to the exchange register
-  localparam int HALO_STAGES = 4;
+  localparam int         HALO_STAGES = 4;
+  localparam logic [5:0] HALO_LAST   = REPLAY_LAST + 6'(HALO_STAGES);
+
+  logic in_reset;
+
+  assign in_reset = !core_reset_n;
 
   // ---------------------------------------------------------------------------
   // Bank access of the coming edge
@@ -96,11 +102,30 @@ module ctp_replay
   // ---------------------------------------------------------------------------
   // Write data beside the macros
   // ---------------------------------------------------------------------------
+  logic                 west_write_clk;
+  logic                 east_write_clk;
   logic [SIDE_BITS-1:0] west_write_data;
   logic [SIDE_BITS-1:0] east_write_data;
 
-  always_ff @(posedge clk) begin
+  ctp_clock_gate u_west_write_gate (
+    .clk       (clk),
+    .enable    (write || in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (west_write_clk)
+  );
+
+  ctp_clock_gate u_east_write_gate (
+    .clk       (clk),
+    .enable    (write || in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (east_write_clk)
+  );
+
+  always_ff @(posedge west_write_clk) begin
     west_write_data <= {halo_west, tw_et[HALF-1:0]};
+  end
+
+  always_ff @(posedge east_write_clk) begin
     east_write_data <= {halo_east, tw_et[TILES-1:HALF]};
   end
 
@@ -152,38 +177,80 @@ module ctp_replay
   // ---------------------------------------------------------------------------
   // Replay words under each tile
   // ---------------------------------------------------------------------------
+  logic                 replay;
   logic [SIDE_BITS-1:0] west_read;
   logic [SIDE_BITS-1:0] east_read;
 
+  assign replay    = middle_edge >= REPLAY_FIRST && middle_edge <= REPLAY_LAST;
   assign west_read = west_read_data[middle_bank][SIDE_BITS-1:0];
   assign east_read = east_read_data[middle_bank][SIDE_BITS-1:0];
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
+    logic                 word_clk;
+    logic [TILE_BITS-1:0] tile_read;
+    logic [TILE_BITS-1:0] tile_word;
+
+    ctp_clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (replay || in_reset),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
     always_ff @(posedge clk) begin
       if (!core_reset_n) begin
         rp_valid[t] <= 1'b0;
         rp_first[t] <= 1'b0;
       end else begin
-        rp_valid[t] <= middle_edge >= REPLAY_FIRST && middle_edge <= REPLAY_LAST;
+        rp_valid[t] <= replay;
         rp_first[t] <= middle_edge == REPLAY_FIRST;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    rp_et[HALF-1:0]     <= west_read[HALO_LOW-1:0];
-    rp_et[TILES-1:HALF] <= east_read[HALO_LOW-1:0];
+    if (t < HALF) begin : g_west
+      assign tile_read = west_read[t*TILE_BITS +: TILE_BITS];
+    end else begin : g_east
+      assign tile_read = east_read[(t-HALF)*TILE_BITS +: TILE_BITS];
+    end
+
+    always_ff @(posedge word_clk) begin
+      tile_word <= tile_read;
+    end
+
+    assign rp_et[t] = tile_word;
   end
 
   // ---------------------------------------------------------------------------
   // Halo columns into the exchange inputs of tiles 0 and 7
   // ---------------------------------------------------------------------------
   // The tiles take exchange words four edges after their replay words
+  logic                                  halo;
+  logic                                  west_halo_clk;
+  logic                                  east_halo_clk;
   logic [HALO_STAGES-1:0][HALO_BITS-1:0] west_delay;
   logic [HALO_STAGES-1:0][HALO_BITS-1:0] east_delay;
 
-  always_ff @(posedge clk) begin
+  assign halo = middle_edge >= REPLAY_FIRST && middle_edge <= HALO_LAST;
+
+  ctp_clock_gate u_west_halo_gate (
+    .clk       (clk),
+    .enable    (halo || in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (west_halo_clk)
+  );
+
+  ctp_clock_gate u_east_halo_gate (
+    .clk       (clk),
+    .enable    (halo || in_reset),
+    .scan_en   (scan_en),
+    .gated_clk (east_halo_clk)
+  );
+
+  always_ff @(posedge west_halo_clk) begin
     west_delay <= {west_delay[HALO_STAGES-2:0], west_read[HALO_LOW +: HALO_BITS]};
+  end
+
+  always_ff @(posedge east_halo_clk) begin
     east_delay <= {east_delay[HALO_STAGES-2:0], east_read[HALO_LOW +: HALO_BITS]};
   end
 
@@ -195,8 +262,11 @@ module ctp_replay
     assign east_tower = east_delay[HALO_STAGES-1][h*CAL_BITS +: CAL_BITS];
 
     // Pile-up subtraction with a floor at zero
-    always_ff @(posedge clk) begin
+    always_ff @(posedge west_halo_clk) begin
       exchange_west[h*CAL_BITS +: CAL_BITS] <= west_tower > rho ? west_tower - rho : '0;
+    end
+
+    always_ff @(posedge east_halo_clk) begin
       exchange_east[h*CAL_BITS +: CAL_BITS] <= east_tower > rho ? east_tower - rho : '0;
     end
   end
