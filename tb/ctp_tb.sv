@@ -1031,8 +1031,8 @@ module ctp_tb;
   // edges at which it may open, and each tile to its port sequence. The
   // sign-off bench may not bind into the design, so this section is built
   // only with CTP_PROBES.
-  localparam int GATE_KINDS    = 31;
-  localparam int GATE_SHIFT    = 30;
+  localparam int GATE_KINDS    = 37;
+  localparam int GATE_SHIFT    = 36;
   localparam int GATE_SET      = 16;
   localparam int GATE_COEFF    = 25;
   localparam int GATE_MERGE    = 26;
@@ -1091,6 +1091,12 @@ module ctp_tb;
       27 : begin token = "u_merge.u_pick_gate";      scope = IN_TOP;        first = 50; last = 57; end
       28 : begin token = "u_results.u_summary_gate"; scope = IN_TOP;        first = 40; last = 40; end
       29 : begin token = "u_results.u_send_gate";    scope = IN_TOP;        first = 62; last = 65; end
+      30 : begin token = "u_feeder.g_tile[#].u_word_gate"; scope = FOR_EACH_TILE; first = 0;  last = 12; end
+      31 : begin token = "u_replay.u_west_write_gate"; scope = IN_TOP;        first = 1;  last = 13; end
+      32 : begin token = "u_replay.u_east_write_gate"; scope = IN_TOP;        first = 1;  last = 13; end
+      33 : begin token = "u_replay.g_tile[#].u_word_gate"; scope = FOR_EACH_TILE; first = 26; last = 38; end
+      34 : begin token = "u_replay.u_west_halo_gate"; scope = IN_TOP;        first = 26; last = 42; end
+      35 : begin token = "u_replay.u_east_halo_gate"; scope = IN_TOP;        first = 26; last = 42; end
       default : begin token = "u_ring.u_shift_gate"; scope = IN_TOP; end
     endcase
   endfunction
@@ -1231,7 +1237,7 @@ module ctp_tb;
     live_offset.delete();
     live_serial.delete();
     for (int serial = serial_next - 1; serial >= 0 && serial_e0[serial] >= edge_number - LOOK_BACK; serial--) begin
-      if (serial_e0[serial] < edge_number && !crossing_cut(serial_e0[serial], edge_number - 1)) begin
+      if (serial_e0[serial] <= edge_number && !crossing_cut(serial_e0[serial], edge_number - 1)) begin
         live_offset.push_back(edge_number - serial_e0[serial]);
         live_serial.push_back(serial);
       end
