@@ -43,7 +43,7 @@ endif
 
 # No layout prerequisites
 .PHONY: checks check-scan check-scan-tile check-scan-top check-clock check-flat check-models
-.PHONY: check-pins check-floorplan-top check-block check-hold-buffers timing-sessions export-placed
+.PHONY: check-pins check-floorplan-top check-block check-hold-buffers endpoint-slack timing-sessions export-placed
 checks: check-scan check-clock check-flat check-models check-pins check-floorplan-top check-block
 
 # ------------------------------------------------------------------------------
@@ -188,19 +188,43 @@ check-hold-buffers:
 	    --lef $(RELEASE_TILE_LEF) --power build/signoff/ctp/power/instances.tsv --max-hold $(HOLD_BUFFER_TARGET)
 
 # ------------------------------------------------------------------------------
+# Endpoint hold slack
+# ------------------------------------------------------------------------------
+
+# Each endpoint's hold slack at FF, with the flow's constraints, on the top's
+# saved global routes as the flow's hold repair saw them, and on sign-off's
+# netlist and parasitics of the final layout
+ENDPOINT_SLACK := build/checks/final/endpoint_slack
+
+# $(call endpoint_slack,NAME,SETTINGS)
+endpoint_slack = echo "endpoint hold slack $(ENDPOINT_SLACK)_$(1).tsv" && \
+    SLACK_OUT=$(ENDPOINT_SLACK)_$(1).tsv SLACK_LIBERTY="$(call cell_liberty,FF) $(SRAM_LIBERTY)" \
+    SLACK_VIEW=$(RELEASE_VIEW_FF) SLACK_SDC=$(TOP_SDC) $(2) \
+    $(call layout_session,checks/endpoint_slack.tcl,$(ENDPOINT_SLACK)_$(1).log)
+
+endpoint-slack:
+	@mkdir -p $(dir $(ENDPOINT_SLACK))
+	@$(call endpoint_slack,global_routes_FF,SLACK_ODB=$(TOP_RESULTS)/5_1_grt.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7)
+	@$(call endpoint_slack,signoff_FF,SLACK_NETLIST=build/signoff/ctp/layout/final.v \
+	    SLACK_SPEF=build/signoff/ctp/parasitics/FF.spef)
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
 # Release 1.0 tile and views, the ECO tile and its views, the block laid out
-# on the ECO tile, and release 1.1's block from its own commit
+# on the ECO tile, and release 1.2's block from its own commit
 SIGNOFF_BUILD = $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
     $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF) eco \
-    $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds release-1-1-start
+    $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds release-1-2-start
 
 SIGNOFF_LOGS := build/checks/signoff
 
 # $(call signoff_step,NAME,COMMAND) logs the exit status, so a failing step
-# does not stop the others.
+# does not stop the others. Steps call make through SIGNOFF_MAKE, because
+# make -n runs every line that names $(MAKE) itself, and a dry run would then
+# overwrite the logs.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
 signoff_step = echo "== $(1)" && { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/$(1).log; } && \
     { grep -E "^(SIGNOFF |CHECK |MISS |FLOORPLAN CHECK)" $(SIGNOFF_LOGS)/$(1).log || true; }
 
@@ -221,23 +245,23 @@ signoff: signoff-build
 
 signoff-checks:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@$(call signoff_step,power_sources,$(MAKE) --no-print-directory check-power-sources)
-	@$(call signoff_step,eco_equivalence,$(MAKE) --no-print-directory eq-eco-tile)
+	@$(call signoff_step,power_sources,$(SIGNOFF_MAKE) check-power-sources)
+	@$(call signoff_step,eco_equivalence,$(SIGNOFF_MAKE) eq-eco-tile)
 	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile_eco.toml $(signoff_flags))
-	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp_1_2.toml $(signoff_flags))
-	@$(call signoff_step,probes,$(MAKE) --no-print-directory check-probes-eco)
-	@$(call signoff_step,reset_states,$(MAKE) --no-print-directory xcheck-eco)
-	@$(call signoff_step,rule,$(MAKE) --no-print-directory check-rule)
-	@$(call signoff_step,scan_shift_tile,$(MAKE) --no-print-directory check-scan-tile CHECK_STAGE=final)
-	@$(call signoff_step,scan_shift_top,$(MAKE) --no-print-directory check-scan-top CHECK_STAGE=final)
-	@$(call signoff_step,flat_timing,$(MAKE) --no-print-directory check-flat CHECK_STAGE=final)
+	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp_1_3.toml $(signoff_flags))
+	@$(call signoff_step,probes,$(SIGNOFF_MAKE) check-probes-eco)
+	@$(call signoff_step,reset_states,$(SIGNOFF_MAKE) xcheck-eco)
+	@$(call signoff_step,rule,$(SIGNOFF_MAKE) check-rule)
+	@$(call signoff_step,scan_shift_tile,$(SIGNOFF_MAKE) check-scan-tile CHECK_STAGE=final)
+	@$(call signoff_step,scan_shift_top,$(SIGNOFF_MAKE) check-scan-top CHECK_STAGE=final)
+	@$(call signoff_step,flat_timing,$(SIGNOFF_MAKE) check-flat CHECK_STAGE=final)
 	@$(call signoff_step,clock_tree,python3 checks/timing_checks.py clock --folder build/checks/final)
 	@$(call signoff_step,model_agreement,python3 checks/timing_checks.py models --folder build/checks/final)
-	@$(call signoff_step,pin_match,$(MAKE) --no-print-directory check-pins CHECK_STAGE=final)
-	@$(call signoff_step,floorplan_top,$(MAKE) --no-print-directory check-floorplan-top CHECK_STAGE=final)
-	@$(call signoff_step,block_targets,$(MAKE) --no-print-directory check-block CHECK_STAGE=final)
-	@$(call signoff_step,hold_buffers,$(MAKE) --no-print-directory check-hold-buffers)
-	@$(if $(filter release,$(SIGNOFF_BARS)),$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff))
+	@$(call signoff_step,pin_match,$(SIGNOFF_MAKE) check-pins CHECK_STAGE=final)
+	@$(call signoff_step,floorplan_top,$(SIGNOFF_MAKE) check-floorplan-top CHECK_STAGE=final)
+	@$(call signoff_step,block_targets,$(SIGNOFF_MAKE) check-block CHECK_STAGE=final)
+	@$(call signoff_step,hold_buffers,$(SIGNOFF_MAKE) check-hold-buffers)
+	@$(if $(filter release,$(SIGNOFF_BARS)),$(call signoff_step,handoff,$(SIGNOFF_MAKE) handoff))
 	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) \
 	    $(foreach step,$(SIGNOFF_STEPS) $(if $(filter release,$(SIGNOFF_BARS)),handoff),$(SIGNOFF_LOGS)/$(step).log)
 

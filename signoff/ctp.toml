@@ -1,6 +1,11 @@
 # ==============================================================================
-# ctp.toml : block sign-off configuration of release 1.0
+# ctp.toml : block function checks and early sign-off
 # ==============================================================================
+
+# This configuration names no layout. It serves only the function checks of
+# the block on the sources without the ECO patch (release 1.0's seed rule and
+# testbench) and the early sign-off of the synthesized top. The block's layout
+# on the ECO tile is judged by signoff/ctp_1_3.toml.
 
 # The locked limits, the settings of every release, and the supply bump feed
 # points that the power grid step writes (flow/ctp/bumps.tcl)
@@ -11,11 +16,11 @@ design  = "designs/ctp.json"
 # Tile
 # ------------------------------------------------------------------------------
 
-# Hardened tile, with its abstract and one timing view a corner
+# Release 1.0's tile views, which the top's synthesis reads, so that the early
+# sign-off times the paths into and out of each tile
 [[macro]]
 name = "ctp_tile"
 lef  = "build/tile/ctp_tile.lef"
-gds  = "build/tile/results/asap7/ctp_tile/base/6_final.gds"
 lib  = { slow = "build/tile/ctp_tile_ss.lib", typical = "build/tile/ctp_tile_tt.lib", fast = "build/tile/ctp_tile_ff.lib" }
 
 # ------------------------------------------------------------------------------
@@ -24,5 +29,3 @@ lib  = { slow = "build/tile/ctp_tile_ss.lib", typical = "build/tile/ctp_tile_tt.
 
 [files]
 synth = "build/synth/ctp.v"
-def   = "build/top/results/asap7/ctp/base/6_final.def"
-gds   = "build/top/results/asap7/ctp/base/6_final.gds"

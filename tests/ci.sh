@@ -49,7 +49,7 @@ check eco_source make eco-source
 check model_eco bash -c "cd build/eco/src && python3 tests/test_model.py"
 check function_tile_eco signoff run signoff/ctp_tile_eco.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_tile_eco
-check function_top_eco signoff run signoff/ctp_1_2.toml --only lock,design,bench,coverage,mutants \
+check function_top_eco signoff run signoff/ctp_1_3.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_top_eco
 check rule make check-rule
 check probes_eco make check-probes-eco

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.mk : release 1.1, its ECO tile and its released block
+# eco.mk : ECO tile of release 1.1 and release 1.2's block
 # ==============================================================================
 
 # The ECO writes only below build/eco. RELEASE_TILE names the tile folder
@@ -136,63 +136,121 @@ $(ECO_TILE)/ctp_tile_ff.lib: $(ECO_VIEW_INPUTS)
 	$(call layout_view,flow/ctp_tile/views.tcl,$<,$(TILE_SDC),FF,$@,)
 
 # ------------------------------------------------------------------------------
-# Release 1.1 block
+# Release 1.2 block
 # ------------------------------------------------------------------------------
 
-# Release 1.1's block is the frozen start of the block's layout. It is built
-# by the make of its own commit, in an exported copy with its own build
+# Release 1.2's routed block is the frozen start of the block's layout. It is
+# built by the make of its own commit, in an exported copy with its own build
 # folder, so that no change of the flow here reaches it. The hash stands for
 # the tag, which a clone may lack.
-RELEASE_1_1_COMMIT  := 620a78a20c74d6695cf3862123ebc2fe1cd0595b
-RELEASE_1_1         := build/release_1_1
-RELEASE_1_1_SOURCE  := $(RELEASE_1_1)/src
-RELEASE_1_1_RESULTS := $(RELEASE_1_1_SOURCE)/build/top/results/asap7/ctp/base
+RELEASE_1_2_COMMIT  := cc7b6bae354010fd05e41e3379edb8d1cb9baa1d
+RELEASE_1_2         := build/release_1_2
+RELEASE_1_2_SOURCE  := $(RELEASE_1_2)/src
+RELEASE_1_2_RESULTS := $(RELEASE_1_2_SOURCE)/build/top/results/asap7/ctp/base
 
-.PHONY: release-1-1-start
-release-1-1-start: $(RELEASE_1_1_RESULTS)/6_final.def $(RELEASE_1_1)/ctp.lef $(RELEASE_1_1)/ctp.pins.csv
+.PHONY: release-1-2-start release-1-2-tile-sources
+release-1-2-start: $(RELEASE_1_2_RESULTS)/6_final.def $(RELEASE_1_2)/ctp.lef $(RELEASE_1_2)/ctp.pins.csv
 
-# Exported and built afresh only when the commit changes
-$(RELEASE_1_1)/commit.txt: eco-force
-	@mkdir -p $(RELEASE_1_1)
-	@echo "$(RELEASE_1_1_COMMIT)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Exported afresh only when the commit changes. The stamp is compared while
+# the makefile is read, so that make -n lists the block only when it would
+# be built.
+ifneq ($(file < $(RELEASE_1_2)/commit.txt),$(RELEASE_1_2_COMMIT))
+.PHONY: $(RELEASE_1_2)/commit.txt
+endif
 
-$(RELEASE_1_1_SOURCE)/.exported: $(RELEASE_1_1)/commit.txt
-	@echo "release 1.1 sources of commit $(RELEASE_1_1_COMMIT) in $(RELEASE_1_1_SOURCE)"
-	@rm -rf $(RELEASE_1_1_SOURCE) && mkdir -p $(RELEASE_1_1_SOURCE)
-	@git archive --output=$(RELEASE_1_1)/source.tar $(RELEASE_1_1_COMMIT)
-	@tar -x -f $(RELEASE_1_1)/source.tar -C $(RELEASE_1_1_SOURCE) && rm $(RELEASE_1_1)/source.tar
+$(RELEASE_1_2)/commit.txt:
+	@mkdir -p $(RELEASE_1_2)
+	@echo "$(RELEASE_1_2_COMMIT)" > $@
+
+$(RELEASE_1_2_SOURCE)/.exported: $(RELEASE_1_2)/commit.txt
+	@echo "release 1.2 sources of commit $(RELEASE_1_2_COMMIT) in $(RELEASE_1_2_SOURCE)"
+	@rm -rf $(RELEASE_1_2_SOURCE) && mkdir -p $(RELEASE_1_2_SOURCE)
+	@git archive --output=$(RELEASE_1_2)/source.tar $(RELEASE_1_2_COMMIT)
+	@tar -x -f $(RELEASE_1_2)/source.tar -C $(RELEASE_1_2_SOURCE) && rm $(RELEASE_1_2)/source.tar
 	@touch $@
 
-# Tile and views, then the block, by the copy's own rules. The block's first
-# stage reads every tile view but waits only for the abstract, so the views
-# are made in a call of their own.
-$(RELEASE_1_1_RESULTS)/6_final.def: $(RELEASE_1_1_SOURCE)/.exported
-	@echo "release 1.1 tile and block layouts, log in $(RELEASE_1_1)/build.log"
-	@{ $(MAKE) --no-print-directory -C $(RELEASE_1_1_SOURCE) tile-views && \
-	    $(MAKE) --no-print-directory -C $(RELEASE_1_1_SOURCE) final-top; } \
-	    > $(RELEASE_1_1)/build.log 2>&1 || { tail -30 $(RELEASE_1_1)/build.log; false; }
+# ------------------------------------------------------------------------------
+# Tiles of release 1.2
+# ------------------------------------------------------------------------------
 
-# Abstract and pin order as release 1.1's hand-off writes them, by its own
-# scripts. The session reads the flow's extraction and the copy's tile view
-# in place of sign-off's parasitics and the ECO tile's view, which the copy
-# does not make. The abstract depends on neither, and the session's timing
-# view is not used.
-$(RELEASE_1_1)/ctp.lef: $(RELEASE_1_1_RESULTS)/6_final.def
-	@echo "release 1.1 block abstract $@"
-	@VIEW_LIBERTY="$(call cell_liberty,SS) $(SRAM_LIBERTY) $(RELEASE_1_1_SOURCE)/build/tile/ctp_tile_ss.lib" \
-	    VIEW_ODB=$(RELEASE_1_1_RESULTS)/6_final.odb VIEW_SPEF=$(RELEASE_1_1_RESULTS)/6_final.spef \
-	    VIEW_SDC=$(RELEASE_1_1_SOURCE)/constraints/ctp.func.sdc VIEW_FREE_PORTS=scan_en \
-	    VIEW_CORNER=ss VIEW_LIB=$(RELEASE_1_1)/ctp_ss.lib VIEW_LEF=$@ \
-	    $(call layout_session,$(RELEASE_1_1_SOURCE)/flow/handoff/views.tcl,$(RELEASE_1_1)/ctp.lef.log)
+# The copy's make can't build the ECO tile, whose patched sources are listed
+# by git, so the block is built on the tiles in build here: release 1.0's
+# tile, whose slow view the top's synthesis reads, and the ECO tile. They
+# stand for the copy's own only while every source and script that the
+# rules of both tiles read is the same file in both.
+RELEASE_1_2_TILE_FOLDERS := build/tile $(ECO_TILE)
+RELEASE_1_2_TILE_SOURCES := $(RTL_PACKAGE) rtl/ctp_clock_gate.sv rtl/ctp_tile*.sv constraints/ctp_tile.* \
+    tools/synth.tcl tools/tools.mk flow/common/* flow/ctp_tile/* flow/eco/ctp_tile_eco/* \
+    flow/eco/eco_tile.tcl flow/eco/find_patch.py $(ECO_PATCH)
 
-$(RELEASE_1_1)/ctp.pins.csv: $(RELEASE_1_1)/ctp.lef
-	python3 $(RELEASE_1_1_SOURCE)/flow/handoff/pin_order.py --lef $< --macro ctp --out $@
+# Tile products that the top's rules take: release 1.0's slow view, and the
+# ECO tile's views and GDS. The copy's make gets -o for each of them and for
+# the rest of both tiles' views and final layouts, so it never remakes one.
+RELEASE_1_2_TILE_VIEWS := $(TILE_VIEW_SS) $(ECO_TILE)/ctp_tile.lef $(ECO_TILE)/ctp_tile_ss.lib \
+    $(ECO_TILE)/ctp_tile_tt.lib $(ECO_TILE)/ctp_tile_ff.lib $(ECO_TILE_RESULTS)/6_final.gds
+RELEASE_1_2_TILES := $(sort $(RELEASE_1_2_TILE_VIEWS) $(TILE_LEF) $(TILE_VIEW_TT) $(TILE_VIEW_FF) \
+    $(foreach results,$(TILE_RESULTS) $(ECO_TILE_RESULTS),$(addprefix $(results)/,6_final.odb 6_final.def 6_final.v 6_final.gds)))
+RELEASE_1_2_KEEP := $(addprefix -o ,$(RELEASE_1_2_TILES))
 
-.PHONY: clean-release-1-1
-clean: clean-release-1-1
-clean-release-1-1:
-	rm -rf $(RELEASE_1_1)
+# Same tile sources
+release-1-2-tile-sources: $(RELEASE_1_2_SOURCE)/.exported
+	@sha256sum $(RELEASE_1_2_TILE_SOURCES) 2>/dev/null | sort -k 2 > $(RELEASE_1_2)/tile_sources.main.sha256
+	@cd $(RELEASE_1_2_SOURCE) && sha256sum $(RELEASE_1_2_TILE_SOURCES) 2>/dev/null | sort -k 2 \
+	    > $(CURDIR)/$(RELEASE_1_2)/tile_sources.release_1_2.sha256
+	@test -s $(RELEASE_1_2)/tile_sources.main.sha256
+	@differing=$$(diff $(RELEASE_1_2)/tile_sources.main.sha256 $(RELEASE_1_2)/tile_sources.release_1_2.sha256 | \
+	    sed -n 's/^[<>] [0-9a-f]*  //p' | sort -u); \
+	    test -z "$$differing" || { echo "release 1.2: these tile sources differ from commit $(RELEASE_1_2_COMMIT)," \
+	    "so the tiles in build are not release 1.2's and its block is not built:"; echo "$$differing" | sed 's/^/  /'; exit 1; }
+	@echo "release 1.2: $$(wc -l < $(RELEASE_1_2)/tile_sources.main.sha256) tile sources equal to its commit's"
+
+# ------------------------------------------------------------------------------
+# Block of release 1.2
+# ------------------------------------------------------------------------------
+
+# The copy's make, with -o for every tile product. Variables set on this
+# make's command line are dropped and THREADS is taken out of the
+# environment, so the copy keeps its own settings and thread count. The call
+# stands in a variable, so that make -n here prints it and does not run it.
+release_1_2_make = env -u THREADS $(MAKE) --no-print-directory -C $(RELEASE_1_2_SOURCE) $(RELEASE_1_2_KEEP)
+
+$(RELEASE_1_2_RESULTS)/6_final.def: MAKEOVERRIDES :=
+
+# The tiles are linked into the copy's build folder. A dry run of the copy's
+# make lists the targets that it would remake, and a tile product among them
+# stops the build.
+$(RELEASE_1_2_RESULTS)/6_final.def: $(RELEASE_1_2_SOURCE)/.exported $(RELEASE_1_2_TILE_VIEWS) | release-1-2-tile-sources
+	@mkdir -p $(RELEASE_1_2_SOURCE)/build/eco
+	@$(foreach folder,$(RELEASE_1_2_TILE_FOLDERS),ln -srfn $(folder) $(RELEASE_1_2_SOURCE)/$(folder) && ) true
+	@$(release_1_2_make) -n --debug=b final-top > $(RELEASE_1_2)/plan.log 2>&1 || \
+	    { tail -30 $(RELEASE_1_2)/plan.log; false; }
+	@sed -n "s/^ *Must remake target '\(.*\)'\.$$/\1/p" $(RELEASE_1_2)/plan.log > $(RELEASE_1_2)/plan.txt
+	@tiles=$$(grep -E '^build/(tile|eco)/|^build/synth/ctp_tile' $(RELEASE_1_2)/plan.txt); \
+	    test -z "$$tiles" || { echo "release 1.2: the copy's make would remake tile products:"; \
+	    echo "$$tiles" | sed 's/^/  /'; exit 1; }
+	@echo "release 1.2: the copy's make remakes $$(wc -l < $(RELEASE_1_2)/plan.txt) targets, none of a tile"
+	@echo "release 1.2 block layout, log in $(RELEASE_1_2)/build.log"
+	@$(release_1_2_make) final-top > $(RELEASE_1_2)/build.log 2>&1 || { tail -30 $(RELEASE_1_2)/build.log; false; }
+
+# Abstract and pin order as release 1.2's hand-off writes them, by its own
+# scripts. The session reads the flow's extraction in place of sign-off's
+# parasitics. The abstract depends on neither, and the session's timing view
+# is not used.
+$(RELEASE_1_2)/ctp.lef: $(RELEASE_1_2_RESULTS)/6_final.def
+	@echo "release 1.2 block abstract $@"
+	@VIEW_LIBERTY="$(call cell_liberty,SS) $(SRAM_LIBERTY) $(RELEASE_1_2_SOURCE)/$(ECO_TILE)/ctp_tile_ss.lib" \
+	    VIEW_ODB=$(RELEASE_1_2_RESULTS)/6_final.odb VIEW_SPEF=$(RELEASE_1_2_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(RELEASE_1_2_SOURCE)/constraints/ctp.func.sdc VIEW_FREE_PORTS=scan_en \
+	    VIEW_CORNER=ss VIEW_LIB=$(RELEASE_1_2)/ctp_ss.lib VIEW_LEF=$@ \
+	    $(call layout_session,$(RELEASE_1_2_SOURCE)/flow/handoff/views.tcl,$(RELEASE_1_2)/ctp.lef.log)
+
+$(RELEASE_1_2)/ctp.pins.csv: $(RELEASE_1_2)/ctp.lef
+	python3 $(RELEASE_1_2_SOURCE)/flow/handoff/pin_order.py --lef $< --macro ctp --out $@
+
+.PHONY: clean-release-1-2
+clean: clean-release-1-2
+clean-release-1-2:
+	rm -rf $(RELEASE_1_2)
 
 .PHONY: clean-eco
 clean: clean-eco

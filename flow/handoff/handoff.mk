@@ -116,16 +116,16 @@ handoff-top: handoff-tile
 	$(call handoff_pins,ctp)
 	$(call handoff_manifest,ctp)
 
-# The block's abstract and pin order must stay those of release 1.1, which
-# make signoff writes from that release's own commit.
-RELEASE_1_1_VIEWS = $(RELEASE_1_1)/ctp.lef $(RELEASE_1_1)/ctp.pins.csv
+# The block's abstract and pin order must stay those of release 1.2, byte for
+# byte, which make signoff writes from that release's own commit.
+RELEASE_1_2_VIEWS = $(RELEASE_1_2)/ctp.lef $(RELEASE_1_2)/ctp.pins.csv
 
 check-abstract:
-	@$(call handoff_need,$(HANDOFF_TOP)/ctp.lef $(HANDOFF_TOP)/ctp.pins.csv $(RELEASE_1_1_VIEWS))
-	@for file in ctp.lef ctp.pins.csv; do cmp -s $(HANDOFF_TOP)/$$file $(RELEASE_1_1)/$$file || \
-	    { echo "handoff: $(HANDOFF_TOP)/$$file differs from release 1.1's $(RELEASE_1_1)/$$file:"; \
-	    diff $(RELEASE_1_1)/$$file $(HANDOFF_TOP)/$$file | head -20; exit 1; }; done
-	@echo "abstract and pin order of the block equal to release 1.1's"
+	@$(call handoff_need,$(HANDOFF_TOP)/ctp.lef $(HANDOFF_TOP)/ctp.pins.csv $(RELEASE_1_2_VIEWS))
+	@for file in ctp.lef ctp.pins.csv; do cmp $(HANDOFF_TOP)/$$file $(RELEASE_1_2)/$$file || \
+	    { echo "handoff: $(HANDOFF_TOP)/$$file differs from release 1.2's $(RELEASE_1_2)/$$file:"; \
+	    diff $(RELEASE_1_2)/$$file $(HANDOFF_TOP)/$$file | head -20; exit 1; }; done
+	@echo "abstract and pin order of the block equal to release 1.2's byte for byte"
 
 # ------------------------------------------------------------------------------
 # Reading the views back
