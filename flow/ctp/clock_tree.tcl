@@ -352,8 +352,9 @@ proc mean_slew { pins } {
   return [expr { $total / [llength $pins] }]
 }
 
-# Pads loads toward a target arrival. A buffer that overshoots by more than
-# the shortfall is taken out again.
+# Pads loads up to a target arrival, never past it. The routed tree of the
+# top's registers comes out 30 to 70 ps later than the placed estimate, against
+# 26 to 28 ps for the tile pins, so a pad that passes the target is taken out.
 proc pad_to { name loads sinks target cell point } {
   set count 0
   set now   [mean_arrival $sinks]
@@ -362,7 +363,7 @@ proc pad_to { name loads sinks target cell point } {
       -buffer_name "${name}_$count" -net_name "${name}_${count}_net"]
     estimate_parasitics -placement
     set later [mean_arrival $sinks]
-    if { $later - $target > $target - $now } {
+    if { $later > $target } {
       remove_buffers [list $inst]
       estimate_parasitics -placement
       break

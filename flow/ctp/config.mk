@@ -91,6 +91,12 @@ export CTP_TILE_VIEW_SLOW   = $(TILE_VIEWS)/ctp_tile_ss.lib
 # insertion of up to 350 ps stays within the block's 595 ps.
 export CTP_TILE_PIN_ARRIVAL = 245
 
+# The top's registers are clocked 20 ps at SS ahead of the tiles' registers.
+# Their routed tree comes out later against the tiles' than the placed
+# estimate shows, and trials padded even with the tiles needed 540 to 870
+# hold buffers on tile outputs into the median, merge and sums.
+export CTP_TILE_LEAD        = 20
+
 # The SRAMs are clocked 60 ps at SS, about 36 ps at FF, ahead of the
 # registers, for their inputs' 50 ps hold.
 export CTP_SRAM_LEAD        = 60

@@ -73,8 +73,34 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call top_stamps,flow/ctp/
 	$(call layout,$(TOP_CONFIG),do-5_1_grt)
 
 # Detailed routing and fill
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_4_routed.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(call layout,$(TOP_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@mv $(TOP_RESULTS)/5_route.odb $@
+
+# Hold misses that the extraction shows get delay cells on the routed top.
+# The repair on the global routes cannot see them, because the gated
+# registers' clocks sit later against the mean arrival once extracted.
+TOP_HOLD_ECO := build/top/hold_eco
+
+# $(call top_hold_slack,CORNER,VIEW): extracted hold and setup slack at one corner
+top_hold_slack = ECO_LIBERTY="$(call cell_liberty,$(1)) $(SRAM_LIBERTY) $(2)" \
+    ECO_ODB=$< ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SPEF=$(TOP_HOLD_ECO)/routed_$(1).spef \
+    ECO_SDC=constraints/ctp.hold_eco.sdc ECO_HOLD=$(TOP_HOLD_ECO)/hold_$(1).tsv ECO_SETUP=$(TOP_HOLD_ECO)/setup_$(1).tsv ECO_HOLD_LIMIT=20 \
+    $(call layout_session,flow/ctp/hold_slack.tcl,$(TOP_HOLD_ECO)/slack_$(1).log)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_routed.odb \
+    $(call top_stamps,flow/ctp/hold_slack.tcl flow/ctp/hold_eco.py flow/ctp/hold_eco.tcl constraints/ctp.hold_eco.sdc)
+	@rm -rf $(TOP_HOLD_ECO) && mkdir -p $(TOP_HOLD_ECO)
+	@echo "extracted hold slack of the routed top, logs in $(TOP_HOLD_ECO)"
+	@$(call top_hold_slack,FF,$(TOP_TILE)/ctp_tile_ff.lib)
+	@$(call top_hold_slack,SS,$(TOP_TILE)/ctp_tile_ss.lib)
+	python3 flow/ctp/hold_eco.py --hold-ff $(TOP_HOLD_ECO)/hold_FF.tsv --hold-ss $(TOP_HOLD_ECO)/hold_SS.tsv \
+	    --setup-ss $(TOP_HOLD_ECO)/setup_SS.tsv --edits $(TOP_HOLD_ECO)/edits.tsv --report $(TOP_HOLD_ECO)/edits.txt
+	@echo "delay cells on the routed top, log in $(TOP_HOLD_ECO)/eco.log"
+	@ECO_ODB=$< ECO_EDITS=$(TOP_HOLD_ECO)/edits.tsv ECO_OUT_ODB=$@ ECO_REPORTS=$(TOP_HOLD_ECO) ECO_THREADS=$(THREADS) \
+	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 FILL_CELLS="$(ECO_FILL_CELLS)" \
+	    $(call layout_session,flow/ctp/hold_eco.tcl,$(TOP_HOLD_ECO)/eco.log)
+	@grep "^hold eco:" $(TOP_HOLD_ECO)/eco.log
 
 # Final database and reports
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v &: $(TOP_RESULTS)/5_route.odb
@@ -135,13 +161,13 @@ early-top: $(TOP_NETLIST)
 # such run may go at a time.
 .PHONY: signoff-top
 signoff-top: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_NETLIST)
-	signoff run signoff/ctp_1_2.toml > build/top/signoff.log 2>&1; \
+	signoff run signoff/ctp_1_3.toml > build/top/signoff.log 2>&1; \
 	    status=$$?; tail -50 build/top/signoff.log; exit $$status
 
 # Timing and electrical only
 .PHONY: signoff-timing-top
 signoff-timing-top: $(TOP_RESULTS)/6_final.def $(TOP_NETLIST)
-	signoff run signoff/ctp_1_2.toml --only slack,electrical --out build/top/signoff_timing \
+	signoff run signoff/ctp_1_3.toml --only slack,electrical --out build/top/signoff_timing \
 	    > build/top/signoff_timing.log 2>&1; status=$$?; tail -30 build/top/signoff_timing.log; exit $$status
 
 # -----------------------------------------------------------------------------

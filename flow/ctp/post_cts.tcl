@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 set trunk_cell BUFx12_ASAP7_75t_L
 set root_cell  BUFx16f_ASAP7_75t_L
 set pad_cell   BUFx4_ASAP7_75t_L
+set fine_cell  BUFx2_ASAP7_75t_L
 set tile_view  $::env(CTP_TILE_VIEW_SLOW)
 
 # Trunks under the tile pins
@@ -34,15 +35,20 @@ set tile_insertion [view_insertion $tile_view clk [mean_slew $tile_sinks]]
 puts [format "Core clock before padding: tile pins %.1f ps, registers %.1f ps" \
   [mean_arrival $tile_sinks] [mean_arrival $register_sinks]]
 
-# The tile pins are padded to the planned arrival and the top's registers to
-# the tiles' registers, which the tile insertion puts later still. Where the
-# register tree alone is later, the trunk waits for it.
+# The tile pins are padded to the planned arrival, and the top's registers
+# to CTP_TILE_LEAD ahead of the tiles' registers, which the tile insertion
+# puts later still. Where the register tree alone is later, the trunk waits
+# for it. Each side takes coarse pads and then fine ones.
 set trunk_pads [pad_to clk_trunk_pad {clk_trunk/A} $tile_sinks $::env(CTP_TILE_PIN_ARRIVAL) \
   $pad_cell [list $root_x $trunk_y]]
-set register_pads [pad_to clk_register_pad $register_loads $register_sinks \
-  [expr { [mean_arrival $tile_sinks] + $tile_insertion }] $pad_cell [list $root_x $root_y]]
-incr trunk_pads [pad_to clk_trunk_late {clk_trunk/A} $tile_sinks \
-  [expr { [mean_arrival $register_sinks] - $tile_insertion }] $pad_cell [list $root_x $trunk_y]]
+set register_target [expr { [mean_arrival $tile_sinks] + $tile_insertion - $::env(CTP_TILE_LEAD) }]
+set register_pads [pad_to clk_register_pad $register_loads $register_sinks $register_target \
+  $pad_cell [list $root_x $root_y]]
+incr register_pads [pad_to clk_register_fine $register_loads $register_sinks $register_target \
+  $fine_cell [list $root_x $root_y]]
+set trunk_target [expr { [mean_arrival $register_sinks] - $tile_insertion + $::env(CTP_TILE_LEAD) }]
+incr trunk_pads [pad_to clk_trunk_late {clk_trunk/A} $tile_sinks $trunk_target $pad_cell [list $root_x $trunk_y]]
+incr trunk_pads [pad_to clk_trunk_fine {clk_trunk/A} $tile_sinks $trunk_target $fine_cell [list $root_x $trunk_y]]
 
 puts [format "Core clock: tile pins %.1f ps after %d trunk pads, tile insertion %.1f ps, registers %.1f ps after %d pads" \
   [mean_arrival $tile_sinks] $trunk_pads $tile_insertion [mean_arrival $register_sinks] $register_pads]
@@ -104,7 +110,7 @@ puts [format "Ring clock: tile pins %.1f ps after %d trunk pads, tile insertion 
 
 # Repair would otherwise resize or remove the hand-placed cells.
 foreach inst [[ord::get_db_block] getInsts] {
-  if { [regexp {^(clk|ring)_(root|trunk|feed|register_pad|sram)} [$inst getName]] } {
+  if { [regexp {^(clk|ring)_(root|trunk|feed|register_pad|register_fine|sram)} [$inst getName]] } {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
