@@ -93,7 +93,7 @@ export CTP_TILE_PIN_ARRIVAL = 245
 
 # The top's registers are clocked 20 ps at SS ahead of the tiles' registers.
 # Their routed tree comes out later against the tiles' than the placed
-# estimate shows, and trials padded even with the tiles needed 540 to 870
+# estimate shows, and trials padded even with the tiles needed 549 to 981
 # hold buffers on tile outputs into the median, merge and sums.
 export CTP_TILE_LEAD        = 20
 
