@@ -102,6 +102,17 @@ foreach port [get_ports *] {
 }
 close $ports
 
+# Slack at the enable pin of every clock gate of the top
+set gates [open $out.gates.tsv w]
+foreach pin [get_pins -hierarchical */ENA] {
+    set name [get_full_name $pin]
+    if {[string match u_tile* $name]} {
+        continue
+    }
+    puts $gates [join [list $name [get_property $pin slack_max] [get_property $pin slack_min]] "\t"]
+}
+close $gates
+
 # ------------------------------------------------------------------------------
 # Clock arrivals
 # ------------------------------------------------------------------------------

@@ -68,8 +68,8 @@ def read_arcs(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="release 1.1 view")
-    parser.add_argument("--new", required=True, help="release 1.2 view")
+    parser.add_argument("--old", required=True, help="the earlier release's view")
+    parser.add_argument("--new", required=True, help="the later release's view")
     options = parser.parse_args()
 
     old = read_arcs(options.old)
