@@ -4,21 +4,21 @@ ctp,bench_latency_cycles,66
 ctp,bench_latency_spread_cycles,0
 ctp,bench_workload_end_ns,11861
 ctp,bench_workload_start_ns,6580
-ctp,cell_area_um2,3830.38
+ctp,cell_area_um2,3771
 ctp,core_area_um2,32042.4
 ctp,die_area_um2,41340.9
 ctp,excepted_endpoints,2332
 ctp,exceptions,14
-ctp,hold_slack_ns,0.007477
+ctp,hold_slack_ns,0.002496
 ctp,latency_run_spread_cycles,0
 ctp,max_delays_ns,5
-ctp,own_power_mw,5.96423
+ctp,own_power_mw,4.41192
 ctp,period_ns,0.998
-ctp,power_mw,40.6246
-ctp,setup_slack_ns,0.057089
-ctp,synth_cells,17975
-ctp,timed_endpoints,26948
-ctp,wire_length_um,410752
+ctp,power_mw,39.0603
+ctp,setup_slack_ns,0.020712
+ctp,synth_cells,18008
+ctp,timed_endpoints,26988
+ctp,wire_length_um,422074
 ctp_tile,bench_crossing_cycles,25
 ctp_tile,bench_latency_cycles,66
 ctp_tile,bench_latency_spread_cycles,0
