@@ -36,6 +36,11 @@ requirements and the measured classes of release 1.1's hold buffers. Its
 findings are DR-23 to DR-28, each covered by a check of ``make release`` or a
 run.
 
+The gating plan of release 1.3, which gates the clocks of the top's feeder
+and replay registers (specification, section 18), was read against the
+requirements before its first layout. Its findings are DR-29 to DR-32. The
+first layouts added DR-33 and DR-34.
+
 2. Findings
 ===========
 
@@ -437,3 +442,77 @@ named by their plusargs, and sections are those of the specification.
        paths are long.
      - Trials A and F of run 2026-12-20-recovery-trials, and ``make
        check-hold-buffers`` in ``make release``.
+   * - DR-29
+     - The testbench's window of crossings in flight kept only crossings
+       whose edge 0 lay before the current edge. No gate table row could
+       then describe the feeder word gates, which open at a crossing's
+       edge 0, so a stuck-open feeder enable would go unseen.
+     - high
+     - Adopted. The window holds a crossing from its edge 0, and the gate
+       table gains a row for each new gate. Every other row asks for edges
+       of 1 or more, so no other check changes (section 18.3).
+     - ``make check-probes`` and ``check-probes-eco`` on every run. A
+       feeder enable held open fails all 11 runs (``u_feeder.g_tile[0].
+       u_word_gate open at edge 24``), and so does the old window on the
+       new RTL.
+   * - DR-30
+     - A new synthesis and layout cannot keep the block's port arcs close to
+       release 1.2's, and the feeder enables add setup endpoints behind
+       ``in_valid`` and ``in_first``. A chip closed on release 1.2 would
+       time its interface with stale models while the abstract check passes.
+     - high
+     - Adopted. The contract is the port budgets of section 13.3 in every
+       mode and corner. The integration notes list every arc's move from
+       release 1.2 and say that the block's models must be taken again.
+     - Sign-off's port budgets at SS, TT and FF in ``make release``, and
+       the arc table of *Cliffside-CTP integration notes*, section 5.6.
+   * - DR-31
+     - The feeder enables reach their gates about 140 ps later than the
+       feeder's data reach its flops, because the gate's clock comes early
+       and its enable pin has about 71 ps of setup at SS. Hold padding on a
+       trunk shared with them would fail them.
+     - medium
+     - Adopted. The start is decoded beside the input pins and drives the
+       eight enables on a net of its own, and the tower input budget of the
+       layout constraints stays at 455 ps. Hold padding goes on the paths
+       into the flops (section 18.4).
+     - Flat timing at SS in ``make check-flat``, which lists every gate
+       enable's slack, and the run records: +85.4 to +142.3 ps at SS at
+       sign-off in trial B of run 2026-12-20-gating-trials, and +50.1 to
+       +107.1 ps in flat timing at SS in run 2026-12-20-gating.
+   * - DR-32
+     - The halo gate spans 17 edges against the rule of 13 of section 11,
+       and a power target taken from release 1.1's figures, without the
+       gates' own power and the workload's duty, was not derived.
+     - medium
+     - Adopted. The rule becomes at most 25 edges, which still keeps the
+       edges of two crossings apart at every gate. The power target of 4.70
+       mW comes from the estimate of run 2026-12-20-gating-estimate, with
+       the gates' own power and the workload's duty (section 18.6).
+     - The probes on the halo gates in every run, and the power goal of the
+       block's 1.3 configuration.
+   * - DR-33
+     - With the top's registers padded even with the tiles' registers, as
+       release 1.2's plan did, the routed tree of the top's registers came
+       out 30 to 70 ps later than its placed estimate, against 26 to 28 ps
+       for the tile pins, and the pad's 37 ps step overshot. The tile outputs
+       into the median, merge and sums then took 549 hold buffers in trial
+       A and 981 in trial C of run 2026-12-20-gating-trials.
+     - high
+     - Adopted. A pad never passes its target, a fine step follows the
+       coarse one, and the top's registers are aimed 20 ps at SS ahead of
+       the tiles' registers (section 14.10).
+     - ``make check-hold-buffers`` and flat hold at FF in ``make release``.
+   * - DR-34
+     - Behind their word gates, the feeder registers sit later against the
+       mean clock arrival once extracted than on the global routes. The
+       tower inputs' hold read 15.6 ps worse at sign-off in the middle, and
+       176 of them missed by up to 12.3 ps at FF in trial B. A flat margin
+       on the tower inputs in the flow cost 600 more hold buffers in trial
+       E and 1,200 in trial C.
+     - high
+     - Adopted. After detailed routing the top is extracted and timed at
+       FF and SS, and each hold miss gets delay cells next to its pin, with
+       incremental routing (section 14.12).
+     - Sign-off's hold at SS, TT and FF and ``make check-hold-buffers`` in
+       ``make release``.

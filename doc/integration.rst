@@ -16,11 +16,11 @@ pair at each end of the row. Towers enter on the south edge, results leave
 on the north edge, and the configuration ring and the scan ports are on the
 west edge.
 
-These notes describe release 1.2 (*Cliffside-CTP release 1.2*). Its tile is
-the ECO tile of release 1.1, and its top is laid out again on that tile from
-the same synthesized netlist, with fewer hold buffers, less cell area and
-less power (specification, section 17). The function, the ports and the
-block's abstract are those of release 1.1.
+These notes describe release 1.3 (*Cliffside-CTP release 1.3*). Its tile is
+the ECO tile of release 1.1, and its top gates the clocks of the feeder and
+replay registers and is synthesized and laid out again on that tile, with
+less power (specification, section 18). The function, the ports and the
+block's abstract are those of release 1.2.
 
 The block's views are what a chip needs to place, route, time and check it.
 The tile's views are handed off with them, so that the block can be timed
@@ -38,11 +38,12 @@ below without a title is one of this document.
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL``,
 where LEVEL is ``ctp`` or ``ctp_tile``. ``make release`` runs it after the
-release sign-off. The views of release 1.2 are those of run
-2026-12-20-recovery, whose sizes *Cliffside-CTP release 1.2*, section 3,
-lists. Those of release 1.1 are those of run 2026-12-20-eco, and those of
-release 1.0 are those of run 2026-12-20-release. Sections 2.5 and 2.6 give the
-views that changed from one release to the next.
+release sign-off. The views of release 1.3 are those of run
+2026-12-20-gating, whose sizes *Cliffside-CTP release 1.3*, section 3,
+lists. Those of release 1.2 are those of run 2026-12-20-recovery, those of
+release 1.1 those of run 2026-12-20-eco, and those of release 1.0 those of
+run 2026-12-20-release. Sections 2.5 to 2.7 give the views that changed from
+one release to the next.
 The views are built, not committed. The files of one level are listed
 below.
 
@@ -111,7 +112,7 @@ The use that the chip makes of each view is listed below.
 View        Use in the chip
 ==========  ================================================================
 GDS         merged into the chip's layout under the cell name ``ctp``, with
-            the SRAM layout added (2.7), for the chip's DRC and LVS
+            the SRAM layout added (2.8), for the chip's DRC and LVS
 LEF         placement and routing of the chip around the block, which the
             chip's router treats as a macro with its pins and obstructions
 Liberty     the chip's timing at each corner, read with the block's derate
@@ -129,8 +130,8 @@ Manifest    a check that the files taken are those that were signed off
 The tile's views serve the same uses where the chip times the block flat or
 changes it by an ECO.
 
-2.4 Releases 1.1 and 1.2
-------------------------
+2.4 Releases 1.1 to 1.3
+-----------------------
 
 Release 1.1 changed the tile by an ECO (specification, section 16). The
 tile's views are taken from the ECO tile in ``build/eco/tile``, and the make
@@ -144,6 +145,15 @@ ports, pins, pin order and outline to that block, and ``make
 check-abstract``, which ``make handoff`` runs, holds the block's abstract and
 pin order equal byte for byte to those that release 1.1's scripts write from
 it.
+
+Release 1.3 keeps the tile again, gates the clocks of the top's feeder and
+replay registers, and lays the top out again (specification, section 18).
+Release 1.2's routed block is built again from its own commit (tag v1.2) in
+``build/release_1_2``, on the tiles that make builds after a check that
+their sources equal that commit's. Sign-off holds the new layout's ports,
+pins, pin order and outline to that block, and ``make check-abstract`` holds
+the block's abstract and pin order equal byte for byte to those that
+release 1.2's scripts write from it.
 
 2.5 Changes from release 1.0
 ----------------------------
@@ -232,7 +242,52 @@ Sign-off's own port budgets (specification, section 13.3) are met in both
 releases. A chip built on release 1.0 takes the same block views, and the
 tile's views of release 1.1 (2.5).
 
-2.7 SRAM layout
+2.7 Changes from release 1.2
+----------------------------
+
+The views of release 1.3 are compared below with those of release 1.2, as
+the manifests of runs 2026-12-20-gating and 2026-12-20-recovery give them.
+Every tile view is that of release 1.1's ECO tile and is unchanged, apart
+from the time stamps inside its GDS and parasitics. Of the block's views,
+the abstract and the pin order are equal byte for byte, which the hand-off
+checks (2.4), and the others are written from the new layout. The block's
+views are listed below with their sizes in bytes.
+
+===============  ==================  ===========  ===========  ==============================================
+View             Block file          Release 1.2  Release 1.3  Change
+===============  ==================  ===========  ===========  ==============================================
+GDS              ``ctp.gds``          60,861,078   61,814,328  the top synthesized and laid out again on the
+                                                               same tile
+LEF              ``ctp.lef``              98,354       98,354  none
+Liberty, SS      ``ctp_ss.lib``        1,687,852    1,666,331  arc values (5.6)
+Liberty, TT      ``ctp_tt.lib``        1,700,387    1,677,435  arc values (5.6)
+Liberty, FF      ``ctp_ff.lib``        1,691,575    1,667,429  arc values (5.6)
+Netlist          ``ctp.v``             2,972,452    2,994,427  20 clock gates, a new synthesis and layout
+SPEF, SS         ``ctp_ss.spef``      61,416,373   63,331,050  the wires of the new layout
+SPEF, TT         ``ctp_tt.spef``      61,416,373   63,331,050  the wires of the new layout
+SPEF, FF         ``ctp_ff.spef``      61,416,373   63,331,050  the wires of the new layout
+SDC, mode func   ``ctp.func.sdc``        280,160      267,752  the reference register of each port budget
+SDC, mode shift  ``ctp.shift.sdc``       280,095      267,707  the reference register of each port budget
+Pin order        ``ctp.pins.csv``         51,296       51,296  none
+===============  ==================  ===========  ===========  ==============================================
+
+The constraints files differ only in the register that each port budget
+names as its reference pin (section 7), now ``u_results.res_data[10]`` on
+``clk`` and ``u_ring.ring_byte[173]`` on ``ring_clk``. The budgets,
+exceptions and modes are those of release 1.2.
+
+A chip that was closed on the views of release 1.2 takes every block view
+that changed. Its placement and routing around the block stand, since the
+abstract and the pin order are unchanged, and so do the tile's views where
+the chip times the block flat. Its timing at the block's pins does not
+stand, so the chip's interface must be timed again with the models of
+release 1.3 (5.6). The feeder word gates' enables are new setup endpoints
+behind ``in_valid`` and ``in_first``, and the tower inputs' hold arcs moved
+where the new hold repair after routing padded them (specification, section
+14.12). Sign-off's own port budgets (specification, section 13.3) are met in
+both releases.
+
+2.8 SRAM layout
 ---------------
 
 The kit gives ``fakeram7_64x256`` as an abstract and a typical timing view,
@@ -317,36 +372,41 @@ flow's estimate, so that the SRAMs' inputs meet hold without padding. The
 SRAMs are memories, not registers, and count in neither the insertion nor
 the skew.
 
-The layouts of release 1.2 are those of run 2026-12-20-recovery, the top
-laid out again on the ECO tile of release 1.1. Their clock figures, timed
-flat at SS, are listed below with those of release 1.1 (run
-2026-12-20-eco).
+The layouts of release 1.3 are those of run 2026-12-20-gating, the top
+synthesized and laid out again on the ECO tile of release 1.1. Their clock
+figures, timed flat at SS, are listed below with those of releases 1.1 (run
+2026-12-20-eco) and 1.2 (run 2026-12-20-recovery).
 
-============================================  =================  =================
-Figure                                        Release 1.1        Release 1.2
-============================================  =================  =================
-``clk`` at the tiles' clock pins              277.1 to 279.2 ps  244.2 to 249.8 ps
-``clk`` at the SRAMs' clock pins                                 351.6 to 357.6 ps
-``clk`` insertion, tile registers included    480.1 ps           450.4 ps
-``clk`` skew, tile registers included         70.9 ps            42.3 ps
-Tile insertion from its clock pin             at most 200.9 ps   200.5 to 201.3 ps
-Tile skew                                     13.8 ps            13.8 ps
-============================================  =================  =================
+============================================  =================  =================  =================
+Figure                                        Release 1.1        Release 1.2        Release 1.3
+============================================  =================  =================  =================
+``clk`` at the tiles' clock pins              277.1 to 279.2 ps  244.2 to 249.8 ps  257.1 to 258.3 ps
+``clk`` at the SRAMs' clock pins                                 351.6 to 357.6 ps  311.4 to 332.3 ps
+``clk`` insertion, tile registers included    480.1 ps           450.4 ps           459.3 ps
+``clk`` skew, tile registers included         70.9 ps            42.3 ps            80.8 ps
+Tile insertion from its clock pin             at most 200.9 ps   200.5 to 201.3 ps  200.1 to 201.0 ps
+Tile skew                                     13.8 ps            13.8 ps            13.8 ps
+============================================  =================  =================  =================
 
-Both releases are within the specification's 595 ps and 100 ps for the
+The skew of release 1.3 is wider because the top's registers are aimed
+20 ps ahead of the tiles' registers (specification, section 14.10). Every
+release is within the specification's 595 ps and 100 ps for the
 block and 350 ps and 80 ps for the tile. The block's SS model of release
 1.1, written from its layouts by ``make handoff``, gave clock tree paths of
 362.6 to 447.5 ps for ``clk`` and 338.4 to 409.4 ps for ``ring_clk`` at zero
 slew. In the SS model of release 1.2, the mean of each ``clk`` tree path
 table is 28.1 to 47.4 ps lower and that of each ``ring_clk`` table 32.8 to
-38.5 ps higher (5.5).
+38.5 ps higher (5.5). In that of release 1.3, against release 1.2, the
+``clk`` tables move by -42.8 to +8.8 ps and the ``ring_clk`` tables by
+-81.4 to -46.0 ps (5.6).
 
 Both clocks run at 100 MHz in mode ``shift``, with ``scan_en`` high. The
 block has 48 scan chains. Chain 5t+s is chain s of tile t, chain 40+j is
 the top's chain j, and chains 0, 5, 10, 15, 20, 25, 30, 35 and 40 are on
-``ring_clk`` (specification, section 11). In release 1.2 the top's chains
-are ordered by clock net (specification, section 14.12), so their scan
-ports meet other flops than in release 1.1.
+``ring_clk`` (specification, section 11). Since release 1.2 the top's
+chains are ordered by clock net (specification, section 14.12), so their
+scan ports meet other flops than in release 1.1, and release 1.3's new
+clock gates make new clock nets, so they changed again.
 
 4.2 Resets
 ----------
@@ -414,8 +474,8 @@ delays its capture registers by about 400 ps at SS. For example, in the SS
 model of release 1.1 (run 2026-12-20-eco), ``in_tower[0]`` has, for a rising
 input at zero slew, a setup of -200 ps and a hold of 287 ps, so its data may
 arrive up to 200 ps after the clock edge at the block's ``clk`` pin and
-must stay 287 ps after it. The arcs of release 1.2 differ from these by the
-moves of section 5.5.
+must stay 287 ps after it. The arcs of releases 1.2 and 1.3 differ from
+these by the moves of sections 5.5 and 5.6.
 
 The port budgets of the specification (section 13.3), 400 ps for the tower
 inputs and 450 ps for the results, count from the mean clock arrival at the
@@ -428,7 +488,8 @@ result output has its register clocked 440.3 ps after the edge at the
 200.5 ps to spare against its budget, and the SS model of release 1.1 gives
 ``res_data[1]`` a late clock-to-output of 663 ps at zero slew without the
 derate. In release 1.2 the result registers are clocked 14.2 ps earlier at
-SS (5.5), and sign-off's port budgets are met (run 2026-12-20-recovery). The
+SS (5.5), and in release 1.3 another 25.2 ps earlier (5.6). Sign-off's port
+budgets are met in both (runs 2026-12-20-recovery and 2026-12-20-gating). The
 chip's registers that take the results, and those that drive the tower
 inputs, must therefore be clocked with about the block's insertion delay.
 
@@ -456,32 +517,33 @@ tile's models, fails at either level.
   (``rst_n``) more setup slack there at SS in run 2026-12-20-eco (section
   4.2).
 
-The worst differences of the tile's models, for the layouts of release 1.2
-(run 2026-12-20-recovery), are listed below in ps with those of release 1.1
-(run 2026-12-20-eco). In each run they are the same in both modes, and no
-slack differs by more than 10 ps. Each tile pin's difference was the same
+The worst differences of the tile's models, for the layouts of release 1.3
+(run 2026-12-20-gating), are listed below in ps with those of release 1.2
+(run 2026-12-20-recovery). In each run they are the same in both modes, and
+no slack differs by more than 10 ps. Each tile pin's difference was the same
 in both modes within 0.006 ps in run *Closure on the frozen outline*,
-section 3.1.
+section 3.1. Release 1.1's were at most 8.6 ps (run 2026-12-20-eco).
 
 ======  =========================  =========================  =========================  =========================
-Corner  Setup, release 1.1         Hold, release 1.1          Setup, release 1.2         Hold, release 1.2
+Corner  Setup, release 1.2         Hold, release 1.2          Setup, release 1.3         Hold, release 1.3
 ======  =========================  =========================  =========================  =========================
-SS      8.6 (u_tile0/row_sum[19])  8.4 (u_tile0/row_sum[19])  8.7 (u_tile0/row_sum[19])  8.4 (u_tile0/row_sum[19])
-TT      5.8 (u_tile0/row_sum[19])  5.3 (u_tile0/row_sum[19])  6.0 (u_tile0/row_sum[19])  5.4 (u_tile0/row_sum[19])
-FF      3.8 (u_tile0/row_sum[19])  3.5 (u_tile7/row_sum[19])  3.9 (u_tile0/row_sum[19])  3.6 (u_tile0/row_sum[19])
+SS      8.7 (u_tile0/row_sum[19])  8.4 (u_tile0/row_sum[19])  8.5 (u_tile3/row_sum[19])  8.4 (u_tile0/row_sum[19])
+TT      6.0 (u_tile0/row_sum[19])  5.4 (u_tile0/row_sum[19])  5.8 (u_tile3/row_sum[19])  5.2 (u_tile3/row_sum[19])
+FF      3.9 (u_tile0/row_sum[19])  3.6 (u_tile0/row_sum[19])  3.8 (u_tile3/row_sum[19])  3.5 (u_tile3/row_sum[19])
 ======  =========================  =========================  =========================  =========================
 
 The worst differences of the block's models against the routed block are
-listed below in ps, for release 1.1 (run 2026-12-20-eco) and release 1.2
-(run 2026-12-20-recovery). They are the same in both modes.
+listed below in ps, for release 1.2 (run 2026-12-20-recovery) and release
+1.3 (run 2026-12-20-gating). They are the same in both modes. Release 1.1's
+were at most 6.5 ps (run 2026-12-20-eco).
 
-======  ==================  =================  ===================  ===================
-Corner  Setup, 1.1          Hold, 1.1          Setup, 1.2           Hold, 1.2
-======  ==================  =================  ===================  ===================
-SS      6.5 (scan_in[2])    5.7 (scan_in[2])   3.6 (scan_in[3])     3.1 (scan_in[16])
-TT      5.8 (scan_in[2])    5.1 (scan_in[2])   3.9 (scan_in[16])    3.4 (scan_in[16])
-FF      4.3 (scan_in[2])    3.7 (scan_in[2])   3.7 (scan_in[16])    3.3 (scan_in[16])
-======  ==================  =================  ===================  ===================
+======  ===================  ===================  ===================  ===================
+Corner  Setup, 1.2           Hold, 1.2            Setup, 1.3           Hold, 1.3
+======  ===================  ===================  ===================  ===================
+SS      3.6 (scan_in[3])     3.1 (scan_in[16])    5.5 (scan_in[7])     5.5 (scan_in[7])
+TT      3.9 (scan_in[16])    3.4 (scan_in[16])    5.8 (scan_in[7])     5.4 (scan_in[7])
+FF      3.7 (scan_in[16])    3.3 (scan_in[16])    4.7 (scan_in[7])     4.2 (scan_in[7])
+======  ===================  ===================  ===================  ===================
 
 Most of the tile's difference comes from the extraction in its view
 session. An SS model written on the tile's sign-off parasitics agreed with
@@ -580,6 +642,87 @@ from the mean clock arrival, are met in both releases. A chip's interface
 that was closed on the models of release 1.1 must be timed again with those
 of release 1.2 (2.6).
 
+5.6 Changes from release 1.2
+----------------------------
+
+The new synthesis and layout of the top moved the clocks of the registers at
+the block's ports again. The moves of the mean late clock arrival of each
+register group, timed flat, release 1.3 less release 1.2 (runs
+2026-12-20-gating and 2026-12-20-recovery), are listed below in ps.
+
+=================================  ============================================  ======  ======
+Register group                     Block ports                                   SS      FF
+=================================  ============================================  ======  ======
+feeder                             ``in_valid``, ``in_first``, ``in_tower``,     -23.5   -21.1
+                                   ``in_halo``
+results                            ``res_valid``, ``res_first``, ``res_data``    -25.2   -13.2
+ring registers of the top          ``ring_shift``, ``ring_update``,              -51.1   -37.4
+                                   ``ring_done``, ``ring_dout``
+ring registers of the tiles        ``ring_din``, into tile 0                     -82.3   -42.3
+=================================  ============================================  ======  ======
+
+The top's ``clk`` registers are clocked 13 to 25 ps earlier, since they are
+now aimed 20 ps ahead of the tiles' registers (specification, section
+14.10). The feeder registers sit behind their word gates. The ring's trunk
+took no pad in this layout, where release 1.2's took two, so both sides of
+the ring are clocked earlier, the tiles' by 82.3 ps at SS.
+
+The arcs of the block's models moved as listed below, release 1.3 less
+release 1.2, read as in 5.5 by ``checks/port_arcs.py`` from the hand-off
+Liberty views of the two releases (runs 2026-12-20-gating and
+2026-12-20-recovery).
+
+===============  =======================  ======  =======  =======  =======  =======  =======  =======
+                                                  SS                TT                FF
+---------------  -----------------------  ------  ----------------  ----------------  ----------------
+Port group       Arc                      Tables    least     most    least     most    least     most
+===============  =======================  ======  =======  =======  =======  =======  =======  =======
+``clk``          ``max_clock_tree_path``       2     +8.0     +8.8     +6.1     +6.1     +4.7     +4.9
+``clk``          ``min_clock_tree_path``       2    -42.8    -40.7    -27.9    -27.3    -20.2    -19.5
+``clk``          ``min_pulse_width``           2     +0.1     +7.3     +0.6     +2.6     +0.1     +1.6
+``clk``          ``minimum_period``            2    +34.5    +34.5    +40.2    +40.2    +45.2    +45.2
+``in_first``     ``hold_rising``               2    -25.1    -19.0    -14.3    -13.4     -8.0     -3.6
+``in_first``     ``setup_rising``              2    +15.3    +19.7    +13.7    +26.1     +9.8    +14.1
+``in_halo``      ``hold_rising``              72    -11.6    +52.1    -11.7    +23.8    -12.5     +6.9
+``in_halo``      ``setup_rising``             72    -57.9    +22.6    -26.0    +18.6    -13.3    +13.9
+``in_tower``     ``hold_rising``             768    -23.1    +86.1    -18.8    +46.9    -19.2    +21.6
+``in_tower``     ``setup_rising``            768   -100.6    +23.8    -53.4    +19.3    -33.5    +15.8
+``in_valid``     ``hold_rising``               2    -54.5    -40.1    -33.8    -23.6    -27.8    -11.8
+``in_valid``     ``setup_rising``              2    +14.6    +48.9    +15.2    +41.1    +13.6    +27.4
+``res_data``     ``rising_edge``             512   -165.9   +149.8   -118.7   +125.2    -97.7   +110.7
+``res_first``    ``rising_edge``               8     +6.9    +81.1    +10.7    +81.8    +18.3    +78.9
+``res_valid``    ``rising_edge``               8    -62.0   +164.8    -32.2   +139.5    -32.6   +127.8
+``ring_clk``     ``max_clock_tree_path``       2    -81.4    -75.9    -54.9    -51.8    -40.9    -39.2
+``ring_clk``     ``min_clock_tree_path``       2    -52.1    -46.0    -45.3    -41.6    -41.1    -37.7
+``ring_clk``     ``min_pulse_width``           2    -18.8     +0.2     -9.3     -1.1     -6.3     -1.4
+``ring_clk``     ``minimum_period``            2    -43.4    -43.4    -39.3    -39.3    -35.6    -35.6
+``ring_din``     ``hold_rising``              16   -131.3    -91.4    -87.8    -62.4    -64.2    -46.6
+``ring_din``     ``setup_rising``             16    +86.3   +131.8    +58.9    +87.6    +44.0    +64.0
+``ring_done``    ``rising_edge``               8    -75.0     -0.5    -64.7     -0.6    -59.2     -0.7
+``ring_dout``    ``rising_edge``              64   -515.2   +264.3   -348.5   +180.6   -258.2   +132.3
+``ring_rst_n``   ``setup_rising``              1     -9.8     -9.8     +7.7     +7.7    +16.2    +16.2
+``ring_shift``   ``hold_rising``               2    -74.8    -72.2    -53.7    -53.4    -43.3    -43.1
+``ring_shift``   ``setup_rising``              2    +50.8    +54.9    +39.6    +40.2    +33.1    +33.3
+``ring_update``  ``hold_rising``               2    -14.2     -1.6    -23.9    -15.1    -28.5    -24.3
+``ring_update``  ``setup_rising``              2    -13.4     +0.6     +4.0    +13.6    +14.3    +20.5
+``rst_n``        ``setup_rising``              1    -14.6    -14.6    -11.0    -11.0    -10.1    -10.1
+``scan_en``      ``hold_rising``               4    -18.3    +17.0    -23.4     +4.9    -26.2     -1.2
+``scan_en``      ``setup_rising``              4   +319.8   +366.0   +234.8   +273.8   +189.6   +222.5
+``scan_in``      ``hold_rising``              96   -152.5    +75.2   -107.6    +56.8    -92.4    +46.8
+``scan_in``      ``setup_rising``             96    -82.7   +154.0    -62.6   +108.4    -51.5    +94.3
+``scan_out``     ``rising_edge``             384   -104.3   +109.9   -115.7    +70.4   -124.6    +71.4
+===============  =======================  ======  =======  =======  =======  =======  =======  =======
+
+The largest move is 515.2 ps at SS, 348.5 ps at TT and 258.2 ps at FF, over
+2,930 tables at each corner, each on a ``ring_dout`` arc, whose budget is
+10 ns. The setup arcs of ``in_valid`` and ``in_first`` rise by up to 48.9 ps
+at SS, because the feeder word gates' enables are now their latest
+endpoints. The tower and halo inputs' arcs move by -100.6 to +86.1 ps at SS,
+where the hold repair after routing padded 172 of them and the feeder's
+clock moved. Sign-off's own port budgets (specification, section 13.3) are
+met in both releases. A chip's interface that was closed on the models of
+release 1.2 must be timed again with those of release 1.3 (2.7).
+
 6. Parasitics and flat timing
 =============================
 
@@ -645,13 +788,16 @@ landing, 2 um wide and 16 um tall, is a shape of the supply pin and a row of
 the pin order file. The signed-off block has 14 VDD and 16 VSS bumps.
 
 The drop limit of 3% a rail is split as 1% in the tile and 2% in the
-block. For the layouts of release 1.2 (run 2026-12-20-recovery), the
-block's sign-off drop, fed at the bumps alone, was 1.09% on VDD and 0.52% on
-VSS, as in release 1.1, and its power on the sustained workload at TT was
-40.62 mW, against 40.82 mW. Both figures take each SRAM at its estimated
-4 mW and are therefore estimates. The top's own power on the workload at
-TT, without the tiles and the SRAMs, is 5.964 mW against 6.158 mW in release
-1.1 (run 2026-12-20-recovery-table).
+block. For the layouts of release 1.3 (run 2026-12-20-gating), the
+block's sign-off drop, fed at the bumps alone, was 1.07% on VDD and 0.51% on
+VSS, against 1.09% and 0.52% in release 1.2, and its power on the sustained
+workload at TT was 39.06 mW, against 40.62 mW. Both figures take each SRAM
+at its estimated 4 mW and are therefore estimates. The top's own power on
+the workload at TT, without the tiles and the SRAMs, is 4.412 mW against
+5.964 mW in release 1.2 (run 2026-12-20-recovery). The workload holds 223
+crossings in 11,884 edges, so the new clock gates pass about a quarter of
+the edges. In steady traffic, one crossing every 25 edges, the top's own
+power is estimated at 5.06 mW (run 2026-12-20-gating-estimate).
 
 9. Configuration loader
 =======================
@@ -706,7 +852,7 @@ below, which the chip must supply.
 Item                                What the chip supplies
 ==================================  ==================================================
 SRAM layout                         the layout of ``fakeram7_64x256`` under that
-                                    cell name, before the chip's DRC and LVS (2.7)
+                                    cell name, before the chip's DRC and LVS (2.8)
 Reset bounds                        a bound of 5 ns on every path from ``rst_n``
                                     and ``ring_rst_n``, which the timing models do
                                     not hold (4.2)
@@ -729,7 +875,7 @@ The views leave out the items listed below.
 ==================================  ============================================
 Item                                Reason
 ==================================  ============================================
-SRAM layout                         the kit has none (2.7)
+SRAM layout                         the kit has none (2.8)
 Antenna data in the abstracts       ASAP7 has no antenna rules
 Power data in the timing models     the models hold timing only
 Reset bounds in the timing models   not expressible as an arc (4.2)

@@ -140,6 +140,12 @@ value from edge 29 to edge 41 of each crossing. Tile 0's ``ex_w_in`` and tile
 7's ``ex_e_in`` carry rings -1 and 24, less ρ, from the top (section 6.1).
 Tile 0's ``ex_w_out`` and tile 7's ``ex_e_out`` are not used.
 
+``tw_et``, ``rp_et``, tile 0's ``ex_w_in`` and tile 7's ``ex_e_in`` are
+defined only at the edges at which the tile takes them. Their registers in
+the top are behind clock gates (section 11) and load only at the edges of a
+crossing in flight, so between crossings each keeps its last word. A
+``tw_et`` word is zero where its input word was missing, as before.
+
 ``cfg_apply`` is the same at every tile and is high only at the loads of
 5.1, one edge after the core makes them. A load at the start of crossing n
 comes at its edge 1, with ``tw_first``, and writes set n mod 2. An idle load

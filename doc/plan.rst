@@ -358,10 +358,12 @@ kept through both resets. Synchronizers are behind ``ctp_sync`` (two flops).
 The gates and the edges of a crossing at which each is open are listed below.
 Each gate opens at the edges at which its registers take their stage of the
 schedule of section 9, so the send gate, for example, opens one edge before
-each result word is seen at the port. Each gate's edges span at most 13, so the
+each result word is seen at the port. Each gate's edges span at most 25, so the
 edges of two crossings never meet at one gate. The tile gates are the same in
-every tile, and the top has one median value, sums sample and merge list gate
-for each tile.
+every tile, and the top has one feeder word, replay word, median value, sums
+sample and merge list gate for each tile. The feeder word gates are the only
+ones that open at a crossing's edge 0, the edge at which ``in_first`` and
+``in_valid`` are sampled, so their enable comes straight from those ports.
 
 =======================  ==========================================  ================================
 Gate                     Registers                                   Open at crossing edges
@@ -383,6 +385,12 @@ pass two cluster         3 x 3 sums                                  35 to 46
 tile sort                ordered pair of seeds                       36 to 47
 tile list                running list                                37 to 48, and 49 to empty it
 table set (two a tile)   set 0 or set 1                              at its loads, below
+feeder word              ``tw_et`` of one tile, and the halo towers  0 to 12
+                         at tiles 0 and 7
+write data (west, east)  the words written beside each macro pair    1 to 13
+replay word              ``rp_et`` of one tile                       26 to 38
+halo (west, east)        the four halo delay stages and the          26 to 42
+                         exchange outputs of one side
 median value             region sums of one tile                     18 to 25
 median select            selection state                             18 to 25
 median product           partial products of ρ                       26
@@ -904,8 +912,8 @@ Skew             80 ps within the tile             100 ps across the block, tile
 ===============  ================================  =======================================
 
 The top's tree is therefore built to reach every tile's clock pin at about
-245 ps, the block figure less the tile's, and delays its own registers to the
-tiles' arrival. At both levels the clock wires are estimated at the
+245 ps, the block figure less the tile's, and delays its own registers to
+20 ps ahead of the tiles' registers. At both levels the clock wires are estimated at the
 resistance of M5 (19 ohm/um), on which the trees run, in place of the
 platform's 51 ohm/um. Because the port budgets of 13.3 count from the mean
 arrival at the registers, each level's constraints are read again on the
@@ -934,9 +942,11 @@ The top's clock structure is built in the steps below.
    are reached together.
 4. ``BUFx4`` pads ahead of the trunk bring the tile pins to the planned
    arrival at SS. Pads ahead of the register tree bring the top's registers
-   to the tiles' registers, that is to the tile pins' arrival plus the
-   tile's insertion from its slow view. Where the register tree alone is
-   later, the trunk is padded instead.
+   to 20 ps (``CTP_TILE_LEAD``) ahead of the tiles' registers, that is of
+   the tile pins' arrival plus the tile's insertion from its slow view.
+   Where the register tree alone is later, the trunk is padded instead, to
+   the same lead. A pad never passes its target, and a ``BUFx2`` step
+   follows the ``BUFx4`` steps.
 5. Each SRAM clock pin gets a buffer of its own beside it, of the cell of
    the nearest ungated leaf buffer of the register tree. It is fed from the
    lowest net above that leaf from which the SRAM is clocked at least 60 ps
@@ -969,6 +979,17 @@ setup at SS, where they had at least 232 ps in release 1.1, and the read
 paths gain it. The SRAM clock pins are memories, not registers, so they are
 counted in neither the top's register skew nor the block's, as in the
 clock-tree check (15.4).
+
+The lead and the rule that a pad never passes its target come from the
+first layouts of release 1.3 (run 2026-12-20-gating-trials). The placed
+estimate of the top's register tree, on which the pads are decided, read
+30 to 70 ps less than its global routes, while the tile pins read 26 to 28 ps
+less. With the registers padded even with the tiles, and a ``BUFx4`` step of
+about 37 ps past the target, the tile outputs into the median, merge and
+sums took 549 hold buffers in trial A and 981 in trial C. With the registers
+left 30 ps ahead (trial B) they took 110. Where the placed tree comes
+out early, as in trial B, the plan of 20 ps changes nothing, and where it
+comes out late, as in trial C, the trunk waits for it.
 
 The tile clock plan of release 1.1 is kept. In release 1.1 the tile
 registers were reached 45 ps after the top's at SS and 25 ps after them at
@@ -1047,6 +1068,14 @@ alone (15.2).
        In run 2026-12-20-handshake, ``in_first`` missed setup in flat timing
        by 16 ps without it. Release 1.2 keeps the 55 ps, which the tower
        inputs' setup can spare.
+   * - top, hold repair after routing
+     - sign-off's functional constraints with ``scan_en`` free and the
+       hold uncertainty of 11 ps, without the input margins above
+       (``constraints/ctp.hold_eco.sdc``)
+     - The repair after routing times the extracted top (14.12), for which
+       the margins on the global routes' estimates do not hold. With them,
+       it padded tile 0's scan inputs, which met sign-off's hold with the
+       25 ps to spare.
    * - top
      - data slew held to 250 ps
      - Sign-off's extraction read up to 398 ps at two repair buffers whose
@@ -1079,6 +1108,37 @@ delay for 1.4 times the area. On release 1.1's top, the padding that
 sign-off's timing asks for at a margin of 3 ps is 1,632 cells as ``BUFx2``
 and 943 as ``HB4xp67`` (17.2).
 
+The repair on the global routes cannot see every hold miss of the routed
+top. Behind their word gates (section 11), the feeder registers sit later
+against the mean clock arrival once extracted than on the global routes. In
+trial B of run 2026-12-20-gating-trials the tower inputs' hold read 15.6 ps
+worse at sign-off in the middle and 44.3 ps at worst, and 176 of them missed
+by up to 12.3 ps at FF. A margin of 15 ps on those inputs in the flow put
+820 hold buffers on them (trial E), against 223, because most of them read
+too well by less than the margin. The routed top therefore goes through a
+hold repair of its own after detailed routing and fill.
+
+1. The routed top is extracted with the platform's extraction rules, as
+   the flow's final report extracts it, and timed at FF and at SS with the
+   constraints of 14.11. The flow's extraction reads hold within 1.1 ps of
+   sign-off's in the middle (trial B).
+2. Each endpoint whose hold slack is under 1 ps at either corner gets the
+   smallest delay cell, or pair of delay cells, whose early delay covers the
+   miss at both corners, from ``HB1xp67`` to ``HB4xp67``. A pin whose setup
+   slack at SS could not take the cells' late delay and 10 ps more is left
+   out and listed, and so is a port.
+3. Each cell drives its pin alone, so the net's other loads keep their
+   timing, and is placed on the nearest run of fillers within five rows. No
+   logic cell moves.
+4. The nets whose pins changed lose their wires and are routed again
+   incrementally, antenna faults are repaired, and the fillers are placed
+   again.
+
+``flow/ctp/hold_slack.tcl``, ``hold_eco.py`` and ``hold_eco.tcl`` hold the
+steps, and ``build/top/hold_eco`` the slack tables, the cells chosen and the
+log. In run 2026-12-20-gating the repair put 172 cells on 172 tower input
+pins of the feeder and routed 344 nets again.
+
 The top's chains are stitched by location after the first global placement,
 like the tile's (14.3), and each chain is then ordered by clock net. The
 flops of one clock net (the output of one clock gate, or the ungated clock)
@@ -1103,7 +1163,7 @@ off.
 15.1 Levels
 -----------
 
-The two levels are listed below with the configurations of release 1.2. The
+The two levels are listed below with the configurations of release 1.3. The
 tile is release 1.1's and keeps its configuration. It is signed off first and
 the top after it, with the tile's views. The top's check of levels needs a
 passing run of the tile on the same GDS and RTL, so each configuration carries
@@ -1114,17 +1174,20 @@ Level         Configuration                  Contents
 ============  =============================  ==================================================================
 ``ctp_tile``  ``signoff/ctp_tile_eco.toml``  the ECO tile as a block, tested where it stands by the top's
                                              testbench (instance ``u_tile0``, every copy tested)
-``ctp``       ``signoff/ctp_1_2.toml``       the top of release 1.2, laid out on the ECO tile as a hardened
+``ctp``       ``signoff/ctp_1_3.toml``       the top of release 1.3, laid out on the ECO tile as a hardened
                                              macro (abstract, GDS and timing views at the slow, typical and
                                              fast corners), with the four SRAMs simulated with their own model
 ============  =============================  ==================================================================
 
-Release 1.1's block configuration is not on the current sources. Release 1.1
-is signed off from its tag, v1.1, and release 1.0 from tag v1.0. The
-configurations of release 1.0, ``signoff/ctp_tile.toml`` and
-``signoff/ctp.toml``, still serve CI's function checks of release 1.0 and
-the early sign-off of both levels, and make still builds release 1.0's tile
-as the ECO's start (section 16). Every release includes the same settings
+The block configurations of releases 1.0, 1.1 and 1.2 are not on the current
+sources. Each release is signed off from its tag (v1.0, v1.1, v1.2). The
+tile configuration of release 1.0, ``signoff/ctp_tile.toml``, judges release
+1.0's tile, which make still builds as the ECO's start (section 16), and
+serves CI's function checks and the tile's early sign-off.
+``signoff/ctp.toml`` names no layout. It serves only the block's function
+checks on the sources without the ECO patch and the early sign-off of the
+synthesized top, so no whole run can pair a block with a tile that it was
+not laid out on. Every release includes the same settings
 of each level, ``signoff/NAME.settings.toml``.
 
 15.2 Configurations
@@ -1189,11 +1252,11 @@ their plusargs: ``test=directed``, ``random``, ``workload``,
 testbench fails without it, because the cases at the project root are those
 of release 1.0. The testbench of release 1.0 has the first eleven runs.
 
-The block configuration of release 1.2 names the block's design description
+The block configuration of release 1.3 names the block's design description
 of release 1.1, ``designs/ctp_eco.json``, because the function is that of
 release 1.1. Its netlist is the synthesized netlist of the top,
 ``build/synth/ctp.v``, and its DEF and GDS are those of the top's own layout
-on the ECO tile. It adds the frozen items of 17.4 and the goals of 17.5.
+on the ECO tile. It adds the frozen items of 18.5 and the goals of 18.6.
 
 The testbench has one more section, built only with the macro
 ``CTP_PROBES``, which reads probes bound to every clock gate cell and to every
@@ -1215,7 +1278,7 @@ Entry             Runs                                                       Whe
 ================  =========================================================  =================
 ``make ci``       model self-tests; function at both levels (lock, design,   every landing, by
                   bench, coverage and mutants), for release 1.0 and on the   ``.ci/run``
-                  patched copy for 1.1 (the block's through its 1.2
+                  patched copy for 1.1 (the block's through its 1.3
                   configuration) with the copy's model self-tests;
                   the rule check; the four-state reset check and the gate
                   and tile-port probes, for both releases; the tile through
@@ -1227,12 +1290,12 @@ Entry             Runs                                                       Whe
 early sign-off    lock, sdc, constrained, exceptions and taps, with ideal    in ``make ci``
                   clocks, on a placed DEF or a synthesized netlist
 ``make signoff``  release 1.0's tile, the ECO tile of release 1.1 (section   outside CI
-                  16) and the block of release 1.2 on the ECO tile, each
-                  from a clean checkout to GDS, and release 1.1's routed
+                  16) and the block of release 1.3 on the ECO tile, each
+                  from a clean checkout to GDS, and release 1.2's routed
                   block with its abstract and pin order, built from its
-                  own commit in ``build/release_1_1`` as the frozen start
-                  (17.4); then the feed points, the ECO equivalence, the
-                  command with the tile's 1.1 and the block's 1.2
+                  own commit in ``build/release_1_2`` as the frozen start
+                  (18.5); then the feed points, the ECO equivalence, the
+                  command with the tile's 1.1 and the block's 1.3
                   configuration, the gate and tile-port probes and the
                   four-state reset check on the patched copy, the rule
                   check, scan shift, flat timing, clock trees, model
@@ -1240,7 +1303,7 @@ early sign-off    lock, sdc, constrained, exceptions and taps, with ideal    in 
                   the pin match, the block targets and the hold buffers
 ``make handoff``  the hand-off views of both levels from the signed-off      after ``make
                   layouts, each read back, the block's abstract and pin      signoff``
-                  order against release 1.1's, and the block's models
+                  order against release 1.2's, and the block's models
                   against the routed block (*Cliffside-CTP integration
                   notes*)
 ``make release``  as ``make signoff``, with the command at each level under  before a release
@@ -1306,8 +1369,8 @@ Block targets              the tiles in one row west to east, the channels at mo
                            added within 3%
 Hold buffers               the top's hold buffers in sign-off's netlist, each        ``make
                            classed by its worst hold path at FF, at most the         check-hold-buffers``
-                           target of 17.5
-Abstract                   the block's LEF and pin order equal to release 1.1's      ``make check-abstract``,
+                           target of 18.6
+Abstract                   the block's LEF and pin order equal to release 1.2's      ``make check-abstract``,
                            byte for byte                                             in ``make handoff``
 =========================  ========================================================  ==========================
 
@@ -1327,7 +1390,9 @@ Release 1.1's final runs, ``make release`` of commits 19131b2 and 4e2e97c
 (run 2026-12-20-eco), passed at both levels with every project check, and
 ``signoff/pending`` does not exist. Release 1.2's release runs, ``make
 release`` of commits f754fc7 and 2c64756 (run 2026-12-20-recovery), passed at both levels
-with every project check and the hand-off, so the list stays empty. The
+with every project check and the hand-off, so the list stays empty.
+Release 1.3's release run, ``make release`` of commit 8102090 (run
+2026-12-20-gating), passed in the same way, and the list stays empty. The
 final figures and the known weaknesses stand in the README.
 
 15.6 RTL freeze
@@ -1341,6 +1406,15 @@ that reason is given with the change. Release 1.1 changes the RTL after the
 release as an ECO (section 16). The frozen RTL stays as it is, and the change
 is a patch. Release 1.2 leaves the RTL and the synthesized netlist as they
 are (section 17).
+
+Release 1.3 changes the top's RTL after the freeze, for a power record. In
+release 1.1's top, the feeder's 444 flops and the replay's 1,032 were
+clocked at every edge and drew 1.29 and 1.30 uW a flop on the workload,
+1.91 mW together, against 0.10 to 0.50 uW for the gated flops of the merge,
+results, median and sums in the same power report (run
+2026-12-20-recovery-table, section 7). The change gates 1,404 of them behind
+20 new clock gates (section 18). The tile RTL, both outlines and the block's
+abstract stay as they are.
 
 One change followed the freeze, for findings DR-15 and DR-16 of the design
 review: the idle load of the update handshake and the hold of shifts while
@@ -1469,7 +1543,9 @@ rule with the 1.0 testbench, and ``make signoff`` at tag v1.0 signs it off.
 17. Release 1.2
 ===============
 
-Release 1.2 recovers power and area in the top. The top is laid out again
+Release 1.2's block configuration, ``signoff/ctp_1_2.toml``, and its
+rebuild of release 1.1's block stand at tag v1.2. Release 1.2 recovers power
+and area in the top. The top is laid out again
 from release 1.1's netlist on release 1.1's ECO tile, with the clock plan of
 14.10 and the hold repair and scan order of 14.12. The tile, the function
 and the block's abstract stay those of release 1.1.
@@ -1683,5 +1759,176 @@ own power on the workload at TT  6.158 mW           at most 6.03 mW        6.158
                                                                            new hold cells at the old cells' 44 nW each
 block skew and insertion, flat   70.9 ps, 480.1 ps  within 100 ps, 595 ps  the clock targets of 14.10, as before
 ===============================  =================  =====================  ======================================================
+
+The figures of the final layout stand in the README and the run records.
+
+18. Release 1.3
+===============
+
+Release 1.3 gates the clocks of the top's feeder and replay registers, which
+releases 1.0 to 1.2 clocked at every edge, synthesizes the top again and
+lays it out on release 1.1's ECO tile with release 1.2's flow and the
+changes of 14.10 and 14.12. The function, the tile and the block's abstract
+stay those of release 1.2.
+
+18.1 Inputs and limits
+----------------------
+
+The top is synthesized from the RTL of 18.2 and laid out on the ECO tile's
+views and GDS in ``build/eco/tile`` (section 16). The tile RTL and the
+tile's views and configuration do not change. The limits are those of
+release 1.1 (15.2), and no sign-off margin changes.
+
+18.2 Clock gates
+----------------
+
+Release 1.2's top drew 5.964 mW of its own on the workload at TT, of which
+1.818 mW went to the 1,404 feeder and replay registers that were clocked at
+every edge, 1.68 mW of it at their clock pins (run
+2026-12-20-gating-estimate). Each of them takes new data at 13 to 17 edges
+of a crossing, so each now sits behind a clock gate that opens only then.
+The gates are listed below with the registers behind them and their edges,
+as in the table of section 11.
+
+=======================  ===========================================  ==========  ========  =====
+Gate                     Registers                                    Registers   Edges     Gates
+=======================  ===========================================  ==========  ========  =====
+feeder word              ``tw_et`` of one tile, and the halo towers   48, 66 at   0 to 12   8
+                         on the gates of tiles 0 and 7                tiles 0, 7
+write data               the words written beside the west or east    210         1 to 13   2
+                         macro pair
+replay word              ``rp_et`` of one tile                        48          26 to 38  8
+halo                     the four delay stages and the exchange       90          26 to 42  2
+                         outputs of one side
+=======================  ===========================================  ==========  ========  =====
+
+Each gate follows the rules of section 11. It is the kit's clock gate
+behind ``ctp_clock_gate``, with its test enable on ``scan_en``, it is open
+while the synchronized core reset is low, and its enable is the decode of
+the crossing counters that the registers' valid flags already use. One gate
+serves each tile's registers, so each gated clock net stays local. The
+feeder word registers sit under their tiles, and the replay word registers
+beside the macro pair that holds their tile's words (run 2026-12-20-gating). The registers with a reset (``tw_valid``, ``tw_first``,
+``tw_apply``, ``rp_valid``, ``rp_first`` and the macro enables) and the
+macro addresses stay on the ungated clock.
+
+The feeder word gates open at the crossing's edge 0, at which ``in_first``
+and ``in_valid`` are sampled, so their enable is the crossing start decoded
+from those ports beside the input pins, or a word edge, or the reset. It
+drives the eight gates on a net of its own. A word missing inside a crossing
+is still taken as zero. Outside its edges each gated register keeps its last
+value, which the tiles and the macros never sample (*Cliffside-CTP
+interface*, section 3). The halo gate spans 17 edges, so the rule of section
+11 allows a span of up to 25 edges, which still keeps the edges of two
+crossings apart at every gate.
+
+18.3 Testbench and function
+---------------------------
+
+The testbench, its cases, the model and release 1.1's patch stay locked,
+except ``tb/ctp_tb.sv``, which changes in two places. The gate table gains a
+row for each new gate, and the window of crossings in flight now holds a
+crossing from its edge 0. Before, it held only crossings whose edge 0 lay
+before the current edge, so no row could describe the feeder word gates.
+Every other row asks for edges of 1 or more, so no other check changes. The
+write-data and halo gates stand once on each side of the top, so each side
+has a row of its own, because the table names a gate once in the top or
+once for each tile.
+
+A gate enable stuck open shows at no port, only in the probes (15.2). Each
+new gate was tested once with its enable held at 1, and the probes failed in
+all 11 runs naming that gate, and once with its enable held at 0, and the
+testbench failed. The old window on the new RTL failed every probe run on
+the feeder word gates.
+
+18.4 Layout
+-----------
+
+The top is laid out with release 1.2's flow: the SRAMs clocked ahead, hold
+repaired on the global routes, and the chains grouped by clock net (14.10
+and 14.12). The tower input budget of the layout constraints stays at
+455 ps, which the feeder gates' enables need. The placer puts each gate
+beside its registers: the feeder word gates under their tiles in the south
+strip, and the replay word, write-data and halo gates in the south strip
+toward the macro pairs or beside them, since their registers take the
+macros' read data or feed their write data. Two changes
+came from the first layouts (run 2026-12-20-gating-trials). The top's
+registers are aimed 20 ps ahead of the tiles' registers, with pads that
+never pass their target (14.10), and the routed top goes through a hold
+repair of its own on its extraction (14.12). The five trials are listed
+below with their hold buffers on the global routes, and sign-off's setup
+at SS and hold at FF where they were routed.
+
+=====  ==================================================  =======  ======  ======
+Trial  Change                                              Hold     Setup   Hold
+                                                           buffers  (ps)    (ps)
+=====  ==================================================  =======  ======  ======
+A      release 1.2's flow                                  1,097
+B      a pad never passes its target                       510      +20.7   -8.6
+C      B with a margin of 25 ps on the tower inputs        2,327
+D      B with the registers 20 ps ahead of the tiles'      682      +20.7   +2.5
+       and the hold repair after routing
+E      D with a margin of 15 ps on the tower inputs        1,102
+=====  ==================================================  =======  ======  ======
+
+Release 1.3 takes the flow of trial D, and ``make release`` built the same
+layout (run 2026-12-20-gating). Its top holds 682 hold buffers on sign-off's
+netlist, 172 of them placed by the repair after routing, and the new gates'
+enables keep +50.1 ps of setup or more in flat timing at SS.
+
+18.5 Frozen items
+-----------------
+
+The sign-off compares each final layout with a start, as listed below.
+
+============  ===============================  ===================================  ===========
+Level         Start                            Kept                                 Layers kept
+============  ===============================  ===================================  ===========
+``ctp_tile``  released tile DEF of release     as for release 1.1 (16.3)            none
+              1.0
+``ctp``       routed block DEF of release 1.2  ports, pins, pin order, outline      none
+============  ===============================  ===================================  ===========
+
+Release 1.2's routed block is rebuilt from its own commit, cc7b6ba (tag
+v1.2), in ``build/release_1_2``. Make exports that commit's sources there and
+builds the block by that commit's own make, so that no change of the flow on
+the current sources reaches the start. The export cannot build release
+1.1's ECO tile, whose patched sources are listed by git, so the block is
+built on the tiles that make builds here, and only after make has found each
+of the 39 sources and scripts that the tiles' rules read equal to that
+commit's. The export's make may not remake any tile product, which a dry
+run checks first. The hand-off compares the block's abstract and pin order
+with those that release 1.2's own scripts write from that start (15.4).
+
+18.6 Targets
+------------
+
+The targets of release 1.3 are listed below with their derivation. The
+placed cells, cell area and own power are goals of
+``signoff/ctp_1_3.toml``, the hold buffers are held by ``make
+check-hold-buffers``, insertion and skew by ``make check-clock``, and the
+tile models by ``make check-models``.
+
+===============================  =================  =====================  ======================================================
+Figure                           Release 1.2        Target                 Derivation
+===============================  =================  =====================  ======================================================
+own power on the workload at TT  5.964 mW           at most 4.70 mW        the estimate of run 2026-12-20-gating-estimate, 4.45 mW
+                                                                           (4.27 to 4.51), with 0.19 mW over its high end for the
+                                                                           new clock tree and hold repair
+hold buffers of the top          828                at most 1,000          as for release 1.2 (17.5)
+placed cells of the top          24,350             at most 24,700         as for release 1.2, with room for the 20 gates
+cell area of the top             3,830.4 um2        at most 3,870 um2      as for release 1.2
+block skew and insertion, flat   42.3 ps, 450.4 ps  within 100 ps, 595 ps  the clock targets of 14.10
+tile models against flat timing  8.7 ps             within 10 ps           the model agreement of 15.4
+===============================  =================  =====================  ======================================================
+
+The estimate took each register's clock-pin power from release 1.2's power
+report (1.197 uW a register at every edge) and scaled it by its gate's duty
+on the sign-off workload, 0.246 of the edges for 13 edges a crossing and
+0.321 for 17, since the workload holds 223 crossings in 11,884 edges. It
+adds the new gates' own power (0.019 mW), their enable logic (up to
+0.030 mW) and takes off the clock buffers that drive only gated registers
+(0.291 mW). In steady traffic, one crossing every 25 edges, the same
+estimate gives 5.06 mW.
 
 The figures of the final layout stand in the README and the run records.
