@@ -43,3 +43,8 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,ctp_tile,2026-12-20-recovery,eco,44.4,0.0,10.6,not reported by the incremental route,0,1425.4
 2026-12-20,ctp,2026-12-20-recovery,gds,57.1,0.0,7.5,2,0,3830.4
 2026-12-20,ctp flat,2026-12-20-recovery,gds,44.1,0.0,3.6,not a layout,not a layout,not a layout
+2026-12-20,ctp,2026-12-20-gating-trials,gds,20.7,0.0,-8.6,not read,not read,3760.9
+2026-12-20,ctp,2026-12-20-gating-trials,gds,20.7,0.0,2.5,not read,not read,3771.0
+2026-12-20,ctp_tile,2026-12-20-gating,eco,44.4,0.0,10.6,not reported by the incremental route,0,1425.4
+2026-12-20,ctp,2026-12-20-gating,gds,20.7,0.0,2.5,3,0,3771.0
+2026-12-20,ctp flat,2026-12-20-gating,gds,8.3,0.0,8.8,not a layout,not a layout,not a layout

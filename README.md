@@ -15,114 +15,132 @@ ring on its own 50 MHz clock. The design is built on ASAP7 as eight identical
 hardened tiles in one row and a top level with the feeder, four replay SRAMs,
 the median, the merge and the sums.
 
-This is release 1.2 of the design, the version that chip integration takes
-([*Cliffside-CTP release 1.2*](doc/release_1_2.rst)). It has the function and
+This is release 1.3 of the design, the version that chip integration takes
+([*Cliffside-CTP release 1.3*](doc/release_1_3.rst)). It has the function and
 the tile of release 1.1 (tag v1.1, [*Cliffside-CTP release
 1.1*](doc/release_1_1.rst)), in which a tower is a seed only when its energy
-is greater than its tile's threshold, and the block's abstract of release 1.1
-byte for byte. Its top is laid out again from the same RTL and netlist to
-recover the top's hold buffers, area and power (specification, section 17).
-It is signed off. A run of `make release` from a clean clone of commit
-2c64756 (run 2026-12-20-recovery) built release 1.0's tile, release 1.1's
-ECO tile, release 1.1's block from its own commit and the block of release
-1.2, gave SIGNOFF PASS at both levels under the sign-off command's release
-bars, passed every check of the project's own, and wrote and read back the
-hand-off views, with the block's abstract equal to release 1.1's. The top
-now holds 828 hold buffers against 3,913, 24,350 placed cells against
-27,595, and draws 5.96 mW of its own against 6.16 mW. Nothing is open in
-`signoff/pending`. The same run of commit f754fc7, whose code differs only
-in comments and one unused line, gave the same figures. The known
-weaknesses are listed under Status below.
+is greater than its tile's threshold, and the block's abstract of release 1.2
+(tag v1.2) byte for byte. Its top gates the clocks of the feeder and replay
+registers, which earlier releases clocked at every edge, and is synthesized
+and laid out again on the same tile (specification, section 18). It is
+signed off. A run of `make release` from a clean clone of commit 8102090
+(run 2026-12-20-gating), whose code this commit keeps, built release 1.0's
+tile, release 1.1's ECO tile, release 1.2's block from its own commit and
+the block of release 1.3, gave
+SIGNOFF PASS at both levels under the sign-off command's release bars,
+passed every check of the project's own, and wrote and read back the
+hand-off views, with the block's abstract equal to release 1.2's. The top
+now draws 4.41 mW of its own on the workload against 5.96 mW, with 682 hold
+buffers and 24,401 placed cells. Nothing is open in `signoff/pending`. The
+known weaknesses are listed under Status below.
 
-![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-20-recovery-top-route.png)
+![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-20-gating-top-route.png)
 
-The picture shows the routed block of run 2026-12-20-recovery, without its
+The picture shows the routed block of run 2026-12-20-gating, without its
 M8 and M9 supply mesh.
 
 ## Targets and results
 
-The targets of the requirements and of release 1.2 are compared below with
-the figures of the release run. Every figure is from run 2026-12-20-recovery,
-`make release` from a clean clone of commit 2c64756, which built release
-1.0's tile, release 1.1's ECO tile, release 1.1's block from its own commit
-as the frozen start, and the block of release 1.2. Timing is from sign-off's
+The targets of the requirements and of release 1.3 are compared below with
+the figures of the release run. Every figure is from run 2026-12-20-gating,
+`make release` from a clean clone of commit 8102090, which built release
+1.0's tile, release 1.1's ECO tile, release 1.2's block from its own commit
+as the frozen start, and the block of release 1.3. Timing is from sign-off's
 extraction, at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV.
 "Flat" marks the block timed with each level's netlist and parasitics, tile
 registers included.
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed | 2026-12-20-recovery | 2c64756 |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks passed | 2026-12-20-recovery | 2c64756 |
-| Project's own checks | every check passes | MAKE RELEASE PASS: feed points, ECO equivalence, gate and tile-port probes, four-state reset and rule checks, scan shift, flat timing, clock tree, model agreement, pin match, floorplan, block targets, hold buffers, and the hand-off read back with the block models and the abstract compared with release 1.1's | 2026-12-20-recovery | 2c64756 |
-| Hold buffers, top | at most 1,000 (specification, section 17.5) | 828 (release 1.1: 3,913) | 2026-12-20-recovery | 2c64756 |
-| Placed cells, top | at most 24,700 | 24,350 (release 1.1: 27,595) | 2026-12-20-recovery | 2c64756 |
-| Cell area, top | at most 3,870 um2 | 3,830.4 um2 (release 1.1: 4,087.1 um2) | 2026-12-20-recovery | 2c64756 |
-| Top's own power, workload at TT | at most 6.03 mW | 5.964 mW (release 1.1: 6.158 mW) | 2026-12-20-recovery | 2c64756 |
-| Frozen items, block | ports, pins, pin order and outline of release 1.1's block | unchanged, against release 1.1's block rebuilt from commit 620a78a | 2026-12-20-recovery | 2c64756 |
-| Block abstract | LEF and pin order equal to release 1.1's | equal byte for byte | 2026-12-20-recovery | 2c64756 |
-| Die area, tile | at most 2,700 um2 (frozen outline) | 2,699.3 um2 (32.886 x 82.080 um) | 2026-12-20-recovery | 2c64756 |
-| Die area, block | at most 41,350 um2 (frozen outline) | 41,340.9 um2 (398.736 x 103.680 um) | 2026-12-20-recovery | 2c64756 |
-| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +44.4 ps, block +57.1 ps, flat +44.1 ps, no failing endpoint | 2026-12-20-recovery | 2c64756 |
-| Hold | 8 ps uncertainty, at SS and FF | tile +10.6 ps, block +7.5 ps, flat +3.6 ps, worst at FF | 2026-12-20-recovery | 2c64756 |
-| Scan shift | 100 MHz | setup tile +4,724.4 ps, block +4,467.8 ps, flat +4,422.5 ps, and every chain shifted in simulation | 2026-12-20-recovery | 2c64756 |
-| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner | 2026-12-20-recovery | 2c64756 |
-| Insertion delay | 350 ps tile, 595 ps block | tile 201.3 ps from its pin, block 450.4 ps from the block pin (flat) | 2026-12-20-recovery | 2c64756 |
-| Skew | 80 ps tile, 100 ps block | tile 13.8 ps, block 42.3 ps (flat) | 2026-12-20-recovery | 2c64756 |
-| Tile models, modes func and shift | within 10 ps of flat timing on every path through a tile port | worst 8.7 ps at SS, 6.0 ps at TT, 3.9 ps at FF | 2026-12-20-recovery | 2c64756 |
-| Block models | within 10 ps of the routed block at every port (not a stated target) | worst 3.6 ps at SS, 3.9 ps at TT, 3.7 ps at FF, in both modes | 2026-12-20-recovery | 2c64756 |
-| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-recovery | 2c64756 |
-| Outline | tiles in one row, about 4:1 | 3.85 : 1 | 2026-12-20-recovery | 2c64756 |
-| Tile utilization | 58% at RTL freeze | placed cells 58.0% of the core (core 30.726 x 79.920 um) | 2026-12-20-recovery | 2c64756 |
-| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-recovery | 2c64756 |
-| SLVT share | at most 25% a partition | tile 3.2%, top 7.4% of cells | 2026-12-20-recovery | 2c64756 |
-| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7, and routing violations 0 at both levels | 2026-12-20-recovery | 2c64756 |
-| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.09%, together 1.20% (estimate, SRAMs at 4 mW each) | 2026-12-20-recovery | 2c64756 |
-| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-recovery | 2c64756 |
-| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-recovery | 2c64756 |
-| Testbench coverage | lines and branches | 100% at both levels, twelve runs | 2026-12-20-recovery | 2c64756 |
-| Mutants caught | at least 85% of all, 70% of control | tile 28 of 30 and 16 of 20, top 29 of 30 and 17 of 20 | 2026-12-20-recovery | 2c64756 |
-| Tile cells | estimate 22,000 | 7,955 synthesized, 9,170 placed | 2026-12-20-recovery | 2c64756 |
-| Top cells | estimate 17,000 | 17,975 synthesized, 24,350 placed | 2026-12-20-recovery | 2c64756 |
-| Block cells | about 193,000 placed | 97,710 placed (8 x 9,170 and 24,350) | 2026-12-20-recovery | 2c64756 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed | 2026-12-20-gating | 8102090 |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks passed | 2026-12-20-gating | 8102090 |
+| Project's own checks | every check passes | MAKE RELEASE PASS: feed points, ECO equivalence, gate and tile-port probes, four-state reset and rule checks, scan shift, flat timing, clock tree, model agreement, pin match, floorplan, block targets, hold buffers, and the hand-off read back with the block models and the abstract compared with release 1.2's | 2026-12-20-gating | 8102090 |
+| Top's own power, workload at TT | at most 4.70 mW (specification, section 18.6) | 4.412 mW (release 1.2: 5.964 mW, estimate 4.45 mW) | 2026-12-20-gating | 8102090 |
+| Hold buffers, top | at most 1,000 | 682 (release 1.2: 828) | 2026-12-20-gating | 8102090 |
+| Placed cells, top | at most 24,700 | 24,401 (release 1.2: 24,350) | 2026-12-20-gating | 8102090 |
+| Cell area, top | at most 3,870 um2 | 3,771.0 um2 (release 1.2: 3,830.4 um2) | 2026-12-20-gating | 8102090 |
+| Frozen items, block | ports, pins, pin order and outline of release 1.2's block | unchanged, against release 1.2's block rebuilt from commit cc7b6ba | 2026-12-20-gating | 8102090 |
+| Block abstract | LEF and pin order equal to release 1.2's | equal byte for byte | 2026-12-20-gating | 8102090 |
+| Die area, tile | at most 2,700 um2 (frozen outline) | 2,699.3 um2 (32.886 x 82.080 um) | 2026-12-20-gating | 8102090 |
+| Die area, block | at most 41,350 um2 (frozen outline) | 41,340.9 um2 (398.736 x 103.680 um) | 2026-12-20-gating | 8102090 |
+| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty | tile +44.4 ps, block +20.7 ps, flat +8.3 ps, no failing endpoint | 2026-12-20-gating | 8102090 |
+| Hold | 8 ps uncertainty, at SS and FF | tile +10.6 ps, block +2.5 ps, flat +8.8 ps, worst at FF | 2026-12-20-gating | 8102090 |
+| Clock gate enables, flat at SS | setup met | feeder word gates +50.1 to +107.1 ps, the other new gates +158.6 to +341.4 ps | 2026-12-20-gating | 8102090 |
+| Scan shift | 100 MHz | setup tile +4,724.4 ps, block +4,478.4 ps, flat +4,478.1 ps, and every chain shifted in simulation | 2026-12-20-gating | 8102090 |
+| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner | 2026-12-20-gating | 8102090 |
+| Insertion delay | 350 ps tile, 595 ps block | tile 201.0 ps from its pin, block 459.3 ps from the block pin (flat) | 2026-12-20-gating | 8102090 |
+| Skew | 80 ps tile, 100 ps block | tile 13.8 ps, block 80.8 ps (flat) | 2026-12-20-gating | 8102090 |
+| Tile models, modes func and shift | within 10 ps of flat timing on every path through a tile port | worst 8.5 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-gating | 8102090 |
+| Block models | within 10 ps of the routed block at every port (not a stated target) | worst 5.5 ps at SS, 5.8 ps at TT, 4.7 ps at FF, in both modes | 2026-12-20-gating | 8102090 |
+| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-gating | 8102090 |
+| Outline | tiles in one row, about 4:1 | 3.85 : 1 | 2026-12-20-gating | 8102090 |
+| Tile utilization | 58% at RTL freeze | placed cells 58.0% of the core (core 30.726 x 79.920 um) | 2026-12-20-gating | 8102090 |
+| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-gating | 8102090 |
+| SLVT share | at most 25% a partition | tile 3.2%, top 10.3% of cells | 2026-12-20-gating | 8102090 |
+| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7, and routing violations 0 at both levels | 2026-12-20-gating | 8102090 |
+| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.07%, together 1.19% (estimate, SRAMs at 4 mW each) | 2026-12-20-gating | 8102090 |
+| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-gating | 8102090 |
+| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-gating | 8102090 |
+| Testbench coverage | lines and branches | 100% at both levels, twelve runs | 2026-12-20-gating | 8102090 |
+| Mutants caught | at least 85% of all, 70% of control | tile 28 of 30 and 16 of 20, top 29 of 30 and 16 of 20 | 2026-12-20-gating | 8102090 |
+| Tile cells | estimate 22,000 | 7,955 synthesized, 9,170 placed | 2026-12-20-gating | 8102090 |
+| Top cells | estimate 17,000 | 18,008 synthesized, 24,401 placed | 2026-12-20-gating | 8102090 |
+| Block cells | about 193,000 placed | 97,761 placed (8 x 9,170 and 24,401) | 2026-12-20-gating | 8102090 |
 
 The tiles stay well under their estimate (9,170 placed cells against 22,000 at
 K = 6) at every accepted number of clusters, because the estimate assumed a
 sorting network that the tile does not need. The design review (DR-10 and
 DR-11) gives the reasons, and no logic was added to reach a size.
 
-## Recovery
+## Gating
 
-Release 1.1's top was measured by the class of path that each hold buffer
-serves (run 2026-12-20-recovery-table), and each class was fixed at its cause
-(run 2026-12-20-recovery-trials, specification, section 17). The hold
-buffers of each class are compared below, counted on sign-off's netlist and
-parasitics at FF by `make check-hold-buffers`.
+The feeder's and the replay's 1,404 data registers were clocked at every
+edge and drew 1.82 mW of release 1.2's 5.96 mW of own power. Release 1.3
+puts them behind 20 clock gates (specification, section 18) that open only
+at the edges at which each register takes its stage of a crossing: the
+feeder word gates at edges 0 to 12 (one a tile), the write-data gates at 1
+to 13, the replay word gates at 26 to 38 (one a tile) and the halo gates at
+26 to 42. On the sign-off workload, which holds 223 crossings in 11,884
+edges, they pass 24.6% and 32.1% of the edges. The top's own power on the
+workload at TT is compared below by group, from sign-off's power of each
+instance, with the estimate that was made before the layout (run
+2026-12-20-gating-estimate). The SRAMs and the tiles are not part of it.
 
-| Class | Release 1.1 | Release 1.2 | Cause and fix |
+| Group | Release 1.2 (mW) | Estimate (mW) | Release 1.3 (mW) |
 |---|---|---|---|
-| block inputs into the feeder | 1,555 | 616 | The input budgets count from the mean clock arrival read early, against the feeder's late clock. Hold is now repaired on the global routes, with delay cells and 3 ps over sign-off's uncertainty in place of 5. |
-| scan hop along a chain | 1,698 | 104 | Chains stitched by place hopped between clock gates. Each chain now takes the flops of one clock net in a run (72 hops between clock nets). |
-| register into SRAM pin | 542 | 1 | The SRAM's view holds every input 50 ps after its clock. Each SRAM is now clocked 60 ps ahead of the registers at SS. |
-| tile pins into the median, sums and merge | 5 | 43 | The tile clock plan of release 1.1 is kept, since closing the gap cost 1,082 buffers here in trial A. |
-| register to register, scan inputs, ring | 113 | 64 | The smaller margin and the repair on the global routes. |
-| total | 3,913 | 828 | |
+| registers and clock gates | 2.935 | 1.703 | 1.701 |
+| clock buffers | 1.799 | 1.508 | 1.522 |
+| repair buffers | 0.601 | | 0.595 |
+| hold buffers | 0.019 | | 0.015 |
+| port and load buffers | 0.153 | | 0.130 |
+| other logic | 0.457 | | 0.449 |
+| top's own power | 5.964 | 4.45 (4.27 to 4.51) | 4.412 |
+| block (`power_mw`) | 40.62 | | 39.06 |
 
-The top's own power on the workload at TT is compared below by group, from
-sign-off's power of each instance. The SRAMs count their view's 2.83 mW on
-the workload and the 4 mW that the limits add, and each tile its own run's
-0.916 mW. Neither is part of the top's own power.
+The gated registers alone drew 1.818 mW in release 1.2 and draw 0.564 mW,
+against 0.567 mW estimated. The hold buffers of the top are compared below
+by the class of their worst path at FF, as `make check-hold-buffers` counts
+them on sign-off's netlist and parasitics.
 
-| Group | Release 1.1 (mW) | Release 1.2 (mW) |
+| Class | Release 1.2 | Release 1.3 |
 |---|---|---|
-| registers and clock gates | 2.963 | 2.935 |
-| clock buffers | 1.788 | 1.799 |
-| repair buffers | 0.643 | 0.601 |
-| hold buffers | 0.173 | 0.019 |
-| port and load buffers | 0.131 | 0.153 |
-| other logic | 0.462 | 0.457 |
-| top's own power | 6.158 | 5.964 |
-| block (`power_mw`) | 40.82 | 40.62 |
+| block inputs into the feeder | 616 | 394 |
+| tile pins into the median, sums and merge | 43 | 42 |
+| register into SRAM pin | 1 | 10 |
+| register to register inside the top | 43 | 156 |
+| scan inputs and scan hops | 113 | 62 |
+| ring | 12 | 18 |
+| total | 828 | 682 |
+
+Of the 394 buffers on the block inputs, 172 are delay cells that the top's
+hold repair after routing placed (specification, section 14.12), because
+behind the word gates the feeder registers sit later against the mean clock
+arrival once extracted than on the global routes. The top's registers are
+now aimed 20 ps ahead of the tiles' registers (section 14.10), which keeps
+the tile outputs' padding where release 1.2 had it but widens the block's
+flat skew from 42.3 to 80.8 ps, within the 100 ps target. Release 1.2's
+recovery of hold buffers, cells and power is described in [*Cliffside-CTP
+release 1.2*](doc/release_1_2.rst).
 
 ## Status
 
@@ -131,8 +149,9 @@ Closed:
 - the specification with its floorplan, clocking and sign-off plan, the
   interface description and the design review
 - the RTL of both levels at full size, frozen at the RTL of commit 71fb8c8
-  and changed once since, for design review findings DR-15 and DR-16, in two
-  commits (56c00f7 and e456ea0, specification, section 15.6), with the
+  and changed twice since, for design review findings DR-15 and DR-16 in two
+  commits (56c00f7 and e456ea0), and for release 1.3's clock gates in
+  commit 480a49c (specification, section 15.6), with the
   reference model, its cases and the self-checking testbench, whose eleven
   runs pass at both levels on the RTL of release 1.0, and twelve on that of
   release 1.1
@@ -168,32 +187,44 @@ Closed:
   and the power by group (run 2026-12-20-recovery-table). The causes were
   fixed in the top's flow and constraints, class by class, after seven
   trials (run 2026-12-20-recovery-trials). The targets were set from that
-  table and are held as goals of `signoff/ctp_1_2.toml` and by `make
+  table and are held as goals of `signoff/ctp_1_2.toml` (at tag v1.2) and by `make
   check-hold-buffers`. Release 1.1's block is rebuilt by the make of its own
   commit as the frozen start, and the hand-off compares the block's abstract
   with release 1.1's. The plan's review findings are DR-23 to DR-28. `make
   release` of tag v1.1 in a fresh clone after the change passed in 26 min
   55 s, with the same views as release 1.1's release run (run
   2026-12-20-recovery).
+- release 1.3: the feeder and replay registers behind 20 clock gates, with
+  the power estimated before the layout (run 2026-12-20-gating-estimate) and
+  the target set from it, the testbench's gate table and window of crossings
+  in flight extended for the new gates, each new gate's enable held open
+  caught by the probes and held closed by the testbench, five trial layouts
+  (run 2026-12-20-gating-trials), the top's registers aimed ahead of the
+  tiles' and a hold repair on the extracted routed top, release 1.2's block
+  rebuilt by its own commit as the frozen start, the plan's review findings
+  DR-29 to DR-34, and the port arcs' moves from release 1.2 in the
+  integration notes, section 5.6. `signoff/ctp.toml` names no layout. `make
+  release` of tag v1.2 in a fresh clone after the change passed in
+  26 min 49 s (run 2026-12-20-gating).
 
 Nothing stands in `signoff/pending`. From the freeze on, a change to the RTL
 needs a reason from a run record, a review finding or a failing test.
 
 The known weaknesses are listed below.
 
-- Ten mutants survive sign-off's testbench, which watches the block ports
-  alone, since none of them changes a block port. Eight break the gate table
-  of the specification (section 11) or the tile-port rules of the interface,
-  and `make check-probes`, which runs every testbench run with probes bound
-  to the clock gate cells and the tiles, fails on each of them. These are
-  clock-gate enables stuck open (tile 6, 92, 100 and 102, top 29 and 99),
-  the feeder's `tw_valid` held high in a crossing's idle slots (top 95), and
-  the handshake's first load decoded without its state (top 98). The probes
-  run on the RTL only, because sign-off's bench may not bind into the design
-  and its netlist runs flatten the gate cells. In run 2026-12-20-eco the top's
-  draw holds one more mutant, on the patched compare, which is caught, so the
-  top's survivor 29 is numbered 30 there, as in run 2026-12-20-recovery. The survivors are the same mutants
-  in both releases.
+- Eleven mutants survive sign-off's testbench, which watches the block
+  ports alone, since none of them changes a block port. Nine break the gate
+  table of the specification (section 11) or the tile-port rules of the
+  interface, and `make check-probes`, which runs every testbench run with
+  probes bound to the clock gate cells and the tiles, fails on each of them.
+  These are clock-gate enables stuck open (tile 6, 92, 100 and 102, top 30,
+  97 and 101), the feeder's `tw_valid` held high in a crossing's idle slots
+  (top 95), and the handshake's first load decoded without its state (top
+  100). Top 97, the feeder word gates' enable held open, is new in release
+  1.3, and the probes fail on it in all 11 runs. The probes run on the RTL
+  only, because sign-off's bench may not bind into the design and its
+  netlist runs flatten the gate cells. Mutants are numbered as in the
+  block's 1.3 configuration.
 - No test can catch the lost resets of the pass-two valid flags
   `product_valid` and `window_valid` (tile 27 and 97). The tile's reset lasts
   at least two edges and each flag takes the stage before it, which the first
@@ -207,7 +238,7 @@ The known weaknesses are listed below.
 - In each testbench run, a crossing that runs before the first tables are
   taken is not checked, since the tables have no reset.
 - The tile's timing models are written on the layout session's own
-  extraction, which sets most of their 8.7 ps difference from flat timing at
+  extraction, which sets most of their 8.5 ps difference from flat timing at
   SS, against the 10 ps bound.
 - The block models' reset pins are listed but not judged, because their 5 ns
   bound ignores the clock latency that the models' setup arcs hold.
@@ -218,7 +249,7 @@ The known weaknesses are listed below.
 - The drop check adds the worst rail of each level, which bounds the sum of
   the drops on any rail but is not that sum.
 - The SRAMs have a typical-only timing view and no layout, so every path
-  through them, the block's power (40.62 mW on the workload at TT) and its
+  through them, the block's power (39.06 mW on the workload at TT) and its
   drop are estimates, and DRC and LVS take them as their LEF pins. The
   integrator must supply their layout.
 - ASAP7 has no LVS deck, so sign-off's LVS traces the GDS's metal and vias
@@ -237,42 +268,48 @@ The known weaknesses are listed below.
   exactly 511 on a threshold of 511, which rests on case `thresholds`.
 - The ECO's incremental global route reports no overflow figure. The
   router's own check and sign-off's routing check found no violation.
-- Release 1.2 moves the block's port arcs, although its abstract is that of
-  release 1.1. The tower inputs' hold arcs rise by up to 66.7 ps at SS and
-  27.3 ps at FF where their padding was cut, the scan ports meet other flops
-  since the chains were stitched again, and the ring registers are clocked
-  23 to 38 ps later, because the ring's tree came out one to two levels
-  deeper on the new placement. A chip closed on release 1.1 must time its
-  interface again with release 1.2's models (integration notes, section 5.5).
-  The port arcs of release 1.1 were read from the hand-off views of its
-  release run, which `make release` of tag v1.1 wrote again byte for byte
-  (run 2026-12-20-recovery).
+- Release 1.3 moves the block's port arcs, although its abstract is that of
+  release 1.2. The feeder word gates' enables add setup endpoints behind
+  `in_valid` and `in_first`, whose setup arcs rise by up to 48.9 ps at SS,
+  the tower inputs' arcs move by -100.6 to +86.1 ps at SS with the new hold
+  padding, and the ring's `ring_dout` clock-to-output arcs by up to 515 ps at
+  SS, within its 10 ns budget. A chip closed on release 1.2 must time its
+  interface again with release 1.3's models (integration notes, section
+  5.6). The port arcs of release 1.2 were read from the hand-off views of
+  its release run (run 2026-12-20-recovery).
+- The top's registers are aimed 20 ps ahead of the tiles' registers, which
+  widens the block's flat skew to 80.8 ps against the 100 ps target (42.3 ps
+  in release 1.2). Setup keeps less margin than in release 1.2: +20.7 ps in
+  the block and +8.3 ps flat, the latter on a path of tile 7's scan chain
+  into `scan_out[38]` in mode func.
 - The layout constraints keep the tower inputs' budget 55 ps tighter than
   sign-off's for flat timing, the gap between the mean clock arrival over
   every register and that over the top's own in run 2026-12-20-handshake.
-  That gap was 32.5 ps in release 1.1 and is 16 ps in release 1.2, so the
-  tower inputs' setup is over-constrained by about 39 ps, which their slack
-  spares.
-- The top's hold repair on the global routes adds 3 ps to sign-off's
-  uncertainty. Sign-off read the tower inputs' hold up to 18 ps worse than
-  those routes (run 2026-12-20-recovery-trials), which the repair's own
-  excess of about 7 ps and the inputs' spread covered in this layout. A
-  change of the repair that leaves less excess can leave hold misses that
+  That gap is about 32 ps in release 1.3 (mid-point arrivals at SS, run
+  2026-12-20-gating), so the tower inputs' setup is over-constrained by
+  about 23 ps. The feeder word gates' enables, the tightest of these paths,
+  keep +50.1 ps in flat timing at SS.
+- The top's hold is repaired on the global routes and then on the extracted
+  routed top, whose extraction read hold within 1.1 ps of sign-off's in the
+  middle on trial B of run 2026-12-20-gating-trials, with 3 ps over
+  sign-off's uncertainty. The repair after routing aims at 1 ps of slack
+  under those constraints, which left +2.5 ps at FF at sign-off. An
+  extraction that agrees less well with sign-off's can leave misses that
   only sign-off shows.
-- The hold repair takes the delay cells HB2xp67, HB3xp67 and HB4xp67, which
-  the platform bars with every fractional-drive cell. Sign-off's electrical
+- The hold repairs take the delay cells HB1xp67 to HB4xp67, which the
+  platform bars with every fractional-drive cell. Sign-off's electrical
   checks pass on them.
-- The correlation figures of the trials were read by
-  `checks/endpoint_slack.tcl`, which has no make target, and trials G and H
-  ran on six threads against eight.
-- The feeder's and the replay's 1,476 flops are clocked at every edge and
-  drew 1.91 mW of the top's 6.16 mW in release 1.1. Gating them would save an estimated 1.2
-  to 1.8 mW (run 2026-12-20-recovery-table), but it is a change of the RTL.
-- `signoff/ctp.toml`, release 1.0's block configuration, stays on main for
-  the function checks and early sign-off of CI. Its layout files are those
-  of `build/top`, which now holds release 1.2's block, so a whole run of it
-  on main would pair that block with release 1.0's tile. Release 1.0 is
-  signed off at tag v1.0.
+- The top's own power of 4.41 mW is that of the sign-off workload, which
+  holds 223 crossings in 11,884 edges, so each gate passes about a quarter of
+  the edges. In steady traffic, one crossing every 25 edges, the estimate is
+  5.06 mW (run 2026-12-20-gating-estimate).
+- Outside their edges the gated registers keep stale values, which the
+  tiles and the SRAMs never sample (interface, section 3). That rests on the
+  testbench and the probes. A sequential equivalence of the block's RTL against release 1.2's at the block ports was tried and not decided, so it is not part of `make signoff`. With the tiles cut out the check fails for a core reset that comes while `in_valid` is high outside a crossing, because release 1.2 loads that word and a tile takes it in reset, so the tiles' registers differ for a few cycles, and a proof with the tiles and SRAMs on both sides did not fit. With the reset at power-up only, a proof of the signals that the tiles and SRAMs sample passed (run 2026-12-20-gating, section 7).
+- Trials D and E of run 2026-12-20-gating-trials ran in scratch copies with
+  the flow's stages called directly, and only B and D were timed by
+  sign-off. The taken flow was then built by make and gave the same layout as
+  trial D.
 
 ## Running
 
@@ -283,19 +320,20 @@ coverage and mutants) for release 1.0 and, on the patched copy, for release
 and the gate and tile-port probes of both releases, the tile through global
 placement with its equivalence, layout, floorplan and early sign-off checks,
 then the tile routed to the timing views that the top is synthesized against,
-and the top's early sign-off. `.ci/run` calls it, and it took 11 min 48 s in a
-clean clone of commit 2c64756 with an empty HOME (14 checks passed, beside a
-`make release` on the same machine), and 11 min 0 s on commit 7a39a51,
-against the 20 minutes aimed at. `make signoff` rebuilds every level from a clean
+and the top's early sign-off. `.ci/run` calls it, and it took 15 min 36 s in a
+clean clone of commit 8102090 with an empty HOME (14 checks passed, beside a `make signoff` on the same
+machine), against
+the 20 minutes aimed at. `make signoff` rebuilds every level from a clean
 checkout to GDS: release 1.0's tile, the ECO tile of release 1.1, the block
-of release 1.2 and, from release 1.1's own commit in `build/release_1_1`,
-the block that is its frozen start. It runs the sign-off command with the
-tile's 1.1 configuration and the block's 1.2 configuration and the project's
-own checks, outside CI, and `make handoff` then writes the hand-off views
-into `build/handoff` and compares the block's abstract with release 1.1's.
-`make release` does both, with the sign-off command's release bars, in one
-verdict. `make release` at tags v1.0 and v1.1 builds and signs off those
-releases.
+of release 1.3 and, from release 1.2's own commit in `build/release_1_2` and
+on the tiles built here, the block that is its frozen start. It runs the
+sign-off command with the tile's 1.1 configuration and the block's 1.3
+configuration and the project's own checks, outside CI. It took
+30 min 32 s in a clean clone of commit 8102090. `make handoff` then writes
+the hand-off views into `build/handoff` and compares the block's abstract
+with release 1.2's. `make release` does both, with the sign-off command's
+release bars, in one verdict. `make release` at tags v1.0, v1.1 and v1.2
+builds and signs off those releases.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, KLayout with its
