@@ -247,8 +247,24 @@ those of release 1.2's release run byte for byte, and its parasitics apart
 from their date. CI, ``.ci/run`` in a clean clone of commit 8102090 with an
 empty HOME, passed 14 checks in 15 min 36 s, beside the ``make signoff`` of section 1.
 
-9. Not checked
-==============
+9. New checks seen to fail
+==========================
+
+Each new check was run once on a bad input. ``make check-abstract`` stopped
+on a copy of the block's LEF with one byte changed (``SIZE 398.736`` to
+``498.736``, differing at byte 200) and on a pin order with one side
+changed. The comparison of the tile sources with release 1.2's commit
+stopped, naming ``flow/eco/find_patch.py``, when that file differed in the
+export. ``checks/power_groups.py`` exited 1 on a copy of the power report
+with one corrupted line, naming the line, and on a missing netlist. Run on
+release 1.3's report, it stops too (``no fit of clock energy for
+SDFHx3_ASAP7_75t_L``), because one gated register's cell has too few
+registers of its kind for the script's energy fit, so the figures of
+section 4 by group were read with its grouping of the registers alone. The
+script serves the estimate on an ungated layout as it stands.
+
+10. Not checked
+===============
 
 The top's own power is that of the sign-off workload alone. The figures of
 section 4 per group were read from sign-off's power report by a grouping
