@@ -306,6 +306,11 @@ The known weaknesses are listed below.
 - Outside their edges the gated registers keep stale values, which the
   tiles and the SRAMs never sample (interface, section 3). That rests on the
   testbench and the probes. A sequential equivalence of the block's RTL against release 1.2's at the block ports was tried and not decided, so it is not part of `make signoff`. With the tiles cut out the check fails for a core reset that comes while `in_valid` is high outside a crossing, because release 1.2 loads that word and a tile takes it in reset, so the tiles' registers differ for a few cycles, and a proof with the tiles and SRAMs on both sides did not fit. With the reset at power-up only, a proof of the signals that the tiles and SRAMs sample passed (run 2026-12-20-gating, section 7).
+- `checks/power_groups.py`, which made the power estimate from release
+  1.2's report, stops on release 1.3's, because one gated register's cell
+  has too few registers of its kind for its energy fit. The release run's
+  figures by group were read with its grouping alone (run
+  2026-12-20-gating, section 9).
 - Trials D and E of run 2026-12-20-gating-trials ran in scratch copies with
   the flow's stages called directly, and only B and D were timed by
   sign-off. The taken flow was then built by make and gave the same layout as
