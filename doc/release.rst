@@ -157,7 +157,8 @@ The known weaknesses of the release are listed below.
   because the stage before each clears it at the first of the tile's two or
   more reset edges.
 - A core reset that comes while the core still owes the second load of an
-  update whose request has already fallen drops that load, and the two table
+  update whose request has already fallen (after a ring reset or an early
+  fall of ``ring_update``) drops that load, and the two table
   sets differ until the loader repeats the update (specification, section
   12.2, and integration notes, section 9).
 - In each testbench run, a crossing that runs before the first tables are
@@ -170,6 +171,7 @@ The known weaknesses of the release are listed below.
 - The drop check adds the worst rail of each level, which bounds the sum of
   the drops on any rail but is not that sum.
 - Each level has far fewer cells than its estimate (9,164 placed in a
-  tile against 22,000, and 100,907 in the block against about 193,000),
-  because the tile needs no sorting network (design review, DR-10 and DR-11).
-  No logic was added to reach a size.
+  tile at K = 6 against 22,000, and 100,907 in the block against about
+  193,000), at every accepted number of clusters, because the tile needs no
+  sorting network (design review, DR-10 and DR-11). No logic was added to
+  reach a size.

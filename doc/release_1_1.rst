@@ -42,6 +42,12 @@ The change is six AND2 cells in each tile, one for each seed compare, with
 was removed or was resized. The ECO flow, its frozen items and its targets
 are described in the specification, section 16.
 
+The rule is changed by one patch of the RTL, the reference model, the cases
+and the testbench (``eco/seed_strict.patch``), which make applies to a copy
+of the frozen sources. CI runs the function checks of release 1.1 on that
+copy. The review of the ECO plan found DR-18 to DR-22 (*Cliffside-CTP design
+review*), each covered by a run or check of the ECO.
+
 3. Views
 ========
 

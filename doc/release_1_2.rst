@@ -55,8 +55,11 @@ The tile clock plan of release 1.1 is kept, because closing the gap between
 the tile registers and the top's cost 1,082 hold buffers on the tile outputs
 in trial A of run 2026-12-20-recovery-trials (specification, section 14.10).
 The tile outputs into the median, sums and merge, which took 5 hold buffers
-in release 1.1, take 43 in release 1.2. Release 1.2 takes the flow of trial
-I of the same run.
+in release 1.1, take 43 in release 1.2. The causes were fixed class by
+class in the seven trials of that run (A, B and F to J), and release 1.2
+takes the flow of trial I. The review of the recovery plan found DR-23 to
+DR-28 (*Cliffside-CTP design review*), each covered by a check of ``make
+release`` or a run.
 
 The RTL and the synthesized netlist are unchanged. The top's chains are
 stitched again, so the function is held by sign-off's equivalence of the
@@ -177,7 +180,8 @@ Check                                  What it holds
 Bump feed points of the drop           committed copy equal to the grid step's
 Sign-off of ``ctp_tile``, release      the ECO tile with its configuration of release 1.1
 bars
-Sign-off of ``ctp``, release bars      the block with its configuration of release 1.2: the
+Sign-off of ``ctp``, release bars      the block with its configuration of release 1.2
+                                       (``signoff/ctp_1_2.toml`` at tag v1.2): the
                                        frozen ports, pins, pin order and outline of release
                                        1.1's block, and the goals for placed cells, cell area
                                        and the top's own power
@@ -194,7 +198,7 @@ Clock trees                            insertion and skew of the block and of ea
 Tile models against flat timing        within 10 ps at SS, TT and FF, in both modes
 Pin match, floorplan, block targets    east pins at their west partners, both floorplans
                                        within their targets, channels, aspect and drops
-Hold buffers                           at most 1,000 in the top
+Hold buffers                           at most 1,000 in the top, by ``make check-hold-buffers``
 Hand-off read-back                     each level's views read in OpenROAD and its GDS in
                                        KLayout
 Abstract                               the block's LEF and pin order equal to release 1.1's
@@ -211,7 +215,8 @@ block, and every check above passed. The block's hold buffers were counted
 at 828, its models agreed with the routed block within 3.6 ps at SS, 3.9 ps
 at TT and 3.7 ps at FF, and its LEF and pin order were equal to release
 1.1's. Release 1.1, built again by ``make release`` of tag v1.1 in a fresh
-clone after the change, also passed, in 26 min 55 s.
+clone after the change, also passed, in 26 min 55 s, with the same views as
+release 1.1's release run.
 
 6. Estimates
 ============
@@ -229,7 +234,10 @@ own power leaves out the SRAMs' and the tiles' power.
 
 The checks not run, the estimates and the weaknesses of release 1.1 hold for
 release 1.2 (*Cliffside-CTP release 1.1*, section 5), with the changes
-below.
+below. In run 2026-12-20-recovery the command's rtl check rests 115 of 5,589
+compare points of the tile and 267 of 19,187 of the block on 20,000 random
+cycles, and the block's DRC markers that are not judged lie in 16 rules that
+stock blocks also break.
 
 - The arcs of the block's models moved at every port (integration notes,
   section 5.5). At SS a tower input's hold moved by -50.9 to +66.7 ps and
