@@ -11,7 +11,7 @@ import statistics
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from buffer_table import CLOCK_NAMES, power_group, table  # noqa: E402
+from buffer_table import CLOCK_NAMES, POWER_GROUPS, power_group, table  # noqa: E402
 
 # ------------------------------------------------------------------------------
 # Groups and gates
@@ -105,6 +105,10 @@ def read_power(path):
             power[fields[0].replace("\\", "")] = (fields[1],) + figures
     if not power:
         fail(f"{path} lists no instance")
+
+    # A report cut inside a line can still parse, with a shortened figure
+    if not line.endswith("\n"):
+        fail(f"{path}:{number} has no line end, so the report is cut short")
     return power
 
 
@@ -276,6 +280,26 @@ def clock_tree(cells):
     return clock, loads, sinks
 
 
+def gated_trees(cells, clock, loads):
+    """Clock buffers and sinks behind the gated clock of each gate."""
+    trees = {}
+    for name, (cell, connections) in cells.items():
+        if not GATE_CELL.match(cell):
+            continue
+        buffers = []
+        below = []
+        pending = [connections["GCLK"]] if "GCLK" in connections else []
+        while pending:
+            for load, pin in loads[pending.pop()]:
+                if load in clock:
+                    buffers.append(load)
+                    pending.append(cells[load][1]["Y"])
+                else:
+                    below.append((load, pin))
+        trees[name] = (buffers, below)
+    return trees
+
+
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
@@ -284,42 +308,17 @@ def figure(value, digits=3):
     return f"{value:,.{digits}f}"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("power", help="sign-off's power/instances.tsv")
-    parser.add_argument("netlist", help="the final netlist of the same layout")
-    parser.add_argument("--activity", help="sign-off's activity/activity.tcl (default: beside the power folder)")
-    options = parser.parse_args()
-
-    activity_path = options.activity or os.path.join(os.path.dirname(os.path.dirname(
-        os.path.abspath(options.power))), "activity", "activity.tcl")
-    power = read_power(options.power)
-    activity = read_activity(activity_path)
-    cells = read_netlist(options.netlist)
-    rate = clock_rate(activity)
-
-    missing = [name for name in power if name not in cells and power[name][0] != "fakeram7_64x256"
-               and not name.startswith(("FILLER", "TAP_", "PHY_"))]
-    if missing:
-        fail(f"{len(missing)} instances of the report are not in the netlist, {missing[0]} first")
-
-    # Own power, as the buffer table groups it
-    own = sum(total for name, (cell, internal, switching, leakage, total) in power.items()
-              if power_group(name, cell) not in ("SRAMs", "tiles")) / 1e3
-
+def estimate(power, activity, cells, members, own, rate, clock, loads, sinks, group_of):
+    """Gated power of these groups from a report before gating."""
     # Registers by group
     fits = register_fits(power, activity)
-    members = collections.defaultdict(list)
-    for name, (cell, *_) in power.items():
-        group = register_group(name)
-        if group is None or not SEQUENTIAL.match(cell):
-            continue
-        if cell not in fits:
-            fail(f"no fit of clock energy for {cell} ({name})")
-        members[group].append(name)
-    for group, gate, count in GROUPS:
-        if len(members[group]) != count:
-            fail(f"group {group} has {len(members[group])} registers, {count} expected")
+    for names in members.values():
+        for name in names:
+            cell = power[name][0]
+            if cell not in fits:
+                count = sum(1 for value in power.values() if value[0] == cell)
+                fail(f"no fit of clock energy for {cell} ({name}): the report holds {count} registers "
+                     f"of that cell, and the fit needs at least 8 with independent clock and output rates")
 
     crossings, reset_share = workload_duty(activity, rate)
     duty = {}
@@ -364,19 +363,6 @@ def main():
     print(f"crossings_per_edge {crossings:.6f}")
     print(f"reset_open_share {reset_share:.6f}")
     print()
-
-    # Gates already clocking these groups, as on a gated layout
-    clock, loads, sinks = clock_tree(cells)
-    group_of = {name: register_group(name) for name, (cell, connections) in cells.items()
-                if SEQUENTIAL.match(cell) and register_group(name)}
-    placed_gates = []
-    for name, (cell, connections) in cells.items():
-        if GATE_CELL.match(cell):
-            below = []
-            for load, pin in loads[connections.get("GCLK", "")]:
-                below.extend(sinks[load] if load in clock else [(load, pin)])
-            if below and all(load in group_of for load, pin in below):
-                placed_gates.append(name)
 
     # Clock buffers that drive only these groups
     exclusive = {}
@@ -450,7 +436,6 @@ def main():
             for family, (count, cone) in sorted(families.items())]
     table("Enable logic of the gates on clk and ring_clk (cells of each family's cone, uW)",
           ["family", "gates", "cells", "power"], rows)
-    print(f"placed_gates_of_groups {len(placed_gates)}")
     print(f"new_gates {len(GATES)}")
     print(f"new_gates_mw {own_gates / 1e3:.4f} (highest output {own_gates_high / 1e3:.4f}, steady {own_gates_steady / 1e3:.4f})")
     print()
@@ -477,6 +462,167 @@ def main():
     table("Own power of the top, gate enable logic aside (mW)", ["figure", "mW"], rows)
     print(f"own_power_mw {own:.3f}")
     print(f"estimate_mw {central:.3f}")
+
+
+def measure(power, activity, members, own, rate, trees, group_of):
+    """Power of the gated groups, their gates and the clock buffers behind each gate."""
+    crossings, reset_share = workload_duty(activity, rate)
+    planned = {gate: min(1.0, edges * crossings + reset_share) for gate, edges in GATES}
+    edges_of = dict(GATES)
+
+    # Every gate of these groups clocks the groups of one planned gate alone
+    gate_of = {}
+    for name, (buffers, below) in sorted(trees.items()):
+        ours = [load for load, pin in below if load in group_of]
+        if not ours:
+            continue
+        others = [load for load, pin in below if load not in group_of]
+        if others:
+            fail(f"gate {name} clocks {len(others)} of its {len(below)} sinks outside these groups, "
+                 f"{others[0]} first")
+        labels = sorted({GATE_OF[group_of[load]] for load in ours})
+        if len(labels) != 1:
+            fail(f"gate {name} clocks registers of the gates {', '.join(labels)}")
+        if labels[0] in gate_of:
+            fail(f"gates {gate_of[labels[0]]} and {name} both clock the groups of gate {labels[0]}")
+        gate_of[labels[0]] = name
+    missing = [gate for gate, _ in GATES if gate not in gate_of]
+    if missing:
+        fail(f"no gate in the netlist clocks the groups of gate {missing[0]}")
+    for gate, name in gate_of.items():
+        for cell in [name] + trees[name][0]:
+            if cell not in power:
+                fail(f"{cell}, behind or at gate {gate}, is not in the report")
+        for pin in ("CLK", "GCLK"):
+            if f"{name}.{pin}" not in activity:
+                fail(f"no activity on {name}.{pin}")
+
+    # Registers by group
+    rows = []
+    register_total = 0.0
+    for group, gate, count in GROUPS:
+        total = 0.0
+        edges = 0.0
+        for name in members[group]:
+            if f"{name}.CLK" not in activity:
+                fail(f"no activity on {name}.CLK")
+            total += power[name][4]
+            edges += activity[f"{name}.CLK"][0] / 2 / rate
+        register_total += total
+        rows.append([group, gate, count, figure(edges / count), figure(planned[gate]),
+                     figure(total / 1e3), figure(total / count)])
+    rows.append(["total", "", sum(count for _, _, count in GROUPS), "", "", figure(register_total / 1e3), ""])
+    table("Gated registers by group (power in mW, per register in uW)",
+          ["group", "gate", "registers", "clock duty", "planned duty", "power", "per reg"], rows)
+
+    # Gates with the buffers and registers behind them
+    rows = []
+    totals = collections.defaultdict(float)
+    for gate, _ in GATES:
+        name = gate_of[gate]
+        buffers, below = trees[name]
+        own_gate = power[name][4]
+        tree = sum(power[buffer][4] for buffer in buffers)
+        registers = sum(power[load][4] for load, pin in below)
+        duty = activity[f"{name}.GCLK"][0] / activity[f"{name}.CLK"][0]
+        for key, value in (("gates", own_gate), ("buffers", len(buffers)), ("tree", tree),
+                           ("registers", len(below)), ("register_power", registers)):
+            totals[key] += value
+        rows.append([gate, name, edges_of[gate], figure(duty), figure(own_gate, 2), len(buffers),
+                     figure(tree / 1e3), len(below), figure(registers / 1e3),
+                     figure((own_gate + tree + registers) / 1e3)])
+    rows.append(["total", "", "", "", figure(totals["gates"], 2), int(totals["buffers"]),
+                 figure(totals["tree"] / 1e3), int(totals["registers"]), figure(totals["register_power"] / 1e3),
+                 figure((totals["gates"] + totals["tree"] + totals["register_power"]) / 1e3)])
+    table("Clock gates of these groups (gate in uW, the rest in mW)",
+          ["gate", "instance", "edges", "duty", "gate", "buffers", "buffer power", "registers",
+           "register power", "total"], rows)
+
+    # Own power of the top, as the buffer table groups it
+    groups = collections.defaultdict(float)
+    for name, (cell, internal, switching, leakage, total) in power.items():
+        groups[power_group(name, cell)] += total / 1e3
+    rows = []
+    for group in POWER_GROUPS:
+        if group in ("SRAMs", "tiles", "fill and taps"):
+            continue
+        rows.append([group, figure(groups[group])])
+        if group == "registers and clock gates":
+            rows.append(["  of which gated registers", figure(register_total / 1e3)])
+            rows.append([f"  of which their {len(GATES)} gates", figure(totals["gates"] / 1e3)])
+        if group == "clock buffers":
+            rows.append([f"  of which behind the {len(GATES)} gates", figure(totals["tree"] / 1e3)])
+    rows.append(["own power in the report", figure(own)])
+    table("Own power of the top (mW)", ["group", "mW"], rows)
+    print(f"crossings_per_edge {crossings:.6f}")
+    print(f"reset_open_share {reset_share:.6f}")
+    print(f"gated_registers_mw {register_total / 1e3:.3f}")
+    print(f"gates_mw {totals['gates'] / 1e3:.4f}")
+    print(f"buffers_behind_gates_mw {totals['tree'] / 1e3:.3f}")
+    print(f"own_power_mw {own:.3f}")
+
+
+USAGE = """Feeder and replay register power by clock gate, read from sign-off's
+power report of the top, the activity that sign-off applied and the final
+netlist of the same layout.
+
+On a layout before gating (release 1.2), where these registers take every
+edge, it estimates their power behind the planned gates. On a gated layout
+(release 1.3) it lists the power of each group, of its gate and of the clock
+buffers behind that gate, as the report gives it. It stops with exit code 1
+on a layout where only part of these registers is gated, or where one of
+their gates clocks other cells as well."""
+
+
+def main():
+    parser = argparse.ArgumentParser(description=USAGE, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("power", help="sign-off's power/instances.tsv")
+    parser.add_argument("netlist", help="the final netlist of the same layout")
+    parser.add_argument("--activity", help="sign-off's activity/activity.tcl (default: beside the power folder)")
+    options = parser.parse_args()
+
+    activity_path = options.activity or os.path.join(os.path.dirname(os.path.dirname(
+        os.path.abspath(options.power))), "activity", "activity.tcl")
+    power = read_power(options.power)
+    activity = read_activity(activity_path)
+    cells = read_netlist(options.netlist)
+    rate = clock_rate(activity)
+
+    missing = [name for name in power if name not in cells and power[name][0] != "fakeram7_64x256"
+               and not name.startswith(("FILLER", "TAP_", "PHY_"))]
+    if missing:
+        fail(f"{len(missing)} instances of the report are not in the netlist, {missing[0]} first")
+    missing = [name for name in cells if name not in power]
+    if missing:
+        fail(f"{len(missing)} instances of the netlist are not in the report, {missing[0]} first")
+
+    # Own power, as the buffer table groups it
+    own = sum(total for name, (cell, internal, switching, leakage, total) in power.items()
+              if power_group(name, cell) not in ("SRAMs", "tiles")) / 1e3
+
+    # Registers by group
+    members = collections.defaultdict(list)
+    for name, (cell, *_) in power.items():
+        group = register_group(name)
+        if group is not None and SEQUENTIAL.match(cell):
+            members[group].append(name)
+    for group, gate, count in GROUPS:
+        if len(members[group]) != count:
+            fail(f"group {group} has {len(members[group])} registers, {count} expected")
+    group_of = {name: group for group, names in members.items() for name in names}
+
+    # Before or after gating, from the gated clock nets
+    clock, loads, sinks = clock_tree(cells)
+    trees = gated_trees(cells, clock, loads)
+    gated = {load for buffers, below in trees.values() for load, pin in below if load in group_of}
+    if not gated:
+        estimate(power, activity, cells, members, own, rate, clock, loads, sinks, group_of)
+    elif len(gated) == len(group_of):
+        measure(power, activity, members, own, rate, trees, group_of)
+    else:
+        ungated = sorted(set(group_of) - gated)
+        fail(f"only {len(gated)} of the {len(group_of)} feeder and replay registers are behind a clock gate "
+             f"({ungated[0]} is not), so the layout is neither before nor after gating")
 
 
 if __name__ == "__main__":
