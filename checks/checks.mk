@@ -20,13 +20,14 @@ else
 CHECK_TILE_NETLIST := build/signoff/ctp_tile/layout/final.v
 CHECK_TOP_NETLIST  := build/signoff/ctp/layout/final.v
 CHECK_TILE_DEF     := $(RELEASE_TILE_RESULTS)/6_final.def
-CHECK_TOP_DEF      := $(TOP_RESULTS)/6_final.def
+CHECK_TOP_DEF      := $(RELEASE_TOP_RESULTS)/6_final.def
 CHECK_CLOCKS       := propagated
 check_spef          = build/signoff/$(1)/parasitics/$(2).spef
 endif
 
-# Final checks judge the release tile of RELEASE_TILE, and its synthesized
-# netlist, which is the patched RTL's for 1.1.
+# Final checks judge the release tile of RELEASE_TILE and the block of
+# RELEASE_TOP_RESULTS, and the tile's synthesized netlist, which is the
+# patched RTL's since 1.1.
 ifeq ($(CHECK_STAGE),place)
 CHECK_VIEW_SS    := $(TILE_VIEW_SS)
 CHECK_VIEW_TT    := $(TILE_VIEW_TT)
@@ -184,7 +185,7 @@ check-hold-buffers:
 	    CLASSES_VIEW=$(RELEASE_VIEW_FF) CLASSES_NETLIST=build/signoff/ctp/layout/final.v \
 	    CLASSES_SPEF=build/signoff/ctp/parasitics/FF.spef CLASSES_SDC=constraints/ctp.flow.sdc \
 	    $(call layout_session,checks/buffer_classes.tcl,$(HOLD_BUFFER_CLASSES:.tsv=.log))
-	python3 checks/buffer_table.py --classes $(HOLD_BUFFER_CLASSES) --def $(TOP_RESULTS)/6_final.def \
+	python3 checks/buffer_table.py --classes $(HOLD_BUFFER_CLASSES) --def $(RELEASE_TOP_RESULTS)/6_final.def \
 	    --lef $(RELEASE_TILE_LEF) --power build/signoff/ctp/power/instances.tsv --max-hold $(HOLD_BUFFER_TARGET)
 
 # ------------------------------------------------------------------------------
@@ -213,10 +214,10 @@ endpoint-slack:
 # ------------------------------------------------------------------------------
 
 # Release 1.0 tile and views, the ECO tile and its views, the block laid out
-# on the ECO tile, and release 1.2's block from its own commit
+# on the ECO tile, and both levels with spare groups
 SIGNOFF_BUILD = $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
     $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF) eco \
-    $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds release-1-2-start
+    $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds spare
 
 SIGNOFF_LOGS := build/checks/signoff
 
@@ -228,8 +229,8 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 signoff_step = echo "== $(1)" && { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/$(1).log; } && \
     { grep -E "^(SIGNOFF |CHECK |MISS |FLOORPLAN CHECK)" $(SIGNOFF_LOGS)/$(1).log || true; }
 
-SIGNOFF_STEPS := power_sources eco_equivalence signoff_ctp_tile signoff_ctp probes reset_states rule scan_shift_tile \
-    scan_shift_top flat_timing clock_tree model_agreement pin_match floorplan_top block_targets hold_buffers
+SIGNOFF_STEPS := power_sources tile_equivalence signoff_ctp_tile signoff_ctp probes reset_states rule scan_shift_tile \
+    scan_shift_top flat_timing clock_tree model_agreement pin_match floorplan_top block_targets hold_buffers spare_groups
 
 # signoff-checks judges the layouts as they stand without rebuilding them.
 # SIGNOFF_BARS=release applies the release bars, under which nothing may stay
@@ -246,9 +247,9 @@ signoff: signoff-build
 signoff-checks:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(call signoff_step,power_sources,$(SIGNOFF_MAKE) check-power-sources)
-	@$(call signoff_step,eco_equivalence,$(SIGNOFF_MAKE) eq-eco-tile)
-	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile_eco.toml $(signoff_flags))
-	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp_1_3.toml $(signoff_flags))
+	@$(call signoff_step,tile_equivalence,$(SIGNOFF_MAKE) eq-spare-tile)
+	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile_1_4.toml $(signoff_flags))
+	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp_1_4.toml $(signoff_flags))
 	@$(call signoff_step,probes,$(SIGNOFF_MAKE) check-probes-eco)
 	@$(call signoff_step,reset_states,$(SIGNOFF_MAKE) xcheck-eco)
 	@$(call signoff_step,rule,$(SIGNOFF_MAKE) check-rule)
@@ -261,6 +262,7 @@ signoff-checks:
 	@$(call signoff_step,floorplan_top,$(SIGNOFF_MAKE) check-floorplan-top CHECK_STAGE=final)
 	@$(call signoff_step,block_targets,$(SIGNOFF_MAKE) check-block CHECK_STAGE=final)
 	@$(call signoff_step,hold_buffers,$(SIGNOFF_MAKE) check-hold-buffers)
+	@$(call signoff_step,spare_groups,$(SIGNOFF_MAKE) check-spares)
 	@$(if $(filter release,$(SIGNOFF_BARS)),$(call signoff_step,handoff,$(SIGNOFF_MAKE) handoff))
 	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) \
 	    $(foreach step,$(SIGNOFF_STEPS) $(if $(filter release,$(SIGNOFF_BARS)),handoff),$(SIGNOFF_LOGS)/$(step).log)

@@ -154,23 +154,6 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/ctp.toml --early $<
 
 # -----------------------------------------------------------------------------
-# Sign-off
-# -----------------------------------------------------------------------------
-
-# The top's sign-off needs the tile's run first and much memory, so only one
-# such run may go at a time.
-.PHONY: signoff-top
-signoff-top: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP_NETLIST)
-	signoff run signoff/ctp_1_3.toml > build/top/signoff.log 2>&1; \
-	    status=$$?; tail -50 build/top/signoff.log; exit $$status
-
-# Timing and electrical only
-.PHONY: signoff-timing-top
-signoff-timing-top: $(TOP_RESULTS)/6_final.def $(TOP_NETLIST)
-	signoff run signoff/ctp_1_3.toml --only slack,electrical --out build/top/signoff_timing \
-	    > build/top/signoff_timing.log 2>&1; status=$$?; tail -30 build/top/signoff_timing.log; exit $$status
-
-# -----------------------------------------------------------------------------
 # Pictures
 # -----------------------------------------------------------------------------
 

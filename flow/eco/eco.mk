@@ -2,15 +2,15 @@
 # eco.mk : ECO tile of release 1.1 and release 1.2's block
 # ==============================================================================
 
-# The ECO writes only below build/eco. RELEASE_TILE names the tile folder
-# that the project's checks and the tile's hand-off take, build/eco/tile, on
-# which the block is laid out (TOP_TILE in ctp.mk). Release 1.0 is signed off
-# from its tag.
+# The ECO writes only below build/eco. The block is laid out on the ECO tile
+# (TOP_TILE in ctp.mk). RELEASE_TILE names the tile folder that the project's
+# checks and the tile's hand-off take: release 1.4's spare tile, which
+# spare.mk builds from the ECO tile. Release 1.0 is signed off from its tag.
 ECO_PATCH    := eco/seed_strict.patch
 ECO_SOURCE   := build/eco/src
 ECO_SYNTH    := build/eco/synth
 ECO_TILE     := build/eco/tile
-RELEASE_TILE ?= $(ECO_TILE)
+RELEASE_TILE ?= build/spare/tile
 export RELEASE_TILE
 
 ECO_TILE_RESULTS := $(ECO_TILE)/results/asap7/ctp_tile/base
@@ -21,7 +21,7 @@ RELEASE_TILE_LEF     := $(RELEASE_TILE)/ctp_tile.lef
 RELEASE_VIEW_SS      := $(RELEASE_TILE)/ctp_tile_ss.lib
 RELEASE_VIEW_TT      := $(RELEASE_TILE)/ctp_tile_tt.lib
 RELEASE_VIEW_FF      := $(RELEASE_TILE)/ctp_tile_ff.lib
-RELEASE_TILE_SYNTH   := $(if $(filter $(ECO_TILE),$(RELEASE_TILE)),$(ECO_SYNTH),build/synth)/ctp_tile.v
+RELEASE_TILE_SYNTH   := $(if $(filter build/tile,$(RELEASE_TILE)),build/synth,$(ECO_SYNTH))/ctp_tile.v
 
 ECO_TILE_CONFIG := flow/eco/ctp_tile_eco/config.mk
 
@@ -38,14 +38,18 @@ eco: eco-tile eco-views
 # generated again. rsync compares by checksum and keeps no dates, so an
 # unchanged file keeps its own, and only what the patch or a source change
 # touches is rebuilt.
+# The sum is compared while the makefile is read, so that make -n lists the
+# copy only when it would be made again.
 ECO_SOURCE_SUM := build/eco/source.sha256
+ECO_SOURCE_NOW := $(shell git ls-files -z | xargs -0 sha256sum | sha256sum | cut -d ' ' -f 1)
 
-.PHONY: eco-force
-$(ECO_SOURCE_SUM): eco-force
+ifneq ($(file < $(ECO_SOURCE_SUM)),$(ECO_SOURCE_NOW))
+.PHONY: $(ECO_SOURCE_SUM)
+endif
+
+$(ECO_SOURCE_SUM):
 	@mkdir -p build/eco
-	@{ git ls-files -z | xargs -0 sha256sum; } > $(ECO_SOURCE_SUM).new
-	@if cmp -s $(ECO_SOURCE_SUM).new $(ECO_SOURCE_SUM); then rm $(ECO_SOURCE_SUM).new; \
-	    else mv $(ECO_SOURCE_SUM).new $(ECO_SOURCE_SUM); fi
+	@echo "$(ECO_SOURCE_NOW)" > $@
 
 eco-source: $(ECO_SOURCE)/.patched
 

@@ -90,8 +90,9 @@ handoff-tile:
 # Block
 # ------------------------------------------------------------------------------
 
-# The block's GDS is merged with the ECO tile, on which it is laid out.
-TOP_HANDOFF_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.v 6_final.def 6_final.odb 6_final.gds) \
+# The block of RELEASE_TOP_RESULTS, whose GDS is merged with the release
+# tile
+TOP_HANDOFF_INPUTS = $(addprefix $(RELEASE_TOP_RESULTS)/,6_final.v 6_final.def 6_final.odb 6_final.gds) \
     $(foreach corner,SS TT FF,build/signoff/ctp/parasitics/$(corner).spef) \
     build/signoff/ctp/layout/final.def
 
@@ -99,33 +100,66 @@ TOP_HANDOFF_INPUTS = $(addprefix $(TOP_RESULTS)/,6_final.v 6_final.def 6_final.o
 # which every corner reads.
 handoff_top_view = echo "timing view ctp $(1)" && \
     VIEW_LIBERTY="$(call cell_liberty,$(call handoff_upper,$(1))) $(SRAM_LIBERTY) $(HANDOFF_TILE)/ctp_tile_$(1).lib" \
-    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_TOP)/ctp_$(1).spef \
+    VIEW_ODB=$(RELEASE_TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_TOP)/ctp_$(1).spef \
     VIEW_SDC=constraints/ctp.func.sdc VIEW_FREE_PORTS=scan_en \
     VIEW_CORNER=$(1) VIEW_LIB=$(HANDOFF_TOP)/ctp_$(1).lib VIEW_LEF=$(2) \
     $(call layout_session,flow/handoff/views.tcl,$(HANDOFF_LOGS)/ctp_$(1).lib.log)
 
 handoff-top: handoff-tile
 	@$(call handoff_need,$(TOP_HANDOFF_INPUTS))
-	$(call handoff_layout,ctp,$(TOP_RESULTS),$(TOP_RESULTS)/6_final.gds)
-	$(call handoff_spef,ctp,$(TOP_RESULTS))
+	$(call handoff_layout,ctp,$(RELEASE_TOP_RESULTS),$(RELEASE_TOP_RESULTS)/6_final.gds)
+	$(call handoff_spef,ctp,$(RELEASE_TOP_RESULTS))
 	@$(call handoff_top_view,ss,$(HANDOFF_TOP)/ctp.lef)
 	@$(call handoff_top_view,tt,)
 	@$(call handoff_top_view,ff,)
-	@$(call handoff_sdc,ctp,func,$(TOP_RESULTS)/6_final.odb,$(SRAM_LIBERTY) $(HANDOFF_TILE)/ctp_tile_ss.lib)
-	@$(call handoff_sdc,ctp,shift,$(TOP_RESULTS)/6_final.odb,$(SRAM_LIBERTY) $(HANDOFF_TILE)/ctp_tile_ss.lib)
+	@$(call handoff_sdc,ctp,func,$(RELEASE_TOP_RESULTS)/6_final.odb,$(SRAM_LIBERTY) $(HANDOFF_TILE)/ctp_tile_ss.lib)
+	@$(call handoff_sdc,ctp,shift,$(RELEASE_TOP_RESULTS)/6_final.odb,$(SRAM_LIBERTY) $(HANDOFF_TILE)/ctp_tile_ss.lib)
 	$(call handoff_pins,ctp)
 	$(call handoff_manifest,ctp)
 
-# The block's abstract and pin order must stay those of release 1.2, byte for
-# byte, which make signoff writes from that release's own commit.
-RELEASE_1_2_VIEWS = $(RELEASE_1_2)/ctp.lef $(RELEASE_1_2)/ctp.pins.csv
+# Both levels' abstracts and pin orders must stay those of release 1.3, byte
+# for byte. Release 1.3's are written here from its layouts, which main
+# builds, by the hand-off scripts of its own commit: the ECO tile's abstract
+# as it stands, and the block's from release 1.3's routed block.
+RELEASE_1_3_COMMIT := a213ae98035ae07ea13e276af5158e61a6319be9
+RELEASE_1_3        := build/release_1_3
+RELEASE_1_3_VIEWS   = $(RELEASE_1_3)/ctp_tile.lef $(RELEASE_1_3)/ctp_tile.pins.csv $(RELEASE_1_3)/ctp.lef $(RELEASE_1_3)/ctp.pins.csv
 
-check-abstract:
-	@$(call handoff_need,$(HANDOFF_TOP)/ctp.lef $(HANDOFF_TOP)/ctp.pins.csv $(RELEASE_1_2_VIEWS))
-	@for file in ctp.lef ctp.pins.csv; do cmp $(HANDOFF_TOP)/$$file $(RELEASE_1_2)/$$file || \
-	    { echo "handoff: $(HANDOFF_TOP)/$$file differs from release 1.2's $(RELEASE_1_2)/$$file:"; \
-	    diff $(RELEASE_1_2)/$$file $(HANDOFF_TOP)/$$file | head -20; exit 1; }; done
-	@echo "abstract and pin order of the block equal to release 1.2's byte for byte"
+$(RELEASE_1_3)/views.tcl $(RELEASE_1_3)/pin_order.py &:
+	@mkdir -p $(RELEASE_1_3)
+	git show $(RELEASE_1_3_COMMIT):flow/handoff/views.tcl > $(RELEASE_1_3)/views.tcl
+	git show $(RELEASE_1_3_COMMIT):flow/handoff/pin_order.py > $(RELEASE_1_3)/pin_order.py
+
+$(RELEASE_1_3)/ctp_tile.lef: $(ECO_TILE)/ctp_tile.lef
+	@mkdir -p $(RELEASE_1_3)
+	cp $< $@
+
+$(RELEASE_1_3)/ctp.lef: $(TOP_RESULTS)/6_final.odb $(RELEASE_1_3)/views.tcl
+	@echo "release 1.3 block abstract $@"
+	@VIEW_LIBERTY="$(call cell_liberty,SS) $(SRAM_LIBERTY) $(ECO_TILE)/ctp_tile_ss.lib" \
+	    VIEW_ODB=$< VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    VIEW_SDC=constraints/ctp.func.sdc VIEW_FREE_PORTS=scan_en \
+	    VIEW_CORNER=ss VIEW_LIB=$(RELEASE_1_3)/ctp_ss.lib VIEW_LEF=$@ \
+	    $(call layout_session,$(RELEASE_1_3)/views.tcl,$(RELEASE_1_3)/ctp.lef.log)
+
+$(RELEASE_1_3)/%.pins.csv: $(RELEASE_1_3)/%.lef $(RELEASE_1_3)/pin_order.py
+	python3 $(RELEASE_1_3)/pin_order.py --lef $< --macro $* --out $@
+
+.PHONY: release-1-3-views
+release-1-3-views: $(RELEASE_1_3_VIEWS)
+
+check-abstract: release-1-3-views
+	@$(call handoff_need,$(HANDOFF_TILE)/ctp_tile.lef $(HANDOFF_TILE)/ctp_tile.pins.csv $(HANDOFF_TOP)/ctp.lef $(HANDOFF_TOP)/ctp.pins.csv)
+	@for file in ctp_tile/ctp_tile.lef ctp_tile/ctp_tile.pins.csv ctp/ctp.lef ctp/ctp.pins.csv; do \
+	    cmp $(HANDOFF)/$$file $(RELEASE_1_3)/$$(basename $$file) || \
+	    { echo "handoff: $(HANDOFF)/$$file differs from release 1.3's $(RELEASE_1_3)/$$(basename $$file):"; \
+	    diff $(RELEASE_1_3)/$$(basename $$file) $(HANDOFF)/$$file | head -20; exit 1; }; done
+	@echo "abstracts and pin orders of the tile and the block equal to release 1.3's byte for byte"
+
+.PHONY: clean-release-1-3
+clean: clean-release-1-3
+clean-release-1-3:
+	rm -rf $(RELEASE_1_3)
 
 # ------------------------------------------------------------------------------
 # Reading the views back
