@@ -43,13 +43,13 @@ check reset_states make xcheck
 check probes make check-probes
 
 # ------------------------------------------------------------------------------
-# Function of release 1.1 on the patched copy
+# Function of release 1.1 on the patched copy, with the release's configurations
 # ------------------------------------------------------------------------------
 check eco_source make eco-source
 check model_eco bash -c "cd build/eco/src && python3 tests/test_model.py"
-check function_tile_eco signoff run signoff/ctp_tile_eco.toml --only lock,design,bench,coverage,mutants \
+check function_tile_eco signoff run signoff/ctp_tile_1_4.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_tile_eco
-check function_top_eco signoff run signoff/ctp_1_3.toml --only lock,design,bench,coverage,mutants \
+check function_top_eco signoff run signoff/ctp_1_4.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_top_eco
 check rule make check-rule
 check probes_eco make check-probes-eco

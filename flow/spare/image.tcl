@@ -13,12 +13,8 @@ set die   [$block getDieArea]
 set area  [list [expr { double([$die xMin]) / $dbu }] [expr { double([$die yMin]) / $dbu }] \
                 [expr { double([$die xMax]) / $dbu }] [expr { double([$die yMax]) / $dbu }]]
 
-# Signal layers without the supply mesh, the groups and their tie nets
-# highlighted
+# Cells alone, with the groups highlighted, so that they show at this scale
 gui::set_display_controls "Layers/*" visible false
-foreach layer $::env(IMAGE_LAYERS) {
-  gui::set_display_controls "Layers/$layer" visible true
-}
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
@@ -27,10 +23,10 @@ select -type Net -name spare_g* -highlight 1
 
 save_image -area $area -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
 
-# Close view of one group, 3 um round it, on M1 to M3
+# Close view of one group, 3 um round it, with its tie wires on M1 to M3
 if { [info exists ::env(IMAGE_CLOSE_PNG)] } {
-  foreach layer $::env(IMAGE_LAYERS) {
-    gui::set_display_controls "Layers/$layer" visible [expr { $layer in {M1 M2 M3} }]
+  foreach layer {M1 M2 M3} {
+    gui::set_display_controls "Layers/$layer" visible true
   }
   set x0 1e12
   set y0 1e12

@@ -199,20 +199,24 @@ signoff-timing-top: $(SPARE_TOP_RESULTS)/6_final.def $(TOP_NETLIST) spare-views
 SPARE_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# The block and the tile with their groups marked, and a close view of one of
-# the tile's groups, in 32 colours
+# The routed block, the block's and the tile's cells with their groups
+# marked, and a close view of one of the tile's groups with its tie wires, in
+# 32 colours
 .PHONY: picture-spare
-picture-spare: $(SPARE_TOP_RESULTS)/6_final.def $(SPARE_TILE_RESULTS)/6_final.def flow/spare/image.tcl
+picture-spare: $(SPARE_TOP_RESULTS)/6_final.def $(SPARE_TILE_RESULTS)/6_final.def flow/spare/image.tcl flow/ctp/image.tcl
 	@mkdir -p build/pictures
 	IMAGE_DEF=$(SPARE_TOP_RESULTS)/6_final.def IMAGE_PNG=$(CURDIR)/runs/$(RUN_DATE)-spares-top-route.png \
-	    IMAGE_LEFS="$(SPARE_PICTURE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(SPARE_TILE)/ctp_tile.lef" \
-	    IMAGE_LAYERS="M1 M2 M3 M4 M5 M6 M7" IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	    IMAGE_LEFS="$(TOP_PICTURE_LEFS)" IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -no_init -gui -exit flow/ctp/image.tcl > build/pictures/spare_top_route.log 2>&1
+	IMAGE_DEF=$(SPARE_TOP_RESULTS)/6_final.def IMAGE_PNG=$(CURDIR)/runs/$(RUN_DATE)-spares-top-groups.png \
+	    IMAGE_LEFS="$(TOP_PICTURE_LEFS)" IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -no_init -gui -exit flow/spare/image.tcl > build/pictures/spare_top.log 2>&1
 	IMAGE_DEF=$(SPARE_TILE_RESULTS)/6_final.def IMAGE_PNG=$(CURDIR)/runs/$(RUN_DATE)-spares-tile.png \
 	    IMAGE_CLOSE_PNG=$(CURDIR)/runs/$(RUN_DATE)-spares-tile-close.png IMAGE_CLOSE_GROUP=spare_g06 \
-	    IMAGE_LEFS="$(SPARE_PICTURE_LEFS)" IMAGE_LAYERS="M1 M2 M3 M4 M5" IMAGE_RESOLUTION=0.08 QT_QPA_PLATFORM=offscreen \
+	    IMAGE_LEFS="$(SPARE_PICTURE_LEFS)" IMAGE_RESOLUTION=0.08 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -no_init -gui -exit flow/spare/image.tcl > build/pictures/spare_tile.log 2>&1
-	$(foreach picture,spares-top-route spares-tile spares-tile-close,convert runs/$(RUN_DATE)-$(picture).png -colors 32 runs/$(RUN_DATE)-$(picture).png && ) true
+	$(foreach picture,spares-top-route spares-top-groups spares-tile spares-tile-close, \
+	    convert runs/$(RUN_DATE)-$(picture).png -colors 32 runs/$(RUN_DATE)-$(picture).png && ) true
 
 .PHONY: clean-spare
 clean: clean-spare
