@@ -41,6 +41,10 @@ and replay registers (specification, section 18), was read against the
 requirements before its first layout. Its findings are DR-29 to DR-32. The
 first layouts added DR-33 and DR-34.
 
+The spare-cell plan of release 1.4 (specification, section 19) was read
+against the requirements before its first trial. Its findings are DR-35 to
+DR-39. The trials added DR-40 to DR-42.
+
 2. Findings
 ===========
 
@@ -516,3 +520,71 @@ named by their plusargs, and sections are those of the specification.
        incremental routing (section 14.12).
      - Sign-off's hold at SS, TT and FF and ``make check-hold-buffers`` in
        ``make release``.
+   * - DR-35
+     - One tie cannot reach the inputs in its group's other row, because the
+       M1 and M2 rails lie along every row edge.
+     - medium
+     - Adopted. Each row part has its own tie, and no tie net leaves its row
+       (section 19.2).
+     - Sign-off's routing, DRC and LVS checks at both 1.4 levels, and the
+       tie check of ``make check-spares``.
+   * - DR-36
+     - A spare register fails the floorplan check's scan target, is an
+       unclocked endpoint, and could be used later only by adding a clock
+       sink.
+     - medium
+     - Adopted. No group holds a register, and a change that needs one needs
+       placement (section 19).
+     - The floorplan checks of both 1.4 layouts (``make check-pins``,
+       ``check-floorplan-top``).
+   * - DR-37
+     - The top's count goes over release 1.3's ceiling of 24,700 placed
+       cells.
+     - low
+     - Adopted. The ceiling is replaced by release 1.3's count and the
+       spares and ties exactly, and the frozen netlist keeps every functional
+       cell (section 19.6).
+     - The goals and frozen checks of the block's 1.4 configuration.
+   * - DR-38
+     - The incremental router moves neighbouring nets, so a zero count of
+       moved nets and a sub-picosecond bound do not follow.
+     - high
+     - Adopted. The tie nets are routed in a session where every other net
+       is held as special wiring, and the stage fails on any start net whose
+       wires change (section 19.4).
+     - The trial's record (run 2026-12-20-spares-trials), the frozen
+       figures, and the model arc comparison.
+   * - DR-39
+     - One make variable feeds both the top's layout stages and its GDS
+       merge, so the spare tile would lay the top out again.
+     - high
+     - Adopted. The top's layout stages keep reading the ECO tile through
+       ``TOP_TILE``, and the spare tile reaches only the spare block's
+       reports and merge, the checks and the hand-off (section 19.1).
+     - ``make -n`` in the run record, and the block's 1.4 frozen check.
+   * - DR-40
+     - The x1 XOR and XNOR cells have M2 pin shapes, which clash with held M2
+       wires over the fillers: the held route of the tile stopped with nine
+       violations and a pin without access.
+     - medium
+     - Adopted. The compares are the x2 cells, whose pins are on M1 alone
+       (section 19.2).
+     - The held route's violation count in each stage, and sign-off's
+       routing and DRC checks.
+   * - DR-41
+     - A tie wire that runs beside a weakly driven net of a port path, or
+       over a functional cell, adds 0.1 to 0.3 fF to it. The trials moved
+       the tile's output arcs by up to 3.1 ps at SS.
+     - high
+     - Adopted. Each row part sits on one filler run, and the tracks beside
+       the M2 and M3 wires of the nets on each port's worst paths are taken
+       for placement and blocked for the tie route (sections 19.3 and 19.4).
+     - ``checks/port_arcs.py --points`` against release 1.3's views in the
+       run record, and sign-off's slack at both levels.
+   * - DR-42
+     - Sign-off's structure check reports no finding on the spares' tied
+       inputs and open outputs, so an ``[[allow]]`` entry for them fails as
+       matching nothing.
+     - low
+     - Adopted. Neither 1.4 configuration lists one (section 19.5).
+     - The structure check at both 1.4 levels.

@@ -1932,3 +1932,193 @@ adds the new gates' own power (0.019 mW), their enable logic (up to
 estimate gives 5.06 mW.
 
 The figures of the final layout stand in the README and the run records.
+
+19. Release 1.4
+===============
+
+Release 1.4 adds groups of spare cells to the routed layouts of both levels,
+so that a later change of a few gates can be made in metal and vias alone,
+which sign-off judges with ``base_layers`` kept. The function, the RTL, the
+testbench, the constraints, both abstracts and the pin order stay those of
+release 1.3. A change that needs a register needs new placement, since no
+group holds one.
+
+19.1 Inputs and limits
+----------------------
+
+The tile's groups go onto release 1.1's routed ECO tile (section 16) and the
+block's onto release 1.3's routed block (section 18), each as a scripted stage
+after the level's final stage. Every layout stage of the block keeps reading
+the ECO tile's views. The spare tile, in ``build/spare/tile``, goes only into
+the spare block's reports and GDS merge, the project's checks and the
+hand-off, through a variable of its own (``RELEASE_TILE``), so that no layout
+stage of release 1.3's block runs again. The limits are those of release 1.1
+(15.2), and no sign-off margin changes.
+
+19.2 Spare groups
+-----------------
+
+Each group holds the cells below, all of the first flavour (LVT), which
+also gives the ties and fillers.
+
+===========  ============  ==================================================
+Cell         In a group    For
+===========  ============  ==================================================
+NAND2x1      2             general logic
+NOR2x1       2             general logic
+INVx1        2             general logic
+AND2x2       1             enables and flags
+OR2x2        1             enables and flags
+XOR2x2       1             compares
+XNOR2x2      1             compares
+AOI22x1      1             a select between two values
+OAI22x1      1             a select between two values
+BUFx2        1             a repeater or a hold delay
+TIELOx1      1 a row       holds the inputs of its row low
+===========  ============  ==================================================
+
+The compares are the x2 cells. The x1 cells have M2 pin shapes, which clash
+with the signal wires that pass over the fillers once those wires are held,
+and the x2 cells have their pins on M1 alone and are 0.054 um narrower.
+
+A group's 13 spares and its ties take about 5.1 um of row, so a group spans
+two rows, or three where two don't hold it, and every cell lies within a box
+of 5 um. The M1 and M2 rails run along every row edge, so each row part has
+its own tie, and no tie net leaves its row. Every spare input is on its
+row's tie, and every output is open. No spare is on a scan chain or a clock
+net, and the cells are marked ``dont_touch``. The instances are named
+``spare_gNN_CELL_N``, the ties ``spare_gNN_tie_N`` and the tie nets
+``spare_gNN_low_N``, so that the pattern ``spare_g*`` names all of them.
+
+A group holds no register. A spare flop would fail the floorplan check's scan
+target (no plain flop in the tile, four in the top), would be an unclocked
+endpoint, and could only be used by adding a clock sink.
+
+19.3 Places
+-----------
+
+Each group is placed nearest a grid point on fillers of the routed layout,
+and no start cell moves. Every functional standard cell must lie within
+20 um of a group's centre. The stage adds a group at the farthest cell that
+lies more than 19 um from every centre, until none does, which leaves 1 um
+for the measurement of ``checks/spare_groups.py``.
+
+=========  ======================================================  =============
+Level      Grid points                                              Search
+=========  ======================================================  =============
+ctp_tile   2 columns by 6 rows over the core, 15.4 by 13.3 um      12 rows, 8 um
+           apart
+ctp        one under each tile in the south strip, 12 along the    30 rows, 16 um
+           north strip, 3 in each SRAM column
+=========  ======================================================  =============
+
+Each SRAM column takes three points, because two groups at the ends of a
+column must reach the strips' corners and would leave about 28 um between
+them beyond reach. The block's south strip and the channels beside the tiles
+carry the tower inputs and the repeater chains, so a few cells there lie
+beyond the reach of the grid's groups, and the stage adds groups for them.
+
+A group's place is found as follows, in this order.
+
+1. Each row part takes one run of abutting fillers of 1 um or more, so that
+   its tie wire passes over no functional cell.
+2. Each spare and tie sits under a stretch of an M2 track that no wire takes,
+   with a site to spare at each end, and that each of its input pins (the
+   tie's output) reaches with a via.
+3. The tracks beside the M2 wires of the nets that set the level's port arcs
+   count as taken. Those nets are the ones on the four worst setup and hold
+   paths of each input port and the four worst paths to each output port, in
+   the mode func at SS (``flow/spare/port_nets.tcl``).
+4. Two rows near the point come first, then three, then both within twice
+   and four times the search.
+
+A tie wire beside a weakly driven net of a port path adds about 0.1 to
+0.3 fF and moved a port arc by up to 3.1 ps at SS in the trials (run
+2026-12-20-spares-trials), which rule 3 and the blocked tracks of 19.4
+prevent.
+
+19.4 Insertion stage
+--------------------
+
+The stage (``flow/spare/spare.mk``) runs on each level's routed database.
+
+1. ``port_nets.tcl`` lists the nets of rule 3, and ``busy_tracks.py`` reads
+   the level's final DEF for the M2 stretches that wires take and the tracks
+   beside the listed nets' M2 and M3 wires.
+2. ``spare_groups.tcl`` places the groups, removes the fillers under them,
+   and creates the tie nets.
+3. In a session of its own, read from the DEF, ``hold_wires.py`` makes every
+   other net special with its wires as special wiring, the tracks beside the
+   listed nets are blocked, and ``route_ties.tcl`` routes only the tie nets
+   on M2 and M3 (M1 for pin access). A violation that involves a tie net or
+   two held wires fails the stage. Held wires beside a block break its
+   spacing, which is not counted, since the blocks exist only in that
+   session.
+4. ``splice_ties.tcl`` writes the tie wires into the database, fills the
+   gaps, and connects the supplies, and the level's final stage writes the
+   database, DEF, netlist and GDS, and for the tile its LEF and its Liberty
+   at SS, TT and FF, each in a session of its own.
+5. ``moved_nets.py`` compares the final DEF with the start. Any start net
+   whose pins or wires changed, or a tie wire outside M1 to M3, fails the
+   stage.
+
+``make spare-trial`` routes the same tie nets with the flow's router alone in
+the full database, without holding any wire, for the run record.
+
+19.5 Sign-off configurations
+----------------------------
+
+Each level has a configuration of release 1.4, ``signoff/ctp_tile_1_4.toml``
+and ``signoff/ctp_1_4.toml``, whose frozen start is that level's routed
+layout of the release before, which make builds with stages that release 1.4
+does not change.
+
+============  ==============================  ============================================  ===========
+Level         Start                           Kept                                          Except
+============  ==============================  ============================================  ===========
+``ctp_tile``  release 1.1's ECO tile DEF      netlist, placement, clock tree, ports, pins,  ``spare_g*``
+                                              pin order, outline
+``ctp``       release 1.3's routed block DEF  as for the tile                               ``spare_g*``
+============  ==============================  ============================================  ===========
+
+The structure check reports no finding on the spares' tied inputs and open
+outputs. An ``[[allow]]`` entry for ``spare_g*`` fails as matching nothing
+(run 2026-12-20-spares-trials), so neither configuration lists one. The
+configurations of release 1.1's tile and release 1.3's block stay on main,
+where make still builds the layouts that they judge, and ``make signoff`` no
+longer builds release 1.2's block.
+
+19.6 Targets
+------------
+
+The targets of release 1.4 are listed below with their derivation. They are
+goals of the 1.4 configurations, except the reach and the groups, which
+``make check-spares`` holds, the flat timing, which ``make check-flat``
+holds against release 1.3's figures in the run record, and the port arcs,
+which ``checks/port_arcs.py --points`` compares with release 1.3's hand-off
+views.
+
+==============================  =====================  ======================  ======================================================
+Figure                          Release 1.3            Target                  Derivation
+==============================  =====================  ======================  ======================================================
+spare and tie cells             0 / 0                  180 in the tile, 360    12 groups of 15 in the tile, and at least 24 groups
+                                                       or more in the top      in the top
+placed cells                    9,170 / 24,401         release 1.3's and the   the frozen netlist keeps every functional cell, so
+                                                       spares and ties         this replaces the top's 1.3 ceiling of 24,700
+cells moved, removed, resized   not counted            0                       the frozen placement
+cell area of the top            3,771.0 um2            at most 3,870 um2       as for release 1.3 (18.6)
+setup and hold, both modes      tile +44.4 / +10.6,    no worse by more than   the spares hold no path, so only the tie wires'
+                                block +20.7 / +2.5,    1 ps                    coupling can move timing
+                                flat +8.3 / +8.8 ps
+port arcs of the tile and       the reference          within 1 ps of          as above
+block models                                           release 1.3's
+own power on the workload at    4.412 mW               at most 4.432 mW        release 1.3's and 0.02 mW for the spares' leakage,
+TT                                                                             under the 4.70 mW of 18.6
+hold buffers of the top         682                    682                     the frozen netlist
+tile utilization                58.0%                  within the floorplan    the groups take 12 by 1.4 um2 of the 2,456 um2 core
+                                                       check's one point
+distance from a functional      no groups              at most 20 um           the reach that a change in metal can span
+cell to a group's centre
+==============================  =====================  ======================  ======================================================
+
+The figures of the final layout stand in the README and the run records.
