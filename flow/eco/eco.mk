@@ -66,7 +66,9 @@ $(ECO_SOURCE)/.patched: $(ECO_SOURCE_SUM) $(ECO_PATCH)
 
 ECO_TILE_RTL := $(addprefix $(ECO_SOURCE)/,$(TILE_RTL))
 
-$(ECO_TILE_RTL): $(ECO_SOURCE)/.patched ;
+# The copy only orders the sources: each keeps the date of its last change,
+# so make -n lists the tile's synthesis only when a source changed.
+$(ECO_TILE_RTL): | $(ECO_SOURCE)/.patched ;
 
 # ------------------------------------------------------------------------------
 # Patched tile netlist and edits
