@@ -16,11 +16,13 @@ pair at each end of the row. Towers enter on the south edge, results leave
 on the north edge, and the configuration ring and the scan ports are on the
 west edge.
 
-These notes describe release 1.3 (*Cliffside-CTP release 1.3*). Its tile is
-the ECO tile of release 1.1, and its top gates the clocks of the feeder and
-replay registers and is synthesized and laid out again on that tile, with
-less power (specification, section 18). The function, the ports and the
-block's abstract are those of release 1.2.
+These notes describe release 1.4 (*Cliffside-CTP release 1.4*). It adds
+groups of spare cells to release 1.3's routed layouts of both levels, for
+later changes in metal alone (specification, section 19). Its tile is the
+ECO tile of release 1.1 with spare groups, and its top is release 1.3's,
+whose feeder and replay registers are clock gated (specification, section
+18), with spare groups. The function, the ports, both abstracts and both pin
+orders are those of release 1.3.
 
 The block's views are what a chip needs to place, route, time and check it.
 The tile's views are handed off with them, so that the block can be timed
@@ -38,12 +40,13 @@ below without a title is one of this document.
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL``,
 where LEVEL is ``ctp`` or ``ctp_tile``. ``make release`` runs it after the
-release sign-off. The views of release 1.3 are those of run
-2026-12-20-gating, whose sizes *Cliffside-CTP release 1.3*, section 3,
-lists. Those of release 1.2 are those of run 2026-12-20-recovery, those of
-release 1.1 those of run 2026-12-20-eco, and those of release 1.0 those of
-run 2026-12-20-release. Sections 2.5 to 2.7 give the views that changed from
-one release to the next.
+release sign-off. The views of release 1.4 are those of run
+2026-12-20-spares, whose sizes *Cliffside-CTP release 1.4*, section 3,
+lists. Those of release 1.3 are those of run 2026-12-20-gating, those of
+release 1.2 those of run 2026-12-20-recovery, those of release 1.1 those of
+run 2026-12-20-eco, and those of release 1.0 those of run
+2026-12-20-release. Sections 2.5 to 2.7 and 2.9 give the views that changed
+from one release to the next.
 The views are built, not committed. The files of one level are listed
 below.
 
@@ -130,7 +133,7 @@ Manifest    a check that the files taken are those that were signed off
 The tile's views serve the same uses where the chip times the block flat or
 changes it by an ECO.
 
-2.4 Releases 1.1 to 1.3
+2.4 Releases 1.1 to 1.4
 -----------------------
 
 Release 1.1 changed the tile by an ECO (specification, section 16). The
@@ -154,6 +157,17 @@ their sources equal that commit's. Sign-off holds the new layout's ports,
 pins, pin order and outline to that block, and ``make check-abstract`` holds
 the block's abstract and pin order equal byte for byte to those that
 release 1.2's scripts write from it.
+
+Release 1.4 adds spare groups to the ECO tile and to release 1.3's block
+(specification, section 19). The tile's views are taken from the spare tile
+in ``build/spare/tile``, which ``RELEASE_TILE`` now names, and the block's
+from ``build/spare/top``, whose GDS holds the spare tile. The block's layout
+stages keep reading the ECO tile, so release 1.3's block is the start of the
+spare block and is not laid out again. Sign-off holds each level's netlist,
+placement, clock tree, ports, pins, pin order and outline to release 1.3's
+layout, with the spares and ties as the only exception, and ``make
+check-abstract`` holds both levels' abstracts and pin orders equal byte for
+byte to those that release 1.3's scripts write from release 1.3's layouts.
 
 2.5 Changes from release 1.0
 ----------------------------
@@ -294,6 +308,51 @@ The kit gives ``fakeram7_64x256`` as an abstract and a typical timing view,
 without layout. The block's GDS therefore holds four empty
 ``fakeram7_64x256`` cells at the SRAMs' places. The integrator must supply
 the memory's layout under that cell name before the chip's DRC and LVS.
+
+2.9 Changes from release 1.3
+----------------------------
+
+The views of release 1.4 are compared below with those of release 1.3, as
+the hand-off folders of runs 2026-12-20-spares and 2026-12-20-gating give
+them. The abstracts, the pin orders and the constraints of both levels are
+equal byte for byte. The other views are written from the layouts with
+spare groups. Sizes are in bytes, and the Liberty and SPEF rows give the SS
+file of the three corners.
+
+===============  ======================  ===========  ===========  =========================================
+View             File                    Release 1.3  Release 1.4  Change
+===============  ======================  ===========  ===========  =========================================
+GDS              ``ctp_tile.gds``         12,035,118   12,123,362  12 spare groups and their tie wires
+LEF              ``ctp_tile.lef``             67,063       67,063  none
+Liberty, each    ``ctp_tile_ss.lib``       1,241,167    1,241,090  arc values within 0.4 ps (5.7), area and
+                                                                   leakage
+Netlist          ``ctp_tile.v``            1,182,651    1,198,635  156 spares, 24 ties, 24 tie nets
+SPEF, each       ``ctp_tile_ss.spef``     13,207,044   13,264,314  the tie nets, and coupling to them
+SDC, both modes  ``ctp_tile.*.sdc``        173,984 /    173,984 /  none
+                                             173,775      173,775
+Pin order        ``ctp_tile.pins.csv``        33,574       33,574  none
+GDS              ``ctp.gds``              61,814,328   62,052,720  31 spare groups and their tie wires, and
+                                                                   the spare tile
+LEF              ``ctp.lef``                  98,354       98,354  none
+Liberty, each    ``ctp_ss.lib``            1,666,331    1,666,322  arc values within 0.3 ps (5.7)
+Netlist          ``ctp.v``                 2,994,427    3,036,134  403 spares, 67 ties, 67 tie nets
+SPEF, each       ``ctp_ss.spef``          63,331,050   63,568,052  the tie nets, and coupling to them
+SDC, both modes  ``ctp.*.sdc``             267,752 /    267,752 /  none
+                                             267,707      267,707
+Pin order        ``ctp.pins.csv``             51,296       51,296  none
+===============  ======================  ===========  ===========  =========================================
+
+A chip that was closed on the views of release 1.3 keeps its placement,
+routing and constraints around the block. It takes the new GDS, netlists,
+parasitics and timing views, whose arcs lie within 0.4 ps of release 1.3's,
+so its interface timing stands within that margin.
+
+The spares are named ``spare_gNN_CELL_N``, the ties ``spare_gNN_tie_N`` and
+the tie nets ``spare_gNN_low_N`` at both levels. A later change in metal
+takes a spare's input off its tie net and onto the new logic, and routes its
+output, on the layers of the change. Each group lies in a box of 5 um, and
+every functional standard cell lies within 20 um of a group's centre. A
+change that needs a register needs placement.
 
 3. Pin order file
 =================
@@ -722,6 +781,35 @@ where the hold repair after routing padded 172 of them and the feeder's
 clock moved. Sign-off's own port budgets (specification, section 13.3) are
 met in both releases. A chip's interface that was closed on the models of
 release 1.2 must be timed again with those of release 1.3 (2.7).
+
+5.7 Changes from release 1.3
+----------------------------
+
+The spare groups move no register and no start net, so the clocks at the
+ports are those of release 1.3. The arcs of both levels' models are
+compared below with release 1.3's at each index point of release 1.3's
+table, by ``checks/port_arcs.py --points`` on the hand-off Liberty views of
+runs 2026-12-20-spares and 2026-12-20-gating. The means of the tables, which
+5.5 and 5.6 compare, are not used here, since the model writer drops or adds
+an index point of a table where the values allow it. Only the port groups
+that moved by 0.15 ps or more at some corner are listed, in ps, release 1.4
+less release 1.3.
+
+============  ==============  ==================  ======  ============  ============  ============
+Level         Port group      Arc                 Tables  SS            TT            FF
+============  ==============  ==================  ======  ============  ============  ============
+``ctp_tile``  ``cl_data``     ``rising_edge``     1,008   -0.2 to +0.4  -0.2 to +0.2  -0.1 to +0.1
+``ctp_tile``  ``rgn_sum``     ``rising_edge``     624     0.0 to +0.3   0.0 to +0.2   0.0 to +0.1
+``ctp``       ``in_halo``     ``hold_rising``     72      -0.2 to 0.0   within 0.1    within 0.1
+``ctp``       ``in_halo``     ``setup_rising``    72      0.0 to +0.2   within 0.1    within 0.1
+``ctp``       ``scan_en``     ``setup_rising``    4       0.0 to +0.3   0.0 to +0.2   within 0.1
+============  ==============  ==================  ======  ============  ============  ============
+
+The largest move is 0.4 ps at SS, 0.2 ps at TT and 0.1 ps at FF in the
+tile, over 2,892 tables at each corner, and 0.3, 0.2 and 0.1 ps in the
+block, over 2,930. They come from the tie wires' coupling to nets near the
+groups, which the stage keeps off the tracks beside the nets of each port's
+worst paths (specification, section 19.3).
 
 6. Parasitics and flat timing
 =============================

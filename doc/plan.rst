@@ -2012,11 +2012,13 @@ ctp        one under each tile in the south strip, 12 along the    30 rows, 16 u
            north strip, 3 in each SRAM column
 =========  ======================================================  =============
 
-Each SRAM column takes three points, because two groups at the ends of a
-column must reach the strips' corners and would leave about 28 um between
-them beyond reach. The block's south strip and the channels beside the tiles
-carry the tower inputs and the repeater chains, so a few cells there lie
-beyond the reach of the grid's groups, and the stage adds groups for them.
+Each SRAM column takes three points, because two groups near its ends must
+reach the strips' corners and would leave about 27 um of the column between
+them beyond reach. The search runs that many rows above and below
+the point and that many um to each side. Where a grid group must move away from its point to find
+runs of fillers under clear tracks, as in the block's south strip, which
+carries the tower inputs and the repeater chains, a few cells lie beyond
+the reach of the grid's groups, and the stage adds groups for them.
 
 A group's place is found as follows, in this order.
 

@@ -282,7 +282,8 @@ below.
   1.2's report, stops on release 1.3's, because one gated register's cell
   has too few registers of its kind for its energy fit. The figures by group
   of section 4 were read with its grouping of the registers alone (run
-  2026-12-20-gating, section 9).
+  2026-12-20-gating, section 9). Since commit 11940db the script reads a
+  gated report and gives the same figures from it (release 1.4).
 - Trials D and E of run 2026-12-20-gating-trials ran in scratch copies with
   the flow's stages called directly, and only B and D were timed by
   sign-off. The taken flow was then built by make and gave the same layout

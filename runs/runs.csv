@@ -48,3 +48,8 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,ctp_tile,2026-12-20-gating,eco,44.4,0.0,10.6,not reported by the incremental route,0,1425.4
 2026-12-20,ctp,2026-12-20-gating,gds,20.7,0.0,2.5,3,0,3771.0
 2026-12-20,ctp flat,2026-12-20-gating,gds,8.3,0.0,8.8,not a layout,not a layout,not a layout
+2026-12-20,ctp_tile,2026-12-20-spares-trials,spare,44.4,0.0,10.6,not reported by the held route,0,1442.1
+2026-12-20,ctp,2026-12-20-spares-trials,spare,20.7,0.0,2.5,not reported by the held route,0,3814.2
+2026-12-20,ctp_tile,2026-12-20-spares,spare,44.4,0.0,10.6,not reported by the held route,0,1442.1
+2026-12-20,ctp,2026-12-20-spares,spare,20.7,0.0,2.5,not reported by the held route,0,3814.2
+2026-12-20,ctp flat,2026-12-20-spares,gds,8.3,0.0,8.8,not a layout,not a layout,not a layout
