@@ -15,3 +15,7 @@ layout_session = $(LAYPNR) -no_splash -threads $(CHECK_THREADS) -exit $(1) > $(2
 # in {files} and {top}: a four-state run of the stitched netlist with the
 # kit's cell models, their timing checks and delays off
 SCAN_SIMULATION = $(call simulate,{files},{top},-nospecify --threads $(CHECK_THREADS) --seed 1)
+
+# $(call reference_libraries,LIBERTY): macros and blocks of the RTL's
+# reference for the equivalence check, taken from their Liberty views
+reference_libraries = $(foreach lib,$(1),--lib $(lib))

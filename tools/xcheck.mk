@@ -7,12 +7,17 @@
 # Needs simulate from tools.mk.
 XCHECK_SIMULATION = $(call simulate,{files},{top},--seed 1)
 XCHECK_ECO_DESIGN ?= designs/ctp_eco.json
+XCHECK_SPARE_ECO_DESIGN ?= designs/ctp_spare_eco.json
 
-.PHONY: xcheck xcheck-eco
+.PHONY: xcheck xcheck-eco xcheck-spare-eco
 xcheck:
 	python3 tb/xcheck.py -- $(XCHECK_SIMULATION)
 
 # Release 1.1 from the patched copy, whose bench reads the copy's cases
 xcheck-eco: eco-source
 	python3 tb/xcheck.py --design $(XCHECK_ECO_DESIGN) --root $(ECO_SOURCE) --out build/tb/xcheck_eco \
+	    -- $(XCHECK_SIMULATION)
+
+xcheck-spare-eco: spare-eco-source
+	python3 tb/xcheck.py --design $(XCHECK_SPARE_ECO_DESIGN) --root $(FLAG_SOURCE) --out build/tb/xcheck_spare_eco \
 	    -- $(XCHECK_SIMULATION)
