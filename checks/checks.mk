@@ -214,10 +214,12 @@ endpoint-slack:
 # ------------------------------------------------------------------------------
 
 # Release 1.0 tile and views, the ECO tile and its views, the block laid out
-# on the ECO tile, and both levels with spare groups
+# on the ECO tile with release 1.2's block as its start, both levels with
+# spare groups, and release 1.5's block with its synthesized netlist
 SIGNOFF_BUILD = $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
     $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF) eco \
-    $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds spare
+    $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds release-1-2-start spare \
+    spare-eco $(FLAG_SYNTH)/ctp.v
 
 SIGNOFF_LOGS := build/checks/signoff
 
@@ -229,8 +231,9 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 signoff_step = echo "== $(1)" && { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/$(1).log; } && \
     { grep -E "^(SIGNOFF |CHECK |MISS |FLOORPLAN CHECK)" $(SIGNOFF_LOGS)/$(1).log || true; }
 
-SIGNOFF_STEPS := power_sources tile_equivalence signoff_ctp_tile signoff_ctp probes reset_states rule scan_shift_tile \
-    scan_shift_top flat_timing clock_tree model_agreement pin_match floorplan_top block_targets hold_buffers spare_groups
+SIGNOFF_STEPS := power_sources tile_equivalence block_equivalence signoff_ctp_tile signoff_ctp_1_3 signoff_ctp_1_4 \
+    signoff_ctp probes reset_states gate_mutants rule scan_shift_tile scan_shift_top flat_timing clock_tree \
+    model_agreement pin_match floorplan_top block_targets hold_buffers spare_groups
 
 # signoff-checks judges the layouts as they stand without rebuilding them.
 # SIGNOFF_BARS=release applies the release bars, under which nothing may stay
@@ -248,10 +251,14 @@ signoff-checks:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@$(call signoff_step,power_sources,$(SIGNOFF_MAKE) check-power-sources)
 	@$(call signoff_step,tile_equivalence,$(SIGNOFF_MAKE) eq-spare-tile)
+	@$(call signoff_step,block_equivalence,$(SIGNOFF_MAKE) eq-spare-eco)
 	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile_1_4.toml $(signoff_flags))
-	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp_1_4.toml $(signoff_flags))
-	@$(call signoff_step,probes,$(SIGNOFF_MAKE) check-probes-eco)
-	@$(call signoff_step,reset_states,$(SIGNOFF_MAKE) xcheck-eco)
+	@$(call signoff_step,signoff_ctp_1_3,signoff run signoff/ctp_1_3.toml $(signoff_flags))
+	@$(call signoff_step,signoff_ctp_1_4,signoff run signoff/ctp_1_4.toml $(signoff_flags))
+	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp_1_5.toml $(signoff_flags))
+	@$(call signoff_step,probes,$(SIGNOFF_MAKE) check-probes-spare-eco)
+	@$(call signoff_step,reset_states,$(SIGNOFF_MAKE) xcheck-spare-eco)
+	@$(call signoff_step,gate_mutants,$(SIGNOFF_MAKE) check-flag-mutants)
 	@$(call signoff_step,rule,$(SIGNOFF_MAKE) check-rule)
 	@$(call signoff_step,scan_shift_tile,$(SIGNOFF_MAKE) check-scan-tile CHECK_STAGE=final)
 	@$(call signoff_step,scan_shift_top,$(SIGNOFF_MAKE) check-scan-top CHECK_STAGE=final)

@@ -106,6 +106,18 @@ def read_def(path):
     return int(units.group(1)), placed, connections, chains
 
 
+def read_used(path):
+    names = []
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split("#", 1)[0].split()
+            if len(words) > 1:
+                raise Unreadable("%s:%d holds more than one name: %s" % (path, number, line.strip()))
+            if words and words[0] not in names:
+                names.append(words[0])
+    return names
+
+
 def outline(cell, macros, units):
     master, x, y, orient = cell
     width, height = (round(size * units) for size in macros[master]["size"])
@@ -121,6 +133,7 @@ def outline(cell, macros, units):
 def check(arguments):
     macros = read_lefs([PLATFORM_LEF % vt for vt in ("R", "L", "SL")] + arguments.lef)
     units, placed, connections, chains = read_def(arguments.definition)
+    used = [] if arguments.used is None else read_used(arguments.used)
     misses = []
 
     def miss(key, text):
@@ -141,6 +154,25 @@ def check(arguments):
         elif match:
             groups["g" + match.group(1)][name] = (match.group(2), cell)
     member = {name: (group, kind, cell) for group, cells in groups.items() for name, (kind, cell) in cells.items()}
+
+    # Used spares out of their groups
+    spent = {}
+    for name in used:
+        if name not in placed:
+            miss("used", "%s is not in the DEF" % name)
+        elif name not in member or member[name][1] == "tie":
+            miss("used", "%s is not a spare cell" % name)
+        else:
+            spent[name] = member.pop(name)
+            del groups[spent[name][0]][name]
+    for group in [group for group, cells in groups.items() if not cells]:
+        del groups[group]
+    lost = collections.defaultdict(collections.Counter)
+    for group, kind, cell in spent.values():
+        lost[group][kind] += 1
+
+    def direction(name, pin):
+        return macros[placed[name][0]]["pins"].get(pin, {}).get("direction")
 
     required = LEVEL_GROUPS[arguments.level] if arguments.min_groups is None else arguments.min_groups
     exact = "" if arguments.groups is None else ", exactly %d" % arguments.groups
@@ -169,8 +201,8 @@ def check(arguments):
     farthest = (-1.0, "none", "none")
     for name, cell in placed.items():
         kind = macros[cell[0]]["class"]
-        if (cell[1] is None or name.startswith("spare_") or NOT_FUNCTIONAL.match(cell[0]) or kind[0] != "CORE"
-                or kind[1:2] in (["SPACER"], ["WELLTAP"])):
+        if (cell[1] is None or (name.startswith("spare_") and name not in spent) or NOT_FUNCTIONAL.match(cell[0])
+                or kind[0] != "CORE" or kind[1:2] in (["SPACER"], ["WELLTAP"])):
             continue
         box = outline(cell, macros, units)
         x, y = (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
@@ -184,6 +216,18 @@ def check(arguments):
     for distance, name in beyond[:LISTED]:
         miss("reach", "%s at %.3f um" % (name, distance))
 
+    # Used spares
+    pin_nets = {(name, pin): net for net, pins in connections.items() for name, pin in pins if name in spent}
+    if arguments.used is not None:
+        print("%-8s %d listed in %s, %d of them spares of the DEF" % ("used", len(used), arguments.used, len(spent)))
+    for name, (group, kind, cell) in sorted(spent.items()):
+        pins = sorted(pin for pin, info in macros[cell[0]]["pins"].items() if info["use"] not in ("POWER", "GROUND"))
+        print("%-8s %s  %s  %s  (%.3f, %.3f) %s  %s"
+              % ("used", name, cell[0], group, cell[1] / units, cell[2] / units, cell[3],
+                 "  ".join("%s %s" % (pin, pin_nets.get((name, pin), "open")) for pin in pins)))
+        if cell[0] != kind + LVT:
+            miss("mix", "%s is %s, not %s" % (name, cell[0], kind + LVT))
+
     # Mix and one tie per row
     for group, cells in sorted(groups.items()):
         mix, ties, rows = collections.Counter(), collections.Counter(), set()
@@ -196,31 +240,47 @@ def check(arguments):
                 ties[cell[2]] += 1
             else:
                 mix[kind] += 1
-        wrong = [kind for kind in sorted(set(mix) | set(MIX)) if mix[kind] != MIX.get(kind, 0)]
+        issued = collections.Counter(MIX)
+        issued.subtract(lost.get(group, {}))
+        wrong = [kind for kind in sorted(set(mix) | set(MIX)) if mix[kind] != issued[kind]]
         if wrong:
-            miss("mix", "%s holds %s" % (group, ", ".join("%s %d of %d" % (kind, mix[kind], MIX.get(kind, 0))
+            miss("mix", "%s holds %s" % (group, ", ".join("%s %d of %d" % (kind, mix[kind], issued[kind])
                                                           for kind in wrong)))
         if any(ties[row] != 1 for row in rows):
             miss("mix", "%s has %d ties over %d rows" % (group, sum(ties.values()), len(rows)))
     kinds = collections.Counter(kind == "tie" for _, kind, _ in member.values())
-    print("%-8s %d spares and %d ties in all" % ("mix", kinds[False], kinds[True]))
+    if arguments.used is None:
+        print("%-8s %d spares and %d ties in all" % ("mix", kinds[False], kinds[True]))
+    else:
+        print("%-8s %d spares and %d ties in all, %d used (a group's mix is the issued one less its used spares)"
+              % ("mix", kinds[False], kinds[True], len(spent)))
+    for group in sorted(lost):
+        left = collections.Counter(kind for kind, _ in groups.get(group, {}).values())
+        print("%-8s %s lost %s, keeps %s and %d ties"
+              % ("left", group, ", ".join("%s %d" % (kind, lost[group][kind]) for kind in MIX if lost[group][kind]),
+                 ", ".join("%s %d" % (kind, left[kind]) for kind in MIX if left[kind]) or "no spare", left["tie"]))
 
     # Tie nets
     netted, tie_nets = {}, 0
+    everyone = dict(member, **spent)
     for net, pins in connections.items():
         touched = [(name, pin) for name, pin in pins if name in member]
         if not touched:
             continue
         netted.update({pin: net for pin in touched})
-        strangers = [name for name, _ in pins if name not in member]
-        drivers = [(name, pin) for name, pin in pins if name in placed
-                   and macros[placed[name][0]]["pins"].get(pin, {}).get("direction") == "OUTPUT"]
         joined = sorted({member[name][0] for name, _ in touched})
+
+        # A used spare may keep inputs on its own group's tie, as an OR2x2
+        # that buffers A with B held low.
+        held = [(name, pin) for name, pin in pins
+                if name in spent and spent[name][0] in joined and direction(name, pin) != "OUTPUT"]
+        strangers = [name for name, pin in pins if name not in member and (name, pin) not in held]
+        drivers = [(name, pin) for name, pin in pins if name in placed and direction(name, pin) == "OUTPUT"]
         if strangers:
             miss("ties", "net %s joins spares to %s" % (net, ", ".join(strangers[:3])))
         if len(joined) > 1:
             miss("ties", "net %s joins groups %s" % (net, " ".join(joined)))
-        if len({member[name][2][2] for name, _ in touched}) > 1:
+        if len({everyone[name][2][2] for name, _ in touched + held}) > 1:
             miss("ties", "net %s crosses rows" % net)
         if len(drivers) != 1 or member.get(drivers[0][0], (0, ""))[1] != "tie":
             miss("ties", "net %s is driven by %s" % (net, " ".join("%s/%s" % pin for pin in drivers) or "nothing"))
@@ -244,6 +304,29 @@ def check(arguments):
             miss("ties", "%s is on a scan chain" % name)
     print("%-8s %d tie nets, %d spare inputs" % ("ties", tie_nets, inputs))
 
+    # Listed and unlisted use
+    tied = {net for net, pins in connections.items() if any(member.get(name, (0, ""))[1] == "tie" for name, _ in pins)}
+    for name, (group, kind, cell) in sorted(spent.items()):
+        pins = [pin for pin, info in sorted(macros[cell[0]]["pins"].items()) if info["use"] not in ("POWER", "GROUND")]
+        inputs_tied = all(pin_nets.get((name, pin)) in tied for pin in pins if direction(name, pin) != "OUTPUT")
+        loads = [pin for pin in pins if direction(name, pin) == "OUTPUT"
+                 and len(connections.get(pin_nets.get((name, pin)), [])) > 1]
+        if inputs_tied and not loads:
+            miss("used", "%s is listed, but its inputs are tied and its output is open" % name)
+            continue
+        for pin in pins:
+            if direction(name, pin) != "OUTPUT" and (name, pin) not in pin_nets:
+                miss("used", "input %s/%s is on no net" % (name, pin))
+            elif direction(name, pin) == "OUTPUT" and pin not in loads:
+                miss("used", "output %s/%s drives no load" % (name, pin))
+    working = collections.defaultdict(list)
+    for (name, pin), net in sorted(netted.items()):
+        if (arguments.used is not None and member[name][1] != "tie"
+                and (net not in tied or direction(name, pin) == "OUTPUT")):
+            working[name].append("%s on %s" % (pin, net))
+    for name, pins in sorted(working.items()):
+        miss("used", "%s is not listed, but has %s" % (name, ", ".join(pins)))
+
     for line in misses:
         print(line)
     return 1 if misses else 0
@@ -258,6 +341,7 @@ def main():
     parser.add_argument("--groups", type=int)
     parser.add_argument("--radius", type=float, default=20.0, help="um")
     parser.add_argument("--box", type=float, default=5.0, help="um")
+    parser.add_argument("--used", help="file of the spares that a change uses, one name a line")
     arguments = parser.parse_args()
     try:
         status = check(arguments)

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 include = ["signoff/ctp.limits.toml", "signoff/ctp.settings.toml", "flow/ctp/power_sources.toml"]
-name    = "ctp"
+name    = "ctp_1_4"
 design  = "designs/ctp_eco.json"
 
 # ------------------------------------------------------------------------------

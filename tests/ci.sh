@@ -43,17 +43,21 @@ check reset_states make xcheck
 check probes make check-probes
 
 # ------------------------------------------------------------------------------
-# Function of release 1.1 on the patched copy, with the release's configurations
+# Function of the patched copies with the release's configurations: the tile
+# on release 1.1's copy, the block on release 1.5's, which holds release 1.1's
+# change too
 # ------------------------------------------------------------------------------
 check eco_source make eco-source
-check model_eco bash -c "cd build/eco/src && python3 tests/test_model.py"
 check function_tile_eco signoff run signoff/ctp_tile_1_4.toml --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff_tile_eco
-check function_top_eco signoff run signoff/ctp_1_4.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/signoff_top_eco
 check rule make check-rule
-check probes_eco make check-probes-eco
-check reset_states_eco make xcheck-eco
+check spare_eco_source make spare-eco-source
+check model_spare_eco bash -c "cd build/spare_eco/src && python3 tests/test_model.py"
+check function_top_spare_eco signoff run signoff/ctp_1_5.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/signoff_top_spare_eco
+check probes_spare_eco make check-probes-spare-eco
+check reset_states_spare_eco make xcheck-spare-eco
+check gate_mutants make check-flag-mutants
 
 # ------------------------------------------------------------------------------
 # Layout of the tile through global placement

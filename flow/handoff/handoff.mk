@@ -16,6 +16,8 @@ HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 .PHONY: handoff handoff-tile handoff-top handoff-check check-abstract clean-handoff
 handoff: handoff-check
 	@$(MAKE) --no-print-directory check-abstract
+	@$(MAKE) --no-print-directory check-release-1-4
+	@$(MAKE) --no-print-directory mask-changes
 	@$(MAKE) --no-print-directory check-block-models
 
 # $(call handoff_upper,CORNER)
@@ -160,6 +162,72 @@ check-abstract: release-1-3-views
 clean: clean-release-1-3
 clean-release-1-3:
 	rm -rf $(RELEASE_1_3)
+
+# Release 1.5 changes the block in metal alone. Its abstract and pin order
+# must stay release 1.4's byte for byte, and its timing views within 1 ps of
+# release 1.4's at each corner. Release 1.4's are written here from its
+# routed spare block and the parasitics of its sign-off run, by the hand-off
+# scripts of its own commit.
+RELEASE_1_4_COMMIT := 92ffa033d474c31a17be0a4e1ba610d79c0cf84c
+RELEASE_1_4        := build/release_1_4
+RELEASE_1_4_VIEWS   = $(RELEASE_1_4)/ctp.lef $(RELEASE_1_4)/ctp.pins.csv \
+    $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_1_4)/ctp_$(corner).lib)
+
+$(RELEASE_1_4)/views.tcl $(RELEASE_1_4)/pin_order.py &:
+	@mkdir -p $(RELEASE_1_4)
+	git show $(RELEASE_1_4_COMMIT):flow/handoff/views.tcl > $(RELEASE_1_4)/views.tcl
+	git show $(RELEASE_1_4_COMMIT):flow/handoff/pin_order.py > $(RELEASE_1_4)/pin_order.py
+
+# $(call release_1_4_view,CORNER,LEF)
+release_1_4_view = echo "release 1.4 block timing view ctp $(1)" && \
+    VIEW_LIBERTY="$(call cell_liberty,$(call handoff_upper,$(1))) $(SRAM_LIBERTY) $(SPARE_TILE)/ctp_tile_$(1).lib" \
+    VIEW_ODB=$(SPARE_TOP_RESULTS)/6_final.odb VIEW_SPEF=build/signoff/ctp_1_4/parasitics/$(call handoff_upper,$(1)).spef \
+    VIEW_SDC=constraints/ctp.func.sdc VIEW_FREE_PORTS=scan_en \
+    VIEW_CORNER=$(1) VIEW_LIB=$(RELEASE_1_4)/ctp_$(1).lib VIEW_LEF=$(2) \
+    $(call layout_session,$(RELEASE_1_4)/views.tcl,$(RELEASE_1_4)/ctp_$(1).lib.log)
+
+RELEASE_1_4_VIEW_INPUTS = $(SPARE_TOP_RESULTS)/6_final.odb $(RELEASE_1_4)/views.tcl
+
+$(RELEASE_1_4)/ctp_ss.lib $(RELEASE_1_4)/ctp.lef &: $(RELEASE_1_4_VIEW_INPUTS) build/signoff/ctp_1_4/parasitics/SS.spef
+	@$(call release_1_4_view,ss,$(RELEASE_1_4)/ctp.lef)
+
+$(RELEASE_1_4)/ctp_tt.lib: $(RELEASE_1_4_VIEW_INPUTS) build/signoff/ctp_1_4/parasitics/TT.spef
+	@$(call release_1_4_view,tt,)
+
+$(RELEASE_1_4)/ctp_ff.lib: $(RELEASE_1_4_VIEW_INPUTS) build/signoff/ctp_1_4/parasitics/FF.spef
+	@$(call release_1_4_view,ff,)
+
+$(RELEASE_1_4)/ctp.pins.csv: $(RELEASE_1_4)/ctp.lef $(RELEASE_1_4)/pin_order.py
+	python3 $(RELEASE_1_4)/pin_order.py --lef $< --macro ctp --out $@
+
+.PHONY: release-1-4-views check-release-1-4
+release-1-4-views: $(RELEASE_1_4_VIEWS)
+
+check-release-1-4: release-1-4-views
+	@$(call handoff_need,$(HANDOFF_TOP)/ctp.lef $(HANDOFF_TOP)/ctp.pins.csv \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ctp_$(corner).lib))
+	@for file in ctp.lef ctp.pins.csv; do \
+	    cmp $(HANDOFF_TOP)/$$file $(RELEASE_1_4)/$$file || \
+	    { echo "handoff: $(HANDOFF_TOP)/$$file differs from release 1.4's $(RELEASE_1_4)/$$file:"; \
+	    diff $(RELEASE_1_4)/$$file $(HANDOFF_TOP)/$$file | head -20; exit 1; }; done
+	@echo "abstract and pin order of the block equal to release 1.4's byte for byte"
+	@$(foreach corner,$(HANDOFF_CORNERS),python3 checks/port_arcs.py --points \
+	    --old $(RELEASE_1_4)/ctp_$(corner).lib --new $(HANDOFF_TOP)/ctp_$(corner).lib && ) true
+
+# Masks that release 1.5 changes against release 1.4, layer by layer, for the
+# integration notes
+.PHONY: mask-changes
+mask-changes:
+	@$(call handoff_need,$(SPARE_TOP_RESULTS)/6_final.gds $(RELEASE_TOP_RESULTS)/6_final.gds)
+	@mkdir -p $(HANDOFF)
+	$${PYTHON_EXE:-python3} flow/handoff/mask_changes.py --old $(SPARE_TOP_RESULTS)/6_final.gds \
+	    --new $(RELEASE_TOP_RESULTS)/6_final.gds --layers $(HANDOFF_PLATFORM)/KLayout/asap7.lyp \
+	    --out $(HANDOFF)/masks_1_4_1_5.tsv
+
+.PHONY: clean-release-1-4
+clean: clean-release-1-4
+clean-release-1-4:
+	rm -rf $(RELEASE_1_4)
 
 # ------------------------------------------------------------------------------
 # Reading the views back

@@ -51,7 +51,13 @@ def main():
     parser.add_argument("--out", required=True, help="table of changed nets")
     parser.add_argument("--max-moved", type=int, help="most start nets whose wires may change")
     parser.add_argument("--layers", nargs="*", default=[], help="the only layers and vias that added nets may use")
+    parser.add_argument("--rerouted", help="file of the start nets that may change, one a line; any other fails, "
+                        "and --layers holds for them too")
     args = parser.parse_args()
+    rerouted = None
+    if args.rerouted:
+        with open(args.rerouted) as handle:
+            rerouted = {line.strip() for line in handle if line.strip()}
 
     start = read_nets(args.start)
     final = read_nets(args.final)
@@ -79,6 +85,17 @@ def main():
         "%d %s" % (counts.get(kind, 0), kind) for kind in ("added", "wires", "pins", "removed", "unexpected"))))
     status = 1 if counts.get("removed") or counts.get("unexpected") else 0
     moved = counts.get("wires", 0) + counts.get("pins", 0)
+    if rerouted is not None:
+        changed = {name for _, name, kind in rows if kind in ("wires", "pins")}
+        others = sorted(changed - rerouted)
+        unchanged = sorted(rerouted - changed - {name for _, name, kind in rows if kind == "added"})
+        print("moved nets: rerouted %s" % ", ".join(sorted(changed)))
+        if others:
+            print("moved nets: %d nets changed that the change does not name: %s" % (len(others), ", ".join(others[:20])))
+            status = 1
+        if unchanged:
+            print("moved nets: named but unchanged: %s" % ", ".join(unchanged))
+            status = 1
     if args.max_moved is not None and moved > args.max_moved:
         print("moved nets: %d start nets changed, more than %d" % (moved, args.max_moved))
         status = 1
@@ -87,13 +104,15 @@ def main():
     if args.layers:
         used = {}
         for (section, name), (_, wires) in final.items():
-            if (section, name) in start or not fnmatch.fnmatchcase(name, args.new):
+            listed = rerouted is not None and name in rerouted
+            if not listed and ((section, name) in start or not fnmatch.fnmatchcase(name, args.new)):
                 continue
             for word in re.findall(r"(?:ROUTED|NEW)\s+(\S+)|\b(VIA\w+)", wires):
                 shape = word[0] or word[1]
                 used[shape] = used.get(shape, 0) + 1
         outside = sorted(shape for shape in used if shape not in args.layers)
-        print("added nets' wires: %s" % ", ".join("%s %d" % item for item in sorted(used.items())))
+        print("%s wires: %s" % ("changed nets'" if rerouted is not None else "added nets'",
+                                ", ".join("%s %d" % item for item in sorted(used.items()))))
         if outside:
             print("moved nets: added nets use %s, outside %s" % (", ".join(outside), " ".join(args.layers)))
             status = 1

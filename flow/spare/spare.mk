@@ -14,9 +14,6 @@ SPARE_TOP          := build/spare/top
 SPARE_TOP_RESULTS  := $(SPARE_TOP)/results/asap7/ctp/base
 SPARE_TOP_CONFIG   := flow/spare/ctp_spare/config.mk
 
-# The block that the checks and the hand-off take
-RELEASE_TOP_RESULTS := $(SPARE_TOP_RESULTS)
-
 ALL_TARGETS += spare
 
 .PHONY: spare spare-tile spare-top spare-views
@@ -139,10 +136,15 @@ eq-spare-tile: $(SPARE_TILE_RESULTS)/6_final.odb $(ECO_SYNTH)/ctp_tile.v
 	$(call layout_netlist,$<,build/spare/eq/ctp_tile_spare.v,scan_out*)
 	$(call equivalence,ctp_tile,build/spare/eq/ctp_tile,$(ECO_TILE_RTL),build/spare/eq/ctp_tile_spare.v,clk ring_clk,scan_en: 0,scan_out,,,$(ECO_SYNTH))
 
-# Groups, their reach and their ties at both levels (specification, section 19)
+# Groups, their reach and their ties at both levels, and in release 1.5's
+# block with the spares that its change uses (specification, sections 19
+# and 20)
 check-spares:
 	python3 checks/spare_groups.py --level ctp_tile --def $(SPARE_TILE_RESULTS)/6_final.def --groups 12
 	python3 checks/spare_groups.py --level ctp --def $(SPARE_TOP_RESULTS)/6_final.def --min-groups 24 \
+	    --lef $(SPARE_TILE)/ctp_tile.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+	python3 checks/spare_groups.py --level ctp --def $(FLAG_TOP_RESULTS)/6_final.def --min-groups 24 \
+	    --used $(FLAG_TOP)/used_spares.txt \
 	    --lef $(SPARE_TILE)/ctp_tile.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 # ------------------------------------------------------------------------------
