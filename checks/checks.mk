@@ -231,10 +231,13 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory
 signoff_step = echo "== $(1)" && { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/$(1).log; } && \
     { grep -E "^(SIGNOFF |CHECK |MISS |FLOORPLAN CHECK)" $(SIGNOFF_LOGS)/$(1).log || true; }
 
-SIGNOFF_STEPS := power_sources tile_equivalence block_equivalence signoff_ctp_tile signoff_ctp_1_3 signoff_ctp_1_4 \
-    signoff_ctp probes reset_states gate_mutants rule scan_shift_tile scan_shift_top flat_timing clock_tree \
-    model_agreement pin_match floorplan_top block_targets hold_buffers spare_groups
+SIGNOFF_STEPS := power_sources tile_equivalence block_equivalence signoff_ctp_tile_1_1 signoff_ctp_1_3 \
+    signoff_ctp_tile signoff_ctp_1_4 signoff_ctp probes reset_states gate_mutants rule scan_shift_tile scan_shift_top \
+    flat_timing clock_tree model_agreement pin_match floorplan_top block_targets hold_buffers spare_groups
 
+# Each block run needs a whole run of the tile that it holds, on that tile's
+# GDS, just before it: release 1.1's ECO tile for release 1.3's block, and the
+# spare tile for the 1.4 and 1.5 blocks, whose run the later checks read.
 # signoff-checks judges the layouts as they stand without rebuilding them.
 # SIGNOFF_BARS=release applies the release bars, under which nothing may stay
 # open.
@@ -252,8 +255,9 @@ signoff-checks:
 	@$(call signoff_step,power_sources,$(SIGNOFF_MAKE) check-power-sources)
 	@$(call signoff_step,tile_equivalence,$(SIGNOFF_MAKE) eq-spare-tile)
 	@$(call signoff_step,block_equivalence,$(SIGNOFF_MAKE) eq-spare-eco)
-	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile_1_4.toml $(signoff_flags))
+	@$(call signoff_step,signoff_ctp_tile_1_1,signoff run signoff/ctp_tile_eco.toml $(signoff_flags))
 	@$(call signoff_step,signoff_ctp_1_3,signoff run signoff/ctp_1_3.toml $(signoff_flags))
+	@$(call signoff_step,signoff_ctp_tile,signoff run signoff/ctp_tile_1_4.toml $(signoff_flags))
 	@$(call signoff_step,signoff_ctp_1_4,signoff run signoff/ctp_1_4.toml $(signoff_flags))
 	@$(call signoff_step,signoff_ctp,signoff run signoff/ctp_1_5.toml $(signoff_flags))
 	@$(call signoff_step,probes,$(SIGNOFF_MAKE) check-probes-spare-eco)

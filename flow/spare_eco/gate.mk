@@ -20,5 +20,6 @@ FLAG_REPEAT_UM := 80
 # M5 and above, with the vias from V4, stay as release 1.4 drew them, so the
 # changed nets use M1 to M4 and the vias between them alone. A net whose
 # wiring reaches M5 cannot be routed again.
-FLAG_TOP_LAYER := M4
-FLAG_LAYERS    := M1 M2 M3 M4 VIA12 VIA23 VIA34
+FLAG_TOP_LAYER    := M4
+FLAG_GUARD_LAYERS := M2 M3 M4
+FLAG_LAYERS       := M1 M2 M3 M4 VIA12 VIA23 VIA34

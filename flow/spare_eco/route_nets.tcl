@@ -32,17 +32,49 @@ if { [lsort $routed_nets] ne $expected } {
 }
 puts "route_nets: [llength $routed_nets] nets to route: [join $routed_nets {, }]"
 
-# The tracks beside the wires that set the block's port arcs are blocked, so
-# that no changed wire runs along them.
-set blocks 0
-set handle [open $::env(ROUTE_BLOCKS)]
-while { [gets $handle line] >= 0 } {
-  lassign $line layer x0 y0 x1 y1
-  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
-  incr blocks
+# The tracks next to the wires of the nets that set the block's port arcs,
+# and of every clock net, are blocked on the routing layers, so that no
+# changed wire runs along them. In the first stage the flag's wire ran 22 um
+# along a clock net of the replay registers on M4, one track away, and made
+# that clock 0.9 ps later.
+set guarded [dict create]
+set handle [open $::env(ROUTE_GUARD)]
+while { [gets $handle name] >= 0 } {
+  dict set guarded $name 1
 }
 close $handle
-puts "route_nets: $blocks tracks beside guarded wires blocked"
+
+set blocks 0
+set layers [lsort -unique [concat $::env(ROUTE_GUARD_LAYERS)]]
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" && ![dict exists $guarded [$net getName]] } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [lsearch -exact $layers [[$box getTechLayer] getName]] < 0 } {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set pitch [$layer getPitch]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if { $x1 - $x0 >= $y1 - $y0 } {
+        foreach step [list $pitch -$pitch] {
+          odb::dbObstruction_create $block $layer $x0 [expr { $y0 + $step }] $x1 [expr { $y1 + $step }]
+        }
+      } else {
+        foreach step [list $pitch -$pitch] {
+          odb::dbObstruction_create $block $layer [expr { $x0 + $step }] $y0 [expr { $x1 + $step }] $y1
+        }
+      }
+      incr blocks 2
+    }
+  }
+}
+puts "route_nets: $blocks tracks beside the wires of clock nets and [dict size $guarded] guarded nets blocked on [join $layers {, }]"
 
 set_thread_count $::env(ROUTE_THREADS)
 set bottom_layer $::env(MIN_ROUTING_LAYER)

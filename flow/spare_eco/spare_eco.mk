@@ -71,12 +71,12 @@ $(FLAG_SYNTH)/ctp.v: $(FLAG_TOP_RTL) constraints/ctp.func.sdc $(SYNTH_INPUTS) $(
 # ------------------------------------------------------------------------------
 
 FLAG_SCRIPTS := flow/spare_eco/gate.mk flow/spare_eco/flag_gate.tcl flow/spare_eco/route_nets.tcl flow/spare/port_nets.tcl \
-    flow/spare/busy_tracks.py flow/spare/hold_wires.py flow/spare/splice_ties.tcl
+    flow/spare/hold_wires.py flow/spare/splice_ties.tcl
 
 # Nets on each port's worst paths, the gate on the nearest free spare, then
 # the changed nets routed on M2 to M4 while every other net is held as
-# special wiring and the tracks beside the guarded nets are blocked, and
-# their wires spliced into the database
+# special wiring and the tracks beside those nets and the clock nets are
+# blocked, and their wires spliced into the database
 $(FLAG_TOP_RESULTS)/5_route.odb: $(SPARE_TOP_RESULTS)/6_final.odb $(SPARE_TOP_RESULTS)/5_route.sdc \
     constraints/ctp.func.sdc $(TOP_TILE)/ctp_tile_ss.lib $(FLAG_SCRIPTS)
 	@rm -rf $(FLAG_TOP)/results $(FLAG_TOP)/logs $(FLAG_TOP)/reports $(FLAG_TOP)/objects
@@ -96,12 +96,11 @@ $(FLAG_TOP_RESULTS)/5_route.odb: $(SPARE_TOP_RESULTS)/6_final.odb $(SPARE_TOP_RE
 	@awk -F '\t' '$$1 == "gate" || $$1 == "repeater" { print $$2 }' $(FLAG_TOP)/gate.tsv > $(FLAG_TOP)/used_spares.txt
 	@LAYOUT_ODB=$(FLAG_TOP)/gate.odb LAYOUT_DEF=$(FLAG_TOP)/gate.def \
 	    $(call layout_session,flow/common/write_def.tcl,$(FLAG_TOP)/gate.def.log)
-	@python3 flow/spare/busy_tracks.py --def $(FLAG_TOP)/gate.def --lef $(SPARE_TECH_LEF) --guard $(FLAG_TOP)/port_nets.txt \
-	    --out $(FLAG_TOP)/busy_tracks.txt --blocks $(FLAG_TOP)/blocked_tracks.txt
 	@python3 flow/spare/hold_wires.py --def $(FLAG_TOP)/gate.def --lef $(SPARE_TECH_LEF) \
 	    $$(sed 's/^/--route /' $(FLAG_TOP)/changed_nets.txt) --out $(FLAG_TOP)/held.def
 	@PLATFORM_LEF_DIR=$(FLOW_HOME)/platforms/asap7/lef EXTRA_LEFS="$(SPARE_TOP_LEFS)" HOLD_DEF=$(FLAG_TOP)/held.def \
-	    ROUTE_DEF=$(FLAG_TOP)/routed.def ROUTE_NETS=$(FLAG_TOP)/changed_nets.txt ROUTE_BLOCKS=$(FLAG_TOP)/blocked_tracks.txt \
+	    ROUTE_DEF=$(FLAG_TOP)/routed.def ROUTE_NETS=$(FLAG_TOP)/changed_nets.txt ROUTE_GUARD=$(FLAG_TOP)/port_nets.txt \
+	    ROUTE_GUARD_LAYERS="$(FLAG_GUARD_LAYERS)" \
 	    ROUTE_REPORTS=$(FLAG_TOP) ROUTE_THREADS=4 MIN_ROUTING_LAYER=M2 ROUTE_TOP_LAYER=$(FLAG_TOP_LAYER) \
 	    $(call layout_session,flow/spare_eco/route_nets.tcl,$(FLAG_TOP)/route_nets.log)
 	@grep "^route_nets:" $(FLAG_TOP)/route_nets.log
@@ -143,3 +142,118 @@ eq-spare-eco: $(FLAG_TOP_RESULTS)/6_final.odb $(FLAG_SYNTH)/ctp.v
 clean: clean-spare-eco
 clean-spare-eco:
 	rm -rf build/spare_eco
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# The changed nets and used spares from the tap to the gate, and a close
+# view of the gate and its load, in 32 colours
+.PHONY: picture-spare-eco
+picture-spare-eco: $(FLAG_TOP_RESULTS)/6_final.def flow/spare_eco/image.tcl
+	@mkdir -p build/pictures
+	@awk -F '\t' '$$1 == "load" { sub(/\/D$$/, "", $$2); print $$2 }' $(FLAG_TOP)/gate.tsv \
+	    > build/pictures/spare_eco_load.txt
+	IMAGE_DEF=$< IMAGE_LEFS="$(TOP_PICTURE_LEFS)" IMAGE_NETS=$(FLAG_TOP)/changed_nets.txt \
+	    IMAGE_CELLS=$(FLAG_TOP)/used_spares.txt IMAGE_RESOLUTION=0.1 \
+	    IMAGE_CLOSE_CELL=$$(awk -F '\t' '$$1 == "gate" { print $$2 }' $(FLAG_TOP)/gate.tsv) \
+	    IMAGE_CLOSE_LOAD="$$(cat build/pictures/spare_eco_load.txt)" \
+	    IMAGE_PNG=$(CURDIR)/runs/$(RUN_DATE)-flag-route.png IMAGE_CLOSE_PNG=$(CURDIR)/runs/$(RUN_DATE)-flag-close.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -gui -exit flow/spare_eco/image.tcl \
+	    > build/pictures/spare_eco.log 2>&1
+	$(foreach picture,flag-route flag-close,convert runs/$(RUN_DATE)-$(picture).png -colors 32 runs/$(RUN_DATE)-$(picture).png && ) true
+
+# ------------------------------------------------------------------------------
+# Gate slack
+# ------------------------------------------------------------------------------
+
+# Setup at SS and hold at FF of the winner's valid path and the flag's path
+# into the valid register, in release 1.4's and release 1.5's sign-off
+# netlists and parasitics, for the run record
+FLAG_SLACK := build/spare_eco/slack
+
+# $(call gate_slack,RELEASE,SIGNOFF_NAME,CHECK,CORNER,TILE_VIEW)
+gate_slack = SLACK_LIBERTY="$(call cell_liberty,$(4)) $(SRAM_LIBERTY) $(SPARE_TILE)/ctp_tile_$(5).lib" \
+    SLACK_NETLIST=build/signoff/$(2)/layout/final.v SLACK_SPEF=build/signoff/$(2)/parasitics/$(4).spef \
+    SLACK_SDC=constraints/ctp.func.sdc SLACK_CHECK=$(3) SLACK_LOAD='$(FLAG_VALID_REGISTER)/D' \
+    SLACK_FLAG='$(FLAG_FLAG_REGISTER)/CLK' SLACK_OUT=$(FLAG_SLACK)/$(1)_$(3).tsv \
+    $(call layout_session,flow/spare_eco/gate_slack.tcl,$(FLAG_SLACK)/$(1)_$(3).log)
+
+.PHONY: gate-slack
+gate-slack:
+	@mkdir -p $(FLAG_SLACK)
+	@$(call gate_slack,1_4,ctp_1_4,setup,SS,ss)
+	@$(call gate_slack,1_4,ctp_1_4,hold,FF,ff)
+	@$(call gate_slack,1_5,ctp,setup,SS,ss)
+	@$(call gate_slack,1_5,ctp,hold,FF,ff)
+	@head -20 $(FLAG_SLACK)/*.tsv
+
+# ------------------------------------------------------------------------------
+# Release 1.4's views and masks
+# ------------------------------------------------------------------------------
+
+# Release 1.5 changes the block in metal alone. Its abstract and pin order
+# must stay release 1.4's byte for byte, and its timing views within 1 ps of
+# release 1.4's at each corner. Release 1.4's are written here from its
+# routed spare block and the parasitics of its sign-off run, by the hand-off
+# scripts of its own commit.
+RELEASE_1_4_COMMIT := 92ffa033d474c31a17be0a4e1ba610d79c0cf84c
+RELEASE_1_4        := build/release_1_4
+RELEASE_1_4_VIEWS   = $(RELEASE_1_4)/ctp.lef $(RELEASE_1_4)/ctp.pins.csv \
+    $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_1_4)/ctp_$(corner).lib)
+
+$(RELEASE_1_4)/views.tcl $(RELEASE_1_4)/pin_order.py &:
+	@mkdir -p $(RELEASE_1_4)
+	git show $(RELEASE_1_4_COMMIT):flow/handoff/views.tcl > $(RELEASE_1_4)/views.tcl
+	git show $(RELEASE_1_4_COMMIT):flow/handoff/pin_order.py > $(RELEASE_1_4)/pin_order.py
+
+# $(call release_1_4_view,CORNER,LEF)
+release_1_4_view = echo "release 1.4 block timing view ctp $(1)" && \
+    VIEW_LIBERTY="$(call cell_liberty,$(call handoff_upper,$(1))) $(SRAM_LIBERTY) $(SPARE_TILE)/ctp_tile_$(1).lib" \
+    VIEW_ODB=$(SPARE_TOP_RESULTS)/6_final.odb VIEW_SPEF=build/signoff/ctp_1_4/parasitics/$(call handoff_upper,$(1)).spef \
+    VIEW_SDC=constraints/ctp.func.sdc VIEW_FREE_PORTS=scan_en \
+    VIEW_CORNER=$(1) VIEW_LIB=$(RELEASE_1_4)/ctp_$(1).lib VIEW_LEF=$(2) \
+    $(call layout_session,$(RELEASE_1_4)/views.tcl,$(RELEASE_1_4)/ctp_$(1).lib.log)
+
+RELEASE_1_4_VIEW_INPUTS = $(SPARE_TOP_RESULTS)/6_final.odb $(RELEASE_1_4)/views.tcl
+
+$(RELEASE_1_4)/ctp_ss.lib $(RELEASE_1_4)/ctp.lef &: $(RELEASE_1_4_VIEW_INPUTS) build/signoff/ctp_1_4/parasitics/SS.spef
+	@$(call release_1_4_view,ss,$(RELEASE_1_4)/ctp.lef)
+
+$(RELEASE_1_4)/ctp_tt.lib: $(RELEASE_1_4_VIEW_INPUTS) build/signoff/ctp_1_4/parasitics/TT.spef
+	@$(call release_1_4_view,tt,)
+
+$(RELEASE_1_4)/ctp_ff.lib: $(RELEASE_1_4_VIEW_INPUTS) build/signoff/ctp_1_4/parasitics/FF.spef
+	@$(call release_1_4_view,ff,)
+
+$(RELEASE_1_4)/ctp.pins.csv: $(RELEASE_1_4)/ctp.lef $(RELEASE_1_4)/pin_order.py
+	python3 $(RELEASE_1_4)/pin_order.py --lef $< --macro ctp --out $@
+
+.PHONY: release-1-4-views check-release-1-4
+release-1-4-views: $(RELEASE_1_4_VIEWS)
+
+check-release-1-4: release-1-4-views
+	@$(call handoff_need,$(HANDOFF_TOP)/ctp.lef $(HANDOFF_TOP)/ctp.pins.csv \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ctp_$(corner).lib))
+	@for file in ctp.lef ctp.pins.csv; do \
+	    cmp $(HANDOFF_TOP)/$$file $(RELEASE_1_4)/$$file || \
+	    { echo "handoff: $(HANDOFF_TOP)/$$file differs from release 1.4's $(RELEASE_1_4)/$$file:"; \
+	    diff $(RELEASE_1_4)/$$file $(HANDOFF_TOP)/$$file | head -20; exit 1; }; done
+	@echo "abstract and pin order of the block equal to release 1.4's byte for byte"
+	@$(foreach corner,$(HANDOFF_CORNERS),python3 checks/port_arcs.py --points \
+	    --old $(RELEASE_1_4)/ctp_$(corner).lib --new $(HANDOFF_TOP)/ctp_$(corner).lib && ) true
+
+# Masks that release 1.5 changes against release 1.4, layer by layer, for the
+# integration notes
+.PHONY: mask-changes
+mask-changes:
+	@$(call handoff_need,$(SPARE_TOP_RESULTS)/6_final.gds $(RELEASE_TOP_RESULTS)/6_final.gds)
+	@mkdir -p $(HANDOFF)
+	$${PYTHON_EXE:-python3} flow/handoff/mask_changes.py --old $(SPARE_TOP_RESULTS)/6_final.gds \
+	    --new $(RELEASE_TOP_RESULTS)/6_final.gds --layers $(HANDOFF_PLATFORM)/KLayout/asap7.lyp \
+	    --out $(HANDOFF)/masks_1_4_1_5.tsv
+
+.PHONY: clean-release-1-4
+clean: clean-release-1-4
+clean-release-1-4:
+	rm -rf $(RELEASE_1_4)
