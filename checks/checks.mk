@@ -235,9 +235,10 @@ SIGNOFF_STEPS := power_sources tile_equivalence block_equivalence signoff_ctp_ti
     signoff_ctp_tile signoff_ctp_1_4 signoff_ctp probes reset_states gate_mutants rule scan_shift_tile scan_shift_top \
     flat_timing clock_tree model_agreement pin_match floorplan_top block_targets hold_buffers spare_groups
 
-# Each block run needs a whole run of the tile that it holds, on that tile's
-# GDS, just before it: release 1.1's ECO tile for release 1.3's block, and the
-# spare tile for the 1.4 and 1.5 blocks, whose run the later checks read.
+# Each block run needs a passing whole run of the tile that it holds, on
+# that tile's GDS: release 1.1's ECO tile, under a name of its own, for
+# release 1.3's block, and the spare tile for the 1.4 and 1.5 blocks, whose
+# run the later checks read.
 # signoff-checks judges the layouts as they stand without rebuilding them.
 # SIGNOFF_BARS=release applies the release bars, under which nothing may stay
 # open.

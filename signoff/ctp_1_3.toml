@@ -10,12 +10,15 @@ design  = "designs/ctp_eco.json"
 # Tile
 # ------------------------------------------------------------------------------
 
-# The ECO tile of release 1.1, with its abstract and one timing view a corner
+# The ECO tile of release 1.1, with its abstract and one timing view a corner,
+# and the whole run of its own configuration, which make signoff runs just
+# before this one
 [[macro]]
-name = "ctp_tile"
-lef  = "build/eco/tile/ctp_tile.lef"
-gds  = "build/eco/tile/results/asap7/ctp_tile/base/6_final.gds"
-lib  = { slow = "build/eco/tile/ctp_tile_ss.lib", typical = "build/eco/tile/ctp_tile_tt.lib", fast = "build/eco/tile/ctp_tile_ff.lib" }
+name   = "ctp_tile"
+report = "build/signoff/ctp_tile_1_1/report.json"
+lef    = "build/eco/tile/ctp_tile.lef"
+gds    = "build/eco/tile/results/asap7/ctp_tile/base/6_final.gds"
+lib    = { slow = "build/eco/tile/ctp_tile_ss.lib", typical = "build/eco/tile/ctp_tile_tt.lib", fast = "build/eco/tile/ctp_tile_ff.lib" }
 
 # ------------------------------------------------------------------------------
 # Files

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 include = ["signoff/ctp_tile.limits.toml", "signoff/ctp_tile.settings.toml"]
-name    = "ctp_tile"
+name    = "ctp_tile_1_1"
 design  = "designs/ctp_tile_eco.json"
 
 # ------------------------------------------------------------------------------
