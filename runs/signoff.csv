@@ -9,18 +9,59 @@ ctp,core_area_um2,32042.4
 ctp,die_area_um2,41340.9
 ctp,excepted_endpoints,2332
 ctp,exceptions,14
-ctp,hold_slack_ns,0.002496
+ctp,hold_slack_ns,0.003343
 ctp,latency_run_spread_cycles,0
 ctp,max_delays_ns,5
-ctp,own_power_mw,4.41249
+ctp,own_power_mw,4.41278
 ctp,period_ns,0.998
-ctp,placed_cells_of_release_1_3,24401
-ctp,power_mw,39.0623
-ctp,setup_slack_ns,0.020711
+ctp,power_mw,39.0626
+ctp,setup_slack_ns,0.020712
 ctp,shift_setup_slack_ns,4.47844
-ctp,synth_cells,18008
+ctp,synth_cells,18007
 ctp,timed_endpoints,26988
-ctp,wire_length_um,422227
+ctp,wire_length_um,422453
+ctp_1_3,bench_crossing_cycles,25
+ctp_1_3,bench_latency_cycles,66
+ctp_1_3,bench_latency_spread_cycles,0
+ctp_1_3,bench_workload_end_ns,11861
+ctp_1_3,bench_workload_start_ns,6580
+ctp_1_3,cell_area_um2,3771
+ctp_1_3,core_area_um2,32042.4
+ctp_1_3,die_area_um2,41340.9
+ctp_1_3,excepted_endpoints,2332
+ctp_1_3,exceptions,14
+ctp_1_3,hold_slack_ns,0.002496
+ctp_1_3,latency_run_spread_cycles,0
+ctp_1_3,max_delays_ns,5
+ctp_1_3,own_power_mw,4.41192
+ctp_1_3,period_ns,0.998
+ctp_1_3,power_mw,39.0603
+ctp_1_3,setup_slack_ns,0.020712
+ctp_1_3,synth_cells,18008
+ctp_1_3,timed_endpoints,26988
+ctp_1_3,wire_length_um,422074
+ctp_1_4,bench_crossing_cycles,25
+ctp_1_4,bench_latency_cycles,66
+ctp_1_4,bench_latency_spread_cycles,0
+ctp_1_4,bench_workload_end_ns,11861
+ctp_1_4,bench_workload_start_ns,6580
+ctp_1_4,cell_area_um2,3814.16
+ctp_1_4,core_area_um2,32042.4
+ctp_1_4,die_area_um2,41340.9
+ctp_1_4,excepted_endpoints,2332
+ctp_1_4,exceptions,14
+ctp_1_4,hold_slack_ns,0.002496
+ctp_1_4,latency_run_spread_cycles,0
+ctp_1_4,max_delays_ns,5
+ctp_1_4,own_power_mw,4.41249
+ctp_1_4,period_ns,0.998
+ctp_1_4,placed_cells_of_release_1_3,24401
+ctp_1_4,power_mw,39.0623
+ctp_1_4,setup_slack_ns,0.020711
+ctp_1_4,shift_setup_slack_ns,4.47844
+ctp_1_4,synth_cells,18008
+ctp_1_4,timed_endpoints,26988
+ctp_1_4,wire_length_um,422227
 ctp_tile,bench_crossing_cycles,25
 ctp_tile,bench_latency_cycles,66
 ctp_tile,bench_latency_spread_cycles,0
@@ -40,3 +81,21 @@ ctp_tile,shift_setup_slack_ns,4.72436
 ctp_tile,synth_cells,7955
 ctp_tile,timed_endpoints,7680
 ctp_tile,wire_length_um,38722.1
+ctp_tile_1_1,bench_crossing_cycles,25
+ctp_tile_1_1,bench_latency_cycles,66
+ctp_tile_1_1,bench_latency_spread_cycles,0
+ctp_tile_1_1,bench_workload_end_ns,11861
+ctp_tile_1_1,bench_workload_start_ns,6580
+ctp_tile_1_1,cell_area_um2,1425.44
+ctp_tile_1_1,core_area_um2,2455.62
+ctp_tile_1_1,die_area_um2,2699.28
+ctp_tile_1_1,excepted_endpoints,1608
+ctp_tile_1_1,exceptions,6
+ctp_tile_1_1,hold_slack_ns,0.010564
+ctp_tile_1_1,max_delays_ns,5
+ctp_tile_1_1,period_ns,0.998
+ctp_tile_1_1,power_mw,0.914538
+ctp_tile_1_1,setup_slack_ns,0.044422
+ctp_tile_1_1,synth_cells,7955
+ctp_tile_1_1,timed_endpoints,7680
+ctp_tile_1_1,wire_length_um,38665
