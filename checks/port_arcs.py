@@ -171,6 +171,7 @@ def main():
     parser.add_argument("--new", required=True, help="the later release's view")
     parser.add_argument("--points", action="store_true",
                         help="compare at each of the earlier table's index points, not the tables' means")
+    parser.add_argument("--max-ps", type=float, help="fail if any arc moves by more than this")
     options = parser.parse_args()
 
     if options.points:
@@ -201,6 +202,9 @@ def main():
         print(f"{group:<14} {kind:<28} {len(moves):>5} {min(moves):>9.1f} {max(moves):>9.1f}")
         worst = max(worst, max(abs(move) for move in moves))
     print(f"largest move {worst:.1f} ps over {sum(len(moves) for moves in groups.values())} arcs")
+    if options.max_ps is not None and worst > options.max_ps:
+        print(f"an arc moved by {worst:.1f} ps, more than {options.max_ps:g} ps")
+        return 1
     return 1 if missing else 0
 
 

@@ -198,6 +198,7 @@ gate-slack:
 # routed spare block and the parasitics of its sign-off run, by the hand-off
 # scripts of its own commit.
 RELEASE_1_4_COMMIT := 92ffa033d474c31a17be0a4e1ba610d79c0cf84c
+FLAG_ARC_PS        := 1.0
 RELEASE_1_4        := build/release_1_4
 RELEASE_1_4_VIEWS   = $(RELEASE_1_4)/ctp.lef $(RELEASE_1_4)/ctp.pins.csv \
     $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_1_4)/ctp_$(corner).lib)
@@ -240,7 +241,7 @@ check-release-1-4: release-1-4-views
 	    { echo "handoff: $(HANDOFF_TOP)/$$file differs from release 1.4's $(RELEASE_1_4)/$$file:"; \
 	    diff $(RELEASE_1_4)/$$file $(HANDOFF_TOP)/$$file | head -20; exit 1; }; done
 	@echo "abstract and pin order of the block equal to release 1.4's byte for byte"
-	@$(foreach corner,$(HANDOFF_CORNERS),python3 checks/port_arcs.py --points \
+	@$(foreach corner,$(HANDOFF_CORNERS),python3 checks/port_arcs.py --points --max-ps $(FLAG_ARC_PS) \
 	    --old $(RELEASE_1_4)/ctp_$(corner).lib --new $(HANDOFF_TOP)/ctp_$(corner).lib && ) true
 
 # Masks that release 1.5 changes against release 1.4, layer by layer, for the
