@@ -147,8 +147,8 @@ clean-spare-eco:
 # Pictures
 # ------------------------------------------------------------------------------
 
-# The changed nets and used spares from the tap to the gate, and a close
-# view of the gate and its load, in 32 colours
+# The changed nets and used spares from the tap to the gate, a close view of
+# the gate and its load, and the routed block, in 32 colours
 .PHONY: picture-spare-eco
 picture-spare-eco: $(FLAG_TOP_RESULTS)/6_final.def flow/spare_eco/image.tcl
 	@mkdir -p build/pictures
@@ -161,7 +161,11 @@ picture-spare-eco: $(FLAG_TOP_RESULTS)/6_final.def flow/spare_eco/image.tcl
 	    IMAGE_PNG=$(CURDIR)/runs/$(RUN_DATE)-flag-route.png IMAGE_CLOSE_PNG=$(CURDIR)/runs/$(RUN_DATE)-flag-close.png \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -gui -exit flow/spare_eco/image.tcl \
 	    > build/pictures/spare_eco.log 2>&1
-	$(foreach picture,flag-route flag-close,convert runs/$(RUN_DATE)-$(picture).png -colors 32 runs/$(RUN_DATE)-$(picture).png && ) true
+	IMAGE_DEF=$< IMAGE_PNG=$(CURDIR)/runs/$(RUN_DATE)-flag-top-route.png IMAGE_LEFS="$(TOP_PICTURE_LEFS)" \
+	    IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -no_init -gui -exit flow/ctp/image.tcl > build/pictures/spare_eco_top.log 2>&1
+	$(foreach picture,flag-route flag-close flag-top-route,convert runs/$(RUN_DATE)-$(picture).png -colors 32 \
+	    runs/$(RUN_DATE)-$(picture).png && ) true
 
 # ------------------------------------------------------------------------------
 # Gate slack
