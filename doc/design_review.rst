@@ -45,6 +45,11 @@ The spare-cell plan of release 1.4 (specification, section 19) was read
 against the requirements before its first trial. Its findings are DR-35 to
 DR-39. The trials added DR-40 to DR-42.
 
+The plan of release 1.5, a change of function in metal alone on release
+1.4's spares (specification, section 20), was read against the requirements
+before its stage was written. Its findings are DR-43 to DR-47. The trials of
+the stage added DR-48 to DR-50.
+
 2. Findings
 ===========
 
@@ -588,3 +593,78 @@ named by their plusargs, and sections are those of the specification.
      - low
      - Adopted. Neither 1.4 configuration lists one (section 19.5).
      - The structure check at both 1.4 levels.
+   * - DR-43
+     - The bench flags some crossings itself while it runs (an early
+       ``in_first`` in the early-first run is an E2 that no case file holds),
+       so expected cluster words taken from the cases alone are wrong for
+       those crossings, and the case files cannot hold a pair of crossings
+       25 edges apart or a reset.
+     - high
+     - Adopted. The patched copy's bench clears the valid bits of its
+       expected words wherever its own flag is set, checks that no flagged
+       case expects a valid slot, and has new steps in its errors run for
+       the timing and reset cases (section 20.6).
+     - The 1.5 copy's bench on the RTL (sign-off's bench of the 1.5
+       configuration) and on the ECO netlist (its gate-level runs), and
+       ``make check-flag-mutants``.
+   * - DR-44
+     - The spare group check fails on any used spare.
+     - medium
+     - Adopted. ``checks/spare_groups.py --used`` counts the listed spares as
+       functional cells and judges the rest of each group (section 20.4).
+     - ``make check-spares`` on the 1.5 block with the stage's list, and its
+       failure on a used spare left off the list (run 2026-12-21-flag).
+   * - DR-45
+     - The fallback's eight gates, each with its nets, cannot meet a bound
+       of 10 rerouted nets.
+     - medium
+     - Adopted. The gate point is the shift input, which had 94.0 ps of
+       setup slack at SS in release 1.4 in sign-off's session (89.0 ps in
+       the project's), and the bound of 10 is that point's (section 20.2).
+     - The frozen figures of the 1.5 configuration (``nets_rerouted``)
+       against its goal.
+   * - DR-46
+     - Patching release 1.1's copy would break the 1.3 and 1.4 block
+       configurations, which judge their netlists against it.
+     - high
+     - Adopted. Release 1.5's patch is applied after release 1.1's to a
+       copy of its own, ``build/spare_eco/src`` (section 20.6).
+     - ``make signoff`` judging the 1.3, 1.4 and 1.5 configurations in one
+       run.
+   * - DR-47
+     - A V4 via lands on M5, so V4 cannot change while M5 is frozen.
+     - medium
+     - Adopted. The changed nets are routed on M2 to M4 with M1 for pin
+       access and V1 to V3 alone, and the configuration freezes M5 to M9 and
+       V4 to V9 (section 20.5).
+     - The frozen layer check of the 1.5 configuration, and the stage's own
+       comparison of the changed nets' layers.
+   * - DR-48
+     - Three of the four nets of the inverted flag have wires on M5 to M7,
+       so tapping any of them reroutes frozen layers: the first stage took
+       the nearest one and failed the frozen check on M5, M6, M7, V4, V5 and
+       V6.
+     - high
+     - Adopted. The stage taps only a net whose wiring lies on M1 to M4,
+       which is the scan hop's hold buffer output, and fails if none does
+       (section 20.3).
+     - The frozen check of the 1.5 configuration, and run 2026-12-21-flag.
+   * - DR-49
+     - The only tap lies 184 um from the gate. Driven by one buffer, the new
+       wire had 555 ps of slew at SS, over the limit of 320 ps.
+     - high
+     - Adopted. Two free spare buffers repeat the flag, each within 80 um of
+       the driver before it, and no cell is added (section 20.3).
+     - Sign-off's electrical check of the 1.5 configuration, and run
+       2026-12-21-flag.
+   * - DR-50
+     - The changed wires were kept off the tracks beside the port-path nets
+       on M2 and M3 only. The flag's wire ran 22 um on the M4 track next to a
+       clock net of the replay registers, added 1.1 fF to it, and took 0.9 ps
+       from the flat hold slack at FF (+8.8 to +7.9 ps), at the edge of the
+       1 ps bound.
+     - medium
+     - Adopted. The route blocks the tracks next to the wires of every clock
+       net and of the port-path nets on M2 to M4 (section 20.4).
+     - Flat timing of the 1.5 block in ``make signoff``, and run
+       2026-12-21-flag.

@@ -16,13 +16,14 @@ pair at each end of the row. Towers enter on the south edge, results leave
 on the north edge, and the configuration ring and the scan ports are on the
 west edge.
 
-These notes describe release 1.4 (*Cliffside-CTP release 1.4*). It adds
-groups of spare cells to release 1.3's routed layouts of both levels, for
-later changes in metal alone (specification, section 19). Its tile is the
-ECO tile of release 1.1 with spare groups, and its top is release 1.3's,
-whose feeder and replay registers are clock gated (specification, section
-18), with spare groups. The function, the ports, both abstracts and both pin
-orders are those of release 1.3.
+These notes describe release 1.5 (*Cliffside-CTP release 1.5*). It changes
+the block's function in metal alone, so that a crossing with the input error
+flag reports no cluster (specification, sections 8 and 20). Its tile is
+release 1.4's, the ECO tile of release 1.1 with spare groups, and its top is
+release 1.4's, whose feeder and replay registers are clock gated
+(specification, section 18), with the change made on three of its spares.
+The ports, both abstracts, both pin orders and the constraints are those of
+release 1.4.
 
 The block's views are what a chip needs to place, route, time and check it.
 The tile's views are handed off with them, so that the block can be timed
@@ -40,13 +41,14 @@ below without a title is one of this document.
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL``,
 where LEVEL is ``ctp`` or ``ctp_tile``. ``make release`` runs it after the
-release sign-off. The views of release 1.4 are those of run
-2026-12-20-spares, whose sizes *Cliffside-CTP release 1.4*, section 3,
-lists. Those of release 1.3 are those of run 2026-12-20-gating, those of
+release sign-off. The views of release 1.5 are those of run
+2026-12-21-flag, whose sizes *Cliffside-CTP release 1.5*, section 3, lists.
+Those of release 1.4 are those of run 2026-12-20-spares, those of release
+1.3 those of run 2026-12-20-gating, those of
 release 1.2 those of run 2026-12-20-recovery, those of release 1.1 those of
 run 2026-12-20-eco, and those of release 1.0 those of run
-2026-12-20-release. Sections 2.5 to 2.7 and 2.9 give the views that changed
-from one release to the next.
+2026-12-20-release. Sections 2.5 to 2.7, 2.9 and 2.10 give the views that
+changed from one release to the next.
 The views are built, not committed. The files of one level are listed
 below.
 
@@ -133,7 +135,7 @@ Manifest    a check that the files taken are those that were signed off
 The tile's views serve the same uses where the chip times the block flat or
 changes it by an ECO.
 
-2.4 Releases 1.1 to 1.4
+2.4 Releases 1.1 to 1.5
 -----------------------
 
 Release 1.1 changed the tile by an ECO (specification, section 16). The
@@ -168,6 +170,16 @@ placement, clock tree, ports, pins, pin order and outline to release 1.3's
 layout, with the spares and ties as the only exception, and ``make
 check-abstract`` holds both levels' abstracts and pin orders equal byte for
 byte to those that release 1.3's scripts write from release 1.3's layouts.
+
+Release 1.5 changes the function on release 1.4's routed block
+(specification, section 20). The block's views are taken from
+``build/spare_eco/top``, whose GDS holds the spare tile, and the tile's stay
+those of release 1.4. Sign-off holds the block's base layers (every cell in
+its place, fill too), placement, clock tree, ports, pins, pin order and
+outline to release 1.4's layout, with M5 to M9 and V4 to V9 unchanged.
+``make handoff`` compares the block's abstract and pin order byte for byte,
+and its timing views arc by arc, with those that release 1.4's scripts write
+from release 1.4's block, and lists the masks that changed.
 
 2.5 Changes from release 1.0
 ----------------------------
@@ -353,6 +365,59 @@ takes a spare's input off its tie net and onto the new logic, and routes its
 output, on the layers of the change. Each group lies in a box of 5 um, and
 every functional standard cell lies within 20 um of a group's centre. A
 change that needs a register needs placement.
+
+2.10 Changes from release 1.4
+-----------------------------
+
+Release 1.5 changes the top cell of the block's GDS in metal alone. ``make
+handoff`` compares the block's GDS with release 1.4's layer by layer and
+cell by cell (``flow/handoff/mask_changes.py``), with the shapes of the via
+cells that each cell places counted on their own layers. The layers that
+changed are listed below, from run 2026-12-21-flag.
+
+=======  ===========  ===================  ======
+Layer    Mask         Difference (um2)     Shapes
+=======  ===========  ===================  ======
+19/0     M1                        0.0075      19
+21/0     V1                        0.0062      19
+20/0     M2                        0.1697      33
+25/0     V2                        0.0165      51
+30/0     M3                        1.9168      81
+35/0     V3                        0.0484     224
+40/0     M4                        2.9031      56
+=======  ===========  ===================  ======
+
+Every other layer of the 42 in the files, M5 to M9 and V4 to V9 among them,
+and every cell below the top cell (the tile, the standard cells and the
+SRAM place holders) are equal to release 1.4's. The top cell places 11 via
+instances fewer and 171 more. A chip that holds release 1.4 can therefore
+take release 1.5 with new M1 to M4 and V1 to V3 masks alone.
+
+The views of release 1.5 are compared below with those of release 1.4.
+
+===============  ======================  ============================================
+View             File                    Change from release 1.4
+===============  ======================  ============================================
+GDS              ``ctp.gds``             the masks above; 17,532 bytes more
+LEF              ``ctp.lef``             none, byte for byte
+Liberty, each    ``ctp_ss.lib``          arc values within 0.4 ps (5.8), area and
+                                         leakage of the used spares
+Netlist          ``ctp.v``               the three spares' new connections and three
+                                         new nets
+SPEF, each       ``ctp_ss.spef``         the eight changed nets, and coupling to them
+SDC, both modes  ``ctp.*.sdc``           none, byte for byte
+Pin order        ``ctp.pins.csv``        none, byte for byte
+tile, every      ``ctp_tile.*``          none; the SPEF's date line and the GDS's time
+view                                     stamps aside
+===============  ======================  ============================================
+
+A chip that was closed on release 1.4 keeps its placement, routing and
+constraints around the block, and takes the new GDS, netlist, parasitics and
+timing views, whose arcs lie within 0.4 ps of release 1.4's.
+
+The used spares are ``spare_g25_AND2x2_0`` (the gate), ``spare_g07_BUFx2_0``
+and ``spare_g24_BUFx2_0`` (its repeaters), and their groups keep every other
+cell. A later change in metal takes these cells from other groups.
 
 3. Pin order file
 =================
@@ -810,6 +875,29 @@ tile, over 2,892 tables at each corner, and 0.3, 0.2 and 0.1 ps in the
 block, over 2,930. They come from the tie wires' coupling to nets near the
 groups, which the stage keeps off the tracks beside the nets of each port's
 worst paths (specification, section 19.3).
+
+5.8 Changes from release 1.4
+----------------------------
+
+The change moves no register and no clock net, so the clocks at the ports
+are those of release 1.4. The arcs of the block's models are compared below
+with release 1.4's at each index point of release 1.4's table, by
+``checks/port_arcs.py --points --max-ps 1``, which ``make handoff`` runs
+against the views that release 1.4's scripts write from release 1.4's block
+and its sign-off parasitics. Only the port groups that moved by 0.15 ps or
+more at some corner are listed, in ps, release 1.5 less release 1.4.
+
+==============  ==================  ======  ============  ============  ============
+Port group      Arc                 Tables  SS            TT            FF
+==============  ==================  ======  ============  ============  ============
+``scan_en``     ``setup_rising``    4       0.0 to +0.4   0.0 to +0.2   0.0 to +0.2
+``scan_in``     ``hold_rising``     96      -0.2 to +0.2  -0.2 to +0.1  within 0.1
+``scan_in``     ``setup_rising``    96      -0.2 to +0.3  -0.1 to +0.2  -0.1 to +0.2
+``scan_out``    ``rising_edge``     384     -0.1 to +0.2  -0.1 to +0.2  0.0 to +0.2
+==============  ==================  ======  ============  ============  ============
+
+The largest move is 0.4 ps at SS, 0.2 ps at TT and 0.2 ps at FF, over 2,930
+tables at each corner. The tile's views are release 1.4's.
 
 6. Parasitics and flat timing
 =============================

@@ -355,6 +355,11 @@ progress. The outcome of each case is listed below.
      - Ignored together with the words that follow it, with no flag and no
        result.
 
+A flagged crossing (E1, E2 or E3) reports every cluster slot with its valid
+bit low, while its other fields and word 0 are those of an unflagged
+crossing (specification, section 8). The crossing before and the crossing
+after, even 25 edges away, keep their clusters.
+
 6.2 Replay banks
 ----------------
 

@@ -39,7 +39,10 @@ This specification describes release 1.2, which has the function of release
 1.1. Release 1.1 was made as an ECO on the routed tile of release 1.0
 (section 16), and differs from release 1.0 only in the seed threshold of 6.3.
 Release 1.2 lays the top out again from the same netlist on release 1.1's
-tile, to recover power and area (section 17).
+tile, to recover power and area (section 17). Releases 1.3 and 1.4 keep that
+function (sections 18 and 19). Release 1.5 changes it in metal alone, so that
+a crossing with the input error flag reports no cluster (3.1, 8 and
+section 20).
 
 2. Conventions
 ==============
@@ -82,7 +85,9 @@ Edges 13 to 24 of a crossing are its idle slot. A new crossing may start at
 edge 25 or at any later edge.
 
 The input error flag of a crossing is set by any of the cases below. The
-flag appears in result word 0 of that crossing and changes nothing else.
+flag appears in result word 0 of that crossing, and the crossing reports no
+cluster (section 8). Releases 1.0 to 1.4 reported the clusters of a flagged
+crossing as valid.
 
 =====  ========================================  ==============================
 Case   Condition                                 Handling
@@ -251,7 +256,10 @@ table set (its bit 0).
 
 Words 1 to 3 hold the eight best clusters in rank order. Cluster j (j = 0
 best) is bits 24j+23 to 24j of the 192-bit value {word 3, word 2, word 1}.
-Each cluster is laid out as listed below, and an empty slot is zero.
+Each cluster is laid out as listed below, and an empty slot is zero. In a
+crossing whose word 0 carries the input error flag, every slot has its valid
+bit low and keeps the other fields that it would have held, so a slot of
+such a crossing need not be zero.
 
 =======  =====  ============================
 Bits     Field  Content
@@ -2124,3 +2132,196 @@ cell to a group's centre
 ==============================  =====================  ======================  ======================================================
 
 The figures of the final layout stand in the README and the run records.
+
+20. Release 1.5
+===============
+
+Release 1.5 changes the block's function in metal and vias alone: a crossing
+whose result word 0 carries the input error flag reports no cluster
+(sections 3.1 and 8). The change is made on release 1.4's routed block with
+the top's spares and is judged by sign-off's frozen check with
+``base_layers`` kept. The tile, its views and the block's boundary stay
+those of release 1.4.
+
+20.1 Rule
+---------
+
+In a crossing whose word 0 has bit 52 set, every cluster slot of words 1 to
+3 has its valid bit (bit 24j+23) low, and keeps the ET, η and φ that it
+would have held. Word 0 is unchanged, and so is every crossing without the
+flag. A flagged crossing's slots are therefore not zero where a cluster was
+found, which section 8 states beside its rule for empty slots.
+
+20.2 Gate point and timing
+--------------------------
+
+The word 0 register loads the flag of crossing n at its edge 40 and holds it
+until the next crossing's edge 40, which comes at edge 65 of crossing n or
+later. The merge shifts one winner into the result clusters at each of edges
+50 to 57, and the last cluster word leaves at edge 66, from registers that
+are loaded by then. One gate at the shift input, the winner's valid bit AND
+NOT the held flag, therefore serves all eight slots.
+
+============================================  ==========================================
+Event                                         Edge of crossing n
+============================================  ==========================================
+flag of crossing n in the word 0 register     40 to the next crossing's 40 (at least 65)
+picks into the result clusters                50 to 57
+result words 0 to 3                           63 to 66
+============================================  ==========================================
+
+The path through the gate is timed as a single-cycle path, as is every other
+path of the block, so it needs no exception. Synthesis keeps register
+polarity, so the D net of the top slot's valid register
+(``u_merge.clusters[191]``) is the winner's valid bit, and the QN net of the
+flag register (``u_results.summary_word[52]``) is the inverted flag. In
+release 1.4's block the winner's valid path had 94.0 ps of setup slack at SS
+in sign-off's own timing session and 89.0 ps in the project's (``make
+gate-slack``, on sign-off's netlist and parasitics), against about 25 ps
+estimated for an AND2x2 and its wires, so the gate goes there. The gate, its
+wires and the larger load on the inverter before it took 42.1 ps, which
+leaves 46.9 ps, twice the block's worst slack. The fallback, a gate on each
+slot's valid bit between the result clusters and the send multiplexer,
+would take eight gates and 26 nets and is not needed.
+
+The RTL patch gates at the same point, in ``ctp_merge`` at the shift input,
+with the flag taken from the word 0 register in ``ctp_results``, so that the
+ECO netlist is proved equal to the patched RTL with matched registers.
+
+20.3 Spares and tap
+-------------------
+
+The gate is the free AND2x2 spare nearest the valid register's D pin. The
+inverted flag is on four nets: the flag register's QN net and the outputs of
+the three buffers that repeat it. The QN net and two of the buffer outputs
+have wires on M5 to M7, so that rerouting them would change frozen layers.
+The stage taps only a net whose wiring lies on M1 to M4, which is the output
+of the hold buffer on the scan hop from the flag register. In functional and
+capture modes that net carries the inverted flag. In shift mode every
+register takes its scan input, so the gate's output is not used.
+
+The tap lies 184 um from the gate, in the south strip. A single buffer drove
+that wire with 555 ps of slew at SS, over the limit of 320 ps, so free spare
+buffers repeat it. Each next buffer is the free BUFx2 nearest the gate within
+80 um of the driver before it.
+
+========================  ============  ============  =========================================
+Spare                     Group         Place (um)    Use
+========================  ============  ============  =========================================
+``spare_g25_AND2x2_0``    g25 (east)    359.1, 84.1   the gate, 10.7 um from the load pin
+``spare_g07_BUFx2_0``     g07 (south)   333.6, 5.3    first repeater, 79.5 um from the tap
+``spare_g24_BUFx2_0``     g24 (east)    357.2, 49.3   second repeater, 67.5 um from the first
+========================  ============  ============  =========================================
+
+No cell is added, so a changed path that misses timing is fixed by its route
+or by the choice of spare, never by a new buffer.
+
+20.4 Stage
+----------
+
+The stage (``flow/spare_eco/spare_eco.mk``) runs on release 1.4's routed
+spare block in ``build/spare_eco/top``.
+
+1. ``port_nets.tcl`` lists the nets on each port's worst paths, as for
+   release 1.4 (19.3).
+2. ``flag_gate.tcl`` finds the registers, nets and pins by query, takes the
+   spares of 20.3, moves their inputs from the tie nets to the functional
+   nets and their outputs to the load, and removes the wires of every net
+   whose connections changed. It writes the list of those nets and of the
+   used spares.
+3. In a session of its own, every other net is held as special wiring, the
+   tracks next to the wires of the listed nets and of every clock net are
+   blocked on M2 to M4, and ``route_nets.tcl`` routes only the changed nets
+   on M2 to M4, with M1 for pin access. A violation that involves a changed
+   net or two held wires fails the stage. Without the clock nets' blocks,
+   the flag's wire ran 22 um on the next M4 track to a clock net of the
+   replay registers, which added 1.1 fF to it and took 0.9 ps from the flat
+   hold slack at FF.
+4. ``splice_ties.tcl`` writes the new wires into the database, and the final
+   stage extracts, reports and writes the database, DEF, netlist and GDS.
+5. ``moved_nets.py`` compares the final DEF with release 1.4's. A start net
+   that changes and is not on the list, or a changed net's wire outside M1 to
+   M4 and V1 to V3, fails the stage.
+
+No layout stage of releases 1.3 or 1.4 runs again. ``checks/spare_groups.py
+--used`` takes the list of used spares, counts them as functional cells, and
+judges the rest of each group as in section 19. The hand-off writes the
+block's views as before, and compares its abstract, pin order and timing
+views with release 1.4's, which it writes from release 1.4's block.
+
+20.5 Sign-off configuration and targets
+---------------------------------------
+
+``signoff/ctp_1_5.toml`` judges the block with the patched copy's RTL and
+bench, the patched top synthesized again as ``files.synth``, and release
+1.4's spare tile. Its ``[frozen]`` start is release 1.4's routed spare
+block, with ``base_layers``, placement, clock tree, ports, pins, pin order
+and outline kept and M5 to M9 with V4 to V9 frozen. The netlist and the
+logic cannot be kept by a change of function. The tile keeps its release 1.4
+configuration and views. The 1.3 and 1.4 block configurations stay on main
+under the names ``ctp_1_3`` and ``ctp_1_4``, and release 1.1's tile
+configuration under ``ctp_tile_1_1``, and ``make signoff`` judges all of
+them, each block after a whole run of the tile that it holds. It therefore
+builds release 1.2's block again, the frozen start of the 1.3
+configuration.
+
+The targets are goals of the 1.5 configuration, except the layers, which the
+frozen check holds, the port arcs, the abstract and the pin order, which the
+hand-off compares with release 1.4's, and the hold buffers, which ``make
+check-hold-buffers`` counts. Every target of the requirements holds as
+before.
+
+==============================  ======================  ======================================================
+Figure                          Target                  Derivation
+==============================  ======================  ======================================================
+cells added, removed, resized   0                       a change in metal alone, with every cell of release
+or moved                                                1.4 in its place
+spares used                     the gate and its        the nearest free spares (20.3), each named with the
+                                repeaters               cells that its group keeps
+nets rerouted                   at most 10              the valid net, the tap, the gate's output, two
+                                                        repeater outputs and three tie nets make eight;
+                                                        the fallback would need 26
+layers changed                  M1 to M4, V1 to V3      a V4 via lands on M5, which is frozen
+placed cells of the top         24,871                  release 1.4's, since no cell is added
+setup and hold, block and       no worse than release   the changed paths have tens of picoseconds to
+flat, both modes                1.4 by more than 1 ps   spare, so only coupling moves the worst paths
+port arcs of the block models   within 1 ps of          as above
+                                release 1.4's
+block LEF and pin order         release 1.4's, byte     the boundary does not change
+                                for byte
+own power on the workload at    within 0.02 mW of       three spares switch with the flag, at most once a
+TT                              4.4125 mW (1.4)         crossing
+hold buffers of the top         682                     no cell is added
+==============================  ======================  ======================================================
+
+A target that three well-founded attempts miss stays in ``signoff/pending``
+with its best figure, and release 1.4 then stays the signed-off release.
+
+20.6 Patched copy and tests
+---------------------------
+
+The change is ``eco/flagged_clusters.patch``, applied after release 1.1's
+patch to a copy of its own (``build/spare_eco/src``): the top's RTL, the
+model and the cases that it writes, and the copy of the testbench. Release
+1.1's copy stays as it is, because the 1.3 and 1.4 block configurations
+judge their netlists against it.
+
+The bench flags some crossings itself while it runs, so its expected words
+clear the valid bits wherever its own flag is set, and loading a case fails
+if a flagged control word expects a valid slot. The errors run has these new
+steps, since case files hold no timing and no resets.
+
+* A flagged crossing with eight clusters, flagged by its case (E3 at edge
+  20) and by the bench (E3 at edge 16, E2 on word 1).
+* Clean crossings with eight clusters exactly 25 edges before and after a
+  flagged one, flagged from word 1 and at its last idle edge.
+* A crossing whose only error is a word at an idle edge (E3 at edge 13).
+* A core reset inside a flagged crossing, at its edge 16 and at its edge 52,
+  each followed by a clean crossing that starts at the first accepted edge
+  after the reset.
+
+``make check-flag-mutants`` runs the errors and early-first runs on seven
+mutants of the gate (removed, moved to slot 0's output, on bit 22, the flag
+taken from bit 51, inverted, taken before the word 0 register, and
+registered at the pick clock), each of which must fail, and on the patched
+RTL, which must pass.

@@ -53,3 +53,6 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-20,ctp_tile,2026-12-20-spares,spare,44.4,0.0,10.6,not reported by the held route,0,1442.1
 2026-12-20,ctp,2026-12-20-spares,spare,20.7,0.0,2.5,not reported by the held route,0,3814.2
 2026-12-20,ctp flat,2026-12-20-spares,gds,8.3,0.0,8.8,not a layout,not a layout,not a layout
+2026-12-21,ctp,2026-12-21-flag-trials,spare_eco,20.7,0.0,3.3,not reported by the held route,0,3814.2
+2026-12-21,ctp,2026-12-21-flag,spare_eco,20.7,0.0,3.3,not reported by the held route,0,3814.2
+2026-12-21,ctp flat,2026-12-21-flag,gds,8.4,0.0,8.8,not a layout,not a layout,not a layout

@@ -14,68 +14,73 @@ loads its tables through a byte ring on its own 50 MHz clock. It is built on
 ASAP7 as eight identical hardened tiles in one row and a top level with the
 feeder, four replay SRAMs, the median, the merge and the sums.
 
-This is release 1.4, which chip integration takes ([*Cliffside-CTP release
-1.4*](doc/release_1_4.rst)). It adds groups of spare cells to the routed
-layouts of both levels, so that a later change of a few gates can be made in
-metal alone. Release 1.3's function, abstracts and pin orders stand, and its
-timing and power within 0.3 ps and 0.001 mW. It is signed off: `make release` from a clean clone of commit
-0847be8 (run 2026-12-20-spares) gave SIGNOFF PASS at both levels under the
-sign-off command's release bars and passed every check of the project's own.
+This is release 1.5, which chip integration takes ([*Cliffside-CTP release
+1.5*](doc/release_1_5.rst)). A crossing whose result word 0 carries the input
+error flag now reports every cluster slot with its valid bit low. The change
+is made in metal and vias alone, on release 1.4's routed block with three of
+its spares, and changes only the M1 to M4 and V1 to V3 masks of the block's
+top cell. Release 1.4's tile, abstracts, pin orders and constraints stand. It
+is signed off: `make release` from a clean clone of commit 12d64b7 (run
+2026-12-21-flag) gave SIGNOFF PASS for the tile and the block under the
+sign-off command's release bars, together with the 1.3 and 1.4 block
+configurations, and passed every check of the project's own.
 
-![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-20-spares-top-route.png)
+![The routed block: eight tiles in one row, an SRAM pair at each end](runs/2026-12-21-flag-top-route.png)
 
-The picture shows the routed block of run 2026-12-20-spares, without its M8
-and M9 supply mesh. Its spare groups are marked in
-[runs/2026-12-20-spares-top-groups.png](runs/2026-12-20-spares-top-groups.png),
-and a close view of one of a tile's 12 groups with its tie wires is
-[runs/2026-12-20-spares-tile-close.png](runs/2026-12-20-spares-tile-close.png).
+The picture shows the routed block of run 2026-12-21-flag, without its M8
+and M9 supply mesh. The change's wires and spares are marked in
+[runs/2026-12-21-flag-route.png](runs/2026-12-21-flag-route.png), and the
+gate beside its register in
+[runs/2026-12-21-flag-close.png](runs/2026-12-21-flag-close.png).
 
 ## Targets and results
 
 The targets are compared below with the figures of the release run, `make
-release` of commit 0847be8 from a clean clone. Setup is timed at SS (0.63 V,
+release` of commit 12d64b7 from a clean clone. Setup is timed at SS (0.63 V,
 100 C) and hold at FF, on sign-off's extraction with 5% OCV. "Flat" marks
 the block timed with both levels' netlists and parasitics.
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed | 2026-12-20-spares | 0847be8 |
-| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks passed | 2026-12-20-spares | 0847be8 |
-| Project's own checks | every check passes | MAKE RELEASE PASS, every check passed and the hand-off read back (release 1.4, section 5) | 2026-12-20-spares | 0847be8 |
-| Spare groups | 12 in the tile, at least 24 in the top (specification, section 19) | 12 in the tile (156 spares, 24 ties), 31 in the top (403 spares, 67 ties) | 2026-12-20-spares | 0847be8 |
-| Reach of the spare groups | every functional cell within 20 um of a group's centre, each group within a 5 um box | farthest cell 12.2 um in the tile, 19.0 um in the top; largest box 4.9 x 3.2 um | 2026-12-20-spares | 0847be8 |
-| Frozen items, both levels | netlist, placement, clock tree, ports, pins, pin order and outline of release 1.3's layouts, spares aside | kept: 0 cells moved, removed or resized, 0 start nets changed, tie wires on M1 to M3 only | 2026-12-20-spares | 0847be8 |
-| Abstracts | LEF and pin order of both levels equal to release 1.3's | equal byte for byte | 2026-12-20-spares | 0847be8 |
-| Port arcs of the models | within 1 ps of release 1.3's | tile 0.4, 0.2, 0.1 ps, block 0.3, 0.2, 0.1 ps at SS, TT, FF | 2026-12-20-spares | 0847be8 |
-| Top's own power, workload at TT | at most 4.432 mW (specification, section 19.6) | 4.4125 mW (release 1.3: 4.4119 mW) | 2026-12-20-spares | 0847be8 |
-| Hold buffers, top | 682 | 682 | 2026-12-20-spares | 0847be8 |
-| Placed cells | release 1.3's and the spares and ties | tile 9,350, top 24,871 (24,401 and 470) | 2026-12-20-spares | 0847be8 |
-| Cell area, top | at most 3,870 um2 | 3,814.2 um2 (release 1.3: 3,771.0 um2) | 2026-12-20-spares | 0847be8 |
-| Die area, tile | at most 2,700 um2 (frozen outline) | 2,699.3 um2 (32.886 x 82.080 um) | 2026-12-20-spares | 0847be8 |
-| Die area, block | at most 41,350 um2 (frozen outline) | 41,340.9 um2 (398.736 x 103.680 um) | 2026-12-20-spares | 0847be8 |
-| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty; no worse than release 1.3 by more than 1 ps | tile +44.4 ps, block +20.7 ps, flat +8.3 ps, no failing endpoint | 2026-12-20-spares | 0847be8 |
-| Hold | 8 ps uncertainty, at SS and FF; as setup | tile +10.6 ps, block +2.5 ps, flat +8.8 ps, worst at FF | 2026-12-20-spares | 0847be8 |
-| Clock gate enables, flat at SS | setup met | feeder word gates +50.1 to +107.1 ps, the other gates +158.6 to +341.4 ps | 2026-12-20-spares | 0847be8 |
-| Scan shift | 100 MHz | setup tile +4,724.4 ps, block +4,478.4 ps, flat +4,478.1 ps, and every chain shifted in simulation | 2026-12-20-spares | 0847be8 |
-| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner | 2026-12-20-spares | 0847be8 |
-| Insertion delay | 350 ps tile, 595 ps block | tile 201.0 ps from its pin, block 459.3 ps from the block pin (flat) | 2026-12-20-spares | 0847be8 |
-| Skew | 80 ps tile, 100 ps block | tile 13.8 ps, block 80.8 ps (flat) | 2026-12-20-spares | 0847be8 |
-| Tile models, modes func and shift | within 10 ps of flat timing on every path through a tile port | worst 8.5 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-20-spares | 0847be8 |
-| Block models | within 10 ps of the routed block at every port (not a stated target) | worst 5.5 ps at SS, 5.8 ps at TT, 4.7 ps at FF, in both modes | 2026-12-20-spares | 0847be8 |
-| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-20-spares | 0847be8 |
-| Outline | tiles in one row, about 4:1 | 3.85 : 1 | 2026-12-20-spares | 0847be8 |
-| Tile utilization | 58% at RTL freeze, within the floorplan check's one point | 58.7% with the spares, 58.0% of the frozen cells (core 30.726 x 79.920 um) | 2026-12-20-spares | 0847be8 |
-| Channels between tiles | at most 10 um | 5.130 um | 2026-12-20-spares | 0847be8 |
-| SLVT share | at most 25% a partition | tile 3.1%, top 10.1% of cells | 2026-12-20-spares | 0847be8 |
-| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7, and routing violations 0 at both levels | 2026-12-20-spares | 0847be8 |
-| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.07%, together 1.19% (estimate, SRAMs at 4 mW each) | 2026-12-20-spares | 0847be8 |
-| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-20-spares | 0847be8 |
-| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-20-spares | 0847be8 |
-| Testbench coverage | lines and branches | 100% at both levels, twelve runs | 2026-12-20-spares | 0847be8 |
-| Mutants caught | at least 85% of all, 70% of control | tile 28 of 30 and 16 of 20, top 29 of 30 and 16 of 20 | 2026-12-20-spares | 0847be8 |
-| Tile cells | estimate 22,000 | 7,955 synthesized, 9,350 placed with the spares | 2026-12-20-spares | 0847be8 |
-| Top cells | estimate 17,000 | 18,008 synthesized, 24,871 placed with the spares | 2026-12-20-spares | 0847be8 |
-| Block cells | about 193,000 placed | 99,671 placed (8 x 9,350 and 24,871) | 2026-12-20-spares | 0847be8 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed | 2026-12-21-flag | 12d64b7 |
+| Sign-off, block | SIGNOFF PASS | SIGNOFF PASS under the release bars, 31 checks passed (1.5 configuration); the 1.3 and 1.4 configurations pass in the same run | 2026-12-21-flag | 12d64b7 |
+| Project's own checks | every check passes | MAKE RELEASE PASS, every check passed and the hand-off read back (release 1.5, section 5) | 2026-12-21-flag | 12d64b7 |
+| Flagged crossings | every cluster slot of a crossing with the input error flag has its valid bit low (specification, section 20.1) | the testbench passes on the RTL and the final netlist, with new errors-run steps; 7 of 7 mutants of the gate caught; the block proved equal to the patched RTL | 2026-12-21-flag | 12d64b7 |
+| Spare groups | 12 in the tile, at least 24 in the top (specification, section 19) | 12 in the tile, 31 in the top; 3 of the top's spares used by release 1.5, their groups keeping every other cell | 2026-12-21-flag | 12d64b7 |
+| Reach of the spare groups | every functional cell within 20 um of a group's centre, each group within a 5 um box | farthest cell 12.2 um in the tile, 19.0 um in the top, the used spares counted as functional; largest box 4.9 x 3.2 um | 2026-12-21-flag | 12d64b7 |
+| Frozen items, block | base layers, placement, clock tree, ports, pins, pin order and outline of release 1.4's block, and M5 to M9 with V4 to V9 (specification, section 20.5) | kept: 0 cells added, removed, moved or resized, 8 nets rerouted (at most 10), their wires on M1 to M4 and V1 to V3 | 2026-12-21-flag | 12d64b7 |
+| Abstracts | block LEF and pin order equal to release 1.4's | equal byte for byte; the tile's views are release 1.4's | 2026-12-21-flag | 12d64b7 |
+| Masks changed | M1 to M4 and V1 to V3 at most | M1, V1, M2, V2, M3, V3 and M4 of the block's top cell; every other layer and cell equal to release 1.4's | 2026-12-21-flag | 12d64b7 |
+| Port arcs of the block models | within 1 ps of release 1.4's | 0.4, 0.2, 0.2 ps at SS, TT, FF | 2026-12-21-flag | 12d64b7 |
+| Top's own power, workload at TT | within 0.02 mW of release 1.4's 4.4125 mW | 4.4128 mW | 2026-12-21-flag | 12d64b7 |
+| Hold buffers, top | 682 | 682 | 2026-12-21-flag | 12d64b7 |
+| Placed cells | release 1.4's | tile 9,350, top 24,871 | 2026-12-21-flag | 12d64b7 |
+| Cell area, top | at most 3,870 um2 | 3,814.2 um2 (release 1.3: 3,771.0 um2) | 2026-12-21-flag | 12d64b7 |
+| Die area, tile | at most 2,700 um2 (frozen outline) | 2,699.3 um2 (32.886 x 82.080 um) | 2026-12-21-flag | 12d64b7 |
+| Die area, block | at most 41,350 um2 (frozen outline) | 41,340.9 um2 (398.736 x 103.680 um) | 2026-12-21-flag | 12d64b7 |
+| Setup, mode func | core clock 998 ps and ring clock 20 ns, 30 ps uncertainty; no worse than release 1.4 by more than 1 ps | tile +44.4 ps, block +20.7 ps, flat +8.4 ps, no failing endpoint | 2026-12-21-flag | 12d64b7 |
+| Hold | 8 ps uncertainty, at SS and FF; as setup | tile +10.6 ps, block +3.3 ps, flat +8.8 ps, worst at FF | 2026-12-21-flag | 12d64b7 |
+| Clock gate enables, flat at SS | setup met | feeder word gates +49.9 to +106.8 ps, the other gates +158.5 to +341.4 ps | 2026-12-21-flag | 12d64b7 |
+| Scan shift | 100 MHz | setup tile +4,724.4 ps, block +4,478.4 ps, flat +4,478.1 ps, and every chain shifted in simulation | 2026-12-21-flag | 12d64b7 |
+| Port delays | 400 ps in, 450 ps out, ring 10 ns | in the constraints of both levels and met in every mode and corner | 2026-12-21-flag | 12d64b7 |
+| Insertion delay | 350 ps tile, 595 ps block | tile 201.0 ps from its pin, block 459.3 ps from the block pin (flat) | 2026-12-21-flag | 12d64b7 |
+| Skew | 80 ps tile, 100 ps block | tile 13.8 ps, block 80.8 ps (flat) | 2026-12-21-flag | 12d64b7 |
+| Tile models, modes func and shift | within 10 ps of flat timing on every path through a tile port | worst 8.5 ps at SS, 5.8 ps at TT, 3.8 ps at FF | 2026-12-21-flag | 12d64b7 |
+| Block models | within 10 ps of the routed block at every port (not a stated target) | worst 5.5 ps at SS, 5.8 ps at TT, 4.7 ps at FF, in both modes | 2026-12-21-flag | 12d64b7 |
+| Pin match | each east pin at its west partner's offset and layer | 44 of 44 | 2026-12-21-flag | 12d64b7 |
+| Outline | tiles in one row, about 4:1 | 3.85 : 1 | 2026-12-21-flag | 12d64b7 |
+| Tile utilization | 58% at RTL freeze, within the floorplan check's one point | 58.7% with the spares, 58.0% of the frozen cells (core 30.726 x 79.920 um) | 2026-12-21-flag | 12d64b7 |
+| Channels between tiles | at most 10 um | 5.130 um | 2026-12-21-flag | 12d64b7 |
+| SLVT share | at most 25% a partition | tile 3.1%, top 10.1% of cells | 2026-12-21-flag | 12d64b7 |
+| Routing layers | tile M1 to M5, top to M7, M8 and M9 power | tile signals on M2 to M5, top on M2 to M7, and routing violations 0 at both levels | 2026-12-21-flag | 12d64b7 |
+| IR drop | 3% a rail (1% tile, 2% top) | tile 0.11%, top 1.07%, together 1.19% (estimate, SRAMs at 4 mW each) | 2026-12-21-flag | 12d64b7 |
+| Latency | at most 72 cycles, the same every crossing | 66 cycles, spread 0 | 2026-12-21-flag | 12d64b7 |
+| Throughput | one crossing per 25 cycles | 25 cycles a crossing, sustained run | 2026-12-21-flag | 12d64b7 |
+| Testbench coverage | lines and branches | 100% at both levels, twelve runs | 2026-12-21-flag | 12d64b7 |
+| Mutants caught | at least 85% of all, 70% of control | tile 28 of 30 and 16 of 20, top 29 of 30 and 16 of 20 | 2026-12-21-flag | 12d64b7 |
+| Tile cells | estimate 22,000 | 7,955 synthesized, 9,350 placed with the spares | 2026-12-21-flag | 12d64b7 |
+| Top cells | estimate 17,000 | 18,007 synthesized from release 1.5's RTL, 24,871 placed with the spares | 2026-12-21-flag | 12d64b7 |
+| Block cells | about 193,000 placed | 99,671 placed (8 x 9,350 and 24,871) | 2026-12-21-flag | 12d64b7 |
 
 ## Status
 
@@ -88,11 +93,13 @@ frozen at commit 71fb8c8, first signed off in run 2026-12-20-closure, and
 changed since for DR-15 and DR-16 (commits 56c00f7 and e456ea0) and for
 release 1.3's clock gates (commit 480a49c, specification, section 15.6).
 Release 1.4 adds spare groups to both routed levels without changing the
-RTL (specification, section 19). Each release has its note:
+RTL (specification, section 19), and release 1.5 changes the function on
+three of them in metal alone (section 20). Each release has its note:
 [1.0](doc/release.rst), [1.1](doc/release_1_1.rst) (strict seed threshold as
 an ECO), [1.2](doc/release_1_2.rst) (fewer hold buffers in the top),
-[1.3](doc/release_1_3.rst) (clock gates) and [1.4](doc/release_1_4.rst)
-(spare groups).
+[1.3](doc/release_1_3.rst) (clock gates), [1.4](doc/release_1_4.rst)
+(spare groups) and [1.5](doc/release_1_5.rst) (no clusters from a flagged
+crossing).
 
 Nothing stands in `signoff/pending`. The known weaknesses below stay open,
 each with the place that describes it.
@@ -139,30 +146,38 @@ each with the place that describes it.
   1.4, sections 2 and 7).
 - Trials A to E of the spare stage ran outside make, and their layouts are
   not kept ([runs/2026-12-20-spares-trials.rst](runs/2026-12-20-spares-trials.rst)).
+- Release 1.5 takes the inverted flag from the hold buffer on a scan hop, the
+  only net of the flag routed on M1 to M4 alone, and its gate costs the
+  winner's valid path 42.1 ps of its 89.0 ps (release 1.5, section 7).
+- Sign-off counts release 1.5's eight rerouted nets but not which wires
+  moved, and the three trials of its stage ran outside make
+  ([runs/2026-12-21-flag-trials.rst](runs/2026-12-21-flag-trials.rst)).
 
 ## Running
 
 `make ci` runs the checks of every landing and ends with a pass count: the
-model's self-tests, the function checks at both levels for release 1.0 and,
-on the patched copy, release 1.1, the rule, reset and probe checks, the tile
-through global placement with its equivalence and early sign-off, and the
-top's early sign-off on the routed tile's views. `.ci/run` calls it, and it
-took 16 min 16 s on commit 0847be8, against the 20 minutes aimed at.
+model's self-tests, the function checks at both levels for release 1.0, the
+tile's on release 1.1's patched copy and the block's on release 1.5's, which
+holds release 1.1's change too, the rule, reset and probe checks, the
+mutants of release 1.5's gate, the tile through global placement with its
+equivalence and early sign-off, and the top's early sign-off on the routed
+tile's views. `.ci/run` calls it, and it took 13 min 8 s on commit 12d64b7,
+against the 20 minutes aimed at.
 
 `make signoff` rebuilds every level from a clean checkout to GDS (release
-1.0's tile, release 1.1's ECO tile, release 1.3's block on it and both levels
-with spare groups) and runs the sign-off command and the project's own
-checks, outside CI. It no longer builds release 1.2's block. `make handoff`
-writes the hand-off views into `build/handoff`, and `make release` does both
-under the release bars in one verdict, also at tags v1.0 to v1.3. On commit
-0847be8 `make release` took 29 min 22 s and `make signoff` 25 min 12 s, and
-`make release` of tag v1.3 after the change passed in 24 min 43 s. Only
-SIGNOFF PASS at every level counts as signed off.
+1.0's tile, release 1.1's ECO tile, release 1.2's block from its own commit,
+release 1.3's block, both levels with spare groups, and release 1.5's
+change) and runs the sign-off command with the tile's 1.1 and 1.4
+configurations and the block's 1.3, 1.4 and 1.5 configurations, and the
+project's own checks, outside CI. `make handoff` writes the hand-off views
+into `build/handoff`, and `make release` does both under the release bars in
+one verdict, also at tags v1.0 to v1.4. On commit 12d64b7 `make release`
+took 56 min 40 s. Only SIGNOFF PASS at every level counts as signed off.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, KLayout with its
 Python module, ImageMagick, Python 3.11 or later, and git, patch and rsync
-for the patched copy of release 1.1. The tools that run synthesis, layout,
+for the patched copies of releases 1.1 and 1.5. The tools that run synthesis, layout,
 simulation and equivalence, with their versions and steps, are listed in
 [tools/README.rst](tools/README.rst).
 
