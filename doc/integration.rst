@@ -400,8 +400,8 @@ View             File                    Change from release 1.4
 ===============  ======================  ============================================
 GDS              ``ctp.gds``             the masks above; 17,532 bytes more
 LEF              ``ctp.lef``             none, byte for byte
-Liberty, each    ``ctp_ss.lib``          arc values within 0.4 ps (5.8), area and
-                                         leakage of the used spares
+Liberty, each    ``ctp_ss.lib``          arc values within 0.4 ps (5.8); area and
+                                         leakage unchanged
 Netlist          ``ctp.v``               the three spares' new connections and three
                                          new nets
 SPEF, each       ``ctp_ss.spef``         the eight changed nets, and coupling to them

@@ -163,7 +163,12 @@ release 1.4's 29 min 22 s, since it builds release 1.2's block again and
 runs five sign-offs. CI (``.ci/run``) in a clean clone of the same commit
 with an empty HOME passed 16 checks in 13 min 8 s, beside the ``make
 release``. It runs the block's function checks on release 1.5's copy and the
-tile's on release 1.1's.
+tile's on release 1.1's. ``make signoff`` from another clean clone of the
+same commit passed in 54 min 59 s (MAKE SIGNOFF PASS, with the same five
+sign-off verdicts), against 25 min 12 s for release 1.4, and judged the 1.3,
+1.4 and 1.5 block configurations in one run. Release 1.4, built again by
+``make release`` of tag v1.4 in a fresh clone after the change, passed in
+23 min 41 s with views equal to its release run's.
 
 6. Estimates
 ============

@@ -172,7 +172,9 @@ configurations and the block's 1.3, 1.4 and 1.5 configurations, and the
 project's own checks, outside CI. `make handoff` writes the hand-off views
 into `build/handoff`, and `make release` does both under the release bars in
 one verdict, also at tags v1.0 to v1.4. On commit 12d64b7 `make release`
-took 56 min 40 s. Only SIGNOFF PASS at every level counts as signed off.
+took 56 min 40 s and `make signoff` 54 min 59 s, and `make release` of tag
+v1.4 after the change passed in 23 min 41 s. Only SIGNOFF PASS at every level
+counts as signed off.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, KLayout with its
