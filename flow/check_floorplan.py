@@ -139,6 +139,11 @@ def read_config(path):
     settings = {}
     with open(path) as config:
         for line in config:
+            # Settings of an included level, those of the common file aside
+            included = re.match(r"\s*include\s+([^$\s]+)\s*$", line)
+            if included:
+                settings.update(read_config(included.group(1)))
+                continue
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
