@@ -9,6 +9,20 @@ include tools/checks.mk
 CHECK_STAGE ?= final
 CHECK_DIR   := build/checks/$(CHECK_STAGE)
 
+# Sign-off configurations, constraints and layouts that the final checks
+# judge. The defaults are release 1.5's, and the grade's are given on the
+# command line (grade.mk).
+CHECK_TILE_NAME     ?= ctp_tile
+CHECK_TOP_NAME      ?= ctp
+CHECK_SDC           ?= ctp
+CHECK_FLOW_SDC      ?= constraints/ctp.flow.sdc
+CHECK_TILE_CONFIG   ?= $(TILE_CONFIG)
+CHECK_TOP_CONFIG    ?= $(TOP_CONFIG)
+CHECK_TILE_CHAINS   ?= $(TILE_REPORTS)/scan_chains.txt
+CHECK_TOP_CHAINS    ?= $(TOP_REPORTS)/scan_chains.txt
+CHECK_TOP_SYNTH     ?= $(TOP_NETLIST)
+CHECK_POWER_SOURCES ?= build/top/power_sources.toml
+
 ifeq ($(CHECK_STAGE),place)
 CHECK_TILE_NETLIST := $(CHECK_DIR)/ctp_tile.v
 CHECK_TOP_NETLIST  := $(CHECK_DIR)/ctp.v
@@ -17,12 +31,12 @@ CHECK_TOP_DEF      := $(TOP_RESULTS)/3_place.def
 CHECK_CLOCKS       := ideal
 check_spef          = $(CHECK_DIR)/$(1).spef
 else
-CHECK_TILE_NETLIST := build/signoff/ctp_tile/layout/final.v
-CHECK_TOP_NETLIST  := build/signoff/ctp/layout/final.v
-CHECK_TILE_DEF     := $(RELEASE_TILE_RESULTS)/6_final.def
-CHECK_TOP_DEF      := $(RELEASE_TOP_RESULTS)/6_final.def
+CHECK_TILE_NETLIST := build/signoff/$(CHECK_TILE_NAME)/layout/final.v
+CHECK_TOP_NETLIST  := build/signoff/$(CHECK_TOP_NAME)/layout/final.v
+CHECK_TILE_DEF     ?= $(RELEASE_TILE_RESULTS)/6_final.def
+CHECK_TOP_DEF      ?= $(RELEASE_TOP_RESULTS)/6_final.def
 CHECK_CLOCKS       := propagated
-check_spef          = build/signoff/$(1)/parasitics/$(2).spef
+check_spef          = build/signoff/$(if $(filter ctp_tile,$(1)),$(CHECK_TILE_NAME),$(CHECK_TOP_NAME))/parasitics/$(2).spef
 endif
 
 # Final checks judge the release tile of RELEASE_TILE and the block of
@@ -35,11 +49,11 @@ CHECK_VIEW_FF    := $(TILE_VIEW_FF)
 CHECK_TILE_LEF   := $(TILE_LEF)
 CHECK_TILE_SYNTH := build/synth/ctp_tile.v
 else
-CHECK_VIEW_SS    := $(RELEASE_VIEW_SS)
-CHECK_VIEW_TT    := $(RELEASE_VIEW_TT)
-CHECK_VIEW_FF    := $(RELEASE_VIEW_FF)
-CHECK_TILE_LEF   := $(RELEASE_TILE_LEF)
-CHECK_TILE_SYNTH := $(RELEASE_TILE_SYNTH)
+CHECK_VIEW_SS    ?= $(RELEASE_VIEW_SS)
+CHECK_VIEW_TT    ?= $(RELEASE_VIEW_TT)
+CHECK_VIEW_FF    ?= $(RELEASE_VIEW_FF)
+CHECK_TILE_LEF   ?= $(RELEASE_TILE_LEF)
+CHECK_TILE_SYNTH ?= $(RELEASE_TILE_SYNTH)
 endif
 
 # No layout prerequisites
@@ -72,11 +86,11 @@ check-scan: check-scan-tile check-scan-top
 
 check-scan-tile: $(CHECK_INPUTS)
 	python3 checks/scan_shift.py --level ctp_tile --netlist $(CHECK_TILE_NETLIST) \
-	    --tile-chains $(TILE_REPORTS)/scan_chains.txt --out $(CHECK_DIR)/scan_tile -- $(SCAN_SIMULATION)
+	    --tile-chains $(CHECK_TILE_CHAINS) --out $(CHECK_DIR)/scan_tile -- $(SCAN_SIMULATION)
 
 check-scan-top: $(CHECK_INPUTS)
 	python3 checks/scan_shift.py --level ctp --netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
-	    --tile-chains $(TILE_REPORTS)/scan_chains.txt --top-chains $(TOP_REPORTS)/scan_chains.txt \
+	    --tile-chains $(CHECK_TILE_CHAINS) --top-chains $(CHECK_TOP_CHAINS) \
 	    --out $(CHECK_DIR)/scan_top -- $(SCAN_SIMULATION)
 
 # ------------------------------------------------------------------------------
@@ -88,7 +102,7 @@ timing_session = echo "timing $(4)" && TIMING_OUT=$(CHECK_DIR)/$(4) TIMING_VIEW=
     TIMING_LIBERTY="$(call cell_liberty,$(2)) $(SRAM_LIBERTY)" \
     TIMING_NETLISTS="$(if $(3),,$(CHECK_TILE_NETLIST)) $(CHECK_TOP_NETLIST)" \
     TIMING_TOP_SPEF=$(call check_spef,ctp,$(2)) TIMING_TILE_SPEF=$(call check_spef,ctp_tile,$(2)) \
-    TIMING_SDC=constraints/ctp.$(1).sdc TIMING_CLOCKS=$(CHECK_CLOCKS) \
+    TIMING_SDC=constraints/$(CHECK_SDC).$(1).sdc TIMING_CLOCKS=$(CHECK_CLOCKS) \
     $(call layout_session,checks/flat_timing.tcl,$(CHECK_DIR)/$(4).log)
 
 # Flat and model sessions
@@ -146,27 +160,27 @@ check-block-models:
 
 # Tile floorplan and pin partners
 check-pins:
-	python3 flow/check_floorplan.py --level ctp_tile --def $(CHECK_TILE_DEF) --config $(TILE_CONFIG) \
-	    --netlist $(CHECK_TILE_SYNTH) --chains $(TILE_REPORTS)/scan_chains.txt \
+	python3 flow/check_floorplan.py --level ctp_tile --def $(CHECK_TILE_DEF) --config $(CHECK_TILE_CONFIG) \
+	    --netlist $(CHECK_TILE_SYNTH) --chains $(CHECK_TILE_CHAINS) \
 	    $(if $(filter final,$(CHECK_STAGE)),--final)
 
 check-floorplan-top:
-	python3 flow/check_floorplan.py --level ctp --def $(CHECK_TOP_DEF) --config $(TOP_CONFIG) \
-	    --netlist $(TOP_NETLIST) --chains $(TOP_REPORTS)/scan_chains.txt \
+	python3 flow/check_floorplan.py --level ctp --def $(CHECK_TOP_DEF) --config $(CHECK_TOP_CONFIG) \
+	    --netlist $(CHECK_TOP_SYNTH) --chains $(CHECK_TOP_CHAINS) \
 	    --lef $(CHECK_TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
 # The drop analysis reads the committed bump feed points, which must match
 # those that the grid step wrote for this floorplan.
 .PHONY: check-power-sources
 check-power-sources:
-	@cmp -s build/top/power_sources.toml flow/ctp/power_sources.toml && echo "CHECK PASS power_sources" || \
-	    { echo "MISS power_sources flow/ctp/power_sources.toml differs from the grid step's build/top/power_sources.toml"; \
+	@cmp -s $(CHECK_POWER_SOURCES) flow/ctp/power_sources.toml && echo "CHECK PASS power_sources" || \
+	    { echo "MISS power_sources flow/ctp/power_sources.toml differs from the grid step's $(CHECK_POWER_SOURCES)"; \
 	    echo "CHECK FAIL power_sources"; exit 1; }
 
 # Row, outline and combined drop
 check-block:
 	python3 checks/targets.py --def $(CHECK_TOP_DEF) --lef $(CHECK_TILE_LEF) \
-	    --tile-report build/signoff/ctp_tile/report.json --top-report build/signoff/ctp/report.json
+	    --tile-report build/signoff/$(CHECK_TILE_NAME)/report.json --top-report build/signoff/$(CHECK_TOP_NAME)/report.json
 
 # ------------------------------------------------------------------------------
 # Hold buffers
@@ -175,18 +189,18 @@ check-block:
 # At most this many hold buffers in the top (specification, section 17)
 HOLD_BUFFER_TARGET := 1000
 
-HOLD_BUFFER_CLASSES := build/checks/final/buffer_classes_FF.tsv
+HOLD_BUFFER_CLASSES = $(CHECK_DIR)/buffer_classes_FF.tsv
 
 # Buffer paths at FF, then counts and power
 check-hold-buffers:
 	@mkdir -p $(dir $(HOLD_BUFFER_CLASSES))
 	@echo "buffer classes $(HOLD_BUFFER_CLASSES)"
 	@CLASSES_OUT=$(HOLD_BUFFER_CLASSES) CLASSES_LIBERTY="$(call cell_liberty,FF) $(SRAM_LIBERTY)" \
-	    CLASSES_VIEW=$(RELEASE_VIEW_FF) CLASSES_NETLIST=build/signoff/ctp/layout/final.v \
-	    CLASSES_SPEF=build/signoff/ctp/parasitics/FF.spef CLASSES_SDC=constraints/ctp.flow.sdc \
+	    CLASSES_VIEW=$(CHECK_VIEW_FF) CLASSES_NETLIST=build/signoff/$(CHECK_TOP_NAME)/layout/final.v \
+	    CLASSES_SPEF=build/signoff/$(CHECK_TOP_NAME)/parasitics/FF.spef CLASSES_SDC=$(CHECK_FLOW_SDC) \
 	    $(call layout_session,checks/buffer_classes.tcl,$(HOLD_BUFFER_CLASSES:.tsv=.log))
-	python3 checks/buffer_table.py --classes $(HOLD_BUFFER_CLASSES) --def $(RELEASE_TOP_RESULTS)/6_final.def \
-	    --lef $(RELEASE_TILE_LEF) --power build/signoff/ctp/power/instances.tsv --max-hold $(HOLD_BUFFER_TARGET)
+	python3 checks/buffer_table.py --classes $(HOLD_BUFFER_CLASSES) --def $(CHECK_TOP_DEF) \
+	    --lef $(CHECK_TILE_LEF) --power build/signoff/$(CHECK_TOP_NAME)/power/instances.tsv --max-hold $(HOLD_BUFFER_TARGET)
 
 # ------------------------------------------------------------------------------
 # Endpoint hold slack
@@ -219,7 +233,7 @@ endpoint-slack:
 SIGNOFF_BUILD = $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
     $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF) eco \
     $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds release-1-2-start spare \
-    spare-eco $(FLAG_SYNTH)/ctp.v
+    spare-eco $(FLAG_SYNTH)/ctp.v grade
 
 SIGNOFF_LOGS := build/checks/signoff
 
@@ -234,6 +248,12 @@ signoff_step = echo "== $(1)" && { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; echo "E
 SIGNOFF_STEPS := power_sources tile_equivalence block_equivalence signoff_ctp_tile_1_1 signoff_ctp_1_3 \
     signoff_ctp_tile signoff_ctp_1_4 signoff_ctp probes reset_states gate_mutants rule scan_shift_tile scan_shift_top \
     flat_timing clock_tree model_agreement pin_match floorplan_top block_targets hold_buffers spare_groups
+
+# The 950 ps grade's steps, judged as a product of its own
+GRADE_STEPS := grade_power_sources grade_tile_equivalence grade_block_equivalence signoff_ctp_tile_950 \
+    signoff_ctp_950 grade_scan_shift_tile grade_scan_shift_top grade_flat_timing grade_clock_tree \
+    grade_model_agreement grade_pin_match grade_floorplan_top grade_block_targets grade_hold_buffers \
+    grade_spare_groups
 
 # Each block run needs a passing whole run of the tile that it holds, on
 # that tile's GDS: release 1.1's ECO tile, under a name of its own, for
@@ -276,8 +296,32 @@ signoff-checks:
 	@$(call signoff_step,hold_buffers,$(SIGNOFF_MAKE) check-hold-buffers)
 	@$(call signoff_step,spare_groups,$(SIGNOFF_MAKE) check-spares)
 	@$(if $(filter release,$(SIGNOFF_BARS)),$(call signoff_step,handoff,$(SIGNOFF_MAKE) handoff))
-	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) \
-	    $(foreach step,$(SIGNOFF_STEPS) $(if $(filter release,$(SIGNOFF_BARS)),handoff),$(SIGNOFF_LOGS)/$(step).log)
+	@$(call signoff_step,grade_power_sources,$(SIGNOFF_MAKE) check-power-sources $(GRADE_CHECKS))
+	@$(call signoff_step,grade_tile_equivalence,$(SIGNOFF_MAKE) eq-grade-tile)
+	@$(call signoff_step,grade_block_equivalence,$(SIGNOFF_MAKE) eq-grade-top)
+	@$(call signoff_step,signoff_ctp_tile_950,signoff run signoff/ctp_tile_950.toml $(signoff_flags))
+	@$(call signoff_step,signoff_ctp_950,signoff run signoff/ctp_950.toml $(signoff_flags))
+	@$(call signoff_step,grade_scan_shift_tile,$(SIGNOFF_MAKE) check-scan-tile $(GRADE_CHECKS))
+	@$(call signoff_step,grade_scan_shift_top,$(SIGNOFF_MAKE) check-scan-top $(GRADE_CHECKS))
+	@$(call signoff_step,grade_flat_timing,$(SIGNOFF_MAKE) check-flat $(GRADE_CHECKS))
+	@$(call signoff_step,grade_clock_tree,python3 checks/timing_checks.py clock --folder build/checks/grade)
+	@$(call signoff_step,grade_model_agreement,python3 checks/timing_checks.py models --folder build/checks/grade)
+	@$(call signoff_step,grade_pin_match,$(SIGNOFF_MAKE) check-pins $(GRADE_CHECKS))
+	@$(call signoff_step,grade_floorplan_top,$(SIGNOFF_MAKE) check-floorplan-top $(GRADE_CHECKS))
+	@$(call signoff_step,grade_block_targets,$(SIGNOFF_MAKE) check-block $(GRADE_CHECKS))
+	@$(call signoff_step,grade_hold_buffers,$(SIGNOFF_MAKE) check-hold-buffers $(GRADE_CHECKS))
+	@$(call signoff_step,grade_spare_groups,$(SIGNOFF_MAKE) check-spares-grade)
+	@$(if $(filter release,$(SIGNOFF_BARS)),$(call signoff_step,grade_handoff,$(SIGNOFF_MAKE) handoff-grade))
+	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) --product "release 1.5" \
+	    --exclude-prefix grade_ \
+	    $(foreach step,$(SIGNOFF_STEPS) $(if $(filter release,$(SIGNOFF_BARS)),handoff),$(SIGNOFF_LOGS)/$(step).log) \
+	    > $(SIGNOFF_LOGS)/verdict_1_5.txt; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/verdict_1_5.txt
+	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) --product "950 ps grade" \
+	    --prefix grade_ \
+	    $(foreach step,$(GRADE_STEPS) $(if $(filter release,$(SIGNOFF_BARS)),grade_handoff),$(SIGNOFF_LOGS)/$(step).log) \
+	    > $(SIGNOFF_LOGS)/verdict_grade.txt; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/verdict_grade.txt
+	@grep -v "^EXIT" $(SIGNOFF_LOGS)/verdict_1_5.txt $(SIGNOFF_LOGS)/verdict_grade.txt | sed 's/^[^:]*://'
+	@grep -qx "EXIT 0" $(SIGNOFF_LOGS)/verdict_1_5.txt && grep -qx "EXIT 0" $(SIGNOFF_LOGS)/verdict_grade.txt
 
 # Release verdict with hand-off
 release: signoff-build

@@ -26,7 +26,7 @@ def read_pending(path):
     return rows
 
 
-def judge(path, own_rows):
+def judge(path, own_rows, prefix):
     name = os.path.splitext(os.path.basename(path))[0]
     if not os.path.isfile(path):
         return name, "FAIL", ["the step left no log"], []
@@ -56,8 +56,8 @@ def judge(path, own_rows):
     if not misses:
         tail = [line for line in lines if line.strip() and not line.startswith("EXIT")][-3:]
         return name, "FAIL", ["failed without a figure (exit %d): %s" % (status, " / ".join(tail))], []
-    keys = [words[0] for words in misses]
-    notes = ["%s  %s" % (words[0], words[1] if len(words) > 1 else "") for words in misses]
+    keys = [prefix + words[0] for words in misses]
+    notes = ["%s%s  %s" % (prefix, words[0], words[1] if len(words) > 1 else "") for words in misses]
     unlisted = [key for key in keys if key not in own_rows]
     if unlisted:
         return name, "FAIL", notes + ["not in the pending list: %s" % ", ".join(unlisted)], keys
@@ -68,13 +68,18 @@ def main():
     parser = argparse.ArgumentParser(description="Gives the verdict of make signoff from the logs of its steps.")
     parser.add_argument("--pending", default=os.path.join("signoff", "pending"))
     parser.add_argument("--bars", choices=["signoff", "release"], default="signoff")
+    parser.add_argument("--product", help="product that the steps judge, named in the verdict")
+    parser.add_argument("--prefix", default="", help="prefix of the product's own pending keys")
+    parser.add_argument("--exclude-prefix", action="append", default=[],
+                        help="prefix of another product's own pending keys")
     parser.add_argument("logs", nargs="+")
     arguments = parser.parse_args()
 
     rows = read_pending(arguments.pending)
-    own_rows = {key: reason for key, reason in rows.items() if ":" not in key}
+    own_rows = {key: reason for key, reason in rows.items() if ":" not in key and key.startswith(arguments.prefix)
+                and not any(key.startswith(other) for other in arguments.exclude_prefix)}
 
-    results = [judge(path, own_rows) for path in arguments.logs]
+    results = [judge(path, own_rows, arguments.prefix) for path in arguments.logs]
     missed = set()
     print("%-28s %s" % ("step", "verdict"))
     for name, verdict, notes, keys in results:
@@ -95,7 +100,8 @@ def main():
         overall = "FAIL" if arguments.bars == "release" else "OPEN"
     else:
         overall = "PASS"
-    print("MAKE %s %s" % (arguments.bars.upper(), overall))
+    product = " (%s)" % arguments.product if arguments.product else ""
+    print("MAKE %s %s%s" % (arguments.bars.upper(), overall, product))
     return 1 if overall == "FAIL" else 0
 
 

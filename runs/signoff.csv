@@ -62,6 +62,26 @@ ctp_1_4,shift_setup_slack_ns,4.47844
 ctp_1_4,synth_cells,18008
 ctp_1_4,timed_endpoints,26988
 ctp_1_4,wire_length_um,422227
+ctp_950,bench_crossing_cycles,25
+ctp_950,bench_latency_cycles,66
+ctp_950,bench_latency_spread_cycles,0
+ctp_950,bench_workload_end_ns,11566
+ctp_950,bench_workload_start_ns,6539
+ctp_950,cell_area_um2,3867.87
+ctp_950,core_area_um2,32042.4
+ctp_950,die_area_um2,41340.9
+ctp_950,excepted_endpoints,2332
+ctp_950,exceptions,14
+ctp_950,hold_slack_ns,0.008352
+ctp_950,latency_run_spread_cycles,0
+ctp_950,max_delays_ns,5
+ctp_950,period_ns,0.95
+ctp_950,power_mw,39.8086
+ctp_950,setup_slack_ns,0.026557
+ctp_950,shift_setup_slack_ns,4.52168
+ctp_950,synth_cells,18041
+ctp_950,timed_endpoints,26988
+ctp_950,wire_length_um,390803
 ctp_tile,bench_crossing_cycles,25
 ctp_tile,bench_latency_cycles,66
 ctp_tile,bench_latency_spread_cycles,0
@@ -99,3 +119,22 @@ ctp_tile_1_1,setup_slack_ns,0.044422
 ctp_tile_1_1,synth_cells,7955
 ctp_tile_1_1,timed_endpoints,7680
 ctp_tile_1_1,wire_length_um,38665
+ctp_tile_950,bench_crossing_cycles,25
+ctp_tile_950,bench_latency_cycles,66
+ctp_tile_950,bench_latency_spread_cycles,0
+ctp_tile_950,bench_workload_end_ns,11566
+ctp_tile_950,bench_workload_start_ns,6539
+ctp_tile_950,cell_area_um2,1437.41
+ctp_tile_950,core_area_um2,2455.62
+ctp_tile_950,die_area_um2,2699.28
+ctp_tile_950,excepted_endpoints,1608
+ctp_tile_950,exceptions,6
+ctp_tile_950,hold_slack_ns,0.007461
+ctp_tile_950,max_delays_ns,5
+ctp_tile_950,period_ns,0.95
+ctp_tile_950,power_mw,0.911776
+ctp_tile_950,setup_slack_ns,0.01735
+ctp_tile_950,shift_setup_slack_ns,4.70613
+ctp_tile_950,synth_cells,7969
+ctp_tile_950,timed_endpoints,7680
+ctp_tile_950,wire_length_um,38870.8

@@ -69,5 +69,12 @@ check flow_tile make ci-flow
 # ------------------------------------------------------------------------------
 check early_top make tile-views early-top
 
+# ------------------------------------------------------------------------------
+# 950 ps grade: the tile through placement, and the top's constraints on its
+# synthesized netlist, which reads the routed grade tile's views
+# ------------------------------------------------------------------------------
+check flow_grade_tile make ci-grade-tile
+check early_grade_top make early-grade-top
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
