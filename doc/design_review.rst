@@ -50,6 +50,10 @@ The plan of release 1.5, a change of function in metal alone on release
 before its stage was written. Its findings are DR-43 to DR-47. The trials of
 the stage added DR-48 to DR-50.
 
+The plan of release 1.6, the 950 ps grade (specification, section 21), was
+read against the requirements before its first layout. Its findings are
+DR-51 to DR-55. The trials added DR-56 to DR-58.
+
 2. Findings
 ===========
 
@@ -668,3 +672,67 @@ named by their plusargs, and sections are those of the specification.
        net and of the port-path nets on M2 to M4 (section 20.4).
      - Flat timing of the 1.5 block in ``make signoff``, and run
        2026-12-21-flag.
+   * - DR-51
+     - Port paths that are mostly wire lose the whole 48 ps: the scan output
+       path from tile 7 (-39.6 ps at 950 ps with release 1.5's layout) and
+       the clock gate enables (-25.1 ps).
+     - high
+     - Adopted. The tile's last chain flops may take a lower threshold, and
+       the top's repair runs with the grade's period (section 21.4).
+     - The first timing run (run 2026-12-21-grade-first-timing) and the
+       grade's flat timing in ``make signoff``.
+   * - DR-52
+     - The tile has about 7 um2 of room at 58.7% of its core with its
+       spares, against the floorplan check's 59%.
+     - high
+     - Adopted. The tile closes by threshold voltage, and its setup repair
+       stops at an area cap (section 21.4).
+     - The floorplan check on the grade tile (``grade_pin_match`` in ``make
+       signoff``).
+   * - DR-53
+     - The grade would be measured at 998 ps through the patched copy's
+       design files and the checks' fixed constraint files.
+     - high
+     - Adopted. The grade has design files and constraint files of its own,
+       and the checks take them as variables (section 21.3).
+     - The grade's sign-off power figure and its flat timing at 950 ps.
+   * - DR-54
+     - Tile budgets derived from the grade's own top have no build order,
+       since the top is laid out on the tile's views.
+     - medium
+     - Adopted. The budgets are derived once from release 1.5's routed
+       block (section 21.3).
+     - The grade's flat timing and model agreement.
+   * - DR-55
+     - A grade outside CI and ``make signoff`` would not be judged on
+       landing.
+     - medium
+     - Adopted. Both judge the grade from its first landing, with a verdict
+       of its own (section 21.5).
+     - CI and ``make signoff`` on the first landing of the grade.
+   * - DR-56
+     - One budget for each of release 1.5's port groups gives every north
+       output the 210 ps of ``cl_valid``, whose top part runs through the
+       merge's enables. The tile's repair then added 153 buffers and grew the
+       tile to 59.5% of its core.
+     - high
+     - Adopted. The budgets are derived port by port (section 21.3).
+     - The floorplan check on the grade tile, and trials T2 and T4 (run
+       2026-12-21-grade-trials).
+   * - DR-57
+     - Scan flops are barred cells, so repair could not lower the threshold
+       of a chain's last flop, and the 145 ps left to the tile at
+       ``scan_out`` failed by 12.3 ps with a regular-threshold flop.
+     - high
+     - Adopted. The tile's repair hooks release the L and SL flavours of the
+       scan flops (section 21.4).
+     - The grade tile's sign-off setup figure, and trial T4 (run
+       2026-12-21-grade-trials).
+   * - DR-58
+     - A chain can end on a run of two synchronizer first stages, where
+       release 1.3's fix swaps only the last two flops and stops.
+     - medium
+     - Adopted. The last flop that is no first stage moves to the chain's
+       end (section 21.4).
+     - Sign-off's crossings check of the grade block, and trial B1 (run
+       2026-12-21-grade-trials).

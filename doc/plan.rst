@@ -42,7 +42,9 @@ Release 1.2 lays the top out again from the same netlist on release 1.1's
 tile, to recover power and area (section 17). Releases 1.3 and 1.4 keep that
 function (sections 18 and 19). Release 1.5 changes it in metal alone, so that
 a crossing with the input error flag reports no cluster (3.1, 8 and
-section 20).
+section 20). Release 1.6 is a second speed grade of release 1.5's function,
+both levels laid out again with ``clk`` at 950 ps (section 21), while
+release 1.5 stays the 998 ps product.
 
 2. Conventions
 ==============
@@ -2325,3 +2327,231 @@ mutants of the gate (removed, moved to slot 0's output, on bit 22, the flag
 taken from bit 51, inverted, taken before the word 0 register, and
 registered at the pick clock), each of which must fail, and on the patched
 RTL, which must pass.
+
+21. Release 1.6, the 950 ps grade
+=================================
+
+Release 1.6 is a second speed grade of release 1.5's function: both levels
+are laid out again from synthesis and closed with ``clk`` at 950 ps
+(1.053 GHz) at SS, so that parts of this grade run the 1.002 GHz system
+clock with 5% of frequency margin at the slow corner. Every other target of
+the specification holds as for release 1.5. The grade is a drop-in part with
+release 1.5's outlines, pins and pin order at both levels. Release 1.5 stays
+the 998 ps product, and its chain of layouts and configurations does not
+change.
+
+21.1 Inputs
+-----------
+
+Both levels are synthesized from release 1.5's patched copy
+(``build/spare_eco/src``, release 1.1's and release 1.5's patches, 20.6)
+with the grade's constraints, and no RTL, patch, model, case or testbench
+file changes. The synthesized and final netlists are proven equal to the
+patched RTL, by sign-off's equivalence and RTL checks and by ``make
+eq-grade-tile`` and ``make eq-grade-top``, and the patched copy's testbench
+runs on the final netlists in sign-off's gate-level check. A path that the
+layout cannot close is not retimed in the RTL. After three well-founded
+attempts it would stay in ``signoff/pending`` with its best figure and its
+cause, and the grade would not be signed off.
+
+21.2 First timing run
+---------------------
+
+Release 1.5's routed tile and block were timed at 950 ps with sign-off's
+netlists and parasitics, flat, by tile and with the tile's views (run
+2026-12-21-grade-first-timing, ``make first-timing``). The 48 ps cycle
+loss leaves 155 endpoints under 0 ps in flat timing at SS, in the classes
+listed below. No endpoint at a tile port, a block input or output, or
+between tiles falls under 0 ps, and hold does not depend on the period.
+
+==================  ========  ======  ======  ======  ==========================================================
+Class               Failing   998 ps  950 ps  Wire    Measure
+==================  ========  ======  ======  ======  ==========================================================
+tile internal       88        +44.1   -3.9    32 um   threshold-voltage swap in the tile's repair, flops included
+scan outputs        1         +8.4    -39.6   391 um  the last flop of each chain at a lower threshold, and the
+                                                      top's repeaters on the path to the west edge
+clock gate enables  6         +22.9   -25.1   499 um  the top's repair with the grade's period, upsizing and
+                                                      repeaters in the north strip
+top internal        60        +16.3   -31.7   48 um   the top's repair with the grade's period
+==================  ========  ======  ======  ======  ==========================================================
+
+The worst flat path runs from tile 7's scan chain into ``scan_out[38]`` in
+mode ``func``. The tile's part from its mean clock arrival to the
+``scan_out[3]`` pin is 188 ps, and the top's part is 772 ps: 254 ps of
+repeaters over the 391 um to the west edge, the 450 ps output budget, and
+67 ps by which tile 7's registers are clocked after the block's mean
+arrival. The chains keep the structure of section 11 (block chain 5t+s is
+chain s of tile t), and the scan outputs keep 450 ps in mode ``func`` and
+4 ns in mode ``shift``, with no exception added.
+
+21.3 Constraints
+----------------
+
+The grade has its own constraint files at both levels and in both modes
+(``constraints/ctp_tile_950.*`` and ``constraints/ctp_950.*``), its own
+layout and hold-repair constraints, and its own design files
+(``designs/ctp_tile_950.json`` and ``designs/ctp_950.json``), from which the
+testbench and sign-off's power check take the 0.950 ns period. ``clk`` is
+950 ps. The ring clock (20 ns), scan shift (10 ns), uncertainty (30 ps
+setup, 8 ps hold), the 5% derates and every exception of release 1.5 are
+unchanged. The block's port budgets stay absolute (13.3), because the
+drivers and serializers outside the block do not get faster with the
+grade, so its port paths lose the whole 48 ps.
+
+The tile budgets were derived once from release 1.5's routed block, which
+has the grade's outline, pins and floorplan, in the flat session at SS of
+21.2 (``flow/grade/tile_budgets.py``). The top's part of an input is its late
+arrival at the tile's port buffer less the mean clock arrival at that tile's
+registers. The top's part of an output is the period less 30 ps and the
+path's slack, less the tile's own part from its mean clock arrival to the
+driver of the port net. Between neighbours the channel's part is split off
+and the rest is shared evenly. Each budget is the largest top's part of one
+port over the eight tiles and every bit, rounded up to 5 ps, and the tile
+keeps the rest of 920 ps (950 ps less the 30 ps setup uncertainty). The
+grade's own block is not used, since the tile and the top would then depend
+on each other. The grade's flat timing and model agreement confirm the
+split. The budgets are listed below with release 1.5's.
+
+==============================  ====  =========  ======  ==========  ===========
+Ports                           Dir   Top part   Budget  Tile part   Release 1.5
+==============================  ====  =========  ======  ==========  ===========
+``tw_valid``, ``tw_et``         in    177.4 ps   180 ps  740 ps      300 ps
+``tw_first``                    in    150.1 ps   155 ps  765 ps      300 ps
+``cfg_apply``                   in    155.9 ps   160 ps  760 ps      300 ps
+``rp_valid``, ``rp_first``      in    156.8 ps   160 ps  760 ps      400 ps
+``rp_et``                       in    401.3 ps   405 ps  515 ps      400 ps
+``rst_n``                       in    347.4 ps   350 ps  570 ps      400 ps
+``rho``                         in    570.9 ps   575 ps  345 ps      550 ps
+``scan_in[4:1]``                in    647.6 ps   650 ps  270 ps      400 ps
+``rgn_valid``                   out   631.5 ps   635 ps  285 ps      550 ps
+``rgn_sum``                     out   423.2 ps   425 ps  495 ps      550 ps
+``row_valid``                   out   363.8 ps   365 ps  555 ps      550 ps
+``row_sum``                     out   256.2 ps   260 ps  660 ps      550 ps
+``cl_valid``                    out   707.0 ps   710 ps  210 ps      550 ps
+``cl_data``                     out   366.6 ps   370 ps  550 ps      550 ps
+``ex_*``                        both  2.7 ps     465 ps  455 ps      600 ps
+``scan_out[4:1]``               out   771.7 ps   775 ps  145 ps      450 ps
+==============================  ====  =========  ======  ==========  ===========
+
+``scan_en`` is held in mode ``func`` and has no timed path there, so it
+keeps 400 ps, and the ring ports and both ring scan ports keep 10 ns. The
+budgets are derived port by port, because the valid bits pass through the
+merge's and the sums' enables in the top: one budget for all north outputs
+would have given every one of them the 210 ps of ``cl_valid``.
+
+The project's checks take the configuration names, the constraint files,
+the layouts and the views as make variables, with release 1.5's as
+defaults, and ``make signoff`` runs them on the grade with ``GRADE_CHECKS``
+(``flow/grade/grade.mk``).
+
+21.4 Layout
+-----------
+
+Both levels are laid out again in ``build/grade`` by make stages that save a
+database each, with the floorplan, grid, clock tree, scan and repair
+scripts of sections 14 and 17 and the changes below. The tile is routed,
+gets its spare groups by release 1.4's stage (19.4), and its views are
+written from sign-off's parasitics of the final tile, one corner a session,
+from the layout constraints with ``scan_en`` free, so that one view covers
+both modes. The block is then synthesized and laid out on those views and
+gets its spare groups the same way.
+
+* The tile's repair may move the scan flops to the L and SL flavours of
+  their size (ASAP7's R, L and SL cells share footprints), which the
+  barred-cell list otherwise forbids. The chains' last flops drive the scan
+  outputs, whose budget leaves the tile 145 ps, and the flop's
+  clock-to-output is most of it.
+* The tile's setup repair after the tree and on the global routes stops at
+  60.5% of the core as the repair counts it (cells and taps, about
+  1,447 um2), while hold repair takes what it needs. The spare groups then
+  add 0.6 points. The tile's cells were at 57.5% of its core after the tree
+  in the trials.
+* The block's chains are grouped by clock net as in 18.4, and a chain that
+  ends on a synchronizer's first stage takes the last flop that is no first
+  stage to its end, since the ring chain ended on two first stages in the
+  first trial.
+
+The trials that decided these are recorded in run 2026-12-21-grade-trials
+and listed below, with sign-off's figures at SS (setup) and FF (hold).
+
+=====  ===============================================  =====================================  =================
+Trial  Change                                           Result                                 Measure next
+=====  ===============================================  =====================================  =================
+T1     tile with release 1.5's budgets at 950 ps        setup +25.7 ps, hold +4.9 ps, 58.7%    derived budgets
+T2     tile with the budgets of release 1.5's eight     setup -12.3 ps at ``scan_out[2]``,     budgets by port,
+       port groups                                      59.5% of the core                      flop thresholds,
+                                                                                               area cap
+T3     T2 with an area cap on setup and hold repair     repair stopped at the cap, no layout   cap on setup
+                                                                                               repair alone
+T4     budgets by port, flop thresholds, cap            setup +17.4 ps, hold +7.5 ps, 58.5%    block on T4
+B1     block on T1's views                              placement stopped: ring chain ends on  chain end
+                                                        two synchronizer first stages
+B2     B1 with the chain end moved                      -22.5 ps on the global routes, by the  route on T4
+                                                        flow's estimate
+B3     block on T4's views                              block +26.6 / +8.4 ps, flat +16.9 /    none
+                                                        +9.6 ps, hold repair 0 cells
+=====  ===============================================  =====================================  =================
+
+21.5 Sign-off, checks and make
+------------------------------
+
+``signoff/ctp_tile_950.toml`` and ``signoff/ctp_950.toml`` include the
+locked limits of their level with the grade's settings
+(``signoff/ctp_tile_950.settings.toml``, ``signoff/ctp_950.settings.toml``)
+and hold the grade's goals. Their ``[frozen]`` start is release 1.5's final
+layout of the level, with ports, pins, pin order and outline kept. The
+block's tile macro is the grade tile with its views and the report of its
+whole run.
+
+``make signoff`` and ``make release`` build the grade besides release 1.5's
+chain and judge each product on its own. Release 1.5's steps give the
+verdict ``(release 1.5)`` and the grade's steps, whose names begin with
+``grade_`` or end with ``_950``, give ``(950 ps grade)``. A miss of the
+grade stands in ``signoff/pending`` under the grade's keys (``ctp_950:``,
+``ctp_tile_950:`` or ``grade_``) and leaves release 1.5's verdict alone.
+The hand-off writes the grade's views into ``build/handoff_950``. CI takes
+the grade tile through global placement with its equivalence and early
+sign-off, and runs the early sign-off on the grade top's synthesized
+netlist.
+
+21.6 Targets
+------------
+
+The grade's targets are listed below with their derivation. The period,
+slacks, cell area and power are goals of the grade's configurations, the
+utilization and SLVT shares are held by the floorplan check, the hold
+buffers by ``make check-hold-buffers``, insertion and skew by the clock-tree
+check, the tile models by the model agreement, the spare groups by ``make
+check-spares-grade`` and the pins by the hand-off.
+
+==============================  ========================  =====================================================
+Figure                          Target                    Derivation
+==============================  ========================  =====================================================
+``clk`` period                  at most 950 ps            the system clock of 1.002 GHz with 5% of frequency
+                                                          margin at SS
+setup at SS, tile, block and    at least 0 ps             as for every release
+flat, both modes
+hold at FF and SS, tile,        at least 0 ps             as for every release
+block and flat
+tile utilization, final, with   58 +/- 1%                 the floorplan check of 14.1 on the frozen outline
+the spares
+top cell area                   at most 4,000 um2         release 1.5's 3,814.2 um2, with room for the top's
+                                                          upsizing and repeaters
+SLVT share                      at most 25% a partition   the specification's bar
+block power, workload at TT,    at most 42.0 mW           the SRAMs' 16 mW at any clock and release 1.5's other
+at 950 ps                                                 23.06 mW scaled to 24.23 mW make 40.2 mW, with
+                                                          1.8 mW for lower thresholds and larger cells
+hold buffers of the top         at most 1,000             as for release 1.2 (17.5)
+clock insertion and skew        350 / 595 ps, 80 /        the clock targets of 14.10
+                                100 ps
+tile models against flat        within 10 ps, both modes  the model agreement of 15.4
+timing
+spare groups                    12 a tile, at least 24    section 19
+                                in the top, reach 20 um
+pins                            release 1.5's pin order   a drop-in part
+                                files byte for byte, LEF
+                                pins equal
+function                        equivalence and the       21.1
+                                patched copy's testbench
+                                on the final netlists
+==============================  ========================  =====================================================
