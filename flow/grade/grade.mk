@@ -326,7 +326,8 @@ eq-grade-place: $(GRADE_TILE_RESULTS)/3_place.odb $(GRADE_SYNTH)/ctp_tile.v
 early-grade-tile: $(GRADE_TILE_RESULTS)/3_place.def
 	signoff run signoff/ctp_tile_950.toml --early $<
 
-early-grade-top: $(GRADE_SYNTH)/ctp.v
+# The early run reads the tile's views at every corner
+early-grade-top: $(GRADE_SYNTH)/ctp.v $(GRADE_TILE_VIEWS)
 	signoff run signoff/ctp_950.toml --early $<
 
 # ------------------------------------------------------------------------------
