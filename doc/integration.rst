@@ -23,7 +23,10 @@ release 1.4's, the ECO tile of release 1.1 with spare groups, and its top is
 release 1.4's, whose feeder and replay registers are clock gated
 (specification, section 18), with the change made on three of its spares.
 The ports, both abstracts, both pin orders and the constraints are those of
-release 1.4.
+release 1.4. Release 1.6 is a second speed grade of release 1.5's function,
+with both levels laid out again and ``clk`` at 950 ps (2.11 and 5.9). It
+takes release 1.5's place in a chip with the same outlines, pins and pin
+orders, and release 1.5 stays the 998 ps product.
 
 The block's views are what a chip needs to place, route, time and check it.
 The tile's views are handed off with them, so that the block can be timed
@@ -418,6 +421,52 @@ timing views, whose arcs lie within 0.4 ps of release 1.4's.
 The used spares are ``spare_g25_AND2x2_0`` (the gate), ``spare_g07_BUFx2_0``
 and ``spare_g24_BUFx2_0`` (its repeaters), and their groups keep every other
 cell. A later change in metal takes these cells from other groups.
+
+2.11 Release 1.6, the 950 ps grade
+----------------------------------
+
+Release 1.6 is a second speed grade of release 1.5 with the core clock at
+950 ps (specification, section 21). Both levels are synthesized and laid
+out again from release 1.5's patched copy, with spare groups, inside
+release 1.5's outlines and on its pins. ``make handoff-grade`` writes the
+views of each level into ``build/handoff_950/LEVEL`` with the files of 2.1,
+from the layouts in ``build/grade`` and the parasitics of the sign-off runs
+of the configurations ``ctp_tile_950`` and ``ctp_950``. It reads both
+levels back as 2.2 describes, holds both pin orders to release 1.5's byte
+for byte, and holds both abstracts to release 1.5's in every pin and in the
+outline (``flow/grade/lef_pins.py``).
+
+A chip places the grade where release 1.5 stands. The outlines, pins,
+abstracts and pin orders of both levels are those of release 1.5, so the
+chip's floorplan, bump plan and routing around the block stand. The chip
+takes the new GDS, netlists, timing views, SPEF and constraints of both
+levels, and times its interface again with the new models (5.9). The views
+of the grade are compared below with release 1.5's in bytes, as the
+manifests of the two hand-offs give them (runs 2026-12-21-flag and
+2026-12-21-grade).
+
+===============  ===========  ===========  ===========  ===========
+View             Tile 1.5     Tile 1.6     Block 1.5    Block 1.6
+===============  ===========  ===========  ===========  ===========
+GDS              12,123,362   12,162,100   62,070,252   59,482,830
+LEF                  67,063       67,063       98,354       98,354
+Liberty, SS       1,241,090    1,242,349    1,666,595    1,667,172
+Liberty, TT       1,237,476    1,225,362    1,677,693    1,673,633
+Liberty, FF       1,274,814    1,273,862    1,667,031    1,659,559
+Netlist           1,198,635    1,202,649    3,036,274    3,012,911
+SPEF, each       13,264,314   13,319,947   63,602,016   59,016,385
+SDC, mode func      173,984      180,720      267,752      271,157
+SDC, mode shift     173,775      180,495      267,707      271,106
+Pin order            33,574       33,574       51,296       51,296
+===============  ===========  ===========  ===========  ===========
+
+The abstracts and pin orders are equal to release 1.5's byte for byte at
+both levels, obstructions included. The block's constraints differ from
+release 1.5's only in the period of ``clk`` (950 ps against 998 ps) and in
+the reference register of each port budget (7), and the tile's port budgets
+are those of the grade (specification, section 21.3). The block's netlist
+holds 24,698 instances against release 1.5's 24,883, and the tile's 9,306
+against 9,350.
 
 3. Pin order file
 =================
@@ -898,6 +947,47 @@ Port group      Arc                 Tables  SS            TT            FF
 
 The largest move is 0.4 ps at SS, 0.2 ps at TT and 0.2 ps at FF, over 2,930
 tables at each corner. The tile's views are release 1.4's.
+
+5.9 Release 1.6 against release 1.5
+-----------------------------------
+
+The grade is laid out again, so every port register and clock net has moved
+and the arcs move with them. ``make handoff-grade`` compares the block's
+arcs with release 1.5's at each index point of release 1.5's tables, by
+``checks/port_arcs.py --points`` without a bound, and writes one table a
+corner into ``build/handoff_950``. The port groups that moved by 100 ps or
+more at SS are listed below in ps, release 1.6 less release 1.5 (run
+2026-12-21-grade).
+
+==============  ================  ======  ================  ================  ================
+Port group      Arc               Tables  SS                TT                FF
+==============  ================  ======  ================  ================  ================
+``in_halo``     ``hold_rising``   72      -101.4 to -23.0   -77.2 to -14.7    -55.7 to -9.8
+``in_halo``     ``setup_rising``  72      +23.3 to +113.7   +13.1 to +83.4    +10.6 to +65.9
+``in_tower``    ``hold_rising``   768     -101.1 to +16.6   -73.1 to +8.4     -54.6 to +7.1
+``in_tower``    ``setup_rising``  768     -10.3 to +121.1   -4.8 to +81.2     +1.0 to +61.9
+``res_data``    ``rising_edge``   512     -260.6 to +271.7  -148.1 to +133.2  -146.9 to +159.6
+``res_first``   ``rising_edge``   8       -122.3 to +62.6   -101.2 to -12.7   -91.6 to -53.2
+``res_valid``   ``rising_edge``   8       -124.5 to +149.4  -110.4 to +84.1   -101.4 to +52.2
+``ring_dout``   ``rising_edge``   64      -438.1 to +233.2  -293.1 to +155.7  -210.9 to +116.6
+``ring_shift``  ``hold_rising``   2       +91.3 to +118.1   +60.5 to +79.3    +42.5 to +54.0
+``scan_en``     ``setup_rising``  4       -118.4 to -15.2   -109.9 to -30.6   -107.5 to -38.0
+``scan_in``     ``hold_rising``   96      -87.5 to +114.3   -69.6 to +88.4    -60.1 to +65.4
+``scan_in``     ``setup_rising``  96      -122.7 to +103.0  -95.5 to +78.0    -71.8 to +67.0
+``scan_out``    ``rising_edge``   384     -215.3 to +319.1  -113.0 to +165.0  -107.6 to +77.6
+==============  ================  ======  ================  ================  ================
+
+The largest move is 438.1 ps at SS, 293.1 ps at TT and 210.9 ps at FF, over
+2,930 tables at each corner, each on a ``ring_dout`` arc, whose budget is
+10 ns. On ``clk`` the result outputs move by up to 271.7 ps and the tower
+and halo setup arcs rise by up to 121.1 ps at SS. The grade's block meets
+the block budgets of the specification, section 13.3, at 950 ps, which is
+what a chip closed on release 1.5 relies on, but a chip's own paths into
+and out of the block must be timed again with the grade's models. The
+tile's models, compared in the same way by hand outside the hand-off, move
+by up to 551.1 ps at SS, each on a ``scan_out`` arc. The grade's tile
+models agree with flat timing within 2.0 ps in both modes, since they are
+written on sign-off's parasitics.
 
 6. Parasitics and flat timing
 =============================

@@ -2464,8 +2464,9 @@ gets its spare groups the same way.
 * The tile's setup repair after the tree and on the global routes stops at
   60.5% of the core as the repair counts it (cells and taps, about
   1,447 um2), while hold repair takes what it needs. The spare groups then
-  add 0.6 points. The tile's cells were at 57.5% of its core after the tree
-  in the trials.
+  add 0.6 points. In trial T4 the tile's cells filled 55.4% of its core
+  (1,360.4 um2) after the first placement at 950 ps, 57.9% once routed and
+  58.5% with the spares.
 * The block's chains are grouped by clock net as in 18.4, and a chain that
   ends on a synchronizer's first stage takes the last flop that is no first
   stage to its end, since the ring chain ended on two first stages in the

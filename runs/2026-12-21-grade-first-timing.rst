@@ -123,7 +123,7 @@ Ports           Dir   Worst pin                 Top part  Budget  Tile share  Re
 The first derivation took the worst of each of release 1.5's eight port
 groups, so every north output had the 210 ps of ``cl_valid``. That grew
 the grade tile past its area in the first trials
-(``runs/2026-12-21-grade-trials.rst``), and the budgets are now derived
+(run 2026-12-21-grade-trials), and the budgets are now derived
 port by port. ``scan_en`` is held at 0 in mode ``func`` and has no timed
 path, so it keeps release 1.5's 400 ps.
 
