@@ -63,3 +63,6 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,ctp,2026-12-21-grade-trials,B2 global route,-22.5,-99.2,not timed,not kept,not routed,not kept
 2026-12-21,ctp,2026-12-21-grade-trials,B3 gds,26.6,0.0,8.4,6 tracks,0,3867.9
 2026-12-21,ctp flat,2026-12-21-grade-trials,B3 on T4,16.9,0.0,9.6,not a layout,not a layout,not a layout
+2026-12-21,ctp_tile,2026-12-21-grade,grade gds,17.4,0.0,7.5,2 tracks,0,1437.4
+2026-12-21,ctp,2026-12-21-grade,grade gds,26.6,0.0,8.4,6 tracks,0,3867.9
+2026-12-21,ctp flat,2026-12-21-grade,grade gds,16.9,0.0,9.6,not a layout,not a layout,not a layout
