@@ -136,7 +136,17 @@ steps, whose verdict is printed on its own line.
 
 CI takes the grade tile through global placement with its equivalence and
 early sign-off, and runs the early sign-off of the grade top's synthesized
-netlist, which needs the routed grade tile's views.
+netlist, which needs the routed grade tile's views. It runs its checks in
+three lanes side by side after the model and the patched copies.
+
+``make release`` of the release commit 58004c1 passed in 79 min 5 s (run
+2026-12-21-grade). On a second machine, ``make signoff`` from a clean clone
+of commit 3ad407f passed in 132 min 54 s with the same figures, beside two
+CI runs: 18 checks passed in 22 min 8 s one after another on commit 3ad407f
+and in 17 min 29 s in lanes on commit 7f92a44, against the 20 minutes aimed
+at. ``make release`` of tag v1.5 in a fresh clone after the change passed
+in 98 min 13 s, and its views equal release 1.5's (run 2026-12-21-grade,
+section 5).
 
 6. Known weaknesses
 ===================
@@ -149,8 +159,13 @@ netlist, which needs the routed grade tile's views.
   timing.
 - The top holds 928 hold buffers against the bound of 1,000, 246 more than
   release 1.5 (682). 758 of them pad the block inputs into the feeder,
-  against 616 in release 1.3's table (run 2026-12-20-gating), and the cause
-  of the rise was not studied.
+  against 616 in release 1.3's table (run 2026-12-20-gating). The hold
+  buffer tables of ``make signoff`` of commit 3ad407f (run
+  2026-12-21-grade, section 5) put 758 buffers on 429 feeder endpoints in
+  the grade, whose capture clock arrives at 239.7 ps on the mean, against
+  394 on 378 endpoints at 231.4 ps in release 1.5. The later capture clock
+  and the larger share of padded endpoints were read from those tables, but
+  why the repair used more buffers an endpoint was not studied.
 - The tile's stitch order did not change. The chains' last flops sit in the
   bottom rows beside the scan outputs, and the scan output paths closed by
   the flops' threshold and the top's repeaters alone.

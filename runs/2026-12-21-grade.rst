@@ -91,7 +91,58 @@ copies, which run whenever a tracked file changes and rewrite no file whose
 content is the same, and the comparison of release 1.2's tile sources. It
 listed no synthesis, layout, equivalence, simulation or sign-off command.
 
-5. Not checked
+5. Later runs
+=============
+
+These runs were made on a second machine, of the same tools and kit, after
+the first one that held the release run's folders was replaced. No locked
+files stood beside their clones, so sign-off's lock check was not
+applicable and each level passed one check fewer (28 at the tile and 30 at
+the block) than in the release run, which had them beside its clone.
+
+- ``make signoff`` from a clean clone of commit 3ad407f, which changes
+  only CI's prerequisites and documents against 58004c1, passed in 132 min
+  54 s with MAKE SIGNOFF PASS (release 1.5) and MAKE SIGNOFF PASS (950 ps
+  grade), every configuration with SIGNOFF PASS. Two CI runs ran beside
+  it in its first 45 minutes. Sign-off gave the grade tile +17.4 ps of
+  setup at SS and +7.5 ps of hold at FF and the grade block +26.6 and
+  +8.4 ps, as in section 2, and the grade's figures of the project's checks
+  are those of section 3: flat setup at SS +16.9 ps and hold at FF +9.6 ps (shift
+  +4,504.1 ps), block insertion 465.0 ps and skew 71.0 ps, tile insertion
+  211.4 ps and skew 10.7 ps, models within 1.3 ps at SS and 2.0 ps at FF,
+  928 hold buffers and a drop of 1.24%.
+- The hold buffer tables of that run (``make check-hold-buffers``, from the
+  FF paths of each buffer) give these classes of the top's hold buffers.
+
+  ===================================  ======================  ======================
+  Class                                Release 1.5             Grade
+  ===================================  ======================  ======================
+  block inputs into the feeder         394 on 378 endpoints    758 on 429 endpoints
+  their mean capture clock             231.4 ps                239.7 ps
+  register to register inside the top  156 on 115              69 on 54
+  scan hops and scan input ports       62 on 52                73 on 65
+  others (SRAM pins, ring, tile pins)  70 on 61                28 on 21
+  total                                682 on 606              928 on 569
+  ===================================  ======================  ======================
+
+- CI, ``.ci/run`` from a clean clone with an empty HOME, passed 18 checks in
+  22 min 8 s on commit 3ad407f, one check after another, beside that run.
+  Commit 7f92a44 runs its checks in three lanes side by side after the
+  model and the patched copies, and CI of it passed 18 checks in 17 min
+  29 s beside the same run, against the 20 minutes aimed at. Its steps took
+  longer than one after another (the block's function check 526 s against
+  243 s), since the machine then ran more threads than it has cores.
+- ``make release`` of tag v1.5 in a fresh clone passed in 98 min 13 s with
+  MAKE RELEASE PASS. Its LEF, Liberty views, netlists, constraints and pin
+  orders at both levels equal byte for byte those that ``make handoff``
+  wrote for release 1.5 in the clean clone of commit 3ad407f after its
+  ``make signoff``. Its SPEF files equal those but for the date line, its
+  GDS files have the same content in a KLayout comparison of the two
+  layouts, time stamps aside, and the manifests differ only in the checksums
+  of those two kinds of file. Release 1.5's own release run was on the first
+  machine and could not be compared.
+
+6. Not checked
 ==============
 
 - The grade's tile views were not compared with a second extraction, since

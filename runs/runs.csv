@@ -66,3 +66,6 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,ctp_tile,2026-12-21-grade,grade gds,17.4,0.0,7.5,2 tracks,0,1437.4
 2026-12-21,ctp,2026-12-21-grade,grade gds,26.6,0.0,8.4,6 tracks,0,3867.9
 2026-12-21,ctp flat,2026-12-21-grade,grade gds,16.9,0.0,9.6,not a layout,not a layout,not a layout
+2026-12-21,ctp_tile,2026-12-21-grade,make signoff of 3ad407f,17.4,0.0,7.5,2 tracks,0,1437.4
+2026-12-21,ctp,2026-12-21-grade,make signoff of 3ad407f,26.6,0.0,8.4,6 tracks,0,3867.9
+2026-12-21,ctp flat,2026-12-21-grade,make signoff of 3ad407f,16.9,0.0,9.6,not a layout,not a layout,not a layout
