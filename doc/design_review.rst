@@ -308,9 +308,9 @@ named by their plusargs, and sections are those of the specification.
        that the ECO claims to keep.
      - high
      - Adopted. The ECO writes only below ``build/eco``, and in release 1.1
-       (tag v1.1) the make variable ``RELEASE_TILE`` selected the tile folder
-       for the block's GDS merge, its 1.1 configuration, the project's checks
-       and the hand-off (section 16.2).
+       (commit 620a78a) the make variable ``RELEASE_TILE`` selected the tile
+       folder for the block's GDS merge, its 1.1 configuration, the project's
+       checks and the hand-off (section 16.2).
      - Run 2026-12-20-eco: the block's frozen check keeps ports, netlist,
        clock tree, placement, pins, pin order, outline and every routing
        layer of the released block, with 0 changes, and no block layout
@@ -356,8 +356,8 @@ named by their plusargs, and sections are those of the specification.
        start is the final layout itself compares a file with itself and
        cannot run.
      - low
-     - Adopted in release 1.1 (tag v1.1). The final layout was a copy of the
-       released block DEF beside the GDS merged with the ECO tile, and the
+     - Adopted in release 1.1 (commit 620a78a). The final layout was a copy of
+       the released block DEF beside the GDS merged with the ECO tile, and the
        start was that DEF read into a database of its own by OpenROAD, since
        the sign-off cannot read the layout tool's databases (section 16.3).
      - Run 2026-12-20-eco: a trial with a copy of the DEF as the start ended
@@ -373,7 +373,7 @@ named by their plusargs, and sections are those of the specification.
        tile's GDS while its sign-off names the ECO tile.
      - high
      - Adopted. The start is rebuilt from release 1.1's own commit
-       (620a78a, tag v1.1) in ``build/release_1_1`` by that commit's make.
+       (620a78a) in ``build/release_1_1`` by that commit's make.
        The block's layout, GDS merge and views take the ECO tile in
        ``build/eco/tile`` (sections 17.1 and 17.4).
      - The frozen check of the block's 1.2 configuration in ``make

@@ -138,8 +138,30 @@ Manifest    a check that the files taken are those that were signed off
 The tile's views serve the same uses where the chip times the block flat or
 changes it by an ECO.
 
-2.4 Releases 1.1 to 1.5
+2.4 Releases 1.0 to 1.6
 -----------------------
+
+The releases are listed below, each with the commit that its release run
+built from a clean clone, whose figures its release note gives, and the
+commit of its README. The documents name a release by these commits, since a
+clone of the repository holds no tags.
+
+=======  =====================  =======  =======  ===================  ==============================================
+Release  Product                Run      README   Release run          Change
+                                commit   commit
+=======  =====================  =======  =======  ===================  ==============================================
+1.0      998 ps                 7c0145c  a1cb5f5  2026-12-20-release   first release
+1.1      998 ps                 4e2e97c  620a78a  2026-12-20-eco       seed rule changed by an ECO of the tile
+1.2      998 ps                 2c64756  cc7b6ba  2026-12-20-recovery  top laid out again with fewer hold buffers
+1.3      998 ps                 8102090  a213ae9  2026-12-20-gating    clock gates on the feeder and replay registers
+1.4      998 ps                 0847be8  92ffa03  2026-12-20-spares    spare groups at both levels
+1.5      998 ps                 12d64b7  a59770c  2026-12-21-flag      flagged crossings report no cluster, in metal
+1.6      950 ps grade, with     58004c1  697bae2  2026-12-21-grade     both levels laid out again at 950 ps (2.11)
+         release 1.5 at 998 ps
+=======  =====================  =======  =======  ===================  ==============================================
+
+Releases 1.0 to 1.2 each had a first release run with the same figures, of
+commits 5848cbe, 19131b2 and f754fc7, and the table gives the second.
 
 Release 1.1 changed the tile by an ECO (specification, section 16). The
 tile's views are taken from the ECO tile in ``build/eco/tile``, and the make
@@ -148,7 +170,7 @@ variable ``RELEASE_TILE`` names the tile folder that the hand-off takes.
 Release 1.2 keeps that tile and lays the top out again on it (specification,
 section 17). The block's views are taken from the new layout, whose GDS
 holds the ECO tile. Release 1.1's routed block is built again from its own
-commit (tag v1.1) in ``build/release_1_1``. Sign-off holds the new layout's
+commit (620a78a) in ``build/release_1_1``. Sign-off holds the new layout's
 ports, pins, pin order and outline to that block, and ``make
 check-abstract``, which ``make handoff`` runs, holds the block's abstract and
 pin order equal byte for byte to those that release 1.1's scripts write from
@@ -156,7 +178,7 @@ it.
 
 Release 1.3 keeps the tile again, gates the clocks of the top's feeder and
 replay registers, and lays the top out again (specification, section 18).
-Release 1.2's routed block is built again from its own commit (tag v1.2) in
+Release 1.2's routed block is built again from its own commit (cc7b6ba) in
 ``build/release_1_2``, on the tiles that make builds after a check that
 their sources equal that commit's. Sign-off holds the new layout's ports,
 pins, pin order and outline to that block, and ``make check-abstract`` holds
@@ -188,10 +210,10 @@ from release 1.4's block, and lists the masks that changed.
 ----------------------------
 
 The views of release 1.1 are compared below with those of release 1.0, as
-the manifests of runs 2026-12-20-eco and 2026-12-20-release-check (a
-``make release`` of tag v1.0) give them. An unchanged view is equal byte for
-byte, except the block's parasitics, whose header carries the date of the
-extraction.
+the manifests of runs 2026-12-20-eco and 2026-12-20-release-check (a ``make
+release`` of release 1.0's commit a1cb5f5) give them. An unchanged view is
+equal byte for byte, except the block's parasitics, whose header carries the
+date of the extraction.
 
 ===============  ==============================================  ==============================================
 View             Tile                                            Block

@@ -1190,10 +1190,11 @@ Level         Configuration                  Contents
 ============  =============================  ==================================================================
 
 The block configurations of releases 1.0, 1.1 and 1.2 are not on the current
-sources. Each release is signed off from its tag (v1.0, v1.1, v1.2). The
-tile configuration of release 1.0, ``signoff/ctp_tile.toml``, judges release
-1.0's tile, which make still builds as the ECO's start (section 16), and
-serves CI's function checks and the tile's early sign-off.
+sources. Each release is signed off from its own commit (a1cb5f5, 620a78a
+and cc7b6ba), which the table of *Cliffside-CTP integration notes*, section
+2.4, gives. The tile configuration of release 1.0, ``signoff/ctp_tile.toml``,
+judges release 1.0's tile, which make still builds as the ECO's start
+(section 16), and serves CI's function checks and the tile's early sign-off.
 ``signoff/ctp.toml`` names no layout. It serves only the block's function
 checks on the sources without the ECO patch and the early sign-off of the
 synthesized top, so no whole run can pair a block with a tile that it was
@@ -1456,7 +1457,8 @@ cases are not in it, since the generator writes them again.
 ----------
 
 The steps are listed below. Each was a make target of ``flow/eco/eco.mk`` at
-tag v1.1, and each redoes only what changed. Steps 1 to 6 still are.
+commit 620a78a (release 1.1), and each redoes only what changed. Steps 1 to 6
+still are.
 
 ====  ================================================================  ===============================
 Step  Action                                                            Output
@@ -1492,11 +1494,11 @@ the block's GDS merge, the block's 1.1 configuration, the project's checks
 and the hand-off take, ``build/eco/tile``. The ECO never made the block's
 database again, because the block's synthesis and placement read the 1.0
 tile views, which the ECO leaves in place. Step 7 and the block's 1.1
-configuration belong to tag v1.1, from which release 1.1 is signed off, as
-release 1.0 is from its own tag (16.5). On the current sources the block is
-laid out again on the ECO tile, ``RELEASE_TILE`` names the tile folder of the
-project's checks and the tile's hand-off, and release 1.1's block is rebuilt
-from its own commit as the frozen start of release 1.2 (section 17).
+configuration belong to commit 620a78a, from which release 1.1 is signed off,
+as release 1.0 is from its own commit (16.5). On the current sources the block
+is laid out again on the ECO tile, ``RELEASE_TILE`` names the tile folder of
+the project's checks and the tile's hand-off, and release 1.1's block is
+rebuilt from its own commit as the frozen start of release 1.2 (section 17).
 
 16.3 Frozen items
 -----------------
@@ -1517,8 +1519,8 @@ In release 1.1 the block's final layout was the released DEF itself, beside
 its new GDS. A frozen check whose start is the final layout cannot run, and
 the sign-off's OpenROAD cannot read the layout tool's databases, so OpenROAD
 wrote the start database from the released DEF (step 7). The block's row of
-the table and its start database belong to tag v1.1. The tile's row still
-holds, since release 1.2 keeps the ECO tile and its configuration.
+the table and its start database belong to commit 620a78a. The tile's row
+still holds, since release 1.2 keeps the ECO tile and its configuration.
 
 16.4 Targets
 ------------
@@ -1544,18 +1546,19 @@ nets rerouted    18    0      the 13 nets whose pins change (6 new nets, the 6 l
 16.5 Release 1.0
 ----------------
 
-Release 1.0 (tag v1.0) took a tower whose e equals the threshold as a seed.
-Its RTL, testbench, cases and model stay in the repository as they were, and
-make builds its tile as the ECO's start. Its configurations judge the 1.0
-rule with the 1.0 testbench, and ``make signoff`` at tag v1.0 signs it off.
+Release 1.0 (commit a1cb5f5) took a tower whose e equals the threshold as a
+seed. Its RTL, testbench, cases and model stay in the repository as they were,
+and make builds its tile as the ECO's start. Its configurations judge the 1.0
+rule with the 1.0 testbench, and ``make signoff`` at commit a1cb5f5 signs it
+off.
 
 
 17. Release 1.2
 ===============
 
 Release 1.2's block configuration, ``signoff/ctp_1_2.toml``, and its
-rebuild of release 1.1's block stand at tag v1.2. Release 1.2 recovers power
-and area in the top. The top is laid out again
+rebuild of release 1.1's block stand at commit cc7b6ba. Release 1.2
+recovers power and area in the top. The top is laid out again
 from release 1.1's netlist on release 1.1's ECO tile, with the clock plan of
 14.10 and the hold repair and scan order of 14.12. The tile, the function
 and the block's abstract stay those of release 1.1.
@@ -1738,8 +1741,8 @@ Level         Start                            Kept                             
 ``ctp``       routed block DEF of release 1.1  ports, pins, pin order, outline      none
 ============  ===============================  ===================================  ===========
 
-Release 1.1's routed block is rebuilt from its own commit, 620a78a (tag
-v1.1), in ``build/release_1_1``. Make exports that commit's sources there
+Release 1.1's routed block is rebuilt from its own commit, 620a78a, in
+``build/release_1_1``. Make exports that commit's sources there
 and builds the tile views and the block by that commit's own make, so that
 no change of the flow on the current sources reaches the start. The logic,
 placement and clock tree are not kept, because the top is laid out again
@@ -1899,8 +1902,8 @@ Level         Start                            Kept                             
 ``ctp``       routed block DEF of release 1.2  ports, pins, pin order, outline      none
 ============  ===============================  ===================================  ===========
 
-Release 1.2's routed block is rebuilt from its own commit, cc7b6ba (tag
-v1.2), in ``build/release_1_2``. Make exports that commit's sources there and
+Release 1.2's routed block is rebuilt from its own commit, cc7b6ba, in
+``build/release_1_2``. Make exports that commit's sources there and
 builds the block by that commit's own make, so that no change of the flow on
 the current sources reaches the start. The export cannot build release
 1.1's ECO tile, whose patched sources are listed by git, so the block is

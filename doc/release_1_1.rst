@@ -21,9 +21,10 @@ ran on commit 19131b2 in 23 min 48 s and again on commit 4e2e97c in 22 min 35
 s, after the make rules of the block's GDS merge and of ``make clean``, the
 CI entry script, comments and documents had changed, with the same figures
 and views. The release commit differs from commit 4e2e97c in documents only.
-``make release`` of tag v1.0 still passes (run 2026-12-20-release-check). Everything that this
-note leaves out is as in *Cliffside-CTP release 1.0*, with the figures of run
-2026-12-20-eco that section 4 gives.
+``make release`` of release 1.0's commit a1cb5f5 still passes (run
+2026-12-20-release-check). Everything that this note leaves out is as in
+*Cliffside-CTP release 1.0*, with the figures of run 2026-12-20-eco that
+section 4 gives.
 
 2. Change
 =========

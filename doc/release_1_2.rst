@@ -181,7 +181,7 @@ Bump feed points of the drop           committed copy equal to the grid step's
 Sign-off of ``ctp_tile``, release      the ECO tile with its configuration of release 1.1
 bars
 Sign-off of ``ctp``, release bars      the block with its configuration of release 1.2
-                                       (``signoff/ctp_1_2.toml`` at tag v1.2): the
+                                       (``signoff/ctp_1_2.toml`` at commit cc7b6ba): the
                                        frozen ports, pins, pin order and outline of release
                                        1.1's block, and the goals for placed cells, cell area
                                        and the top's own power
@@ -214,9 +214,9 @@ PASS under the release bars, with 29 checks passed at the tile and 31 at the
 block, and every check above passed. The block's hold buffers were counted
 at 828, its models agreed with the routed block within 3.6 ps at SS, 3.9 ps
 at TT and 3.7 ps at FF, and its LEF and pin order were equal to release
-1.1's. Release 1.1, built again by ``make release`` of tag v1.1 in a fresh
-clone after the change, also passed, in 26 min 55 s, with the same views as
-release 1.1's release run.
+1.1's. Release 1.1, built again by ``make release`` of its commit 620a78a
+in a fresh clone after the change, also passed, in 26 min 55 s, with the
+same views as release 1.1's release run.
 
 6. Estimates
 ============

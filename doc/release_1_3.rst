@@ -208,10 +208,10 @@ Run 2026-12-20-gating, ``make release`` from a clean clone of commit
 RELEASE PASS). Both levels gave SIGNOFF PASS under the release bars, with 29
 checks passed at the tile and 31 at the block, and every project check
 passed. ``make signoff`` from another clean clone of the same commit took
-30 min 32 s. Release 1.2, built again by ``make release`` of tag v1.2 in a
-fresh clone after the change, also passed, in 26 min 49 s. CI (``.ci/run``)
-in a clean clone of commit 8102090 with an empty HOME passed 14 checks in
-15 min 36 s, beside that ``make signoff``.
+30 min 32 s. Release 1.2, built again by ``make release`` of its commit
+cc7b6ba in a fresh clone after the change, also passed, in 26 min 49 s. CI
+(``.ci/run``) in a clean clone of commit 8102090 with an empty HOME passed
+14 checks in 15 min 36 s, beside that ``make signoff``.
 
 6. Estimates
 ============

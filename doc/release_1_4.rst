@@ -161,10 +161,10 @@ Run 2026-12-20-spares, ``make release`` from a clean clone of commit
 0847be8, passed in 29 min 22 s (MAKE RELEASE PASS), with 29 checks passed at
 the tile and 31 at the block. ``make signoff`` from another clean clone of
 the same commit passed in 25 min 12 s, against 30 min 32 s for release 1.3.
-Release 1.3, built again by ``make release`` of tag v1.3 in a fresh clone
-after the change, passed in 24 min 43 s with views equal to its release
-run's. CI (``.ci/run``) in a clean clone of commit 0847be8 with an empty HOME
-passed 14 checks in 16 min 16 s, beside the ``make release``.
+Release 1.3, built again by ``make release`` of its commit a213ae9 in a
+fresh clone after the change, passed in 24 min 43 s with views equal to its
+release run's. CI (``.ci/run``) in a clean clone of commit 0847be8 with an
+empty HOME passed 14 checks in 16 min 16 s, beside the ``make release``.
 
 6. Estimates
 ============

@@ -167,8 +167,8 @@ tile's on release 1.1's. ``make signoff`` from another clean clone of the
 same commit passed in 54 min 59 s (MAKE SIGNOFF PASS, with the same five
 sign-off verdicts), against 25 min 12 s for release 1.4, and judged the 1.3,
 1.4 and 1.5 block configurations in one run. Release 1.4, built again by
-``make release`` of tag v1.4 in a fresh clone after the change, passed in
-23 min 41 s with views equal to its release run's.
+``make release`` of its commit 92ffa03 in a fresh clone after the change,
+passed in 23 min 41 s with views equal to its release run's.
 
 6. Estimates
 ============

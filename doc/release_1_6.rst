@@ -144,9 +144,9 @@ three lanes side by side after the model and the patched copies.
 of commit 3ad407f passed in 132 min 54 s with the same figures, beside two
 CI runs: 18 checks passed in 22 min 8 s one after another on commit 3ad407f
 and in 17 min 29 s in lanes on commit 7f92a44, against the 20 minutes aimed
-at. ``make release`` of tag v1.5 in a fresh clone after the change passed
-in 98 min 13 s, and its views equal release 1.5's (run 2026-12-21-grade,
-section 5).
+at. ``make release`` of release 1.5's commit a59770c in a fresh clone after
+the change passed in 98 min 13 s, and its views equal release 1.5's (run
+2026-12-21-grade, section 5).
 
 6. Known weaknesses
 ===================

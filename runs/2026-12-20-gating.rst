@@ -181,7 +181,7 @@ data, account for most of the rise between registers of the top.
 7. Testbench and function
 =========================
 
-``tb/ctp_tb.sv`` changed in two places against release 1.2 (``git diff v1.2
+``tb/ctp_tb.sv`` changed in two places against release 1.2 (``git diff cc7b6ba
 -- tb/ctp_tb.sv``): ``GATE_KINDS`` rose from 31 to 37 and ``GATE_SHIFT``
 from 30 to 36, rows 30 to 35 of the gate table were added, and the window
 of crossings in flight takes ``serial_e0[serial] <= edge_number`` in place
@@ -240,12 +240,13 @@ cycles after each reset. Neither is a decision of the claim.
 8. Other runs
 =============
 
-``make release`` of tag v1.2 in a fresh clone after the change passed in
-26 min 49 s (MAKE RELEASE PASS, 29 checks at the tile and 31 at the block).
-Its block's LEF, Liberty views, netlist, constraints and pin order equal
-those of release 1.2's release run byte for byte, and its parasitics apart
-from their date. CI, ``.ci/run`` in a clean clone of commit 8102090 with an
-empty HOME, passed 14 checks in 15 min 36 s, beside the ``make signoff`` of section 1.
+``make release`` of commit cc7b6ba (release 1.2) in a fresh clone after the
+change passed in 26 min 49 s (MAKE RELEASE PASS, 29 checks at the tile and 31
+at the block). Its block's LEF, Liberty views, netlist, constraints and pin
+order equal those of release 1.2's release run byte for byte, and its
+parasitics apart from their date. CI, ``.ci/run`` in a clean clone of commit
+8102090 with an empty HOME, passed 14 checks in 15 min 36 s, beside the ``make
+signoff`` of section 1.
 
 9. New checks seen to fail
 ==========================

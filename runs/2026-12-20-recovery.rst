@@ -164,17 +164,19 @@ release 1.1's release run and of this run).
 5. Release 1.1 built again
 ==========================
 
-After the change, ``make release`` of tag v1.1 ran in a fresh clone of the
-repository (commit 620a78a checked out). It passed in 26 min 55 s (MAKE RELEASE PASS),
-with SIGNOFF PASS at both levels under the release bars, 28 checks passed at
-the tile and 30 at the block. The lock check had nothing to judge at either
-level in that clone, whose locked files did not stand beside it. Its hand-off
-views equal those of release 1.1's release run in size, and byte for byte
-but for the GDS and parasitics files, whose time stamps differ.
+After the change, ``make release`` of release 1.1 ran in a fresh clone of the
+repository with its commit 620a78a checked out. It passed in 26 min 55 s
+(MAKE RELEASE PASS), with SIGNOFF PASS at both levels under the release bars,
+28 checks passed at the tile and 30 at the block. The lock check had nothing
+to judge at either level in that clone, whose locked files did not stand
+beside it. Its hand-off views equal those of release 1.1's release run in
+size, and byte for byte but for the GDS and parasitics files, whose time
+stamps differ.
 
 6. Not checked
 ==============
 
 The port arcs of release 1.1 come from its release run's hand-off views,
-which ``make release`` of tag v1.1 wrote again byte for byte (section 5). Every SRAM path, the power and the drop rest on the
-SRAM's typical-only view and are estimates.
+which ``make release`` of commit 620a78a wrote again byte for byte (section
+5). Every SRAM path, the power and the drop rest on the SRAM's typical-only
+view and are estimates.

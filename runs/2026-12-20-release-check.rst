@@ -1,19 +1,19 @@
 .. ============================================================================
-.. 2026-12-20-release-check.rst : make release of tag v1.0 again
+.. 2026-12-20-release-check.rst : make release of commit a1cb5f5 again
 .. ============================================================================
 
-==================================
-Release 1.0 built again at its tag
-==================================
+=====================================
+Release 1.0 built again at its commit
+=====================================
 
 1. Run
 ======
 
-``make release`` ran on a fresh clone of tag v1.0 (commit a1cb5f5) with an
+``make release`` ran on a fresh clone of release 1.0's commit a1cb5f5 with an
 empty build folder, after the ECO of release 1.1 had landed on the main
 line. It passed in 18 min 44 s with every step as in run
-2026-12-20-release, so release 1.0 still builds and signs off from its tag.
-Its last lines are listed below.
+2026-12-20-release, so release 1.0 still builds and signs off from its
+commit. Its last lines are listed below.
 
 .. code-block:: text
 

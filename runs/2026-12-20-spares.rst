@@ -157,15 +157,15 @@ through ``TOP_TILE``, runs again.
 ``make signoff`` from another clean clone of commit 0847be8 passed in
 25 min 12 s (MAKE SIGNOFF PASS, 29 checks at the tile and 31 at the block),
 against 30 min 32 s for release 1.3, since it no longer builds release 1.2's
-block. ``make release`` of tag v1.3 in a fresh clone after the change passed
-in 24 min 43 s (MAKE RELEASE PASS, 29 checks at the tile and 31 at the
-block), and its LEF, Liberty views, netlists, constraints and pin orders
-equal those of release 1.3's release run byte for byte. CI, ``.ci/run`` in a
-clean clone of commit 0847be8 with an empty HOME,
-passed 14 checks in 16 min 16 s, beside this run. A first CI run in another
-folder failed one check (``function_top``: "build/ci/signoff_top holds files
-that signoff did not write"), because processes of a stopped earlier run in
-the same path were still writing there. It is not counted.
+block. ``make release`` of commit a213ae9 (release 1.3) in a fresh clone
+after the change passed in 24 min 43 s (MAKE RELEASE PASS, 29 checks at the
+tile and 31 at the block), and its LEF, Liberty views, netlists, constraints
+and pin orders equal those of release 1.3's release run byte for byte. CI,
+``.ci/run`` in a clean clone of commit 0847be8 with an empty HOME, passed 14
+checks in 16 min 16 s, beside this run. A first CI run in another folder
+failed one check (``function_top``: "build/ci/signoff_top holds files that
+signoff did not write"), because processes of a stopped earlier run in the
+same path were still writing there. It is not counted.
 
 9. New checks seen to fail
 ==========================

@@ -239,10 +239,11 @@ and every project step, against 25 min 12 s for release 1.4. It judged the
 own copy left release 1.1's copy, against which the 1.3 and 1.4
 configurations judge their netlists, as it was.
 
-``make release`` of tag v1.4 in a fresh clone after the change passed in
-23 min 41 s (MAKE RELEASE PASS, 29 checks at the tile and 31 at the block),
-and its LEF, Liberty views, netlists, constraints and pin orders at both
-levels equal those of release 1.4's release run byte for byte.
+``make release`` of commit 92ffa03 (release 1.4) in a fresh clone after the
+change passed in 23 min 41 s (MAKE RELEASE PASS, 29 checks at the tile and
+31 at the block), and its LEF, Liberty views, netlists, constraints and pin
+orders at both levels equal those of release 1.4's release run byte for
+byte.
 
 CI, ``.ci/run`` in a clean clone of commit 12d64b7 with an empty HOME,
 passed 16 checks in 13 min 8 s, beside this run. Its function checks run the

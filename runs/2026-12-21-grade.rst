@@ -82,14 +82,15 @@ spare groups, farthest cell        19.0 um in the top     18.8 um in the top
 ========================
 
 The constraint files of release 1.x and every other input of a release 1.x
-stage are those of tag v1.5 byte for byte (``git diff`` of those files
-against a59770c is empty). In the working build, after the grade was built,
-``make -n`` of release 1.5's products (release 1.0's tile and views, the ECO
-tile, release 1.3's block, release 1.2's start, the spare stage, release
-1.5's stage and its synthesized top) listed 41 lines: the two patched-source
-copies, which run whenever a tracked file changes and rewrite no file whose
-content is the same, and the comparison of release 1.2's tile sources. It
-listed no synthesis, layout, equivalence, simulation or sign-off command.
+stage are those of release 1.5's commit a59770c byte for byte (``git diff``
+of those files against it is empty). In the working build, after the grade
+was built, ``make -n`` of release 1.5's products (release 1.0's tile and
+views, the ECO tile, release 1.3's block, release 1.2's start, the spare
+stage, release 1.5's stage and its synthesized top) listed 41 lines: the two
+patched-source copies, which run whenever a tracked file changes and rewrite
+no file whose content is the same, and the comparison of release 1.2's tile
+sources. It listed no synthesis, layout, equivalence, simulation or sign-off
+command.
 
 5. Later runs
 =============
@@ -132,12 +133,12 @@ the block) than in the release run, which had them beside its clone.
   29 s beside the same run, against the 20 minutes aimed at. Its steps took
   longer than one after another (the block's function check 526 s against
   243 s), since the machine then ran more threads than it has cores.
-- ``make release`` of tag v1.5 in a fresh clone passed in 98 min 13 s with
-  MAKE RELEASE PASS. Its LEF, Liberty views, netlists, constraints and pin
-  orders at both levels equal byte for byte those that ``make handoff``
-  wrote for release 1.5 in the clean clone of commit 3ad407f after its
-  ``make signoff``. Its SPEF files equal those but for the date line, its
-  GDS files have the same content in a KLayout comparison of the two
+- ``make release`` of commit a59770c (release 1.5) in a fresh clone passed
+  in 98 min 13 s with MAKE RELEASE PASS. Its LEF, Liberty views, netlists,
+  constraints and pin orders at both levels equal byte for byte those that
+  ``make handoff`` wrote for release 1.5 in the clean clone of commit 3ad407f
+  after its ``make signoff``. Its SPEF files equal those but for the date
+  line, its GDS files have the same content in a KLayout comparison of the two
   layouts, time stamps aside, and the manifests differ only in the checksums
   of those two kinds of file. Release 1.5's own release run was on the first
   machine and could not be compared.

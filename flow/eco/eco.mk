@@ -5,7 +5,7 @@
 # The ECO writes only below build/eco. The block is laid out on the ECO tile
 # (TOP_TILE in ctp.mk). RELEASE_TILE names the tile folder that the project's
 # checks and the tile's hand-off take: release 1.4's spare tile, which
-# spare.mk builds from the ECO tile. Release 1.0 is signed off from its tag.
+# spare.mk builds from the ECO tile. Release 1.0 is signed off from its commit.
 ECO_PATCH    := eco/seed_strict.patch
 ECO_SOURCE   := build/eco/src
 ECO_SYNTH    := build/eco/synth
@@ -147,8 +147,8 @@ $(ECO_TILE)/ctp_tile_ff.lib: $(ECO_VIEW_INPUTS)
 
 # Release 1.2's routed block is the frozen start of the block's layout. It is
 # built by the make of its own commit, in an exported copy with its own build
-# folder, so that no change of the flow here reaches it. The hash stands for
-# the tag, which a clone may lack.
+# folder, so that no change of the flow here reaches it. The commit is named
+# by its hash, since a clone holds no tags.
 RELEASE_1_2_COMMIT  := cc7b6bae354010fd05e41e3379edb8d1cb9baa1d
 RELEASE_1_2         := build/release_1_2
 RELEASE_1_2_SOURCE  := $(RELEASE_1_2)/src

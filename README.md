@@ -150,12 +150,14 @@ block's 1.3, 1.4, 1.5 and grade configurations, and the project's own
 checks on both products, outside CI, and prints a verdict for each product.
 `make handoff` and `make handoff-grade` write the hand-off views into
 `build/handoff` and `build/handoff_950`, and `make release` does all of it
-under the release bars, also at tags v1.0 to v1.5. `make release` of
-commit 58004c1 took 79 min 5 s (run 2026-12-21-grade). `make signoff` of
-commit 3ad407f took 132 min 54 s on a second machine, beside two CI runs,
-and `make release` of tag v1.5 in a fresh clone after the change passed in
-98 min 13 s with views equal to release 1.5's (run 2026-12-21-grade,
-section 5). Only SIGNOFF PASS at every level counts as signed off.
+under the release bars, also at the commits of releases 1.0 to 1.5, which
+the integration notes list in section 2.4 (a clone holds no tags). `make
+release` of commit 58004c1 took 79 min 5 s (run 2026-12-21-grade). `make
+signoff` of commit 3ad407f took 132 min 54 s on a second machine, beside two
+CI runs, and `make release` of release 1.5's commit a59770c in a fresh clone
+after the change passed in 98 min 13 s with views equal to release 1.5's
+(run 2026-12-21-grade, section 5). Only SIGNOFF PASS at every level counts
+as signed off.
 
 The project needs the installed `signoff` command, which is its sign-off,
 the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD, KLayout with its
