@@ -11,6 +11,10 @@ CHECK_THREADS ?= 4
 # its settings in the environment; the log keeps the output
 layout_session = $(LAYPNR) -no_splash -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
 
+# A hook that has laypnr's wire estimates take the extraction rules
+# (ESTIMATE_RULES), a command of its own
+ESTIMATE_RULES_HOOK := tools/estimate_rules.tcl
+
 # Words of the scan shift simulation for checks/scan_shift.py, which fills
 # in {files} and {top}: a four-state run of the stitched netlist with the
 # kit's cell models, their timing checks and delays off
