@@ -11,8 +11,8 @@ Grade 950 ps: first timing of release 1.5
 
 The 950 ps grade starts from release 1.5's layout, timed at a ``clk``
 period of 950 ps before either level is laid out again. ``make
-first-timing`` reads the sign-off netlists and parasitics of both levels,
-the routed databases of the spare tile and the 1.5 block (for wire
+first-timing`` reads the sign-off netlists, databases and parasitics of both
+levels, the routed databases of the spare tile and the 1.5 block (for wire
 lengths) and the tile's SS and FF views. It writes only into
 ``build/grade/first_timing``. Each level's constraints keep release 1.5's
 budgets with the period changed (``constraints/ctp_950.func.sdc`` for the
@@ -21,16 +21,24 @@ clock arrival of the built tree. Six sessions ran, each at SS for setup and
 at FF for hold: flat (both netlists), the tile alone, and the block with the
 tile's views. A slack at 998 ps is the slack at 950 ps plus 48 ps.
 
-The sessions reproduce release 1.5 at SS within 0.3 ps, except the block
-with the views (section 4).
+The tile alone and the block with the views are timed in the timer that
+sign-off runs, on sign-off's own databases, and flat timing in the layout's
+timer, as in the project's flat timing check (section 4). The figures below
+are those of ``make first-timing`` after that change, on the build tree of
+``make signoff`` of commit 3ad407f. The first run of this record, with
+every session in the layout's timer, is given beside them.
 
-==========================  ===================  =====================
-Session, setup at SS        Release 1.5, 998 ps  This run, 950 (998)
-==========================  ===================  =====================
-tile alone                  +44.4                -3.9 (+44.1)
-block with the tile views   +20.7                -74.1 (-26.1)
-flat                        +8.3                 -39.6 (+8.4)
-==========================  ===================  =====================
+==========================  ===================  =====================  ===================
+Session, setup at SS        Release 1.5, 998 ps  This run, 950 (998)    First run, 950 (998)
+==========================  ===================  =====================  ===================
+tile alone                  +44.4                -3.6 (+44.4)           -3.9 (+44.1)
+block with the tile views   +20.7                -27.3 (+20.7)          -74.1 (-26.1)
+flat                        +8.4                 -39.6 (+8.4)           -39.6 (+8.4)
+==========================  ===================  =====================  ===================
+
+The tile and block figures of release 1.5 are sign-off's, the flat figure is
+the project's flat timing check. Each session now agrees with them at
+998 ps.
 
 2. Failing endpoints by class
 =============================
@@ -55,10 +63,10 @@ flat           clock gate enables        6   +22.9   -25.1  498.9  feeder regist
                                                                    the input pins, upsizing and repeaters in
                                                                    the top
 flat           top internal             60   +16.3   -31.7   48.2  top repeaters and upsizing
-tile           tile internal            11   +44.1    -3.9   32.4  as flat
-views          scan outputs              8   -26.1   -74.1  381.5  as flat
-views          clock gate enables        6   +22.9   -25.1  498.9  as flat
-views          top internal             60   +16.3   -31.7   48.2  as flat
+tile           tile internal            11   +44.4    -3.6   32.4  as flat
+views          scan outputs              1   +23.4   -24.6  381.5  as flat
+views          clock gate enables        5   +30.9   -17.1  498.9  as flat
+views          top internal             58   +20.7   -27.3  306.6  as flat
 =============  ====================  =====  ======  ======  =====  ========================================
 
 No endpoint falls in the classes of tile ports, block inputs, block outputs
@@ -80,8 +88,14 @@ gate's, so its measure is repeaters and upsizing in the north strip. The
 top's own register paths in the median and sums (60 endpoints) form a class
 of their own.
 
+The worst top internal path with the views is
+``u_sums.low_x[7]`` to ``u_sums.low_upper_x[18]``. Flat timing reads the
+top's own paths up to 8 ps worse than the views session, because the
+layout's timer gives some complex cells a slower arc than sign-off's timer
+does (section 4). Its classes and measures are kept as they are.
+
 Hold does not depend on the period. At FF no endpoint is below 0 ps: flat
-+8.8 ps, tile +10.6 ps, block with the views +2.6 ps.
++8.8 ps, tile +10.6 ps, block with the views +3.3 ps.
 
 3. Tile port budgets
 ====================
@@ -141,16 +155,83 @@ and its word reaches the port buffer at 1,024.5 ps, 570.9 ps after tile
 top's halo registers, and their worst part is 116.9 ps
 (``u_tile7/ex_e_in[2]``), within the 465 ps of the exchange ports.
 
-4. Not checked
+4. Sessions against sign-off
+============================
+
+In the first run, the block with the views read ``scan_out[38]`` at
+-26.1 ps at 998 ps, where sign-off's block timing of release 1.5 read
++23.4 ps. The session's script and log were compared with sign-off's for
+the same block. The views and corners read, the parasitics of the clock
+nets (both annotate the same SPEF), clock propagation and the arrival at
+the tile's clock pin (258.0 ps at SS in both) were the same, and both
+sessions took the same reference register for the port budgets,
+``u_replay.g_tile[6].tile_word[36]``. The difference was in the timers.
+For the setup check of an output whose delay is given with a reference
+pin, the layout's timer takes the reference register's early clock
+arrival, with the early derate and a reconvergence credit (349.5 ps and
+4.9 ps), and sign-off's timer takes its late arrival with no credit
+(403.8 ps). Sign-off's report reads as below.
+
+.. code-block:: text
+
+   Startpoint: u_tile7 (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: scan_out[38] (output port clocked by clk)
+                       0.0190    0.0011    1.4018 ^ u_replay.g_tile[6].tile_word[36]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                -0.0300    1.3718   clock uncertainty
+                                 0.0000    1.3718   clock reconvergence pessimism
+                                -0.4500    0.9218   output external delay
+                                           0.0234   slack (MET)
+
+That is 54.3 ps less 4.9 ps of credit, the 49.4 ps between the two slacks.
+A smaller difference came from the netlist that the sessions read. Without
+sign-off's database, in which the SRAMs and the tiles are blocks that the
+SDC's mean clock arrival leaves out, the session picked another reference
+register at FF (``u_merge.clusters[125]``, early at 205.8 ps, against
+sign-off's ``u_sums.cy[54]`` at 206.5 ps), so the block's hold read 0.7 ps
+less (+2.6 against +3.3 ps). The layout's timer also gave the tile alone 0.3 ps
+less than sign-off, and some complex cells a slower arc: on
+``u_median.alive[13]`` an ``OA331x1`` took 65.3 ps against 59.8 ps.
+
+The tile alone and the block with the views now run in the timer that
+sign-off runs, each on sign-off's database of its level, so that the
+SRAMs and the tiles are blocks as at sign-off. Their figures equal
+sign-off's at 998 ps, as listed below in ps.
+
+==========================  =========  ===========  ==========
+Check at 998 ps             Sign-off   First run    This run
+==========================  =========  ===========  ==========
+tile setup at SS            +44.4      +44.1        +44.4
+tile hold at FF             +10.6      +10.6        +10.6
+block setup at SS           +20.7      -26.1        +20.7
+block ``scan_out[38]``      +23.4      -26.1        +23.4
+block hold at FF            +3.3       +2.6         +3.3
+==========================  =========  ===========  ==========
+
+Flat timing stays in the layout's timer, so that it agrees with the
+project's flat timing check (+8.4 ps at SS and +8.8 ps at FF for release
+1.5, the same in both runs), which has no sign-off reading to agree with.
+Its output checks therefore count from the reference register's early
+arrival. Its reference register at SS,
+``u_median.g_tile[5].tile_value[77]``, is reached at 381.3 ps early and
+438.5 ps late (``flat_SS.budget.rpt``). The tile budgets of section 3 come
+from that session, so the top's part of each output is 52.3 ps (57.2 ps
+less 4.9 ps of credit) more than sign-off's timer would give on the same
+path, and the tile shares of the grade's outputs are that much tighter than
+they need be. They were not derived again, since the grade's tile met
+them.
+
+5. Not checked
 ==============
 
-- The block with the views reads ``scan_out[38]`` at -26.1 ps at 998 ps,
-  where sign-off's block timing of release 1.5 read +23.4 ps. Both use
-  the same reference register, but its capture clock arrives at 349.5 ps in
-  this session and at 403.8 ps in sign-off's report. The cause was not
-  found, so the views session's output figures are not trusted.
-- The tile alone reads +44.1 ps at 998 ps against sign-off's +44.4 ps.
 - Ring ports, ``scan_in[0]``, ``scan_out[0]`` and mode ``shift`` were not
   timed or derived, and keep release 1.5's budgets.
 - Every session reads one SPEF at each corner, and the three corners'
   SPEF files of each level are identical.
+- The sessions read the platform's Liberty files. Sign-off reads its own
+  copies of the sequential cells, whose clock gate arcs have no condition
+  on the enable. The tile and block figures agree with sign-off's all the
+  same, so that difference was not followed further.
+- The project's flat timing check and the other project sessions in the
+  layout's timer (the hold buffer table, the block models) were not moved
+  to sign-off's timer, and read output ports and some complex cells more
+  pessimistically than sign-off would.

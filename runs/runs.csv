@@ -57,6 +57,8 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,ctp,2026-12-21-flag,spare_eco,20.7,0.0,3.3,not reported by the held route,0,3814.2
 2026-12-21,ctp flat,2026-12-21-flag,gds,8.4,0.0,8.8,not a layout,not a layout,not a layout
 2026-12-21,ctp flat,2026-12-21-grade-first-timing,release 1.5 at 950 ps,-39.6,-1119.1,8.8,not a layout,not a layout,not a layout
+2026-12-21,ctp_tile,2026-12-21-grade-first-timing,release 1.5 at 950 ps,-3.6,-22.3,10.6,not a layout,not a layout,not a layout
+2026-12-21,ctp,2026-12-21-grade-first-timing,release 1.5 at 950 ps with the tile views,-27.3,-783.3,3.3,not a layout,not a layout,not a layout
 2026-12-21,ctp_tile,2026-12-21-grade-trials,T1 gds,25.7,0.0,4.9,2 tracks,0,1442.5
 2026-12-21,ctp_tile,2026-12-21-grade-trials,T2 route,-12.3,-43.0,not timed,not reported,not judged,1461.1
 2026-12-21,ctp_tile,2026-12-21-grade-trials,T4 gds,17.4,0.0,7.5,2 tracks,0,1437.4

@@ -14,6 +14,8 @@ FIRST_TOP_NETLIST  := build/signoff/ctp/layout/final.v
 FIRST_TILE_NETLIST := build/signoff/ctp_tile/layout/final.v
 FIRST_TOP_ODB      := build/spare_eco/top/results/asap7/ctp/base/6_final.odb
 FIRST_TILE_ODB     := build/spare/tile/results/asap7/ctp_tile/base/6_final.odb
+FIRST_TOP_DATABASE  := build/signoff/ctp/layout/final.odb
+FIRST_TILE_DATABASE := build/signoff/ctp_tile/layout/final.odb
 FIRST_VIEW_SS      := build/spare/tile/ctp_tile_ss.lib
 FIRST_VIEW_FF      := build/spare/tile/ctp_tile_ff.lib
 FIRST_TOP_SDC      := constraints/ctp_950.func.sdc
@@ -46,7 +48,8 @@ $(FIRST_TILE_SDC): constraints/ctp_tile.func.sdc
 # Routed wire lengths
 # ------------------------------------------------------------------------------
 
-FIRST_INPUTS := $(FIRST_TOP_NETLIST) $(FIRST_TILE_NETLIST) $(FIRST_TOP_ODB) $(FIRST_TILE_ODB) $(FIRST_VIEW_SS) \
+FIRST_INPUTS := $(FIRST_TOP_NETLIST) $(FIRST_TILE_NETLIST) $(FIRST_TOP_ODB) $(FIRST_TILE_ODB) \
+    $(FIRST_TOP_DATABASE) $(FIRST_TILE_DATABASE) $(FIRST_VIEW_SS) \
     $(FIRST_VIEW_FF) $(foreach level,ctp ctp_tile,$(foreach corner,SS FF,$(call first_spef,$(level),$(corner))))
 
 first_inputs = for file in $(FIRST_INPUTS); do test -s $$file || \
@@ -67,6 +70,16 @@ $(FIRST_LENGTHS): flow/grade/first_timing.tcl
 
 first_level  = $(word 1,$(subst _, ,$(1)))
 first_corner = $(word 2,$(subst _, ,$(1)))
+first_database = $(if $(filter tile,$(1)),$(FIRST_TILE_DATABASE),$(if $(filter views,$(1)),$(FIRST_TOP_DATABASE)))
+
+# The tile alone and the block with the views run in the timer that sign-off
+# runs, on sign-off's databases. The layout's timer takes an output's
+# reference register at its early arrival for setup, where sign-off takes the
+# late one, which put scan_out[38] 49.4 ps below sign-off's block timing of
+# release 1.5. Flat timing stays in the layout's timer, as in the project's
+# flat timing check, so that the two agree.
+timer_session = openroad -no_splash -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
+first_session = $(if $(filter flat,$(1)),$(call layout_session,$(2),$(3)),$(call timer_session,$(2),$(3)))
 
 # $(call first_liberty,LEVEL,CORNER)
 first_liberty = $(call cell_liberty,$(2)) $(if $(filter tile,$(1)),,$(SRAM_LIBERTY)) \
@@ -82,8 +95,9 @@ $(FIRST_DIR)/%.paths.tsv: flow/grade/first_timing.tcl $(FIRST_LENGTHS) $(FIRST_T
 	    FIRST_TILE_NETLIST=$(FIRST_TILE_NETLIST) FIRST_DESIGN=$(if $(filter tile,$(call first_level,$*)),ctp_tile,ctp) \
 	    FIRST_LIBERTY="$(call first_liberty,$(call first_level,$*),$(call first_corner,$*))" \
 	    FIRST_NETLISTS="$(call first_netlists,$(call first_level,$*))" \
+	    FIRST_DATABASE=$(call first_database,$(call first_level,$*)) \
 	    FIRST_TOP_SPEF=$(call first_spef,ctp,$(call first_corner,$*)) \
 	    FIRST_TILE_SPEF=$(call first_spef,ctp_tile,$(call first_corner,$*)) \
 	    FIRST_SDC=$(if $(filter tile,$(call first_level,$*)),$(FIRST_TILE_SDC),$(FIRST_TOP_SDC)) \
 	    FIRST_TOP_LENGTHS=$(FIRST_DIR)/ctp.lengths.tsv FIRST_TILE_LENGTHS=$(FIRST_DIR)/ctp_tile.lengths.tsv \
-	    $(call layout_session,flow/grade/first_timing.tcl,$(FIRST_DIR)/$*.log)
+	    $(call first_session,$(call first_level,$*),flow/grade/first_timing.tcl,$(FIRST_DIR)/$*.log)

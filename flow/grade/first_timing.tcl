@@ -34,10 +34,18 @@ set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7}
 foreach file $::env(FIRST_LIBERTY) {
     read_liberty $file
 }
-foreach file $::env(FIRST_NETLISTS) {
-    read_verilog $file
+
+# The tile alone and the block with the views read sign-off's databases, so
+# that the SRAMs and the tiles are blocks and stay out of the mean clock
+# arrival that picks the ports' reference register, as at sign-off.
+if {$level eq "flat"} {
+    foreach file $::env(FIRST_NETLISTS) {
+        read_verilog $file
+    }
+    link_design $::env(FIRST_DESIGN)
+} else {
+    read_db $::env(FIRST_DATABASE)
 }
-link_design $::env(FIRST_DESIGN)
 
 if {$level eq "tile"} {
     read_spef $::env(FIRST_TILE_SPEF)
@@ -362,5 +370,12 @@ dict for {key found} $worst_pins {
     close $handle
     report_checks -through $pin -path_delay max -digits 3 -fields {capacitance slew} -format full_clock_expanded >> $traced
 }
+
+# The reference register of the port budgets, early and late
+set reference [lindex [at_mean_arrival clk] end]
+set handle [open $traced a]
+puts $handle "==== reference register [get_full_name $reference]"
+close $handle
+report_arrival -digits 1 $reference >> $traced
 
 puts "first timing: tile pin budgets of [file tail $out] written"
