@@ -158,14 +158,29 @@ the change passed in 98 min 13 s, and its views equal release 1.5's (run
   but a later block layout must be checked against them again by flat
   timing.
 - The top holds 928 hold buffers against the bound of 1,000, 246 more than
-  release 1.5 (682). 758 of them pad the block inputs into the feeder,
-  against 616 in release 1.3's table (run 2026-12-20-gating). The hold
-  buffer tables of ``make signoff`` of commit 3ad407f (run
-  2026-12-21-grade, section 5) put 758 buffers on 429 feeder endpoints in
-  the grade, whose capture clock arrives at 239.7 ps on the mean, against
-  394 on 378 endpoints at 231.4 ps in release 1.5. The later capture clock
-  and the larger share of padded endpoints were read from those tables, but
-  why the repair used more buffers an endpoint was not studied.
+  release 1.5 (682). 747 of them lie on the hold paths of the tower inputs
+  into the feeder, 1.7 delay cells for each padded endpoint, against 394 on
+  378 endpoints in release 1.5 (run 2026-12-21-grade-hold-padding). They
+  pad those paths by 46.9 ps on the mean at FF where sign-off's timing
+  needs 12.1 ps, so hold there meets with 37.0 ps to spare. The top's hold
+  repair ran on the global routes, on a wire estimate from the platform's
+  layer values. It put the feeder registers' clock 26.1 ps late and the
+  reference register's 15.1 ps late against sign-off's extraction, saw
+  15 ps more need at every tower input, and left nothing for the routed
+  hold repair. In release 1.3's layout, whose reference register was a
+  feeder register, the same estimate erred the other way, and the routed
+  repair padded 170 endpoints. The grade's own need is 4.5 ps higher too,
+  because its feeder registers are clocked 8.6 ps later. A later layout
+  whose estimate takes the extraction rules, which put launch and capture
+  within 3.5 ps of sign-off's on the saved routes, would leave about 420
+  delay cells on the tower inputs and about 600 hold buffers in the top,
+  before the repair's own excess.
+- The grade's tile budgets were derived from flat timing in the layout
+  tool's timer, which times an output against its reference register's
+  early clock, so the top's part of each tile output is 52.3 ps more than
+  sign-off's timer would give, and the tile shares of the outputs are that
+  much tighter (run 2026-12-21-grade-first-timing, section 4). The
+  project's flat timing check reads the outputs the same way.
 - The tile's stitch order did not change. The chains' last flops sit in the
   bottom rows beside the scan outputs, and the scan output paths closed by
   the flops' threshold and the top's repeaters alone.

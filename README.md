@@ -121,8 +121,20 @@ each with the place that describes it.
   markers of the held routes, the tap on a scan hop's hold buffer, and
   trials run outside make.
 - The grade's tile keeps +17.4 ps of setup, its budgets rest on release
-  1.5's routed block, its top holds 928 hold buffers against 1,000, and its
-  trials T2, T3 and B2 are not kept (release 1.6, section 6).
+  1.5's routed block, and its trials T2, T3 and B2 are not kept (release
+  1.6, section 6).
+- The grade's top holds 928 hold buffers against 1,000, 747 of them on the
+  tower inputs, which pad those paths by 46.9 ps on the mean where sign-off
+  needs 12.1 ps. The hold repair ran on a wire estimate that clocks the
+  feeder registers 11 ps later against the reference register than the
+  extraction does. An estimate from the extraction rules would leave about
+  600 (run 2026-12-21-grade-hold-padding).
+- The project's flat timing check and hold buffer table run in the layout
+  tool's timer. It times an output against its reference register's early
+  clock, 49.4 ps more strictly than sign-off on `scan_out[38]` in the
+  block's timing, and gives
+  some complex cells slower arcs (run 2026-12-21-grade-first-timing,
+  section 4).
 - A chip closed on release 1.5 must time its interface again with the
   grade's models, whose arcs move by up to 438.1 ps at SS (integration
   notes, section 5.9).
