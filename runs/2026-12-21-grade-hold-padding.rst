@@ -71,10 +71,10 @@ grade          SS      259        3.4      9.9          720      86.7       90.3
                                                                                       408.1
 =============  ======  =========  =======  ===========  =======  =========  ========  ==========
 
-FF sets the need of most endpoints in both. The grade's tower inputs that
-need padding need 4.5 ps more than release 1.5's on the mean at FF, because its feeder registers are clocked 8.6 ps
-later (237.6 against 229.0 ps on the mean) against a reference register
-1.7 ps later. The padding in place is far above the need: 46.9 ps on the
+FF sets the need of most endpoints in both. Where padding is needed, the
+grade's tower inputs need 4.5 ps more on the mean at FF than release 1.5's,
+because the grade's feeder registers are clocked 8.6 ps later (237.6
+against 229.0 ps on the mean) against a reference register 1.7 ps later. The padding in place is far above the need: 46.9 ps on the
 mean for 12.1 ps, which leaves 37.0 ps of hold slack at FF, against 10.9 ps
 in release 1.5.
 
@@ -99,8 +99,7 @@ east     224.6                   2.0                     235.6 (237.6 beside    
 =======  ======================  ======================  ======================  ======================
 
 In release 1.5 the need falls from tile 0 at the west end to none at
-tile 4.
-In the grade the feeder registers above tiles 3, 4, 6 and 7 are clocked 14
+tile 4. In the grade the feeder registers above tiles 3, 4, 6 and 7 are clocked 14
 to 20 ps later than in release 1.5, and the need is spread along the row.
 
 3. Cells and stages
@@ -124,7 +123,7 @@ Each buffer is given the stage whose saved database first holds it. In
 release 1.5, 3 came after the clock tree, 221 on the global routes and 170
 after routing (the routed hold repair on the extraction, 166 ``HB1xp67``
 and 4 ``HB2xp67``). In the grade, all 747 came on the global routes, and the
-routed hold repair found nothing left to pad. The grade's repair chose
+routed hold repair found nothing left to pad (0 cells added). The grade's repair chose
 delay cells of 22 to 39 ps, 1.7 of them for each padded endpoint, where
 release 1.5's repairs chose mostly buffers and the smallest delay cell,
 1.04 an endpoint.
@@ -151,10 +150,10 @@ grade         the same, with the    13.9        10.7        -0.8     -1.2     +3
 
 The means here count every endpoint, those that need nothing included. On
 its own reading the grade's repair saw 421 endpoints needing 27.3 ps on the
-mean (37.9 ps at worst), and padded them by 48.3 ps.
+mean (37.9 ps at worst), and padded 436 endpoints by 48.3 ps on the mean.
 
 One grade endpoint, ``u_feeder.g_tile[2].tile_word[27]`` from
-``in_tower[243]``, shows the whole difference. On the global routes at the
+``in_tower[243]``, shows the difference. On the global routes at the
 fast corner its word gate ``u_feeder.g_tile[2].u_word_gate.u_icg`` put out
 the clock at 233.0 ps, 61.1 ps after the leaf buffer's output, wire
 included, and the register was clocked at 269.0 ps against
@@ -184,26 +183,29 @@ the platform's resistance and capacitance for each layer, not the
 extraction rules that sign-off's extraction uses. On it, the top's clock
 arrives 15 to 46 ps later at the fast corner than in the extraction, and
 not evenly. The need that the repair sees at a tower input moves with the
-difference between the reference register's error and the feeder
-register's.
+difference between the error at the reference register, which the flow's
+constraints name from the built tree, and the error at the feeder
+register.
 
-- In release 1.3's layout the reference register was a feeder register
-  (``u_feeder.tw_valid[2]``), estimated 46.4 ps late, and the feeder
-  registers 34.6 ps late, so the repair saw less than sign-off's need and
-  padded only 214 endpoints. The routed hold repair on the extraction
-  padded the rest with 170 cells, most of them ``HB1xp67``.
-- In the grade's layout the reference register is a merge register of
-  the north strip (``u_merge.g_list[1].entry[122]``), estimated 15.1 ps
-  late, and the feeder registers behind their word gates 26.1 ps late. The
-  repair saw 15 ps more need at every tower input than sign-off does, chose
-  delay cells for it, left 22.8 ps of hold slack on the mean on its own
-  reading, and left nothing for the routed repair.
+- In release 1.3's layout the repair's reference register was a feeder
+  register (``u_feeder.tw_valid[2]``), clocked 46.4 ps later on its reading
+  than sign-off's reference register, and the feeder registers 34.6 ps
+  later, so the repair saw less than sign-off's need and padded only 214
+  endpoints. The routed hold repair on the extraction padded the rest with
+  170 cells, most of them ``HB1xp67``.
+- In the grade's layout the repair's reference register is a merge
+  register of the north strip (``u_merge.g_list[1].entry[122]``), clocked
+  15.1 ps later than sign-off's, and the feeder registers behind their word
+  gates 26.1 ps later. The repair saw 15 ps more need at every tower input
+  than sign-off does, chose delay cells for it, left 22.8 ps of hold slack
+  on the mean on its own reading, and left nothing for the routed repair.
 
 With the extraction rules, the same estimate puts launch and capture within
-3.5 ps of sign-off's on the mean in both products, and the need within
-3.2 ps, the 3 ps that the flow adds included. The grade's own need at sign-off is higher than
-release 1.5's too (section 2), which accounts for about 55 more padded
-endpoints, not for the doubled count.
+3.5 ps of sign-off's on the mean in both products, reference registers
+unchanged, and the need within 3.2 ps, the 3 ps that the flow adds
+included. The grade's own need at sign-off is higher than release 1.5's too
+(section 2), which accounts for about 55 more padded endpoints, not for the
+doubled count.
 
 6. What a later layout would change
 ===================================
