@@ -159,22 +159,23 @@ the change passed in 98 min 13 s, and its views equal release 1.5's (run
   timing.
 - The top holds 928 hold buffers against the bound of 1,000, 246 more than
   release 1.5 (682). 747 of them lie on the hold paths of the tower inputs
-  into the feeder, 1.7 delay cells for each padded endpoint, against 394 on
-  378 endpoints in release 1.5 (run 2026-12-21-grade-hold-padding). They
-  pad those paths by 46.9 ps on the mean at FF where sign-off's timing
-  needs 12.1 ps, so hold there meets with 37.0 ps to spare. The top's hold
-  repair ran on the global routes, on a wire estimate from the platform's
-  layer values. It put the feeder registers' clock 26.1 ps late and the
-  reference register's 15.1 ps late against sign-off's extraction, saw
-  15 ps more need at every tower input, and left nothing for the routed
-  hold repair. In release 1.3's layout, whose reference register was a
-  feeder register, the same estimate erred the other way, and the routed
-  repair padded 170 endpoints. The grade's own need is 4.5 ps higher too,
-  because its feeder registers are clocked 8.6 ps later. A later layout
-  whose estimate takes the extraction rules, which put launch and capture
-  within 3.5 ps of sign-off's on the saved routes, would leave about 420
-  delay cells on the tower inputs and about 600 hold buffers in the top,
-  before the repair's own excess.
+  into the feeder, 1.7 cells for each padded endpoint and most of them
+  delay cells, against 394 on 378 endpoints in release 1.5 (run
+  2026-12-21-grade-hold-padding). They pad those paths by 46.9 ps on the
+  mean at FF where sign-off's timing needs 12.1 ps, so hold there meets
+  with 37.0 ps to spare. The top's hold repair ran on the global routes, on
+  a wire estimate from the platform's layer values. It put the feeder
+  registers' clock 26.1 ps late against sign-off's extraction, and the
+  reference register that its constraints named 15.1 ps later than
+  sign-off's, so it saw 15 ps more need at every tower input and left
+  nothing for the routed hold repair. In release 1.3's layout, whose
+  reference register was a feeder register, the same estimate erred the
+  other way, and the routed repair added 170 cells there. The grade's own
+  need is 4.5 ps higher too, because its feeder registers are clocked
+  8.6 ps later. A later layout whose estimate takes the extraction rules,
+  which put launch and capture within 3.5 ps of sign-off's on the saved
+  routes, would leave about 420 delay cells on the tower inputs and about
+  600 hold buffers in the top, before the repair's own excess.
 - The grade's tile budgets were derived from flat timing in the layout
   tool's timer, which times an output against its reference register's
   early clock, so the top's part of each tile output is 52.3 ps more than
