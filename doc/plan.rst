@@ -2385,7 +2385,10 @@ repeaters over the 391 um to the west edge, the 450 ps output budget, and
 67 ps by which tile 7's registers are clocked after the block's mean
 arrival. The chains keep the structure of section 11 (block chain 5t+s is
 chain s of tile t), and the scan outputs keep 450 ps in mode ``func`` and
-4 ns in mode ``shift``, with no exception added.
+4 ns in mode ``shift``, with no exception added. Flat timing runs in the
+layout tool's timer, whose output checks take the reference register's
+early clock arrival, so the top's part of each output is 52.3 ps more than
+sign-off's timer would give (run 2026-12-21-grade-first-timing, section 4).
 
 21.3 Constraints
 ----------------
