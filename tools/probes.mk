@@ -34,3 +34,10 @@ FLAG_MUTANT_BUILD = $(POPPY) verilate --binary --timing -Wno-fatal --top-module 
 check-flag-mutants: spare-eco-source
 	python3 tb/flag_mutants.py --jobs $(PROBE_THREADS) --tool-lines '^- ' \
 	    --build '$(FLAG_MUTANT_BUILD)' --run '{folder}/V{top}' --design $(PROBE_SPARE_ECO_DESIGN)
+
+# Release 1.7 from its patched copy, which the grade's top shares
+PROBE_HANDSHAKE_DESIGN ?= designs/ctp_1_7.json
+
+.PHONY: check-probes-handshake
+check-probes-handshake: handshake-source
+	$(call probe_check,--design $(PROBE_HANDSHAKE_DESIGN) --out build/tb/probes_handshake)

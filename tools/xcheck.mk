@@ -21,3 +21,11 @@ xcheck-eco: eco-source
 xcheck-spare-eco: spare-eco-source
 	python3 tb/xcheck.py --design $(XCHECK_SPARE_ECO_DESIGN) --root $(FLAG_SOURCE) --out build/tb/xcheck_spare_eco \
 	    -- $(XCHECK_SIMULATION)
+
+# Release 1.7 from its patched copy, which the grade's top shares
+XCHECK_HANDSHAKE_DESIGN ?= designs/ctp_1_7.json
+
+.PHONY: xcheck-handshake
+xcheck-handshake: handshake-source
+	python3 tb/xcheck.py --design $(XCHECK_HANDSHAKE_DESIGN) --root $(HANDSHAKE_SOURCE) --out build/tb/xcheck_handshake \
+	    -- $(XCHECK_SIMULATION)
