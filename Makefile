@@ -18,7 +18,7 @@ TOP_RTL     := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/
 
 SYNTH_INPUTS := tools/synth.tcl tools/tools.mk flow/common/cells.mk
 
-include tools/tools.mk tools/xcheck.mk tools/probes.mk tools/rule.mk
+include tools/tools.mk tools/xcheck.mk tools/probes.mk tools/rule.mk tools/handshake.mk
 include flow/common/cells.mk
 include $(filter-out %/config.mk flow/common/cells.mk,$(sort $(wildcard flow/*/*.mk)))
 include checks/checks.mk

@@ -229,11 +229,12 @@ endpoint-slack:
 
 # Release 1.0 tile and views, the ECO tile and its views, the block laid out
 # on the ECO tile with release 1.2's block as its start, both levels with
-# spare groups, and release 1.5's block with its synthesized netlist
+# spare groups, release 1.5's block with its synthesized netlist, release
+# 1.7's block and the grade
 SIGNOFF_BUILD = $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds \
     $(TILE_LEF) $(TILE_VIEW_SS) $(TILE_VIEW_TT) $(TILE_VIEW_FF) eco \
     $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds release-1-2-start spare \
-    spare-eco $(FLAG_SYNTH)/ctp.v grade
+    spare-eco $(FLAG_SYNTH)/ctp.v handshake grade
 
 SIGNOFF_LOGS := build/checks/signoff
 
@@ -249,7 +250,16 @@ SIGNOFF_STEPS := power_sources tile_equivalence block_equivalence signoff_ctp_ti
     signoff_ctp_tile signoff_ctp_1_4 signoff_ctp probes reset_states gate_mutants rule scan_shift_tile scan_shift_top \
     flat_timing clock_tree model_agreement pin_match floorplan_top block_targets hold_buffers spare_groups
 
-# The 950 ps grade's steps, judged as a product of its own
+# Release 1.7's 998 ps block, judged with release 1.5's tile, whose steps
+# above it shares
+HANDSHAKE_STEPS := handshake_power_sources handshake_block_equivalence signoff_ctp_1_7 handshake_bench \
+    handshake_probes handshake_reset_states handshake_scan_shift_top handshake_flat_timing handshake_clock_tree \
+    handshake_model_agreement handshake_pin_match handshake_floorplan_top handshake_block_targets \
+    handshake_hold_buffers handshake_spare_groups
+HANDSHAKE_TILE_STEPS := tile_equivalence signoff_ctp_tile scan_shift_tile
+
+# The 950 ps grade's steps, judged as a product of its own. Its top takes
+# release 1.7's patched copy, whose function checks are release 1.7's.
 GRADE_STEPS := grade_power_sources grade_tile_equivalence grade_block_equivalence signoff_ctp_tile_950 \
     signoff_ctp_950 grade_scan_shift_tile grade_scan_shift_top grade_flat_timing grade_clock_tree \
     grade_model_agreement grade_pin_match grade_floorplan_top grade_block_targets grade_hold_buffers \
@@ -296,6 +306,22 @@ signoff-checks:
 	@$(call signoff_step,hold_buffers,$(SIGNOFF_MAKE) check-hold-buffers)
 	@$(call signoff_step,spare_groups,$(SIGNOFF_MAKE) check-spares)
 	@$(if $(filter release,$(SIGNOFF_BARS)),$(call signoff_step,handoff,$(SIGNOFF_MAKE) handoff))
+	@$(call signoff_step,handshake_power_sources,$(SIGNOFF_MAKE) check-power-sources $(HANDSHAKE_CHECKS))
+	@$(call signoff_step,handshake_block_equivalence,$(SIGNOFF_MAKE) eq-handshake-top)
+	@$(call signoff_step,signoff_ctp_1_7,signoff run signoff/ctp_1_7.toml $(signoff_flags))
+	@$(call signoff_step,handshake_bench,$(SIGNOFF_MAKE) check-handshake)
+	@$(call signoff_step,handshake_probes,$(SIGNOFF_MAKE) check-probes-handshake)
+	@$(call signoff_step,handshake_reset_states,$(SIGNOFF_MAKE) xcheck-handshake)
+	@$(call signoff_step,handshake_scan_shift_top,$(SIGNOFF_MAKE) check-scan-top $(HANDSHAKE_CHECKS))
+	@$(call signoff_step,handshake_flat_timing,$(SIGNOFF_MAKE) check-flat $(HANDSHAKE_CHECKS))
+	@$(call signoff_step,handshake_clock_tree,python3 checks/timing_checks.py clock --folder build/checks/handshake)
+	@$(call signoff_step,handshake_model_agreement,python3 checks/timing_checks.py models --folder build/checks/handshake)
+	@$(call signoff_step,handshake_pin_match,$(SIGNOFF_MAKE) check-pins $(HANDSHAKE_CHECKS))
+	@$(call signoff_step,handshake_floorplan_top,$(SIGNOFF_MAKE) check-floorplan-top $(HANDSHAKE_CHECKS))
+	@$(call signoff_step,handshake_block_targets,$(SIGNOFF_MAKE) check-block $(HANDSHAKE_CHECKS))
+	@$(call signoff_step,handshake_hold_buffers,$(SIGNOFF_MAKE) check-hold-buffers $(HANDSHAKE_CHECKS))
+	@$(call signoff_step,handshake_spare_groups,$(SIGNOFF_MAKE) check-spares-handshake)
+	@$(if $(filter release,$(SIGNOFF_BARS)),$(call signoff_step,handshake_handoff,$(SIGNOFF_MAKE) handoff-handshake))
 	@$(call signoff_step,grade_power_sources,$(SIGNOFF_MAKE) check-power-sources $(GRADE_CHECKS))
 	@$(call signoff_step,grade_tile_equivalence,$(SIGNOFF_MAKE) eq-grade-tile)
 	@$(call signoff_step,grade_block_equivalence,$(SIGNOFF_MAKE) eq-grade-top)
@@ -313,15 +339,22 @@ signoff-checks:
 	@$(call signoff_step,grade_spare_groups,$(SIGNOFF_MAKE) check-spares-grade)
 	@$(if $(filter release,$(SIGNOFF_BARS)),$(call signoff_step,grade_handoff,$(SIGNOFF_MAKE) handoff-grade))
 	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) --product "release 1.5" \
-	    --exclude-prefix grade_ \
+	    --exclude-prefix grade_ --exclude-prefix handshake_ \
 	    $(foreach step,$(SIGNOFF_STEPS) $(if $(filter release,$(SIGNOFF_BARS)),handoff),$(SIGNOFF_LOGS)/$(step).log) \
 	    > $(SIGNOFF_LOGS)/verdict_1_5.txt; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/verdict_1_5.txt
+	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) --product "release 1.7" \
+	    --prefix handshake_ \
+	    $(foreach step,$(HANDSHAKE_TILE_STEPS) $(HANDSHAKE_STEPS) $(if $(filter release,$(SIGNOFF_BARS)),handshake_handoff),$(SIGNOFF_LOGS)/$(step).log) \
+	    > $(SIGNOFF_LOGS)/verdict_1_7.txt; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/verdict_1_7.txt
 	@python3 checks/verdicts.py --pending signoff/pending --bars $(SIGNOFF_BARS) --product "950 ps grade" \
 	    --prefix grade_ \
-	    $(foreach step,$(GRADE_STEPS) $(if $(filter release,$(SIGNOFF_BARS)),grade_handoff),$(SIGNOFF_LOGS)/$(step).log) \
+	    $(foreach step,$(GRADE_STEPS) handshake_bench handshake_probes handshake_reset_states \
+	    $(if $(filter release,$(SIGNOFF_BARS)),grade_handoff),$(SIGNOFF_LOGS)/$(step).log) \
 	    > $(SIGNOFF_LOGS)/verdict_grade.txt; echo "EXIT $$?" >> $(SIGNOFF_LOGS)/verdict_grade.txt
-	@grep -v "^EXIT" $(SIGNOFF_LOGS)/verdict_1_5.txt $(SIGNOFF_LOGS)/verdict_grade.txt | sed 's/^[^:]*://'
-	@grep -qx "EXIT 0" $(SIGNOFF_LOGS)/verdict_1_5.txt && grep -qx "EXIT 0" $(SIGNOFF_LOGS)/verdict_grade.txt
+	@grep -v "^EXIT" $(SIGNOFF_LOGS)/verdict_1_5.txt $(SIGNOFF_LOGS)/verdict_1_7.txt $(SIGNOFF_LOGS)/verdict_grade.txt \
+	    | sed 's/^[^:]*://'
+	@grep -qx "EXIT 0" $(SIGNOFF_LOGS)/verdict_1_5.txt && grep -qx "EXIT 0" $(SIGNOFF_LOGS)/verdict_1_7.txt && \
+	    grep -qx "EXIT 0" $(SIGNOFF_LOGS)/verdict_grade.txt
 
 # Release verdict with hand-off
 release: signoff-build

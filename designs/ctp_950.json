@@ -1,28 +1,28 @@
 {
   "top": "ctp",
   "files": [
-    "build/spare_eco/src/rtl/ctp_pkg.sv",
-    "build/spare_eco/src/rtl/ctp.sv",
-    "build/spare_eco/src/rtl/ctp_clock_gate.sv",
-    "build/spare_eco/src/rtl/ctp_feeder.sv",
-    "build/spare_eco/src/rtl/ctp_handshake.sv",
-    "build/spare_eco/src/rtl/ctp_median.sv",
-    "build/spare_eco/src/rtl/ctp_merge.sv",
-    "build/spare_eco/src/rtl/ctp_replay.sv",
-    "build/spare_eco/src/rtl/ctp_results.sv",
-    "build/spare_eco/src/rtl/ctp_ring_top.sv",
-    "build/spare_eco/src/rtl/ctp_schedule.sv",
-    "build/spare_eco/src/rtl/ctp_sram.sv",
-    "build/spare_eco/src/rtl/ctp_sums.sv",
-    "build/spare_eco/src/rtl/ctp_sync.sv",
-    "build/spare_eco/src/rtl/ctp_tile.sv",
-    "build/spare_eco/src/rtl/ctp_tile_calibrate.sv",
-    "build/spare_eco/src/rtl/ctp_tile_list.sv",
-    "build/spare_eco/src/rtl/ctp_tile_pass_one.sv",
-    "build/spare_eco/src/rtl/ctp_tile_pass_two.sv",
-    "build/spare_eco/src/rtl/ctp_tile_ring.sv",
-    "build/spare_eco/src/rtl/ctp_tile_sort.sv",
-    "build/spare_eco/src/rtl/ctp_tile_tables.sv"
+    "build/handshake/src/rtl/ctp_pkg.sv",
+    "build/handshake/src/rtl/ctp.sv",
+    "build/handshake/src/rtl/ctp_clock_gate.sv",
+    "build/handshake/src/rtl/ctp_feeder.sv",
+    "build/handshake/src/rtl/ctp_handshake.sv",
+    "build/handshake/src/rtl/ctp_median.sv",
+    "build/handshake/src/rtl/ctp_merge.sv",
+    "build/handshake/src/rtl/ctp_replay.sv",
+    "build/handshake/src/rtl/ctp_results.sv",
+    "build/handshake/src/rtl/ctp_ring_top.sv",
+    "build/handshake/src/rtl/ctp_schedule.sv",
+    "build/handshake/src/rtl/ctp_sram.sv",
+    "build/handshake/src/rtl/ctp_sums.sv",
+    "build/handshake/src/rtl/ctp_sync.sv",
+    "build/handshake/src/rtl/ctp_tile.sv",
+    "build/handshake/src/rtl/ctp_tile_calibrate.sv",
+    "build/handshake/src/rtl/ctp_tile_list.sv",
+    "build/handshake/src/rtl/ctp_tile_pass_one.sv",
+    "build/handshake/src/rtl/ctp_tile_pass_two.sv",
+    "build/handshake/src/rtl/ctp_tile_ring.sv",
+    "build/handshake/src/rtl/ctp_tile_sort.sv",
+    "build/handshake/src/rtl/ctp_tile_tables.sv"
   ],
   "inc": [],
   "clocks": [
@@ -35,29 +35,29 @@
   ],
   "bench": {
     "top": "ctp_tb",
-    "files": ["build/spare_eco/src/tb/ctp_tb.sv"],
+    "files": ["build/handshake/src/tb/ctp_tb.sv"],
     "inc": [],
-    "data": ["build/spare_eco/src/tests/cases"],
+    "data": ["build/handshake/src/tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=directed +cases=build/spare_eco/src/tests/cases/",
-      "+test=random +cases=build/spare_eco/src/tests/cases/",
-      "+test=workload +cases=build/spare_eco/src/tests/cases/",
-      "+test=update_traffic +cases=build/spare_eco/src/tests/cases/",
-      "+test=update_late +cases=build/spare_eco/src/tests/cases/",
-      "+test=update_idle +cases=build/spare_eco/src/tests/cases/",
-      "+test=core_reset +cases=build/spare_eco/src/tests/cases/",
-      "+test=ring_reset +cases=build/spare_eco/src/tests/cases/",
-      "+test=update_reset +cases=build/spare_eco/src/tests/cases/",
-      "+test=errors +cases=build/spare_eco/src/tests/cases/",
-      "+test=early_first +cases=build/spare_eco/src/tests/cases/",
-      "+test=thresholds +cases=build/spare_eco/src/tests/cases/"
+      "+test=directed +cases=build/handshake/src/tests/cases/",
+      "+test=random +cases=build/handshake/src/tests/cases/",
+      "+test=workload +cases=build/handshake/src/tests/cases/",
+      "+test=update_traffic +cases=build/handshake/src/tests/cases/",
+      "+test=update_late +cases=build/handshake/src/tests/cases/",
+      "+test=update_idle +cases=build/handshake/src/tests/cases/",
+      "+test=core_reset +cases=build/handshake/src/tests/cases/",
+      "+test=ring_reset +cases=build/handshake/src/tests/cases/",
+      "+test=update_reset +cases=build/handshake/src/tests/cases/",
+      "+test=errors +cases=build/handshake/src/tests/cases/",
+      "+test=early_first +cases=build/handshake/src/tests/cases/",
+      "+test=thresholds +cases=build/handshake/src/tests/cases/"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/spare_eco/src/model/ctp_model.py",
+  "model": "build/handshake/src/model/ctp_model.py",
   "macros": [
-    {"name": "fakeram7_64x256", "model": "build/spare_eco/src/tb/models/fakeram7_64x256.sv"},
+    {"name": "fakeram7_64x256", "model": "build/handshake/src/tb/models/fakeram7_64x256.sv"},
     {"name": "ctp_tile"}
   ],
   "platform": "asap7",

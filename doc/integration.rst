@@ -1117,7 +1117,8 @@ Event                                     Loader action
                                           5 after the reset ends, since earlier shifts can
                                           be ignored while the core finishes its loads
 ``rst_n`` asserted while ``ring_update``  keep ``ring_update`` high, and the core restarts
-is high and ``ring_done`` low             the update after the reset and raises ``ring_done``
+is high and ``ring_done`` low             the update after the reset and raises ``ring_done``,
+                                          which may also rise from the loads made before it
 ``rst_n`` asserted after ``ring_done``    none, since the tables are complete
 rose
 ``ring_update`` lowered before            repeat the whole update, because a core reset

@@ -221,7 +221,8 @@ An update passes through the steps below. Ring edges are rising edges of
    its byte belongs to the update. No shift is accepted after edge R until
    step 7. The second register takes the request at the next ring edge and
    passes it to the core's synchronizer. It holds the request until the core
-   side's busy flag answers it, so the core sees a request however short.
+   side's busy flag answers it, so the core sees a request however short, and
+   lets it go at the ring edge after ``ring_done`` rises.
 3. The core accepts the request at the start of a crossing n, in the window
    of 5.3, or at once where no crossing is in flight (an idle load).
 4. At the start of crossing n every tile loads set n mod 2 from its ring
@@ -230,12 +231,13 @@ An update passes through the steps below. Ring edges are rising edges of
    makes the loads that it still owes in one idle load of both sets and the
    coefficients (specification, section 12.2).
 5. ``ring_done`` rises after the second load, where the request has stayed
-   high since the core took it.
+   high since the core took it. The second register then lets the request go,
+   and the core side returns to Idle.
 6. The loader lowers ``ring_update`` once it samples ``ring_done`` high.
-7. ``ring_done`` falls after the core has seen the request low and has no
-   load left to make, at the ring edge that the specification gives
-   (section 12.2, step 4). The first shift of the next update is accepted at
-   the first ring edge at which ``ring_done`` is low.
+7. Counting the ring edge that samples ``ring_update`` low as edge 0,
+   ``ring_done`` falls at ring edge 4 (specification, section 12.2, step 4).
+   The first shift of the next update is accepted at the first ring edge at
+   which ``ring_done`` is low, ring edge 5.
 
 With the input idle, steps 3 to 5 take about four ring cycles, so an update
 completes without traffic. Because the core sees the request only through the
@@ -254,7 +256,9 @@ request register is low, and the core side's busy flag, synchronized into
 and in Idle until it sees the request low. In normal operation the flag is
 low whenever the ring side is Idle. It holds shifts off only after a ring
 reset or an early fall of ``ring_update``, until the core has made the load
-that it owes.
+that it owes. The second request register falls at the ring edge after
+``ring_done`` rises, so the core side is back in Idle through Done and
+Released.
 
 ===========  ========  =============  ========  =========================================================
 State        Request   ``ring_done``  Shift     Left when
@@ -262,7 +266,7 @@ State        Request   ``ring_done``  Shift     Left when
 Idle         low       low            accepted  a ring edge samples ``ring_update`` high (to Requested)
 Requested    high      low            ignored   the core has made both loads for an unbroken request (to Done)
 Done         high      high           ignored   a ring edge samples ``ring_update`` low (to Released)
-Released     low       high           ignored   the core side is Idle and sees the request low (to Idle)
+Released     low       high           ignored   ``ring_update`` is low at a ring edge and at the four before it (to Idle)
 ===========  ========  =============  ========  =========================================================
 
 A ring reset returns the ring side to Idle from any state (7.2).
@@ -288,8 +292,8 @@ Complete  both sets loaded             the request is seen low (to Idle)
 the first request register is high. A core side that saw the request low
 during First returns to Idle at the second load without raising
 ``ring_done``, and a request that is high again is then a new update
-(section 12.2). Where the ring side is in Done at a core reset,
-``ring_done`` stays high while the core side starts again (7.1).
+(section 12.2). A core reset while the ring side is in Done or Released
+leaves ``ring_done`` high, and it falls as in step 7 of 5.1 (7.1).
 
 5.3 Acceptance window
 ---------------------
@@ -428,8 +432,10 @@ The outcome of each case on the ring is listed below.
        ``ring_done`` rises about four ring cycles after edge R (5.1).
    * - ``ring_update`` raised again in Released
      - No shift can be accepted in between, so the ring holds the same bytes.
-       Whether the core loads them again is not visible at the ports, and the
-       order is free.
+       The request does not reach the core, which makes no load.
+       ``ring_done`` stays high while ``ring_update`` is high, and falls as in
+       step 7 of 5.1, counted from the edge that samples ``ring_update`` low
+       again.
    * - ``ring_shift`` or ``ring_update`` in a ring reset or before the first
        accepted edge (7.3)
      - Ignored.
@@ -488,15 +494,20 @@ the ring side at the reset. Section 12.2 gives the rule.
        update starts again at once, by an idle load at edge 2 after the reset,
        or by the first load where a crossing starts at that edge. The
        crossings in flight at the reset are dropped, and every crossing after
-       the reset runs on the new tables. ``ring_done`` stays low until the
-       second load after the reset.
+       the reset runs on the new tables. ``ring_done`` rises after the second
+       load after the reset. Where the reset comes after the second load,
+       ``ring_done`` may rise from the loads made before the reset, which
+       hold the same bytes.
    * - Done
-     - ``ring_done`` stays high. The core loads the sets again after the reset,
-       from the same bytes, so the tables do not change, and ``ring_done``
-       falls only after the request is low and any such load is over.
+     - ``ring_done`` stays high, and falls as in step 7 of 5.1. The core side
+       sees the request low from a few ``clk`` cycles after the ring edge that
+       follows the rise of ``ring_done``, so it makes no load after the reset.
+       A reset that ends before then loads the sets again from the same
+       bytes, and the core side is idle again within 55 ``clk`` cycles of
+       that ring edge, before ``ring_done`` can fall (specification, section
+       12.2).
    * - Released
-     - The core side returns to Idle, and ``ring_done`` falls as in step 7 of
-       5.1.
+     - The core side is Idle, and ``ring_done`` falls as in step 7 of 5.1.
 
 7.2 Ring reset alone
 --------------------

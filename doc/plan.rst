@@ -526,7 +526,7 @@ An update is a four-phase handshake.
    that registers ``ring_update`` is still accepted, and its byte belongs to
    the update. The second register holds the request until the core side's
    busy flag (below) answers it, so the core sees every request, however
-   short.
+   short, and lets it go at the ring edge after ``ring_done`` rises.
 3. The core makes two loads. With traffic, it takes the request at the
    first or the second crossing (n) that starts after the ``ring_clk`` edge
    that follows the one that registered ``ring_update``. It is the second
@@ -539,9 +539,15 @@ An update is a four-phase handshake.
    on the new tables, and every earlier one on the old tables.
 4. ``ring_done`` rises after the second load. The loader lowers
    ``ring_update``. Counting the ``ring_clk`` edge that samples it low as
-   edge 0, ``ring_done`` falls at ring edge 4, once the core has seen the
-   request low, and a shift is accepted from ring edge 5 on. This count
-   holds because ``clk`` is far faster than ``ring_clk``.
+   edge 0, ``ring_done`` falls at ring edge 4, and a shift is accepted from
+   ring edge 5 on. The ring side counts these edges itself, with the first
+   request register's values at the last three edges: ``ring_done`` falls
+   only at an edge at which ``ring_update`` is low and was sampled low at
+   the four edges before, and only while the core side is not busy. A
+   ``ring_update`` raised again in Released therefore holds ``ring_done``
+   high, and the count starts again at the edge that samples it low. The
+   core side has seen the request low since a few ``clk`` cycles after the
+   edge that follows the rise of ``ring_done``, so it is not busy by then.
 
 The core is idle at a ``clk`` edge when no crossing is between its edges 1
 and 49, which is also the case from the end of a core reset until the first
@@ -579,17 +585,26 @@ that loads both sets. Because shifts stay ignored until the core has made
 its last load, both sets hold the same bytes.
 
 A core reset clears the core side and drops the crossings in flight
-(section 11). The core is idle from the end of the reset, so while the
-request is high the core takes it again at once, by an idle load at edge 2
-after the reset or by the load of step 3 where a crossing starts at that
-edge. A reset before the second load therefore restarts the update, and
-``ring_done`` rises only after the second load that follows the reset. A
-reset after the second load leaves the tables complete. The loads that
-follow it copy the same bytes, because no shift is accepted while the first
+(section 11). Its busy flag follows the request as the core sees it
+through the reset, so the flag never drops for a few ``clk`` cycles while
+the request is high. The core is idle from the end of the reset, so while
+the request is high the core takes it again at once, by an idle load at
+edge 2 after the reset or by the load of step 3 where a crossing starts at
+that edge. A reset before the second load therefore restarts the update,
+and ``ring_done`` rises after the second load that follows the reset. A
+reset after the second load leaves the tables complete, and ``ring_done``
+may then rise from the loads made before it. Loads that follow such a
+reset copy the same bytes, because no shift is accepted while the first
 request register or ``ring_done`` is high. A ``ring_done`` that is already
-high then stays high, and one that is still low rises after those loads. In
-every case ``ring_done`` falls only once the request is low and the core has
-no load left.
+high stays high. The core sees the request low a few ``clk`` cycles after
+the ring edge that follows the rise of ``ring_done``, so a reset that ends
+later starts no load. One that ends earlier ends its last load, and the
+busy flag falls, within 55 ``clk`` cycles of that edge (the first load at
+edge 2 after the reset, and the idle load at edge 50 of a crossing that
+starts there), 54.9 ns at 998 ps and 52.3 ns at 950 ps. That is before the
+third ring edge after it, which is the last at which the busy flag can
+still hold the earliest fall of ``ring_done``. In every case ``ring_done``
+falls as step 4 gives.
 
 A ring reset during an update lowers the request. A core that has taken it
 still makes the load that it owes, at the next crossing start or idle load,
@@ -2562,3 +2577,156 @@ function                        equivalence and the       21.1
                                 patched copy's testbench
                                 on the final netlists
 ==============================  ========================  =====================================================
+
+22. Release 1.7
+===============
+
+Release 1.7 holds the update handshake to the count of 12.2 after a core
+reset near the release and after a request raised again in Released, in both
+products, the 998 ps block and the 950 ps grade, which take the place of
+releases 1.5 and 1.6. A shift is taken at every
+ring edge at which the loader samples ``ring_done`` low, and ``ring_done``
+falls at ring edge 4 after the edge that samples ``ring_update`` low. The
+tile and every other block of the top keep their RTL.
+
+22.1 Handshake registers
+------------------------
+
+The registers of the handshake that release 1.7 changes are listed below.
+
+======================  ==============================================================
+Register                Rule
+======================  ==============================================================
+busy flag (core side)   follows the request as the core sees it through a core reset,
+                        so it never drops while the request is high
+second request          takes the request from the first register only while
+register                ``ring_done`` is low, holds it until the busy flag answers, and
+                        so lets it go at the ring edge after ``ring_done`` rises
+request history         the first request register's values at the last three ring
+                        edges, three registers
+``ring_done``           rises as before; falls at an edge at which ``ring_update`` is
+                        low and was sampled low at the four edges before, while the
+                        core side is not busy
+======================  ==============================================================
+
+The core side leaves Complete a few ``clk`` cycles after ``ring_done``
+rises, so it is idle through Done and Released, a request raised again in
+Released never reaches it, and a core reset there starts no load. The count
+of step 4 of 12.2 comes from the ring side's own registers. The one restart
+that a core reset can still cause after ``ring_done`` rises is bounded in
+12.2.
+
+22.2 Patched copy and tests
+---------------------------
+
+The change is ``eco/update_handshake.patch``, applied after release 1.1's
+and release 1.5's patches to a copy of its own (``build/handshake/src``).
+No model, case or testbench file changes, since the model and the cases
+hold no ring timing. Release 1.5's copy stays as it is, because release
+1.5's configurations and the grade tile judge their netlists against it.
+
+The update handshake bench (``tests/handshake``, ``make check-handshake``)
+drives the block's ports alone. It checks that ``ring_done`` is sampled high
+at ring edge 4 after the edge that samples ``ring_update`` low and low at
+edge 5, that no shift is taken while ``ring_done`` is sampled high, that
+every shift at an edge at which it is sampled low is taken, and that no byte
+is lost or repeated. It fills the whole ring first with bytes whose
+neighbours differ, so that every accepted shift changes ``ring_dout``, and
+checks every byte against a model of the ring. Each case runs against three
+loaders: one that shifts from ring edge 5 after the release (integration
+notes, section 9), one that shifts once it samples ``ring_done`` low, and
+one that holds ``ring_shift`` high throughout. The cases are listed below
+with the runs on release 1.5's RTL and on release 1.7's at 998 ps (run
+2026-12-22-handshake).
+
+==========================================  =====  ===========  ===========
+Case                                        Runs   Release 1.5  Release 1.7
+                                                   failures     failures
+==========================================  =====  ===========  ===========
+S0, no reset                                24     0            0
+S1, core reset from 40 ns before to 40 ns   1,449  215          0
+after the release, 0.5 ns steps, held 1 to
+3 ``clk`` edges
+S2, S1 with a crossing at the first         1,449  703          0
+accepted edge after the reset
+S3, ``ring_update`` raised again at ring    12     12           0
+edge 1 to 4 of Released
+S4, core reset 1 to 19 ns after ring edge   228    207          0
+R+2, held 50 to 110 ``clk`` edges, crossing
+at the first accepted edge
+==========================================  =====  ===========  ===========
+
+``make check-handshake`` runs the bench at 998 ps and at 950 ps, and ``make
+check-handshake-release-1-5`` runs it on release 1.5's copy, where it
+fails. In S4 ``ring_done`` rises from the loads made before the reset in
+every run, as 7.1 of the interface allows.
+
+22.3 Layout
+-----------
+
+Both products' tops are synthesized from the patched copy and laid out
+again, the 998 ps block in ``build/handshake`` on release 1.4's spare tile
+with the scripts of release 1.3, the grade's block in ``build/grade`` on the
+grade tile. Each keeps release 1.5's outline, pins and pin order and gets
+its spare groups (19.4). The tiles are not laid out again. Both blocks take
+the hooks of ``flow/handshake``, listed below.
+
+=====================  ================================================================
+Stage                  Rule
+=====================  ================================================================
+placement              a box of three rows by 5.4 um at each point of the south strip's
+                       spare grid and halfway between two of them is kept free of cells
+                       and of M2 wires until the fill, which then takes it, so that the
+                       spare groups find room within reach of the feeder's cells
+placement repair       the input buffers of ``rst_n`` and ``ring_rst_n`` are marked
+                       ``dont_touch``, since the setup repair removes buffers that no
+                       timed path needs, and sign-off wants one at every port
+placement, 998 ps      a ring byte placed in the south strip east of 280 um moves to the
+                       middle of the north strip, beside the coefficient registers that
+                       it feeds, before the chains are stitched
+clock tree             each SRAM's clock feed buffer (14.10) stands beside the driver of
+                       the tree net that feeds it, with the wire to the SRAM on its own
+                       output, and climbs one buffer at a time until the SRAM leads the
+                       registers by 60 ps. A feed buffer at the SRAM hangs up to 100 um
+                       of wire on a net near the root and slows every branch below it.
+global routing         the repair's wire estimates take the extraction rules, through a
+                       hook in ``tools``, so that the hold repair sees the clock
+                       arrivals that sign-off sees
+=====================  ================================================================
+
+22.4 Sign-off and targets
+-------------------------
+
+``signoff/ctp_1_7.toml`` judges the 998 ps block with the patched copy's
+RTL and bench, its synthesized netlist and release 1.4's spare tile, after a
+whole run of that tile. Its ``[frozen]`` start is release 1.5's final block,
+with ports, pins, pin order and outline kept. The grade keeps its
+configurations, whose design file names release 1.7's copy. ``make
+signoff`` judges release 1.5's chain as before, release 1.7's block with the
+checks of 21.5 on its own layouts, and the grade, and prints a verdict for
+each. The targets of release 1.7's block are listed below. The grade keeps
+those of 21.6.
+
+==============================  ==================  ===========================================
+Figure                          Target              Derivation
+==============================  ==================  ===========================================
+``clk`` period                  998 ps              the locked limits
+setup and hold, tile, block     at least 0 ps       as for every release
+and flat, both modes
+top cell area                   at most 3,870 um2   as for release 1.3 (18.6)
+own power on the workload at    at most 4.70 mW     as for release 1.3 (18.6)
+TT
+hold buffers of the top         at most 1,000       as for release 1.2 (17.5)
+clock insertion and skew        350 / 595 ps, 80 /  the clock targets of 14.10
+                                100 ps
+spare groups                    at least 24 in the  section 19
+                                top, reach 20 um
+pins                            release 1.5's pin   a drop-in part
+                                order byte for
+                                byte, LEF pins
+                                equal
+function                        equivalence and     22.2
+                                the patched copy's
+                                testbench on the
+                                final netlists
+==============================  ==================  ===========================================

@@ -32,9 +32,10 @@ check() {
 check model python3 tests/test_model.py
 check eco_source make eco-source
 check spare_eco_source make spare-eco-source
+check handshake_source make handshake-source
 
 # ------------------------------------------------------------------------------
-# Three lanes side by side. Each writes its own folders (the sign-off runs'
+# Four lanes side by side. Each writes its own folders (the sign-off runs'
 # --out, build/tb/<check>, the layout's build folders), and the patched
 # copies are up to date before they start, so no two lanes write one file.
 # A lane's lines are printed when every lane has ended.
@@ -66,6 +67,16 @@ lane_patched() {
     check gate_mutants make check-flag-mutants
 }
 
+# Release 1.7's block, and the grade's top, on release 1.7's patched copy:
+# function, the update handshake bench, probes and reset states
+lane_handshake() {
+    check function_top_handshake signoff run signoff/ctp_1_7.toml --only lock,design,bench,coverage,mutants \
+        --out build/ci/signoff_top_handshake
+    check handshake make check-handshake
+    check probes_handshake make check-probes-handshake
+    check reset_states_handshake make xcheck-handshake
+}
+
 # Layout of the tile through global placement, the top's constraints on its
 # synthesized netlist, and the same two steps for the 950 ps grade, whose top
 # reads the routed grade tile's views
@@ -86,7 +97,7 @@ run_lane() {
     echo "lane $passed $failed$failures" >> "build/ci/lane_$lane.txt"
 }
 
-lanes="function patched layout"
+lanes="function patched handshake layout"
 for lane in $lanes; do
     run_lane "$lane" &
 done

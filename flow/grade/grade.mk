@@ -2,9 +2,9 @@
 # grade.mk : 950 ps grade, both levels laid out again
 # ==============================================================================
 
-# The grade is laid out from synthesis of release 1.5's patched copy, with
-# the grade's constraints, in build/grade. No release 1.x stage reads
-# anything here.
+# The grade is laid out from synthesis of the patched copies, with the
+# grade's constraints, in build/grade. No stage of release 1.5's chain or of
+# release 1.7's 998 ps block reads anything here.
 GRADE              := build/grade
 GRADE_SYNTH        := $(GRADE)/synth
 GRADE_TILE         := $(GRADE)/tile
@@ -37,11 +37,14 @@ GRADE_TILE_VIEWS   := $(GRADE_TILE_LEF) $(GRADE_VIEW_SS) $(GRADE_VIEW_TT) $(GRAD
 GRADE_TILE_GDS     := $(GRADE_SPARE_TILE_RESULTS)/6_final.gds
 GRADE_PARASITICS   := $(GRADE)/tile_parasitics
 
-# Release 1.5's patched copy and the spare stage's scripts, which
-# spare_eco.mk and spare.mk define after this file is read
+# Release 1.5's patched copy for the tile, release 1.7's for the top
+# (handshake.mk), and the spare stage's scripts, which spare_eco.mk and
+# spare.mk define after this file is read. Both copies hold the same tile
+# RTL.
 GRADE_SOURCE        := build/spare_eco/src
+GRADE_TOP_SOURCE    := build/handshake/src
 GRADE_TILE_RTL      := $(addprefix $(GRADE_SOURCE)/,$(TILE_RTL))
-GRADE_TOP_RTL       := $(addprefix $(GRADE_SOURCE)/,$(TOP_RTL))
+GRADE_TOP_RTL       := $(addprefix $(GRADE_TOP_SOURCE)/,$(TOP_RTL))
 GRADE_SPARE_SCRIPTS := $(addprefix flow/spare/,groups.mk port_nets.tcl busy_tracks.py spare_groups.tcl hold_wires.py \
     route_ties.tcl splice_ties.tcl)
 
@@ -178,7 +181,7 @@ GRADE_TOP_FLOORPLAN_INPUTS := $(GRADE_SYNTH)/ctp.v $(GRADE_TOP_SDC) constraints/
     $(TOP_CONFIG) flow/common/config.mk flow/common/cells.mk flow/common/scan_swap.tcl $(GRADE_TILE_VIEWS) \
     $(addprefix flow/ctp/,grid.tcl floorplan.tcl macro_place.tcl pins.tcl pdn.tcl bumps.tcl wire_rc.tcl)
 
-GRADE_TOP_PLACE_INPUTS := flow/common/scan_stitch.tcl flow/grade/global_place.tcl flow/ctp/place_repair.tcl \
+GRADE_TOP_PLACE_INPUTS := flow/common/scan_stitch.tcl flow/grade/global_place.tcl flow/ctp/place_repair.tcl flow/handshake/place_repair.tcl flow/handshake/spare_room.tcl flow/handshake/fill.tcl \
     $(GRADE_VIEW_SS) $(GRADE_VIEW_TT) $(GRADE_VIEW_FF)
 
 .PHONY: place-grade-top cts-grade-top grt-grade-top route-grade-top
@@ -194,11 +197,12 @@ $(GRADE_TOP_RESULTS)/2_floorplan.odb: $(call grade_stamps,$(GRADE_TOP_FLOORPLAN_
 $(GRADE_TOP_RESULTS)/3_place.odb: $(GRADE_TOP_RESULTS)/2_floorplan.odb $(call grade_stamps,$(GRADE_TOP_PLACE_INPUTS))
 	$(call layout,$(GRADE_TOP_CONFIG),do-place)
 
-$(GRADE_TOP_RESULTS)/4_cts.odb: $(GRADE_TOP_RESULTS)/3_place.odb $(call grade_stamps,$(TOP_CTS_INPUTS))
+$(GRADE_TOP_RESULTS)/4_cts.odb: $(GRADE_TOP_RESULTS)/3_place.odb $(call grade_stamps,$(TOP_CTS_INPUTS) flow/handshake/post_cts.tcl)
 	$(call layout,$(GRADE_TOP_CONFIG),do-cts)
 
 $(GRADE_TOP_RESULTS)/5_1_grt.odb: $(GRADE_TOP_RESULTS)/4_cts.odb \
-    $(call grade_stamps,flow/ctp/pre_global_route.tcl flow/ctp/global_route.tcl)
+    $(call grade_stamps,flow/ctp/pre_global_route.tcl flow/ctp/global_route.tcl flow/handshake/global_route.tcl \
+    $(ESTIMATE_RULES_HOOK))
 	$(call layout,$(GRADE_TOP_CONFIG),do-5_1_grt)
 
 $(GRADE_TOP_RESULTS)/5_4_routed.odb: $(GRADE_TOP_RESULTS)/5_1_grt.odb
