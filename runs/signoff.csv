@@ -62,26 +62,47 @@ ctp_1_4,shift_setup_slack_ns,4.47844
 ctp_1_4,synth_cells,18008
 ctp_1_4,timed_endpoints,26988
 ctp_1_4,wire_length_um,422227
+ctp_1_7,bench_crossing_cycles,25
+ctp_1_7,bench_latency_cycles,66
+ctp_1_7,bench_latency_spread_cycles,0
+ctp_1_7,bench_workload_end_ns,11861
+ctp_1_7,bench_workload_start_ns,6580
+ctp_1_7,cell_area_um2,3835.71
+ctp_1_7,core_area_um2,32042.4
+ctp_1_7,die_area_um2,41340.9
+ctp_1_7,excepted_endpoints,2332
+ctp_1_7,exceptions,14
+ctp_1_7,hold_slack_ns,0.007655
+ctp_1_7,latency_run_spread_cycles,0
+ctp_1_7,max_delays_ns,5
+ctp_1_7,own_power_mw,4.44697
+ctp_1_7,period_ns,0.998
+ctp_1_7,power_mw,39.0976
+ctp_1_7,setup_slack_ns,0.050362
+ctp_1_7,shift_setup_slack_ns,4.51587
+ctp_1_7,synth_cells,18079
+ctp_1_7,timed_endpoints,27000
+ctp_1_7,wire_length_um,399835
 ctp_950,bench_crossing_cycles,25
 ctp_950,bench_latency_cycles,66
 ctp_950,bench_latency_spread_cycles,0
 ctp_950,bench_workload_end_ns,11566
 ctp_950,bench_workload_start_ns,6539
-ctp_950,cell_area_um2,3867.87
+ctp_950,cell_area_um2,3774.7
 ctp_950,core_area_um2,32042.4
 ctp_950,die_area_um2,41340.9
 ctp_950,excepted_endpoints,2332
 ctp_950,exceptions,14
-ctp_950,hold_slack_ns,0.008352
+ctp_950,hold_slack_ns,0.008332
 ctp_950,latency_run_spread_cycles,0
 ctp_950,max_delays_ns,5
 ctp_950,period_ns,0.95
-ctp_950,power_mw,39.8086
-ctp_950,setup_slack_ns,0.026557
-ctp_950,shift_setup_slack_ns,4.52168
-ctp_950,synth_cells,18041
-ctp_950,timed_endpoints,26988
-ctp_950,wire_length_um,390803
+ctp_950,power_mw,39.7078
+ctp_950,setup_slack_ns,0.048209
+ctp_950,shift_setup_slack_ns,4.5381
+ctp_950,synth_cells,18064
+ctp_950,timed_endpoints,27000
+ctp_950,wire_length_um,386019
 ctp_tile,bench_crossing_cycles,25
 ctp_tile,bench_latency_cycles,66
 ctp_tile,bench_latency_spread_cycles,0

@@ -62,7 +62,12 @@ handoff-handshake-top: handoff-handshake-tile
 	@rm -rf $(HANDSHAKE_HANDOFF_TOP) && mkdir -p $(HANDSHAKE_HANDOFF_TOP)
 	cp $(HANDSHAKE_SPARE_TOP_RESULTS)/6_final.gds $(HANDSHAKE_HANDOFF_TOP)/ctp.gds
 	cp $(HANDSHAKE_SPARE_TOP_RESULTS)/6_final.v $(HANDSHAKE_HANDOFF_TOP)/ctp.v
-	$(call grade_handoff_spef,ctp,$(HANDSHAKE_SPARE_TOP_RESULTS),$(HANDSHAKE_HANDOFF_TOP_SIGNOFF))
+	@flow=$$(sed -e '/^#/d' -e 's/ + SPECIAL//' $(HANDSHAKE_SPARE_TOP_RESULTS)/6_final.def | sha256sum); \
+	    signoff=$$(sed -e '/^#/d' -e 's/ + SPECIAL//' $(HANDSHAKE_HANDOFF_TOP_SIGNOFF)/layout/final.def | sha256sum); \
+	    test "$$flow" = "$$signoff" || \
+	    { echo "handoff: the parasitics in $(HANDSHAKE_HANDOFF_TOP_SIGNOFF) are not of release 1.7's final block; run its sign-off again"; exit 1; }
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDSHAKE_HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_upper,$(corner)).spef \
+	    $(HANDSHAKE_HANDOFF_TOP)/ctp_$(corner).spef && ) true
 	@$(call handshake_handoff_top_view,ss,$(HANDSHAKE_HANDOFF_TOP)/ctp.lef)
 	@$(call handshake_handoff_top_view,tt,)
 	@$(call handshake_handoff_top_view,ff,)
