@@ -548,8 +548,8 @@ placement rules behind the order are those of the specification, sections
 4.1 Clocks
 ----------
 
-The block has two clocks, asynchronous to each other. They are listed
-below.
+The block has two clocks, asynchronous to each other. ``ring_clk`` may run
+slower, with any period of 20 ns or more. The clocks are listed below.
 
 ==============  =============  ================  =================
 Clock           Pin            Period, ``func``  Period, ``shift``
@@ -1101,8 +1101,9 @@ of *Cliffside-CTP interface*, section 5.1. An update runs as listed below.
 2. It raises ``ring_update`` and holds it.
 3. It waits for ``ring_done`` to rise. With traffic, the core makes the two
    loads at the starts of the next two crossings. With the input stopped, it
-   makes them at once, and ``ring_done`` rises about four ring cycles after
-   the request.
+   makes them at once, and the loader first samples ``ring_done`` high at
+   ring edge 5 after the edge that registers the request (*Cliffside-CTP
+   interface*, section 5.1, step 5).
 4. It lowers ``ring_update``. ``ring_done`` falls four ring edges later, and
    the next shift is accepted from the fifth.
 

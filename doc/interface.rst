@@ -231,16 +231,18 @@ An update passes through the steps below. Ring edges are rising edges of
    makes the loads that it still owes in one idle load of both sets and the
    coefficients (specification, section 12.2).
 5. ``ring_done`` rises after the second load, where the request has stayed
-   high since the core took it. The second register then lets the request go,
-   and the core side returns to Idle.
+   high since the core took it. The loader first samples ``ring_done`` high at
+   the fourth to sixth ring edge after the second load, at ring edge R+5 with
+   the input idle. The second register then lets the request go, and the core
+   side returns to Idle.
 6. The loader lowers ``ring_update`` once it samples ``ring_done`` high.
 7. Counting the ring edge that samples ``ring_update`` low as edge 0,
    ``ring_done`` falls at ring edge 4 (specification, section 12.2, step 4).
    The first shift of the next update is accepted at the first ring edge at
    which ``ring_done`` is low, ring edge 5.
 
-With the input idle, steps 3 to 5 take about four ring cycles, so an update
-completes without traffic. Because the core sees the request only through the
+With the input idle, the loader samples ``ring_done`` high at ring edge R+5
+(step 5), so an update completes without traffic. Because the core sees the request only through the
 second register, every load copies bytes that have settled since the last
 accepted shift, also where ``ring_update`` is raised together with the last
 shift (section 12.2).
@@ -429,7 +431,8 @@ The outcome of each case on the ring is listed below.
        new update, which loads both sets (section 12.2).
    * - ``ring_update`` raised with the input idle
      - The core makes an idle load of both sets and the coefficients, and
-       ``ring_done`` rises about four ring cycles after edge R (5.1).
+       the loader first samples ``ring_done`` high at ring edge R+5 (5.1,
+       step 5).
    * - ``ring_update`` raised again in Released
      - No shift can be accepted in between, so the ring holds the same bytes.
        The request does not reach the core, which makes no load.

@@ -339,7 +339,8 @@ power figures are estimates and carry a 10% derate.
 11. Clocks, resets and modes
 ============================
 
-The two clocks are asynchronous to each other.
+The two clocks are asynchronous to each other. ``ring_clk`` may run slower,
+with any period of 20 ns or more.
 
 ==============  ==============  =========  ===========================
 Clock           Port            Period     Domain
@@ -556,8 +557,9 @@ starts, a core that has seen the request and owes a load loads both sets in
 every tile and the coefficients (an idle load), and the update then counts
 as loaded twice. A crossing that starts while the core is idle makes the
 load of step 3 instead. With the input stopped, an update therefore
-completes without traffic, and ``ring_done`` rises about four ring cycles
-after the ring edge that registered ``ring_update``. Where traffic stops
+completes without traffic, and the loader first samples ``ring_done`` high
+at ring edge R+5, R being the ring edge that registered ``ring_update``
+(*Cliffside-CTP interface*, section 5.1, step 5). Where traffic stops
 after the first load, the idle load comes at edge 50 of crossing n, unless
 crossing n+1 starts there.
 
