@@ -138,7 +138,7 @@ Manifest    a check that the files taken are those that were signed off
 The tile's views serve the same uses where the chip times the block flat or
 changes it by an ECO.
 
-2.4 Releases 1.0 to 1.6
+2.4 Releases 1.0 to 1.7
 -----------------------
 
 The releases are listed below, each with the commit that its release run
@@ -146,19 +146,25 @@ built from a clean clone, whose figures its release note gives, and the
 commit of its README. The documents name a release by these commits, since a
 clone of the repository holds no tags.
 
-=======  =====================  =======  =======  ===================  ==============================================
-Release  Product                Run      README   Release run          Change
+=======  =====================  =======  =======  ====================  ==============================================
+Release  Product                Run      README   Release run           Change
                                 commit   commit
-=======  =====================  =======  =======  ===================  ==============================================
-1.0      998 ps                 7c0145c  a1cb5f5  2026-12-20-release   first release
-1.1      998 ps                 4e2e97c  620a78a  2026-12-20-eco       seed rule changed by an ECO of the tile
-1.2      998 ps                 2c64756  cc7b6ba  2026-12-20-recovery  top laid out again with fewer hold buffers
-1.3      998 ps                 8102090  a213ae9  2026-12-20-gating    clock gates on the feeder and replay registers
-1.4      998 ps                 0847be8  92ffa03  2026-12-20-spares    spare groups at both levels
-1.5      998 ps                 12d64b7  a59770c  2026-12-21-flag      flagged crossings report no cluster, in metal
-1.6      950 ps grade, with     58004c1  697bae2  2026-12-21-grade     both levels laid out again at 950 ps (2.11)
+=======  =====================  =======  =======  ====================  ==============================================
+1.0      998 ps                 7c0145c  a1cb5f5  2026-12-20-release    first release
+1.1      998 ps                 4e2e97c  620a78a  2026-12-20-eco        seed rule changed by an ECO of the tile
+1.2      998 ps                 2c64756  cc7b6ba  2026-12-20-recovery   top laid out again with fewer hold buffers
+1.3      998 ps                 8102090  a213ae9  2026-12-20-gating     clock gates on the feeder and replay registers
+1.4      998 ps                 0847be8  92ffa03  2026-12-20-spares     spare groups at both levels
+1.5      998 ps                 12d64b7  a59770c  2026-12-21-flag       flagged crossings report no cluster, in metal
+1.6      950 ps grade, with     58004c1  697bae2  2026-12-21-grade      both levels laid out again at 950 ps (2.11)
          release 1.5 at 998 ps
-=======  =====================  =======  =======  ===================  ==============================================
+1.7      998 ps and 950 ps      5c91344  READMEC  2026-12-22-handshake  the update handshake repaired, both tops laid
+         grade                                                          out again (2.12)
+=======  =====================  =======  =======  ====================  ==============================================
+
+Release 1.7's release run built every layout from a clean clone and judged
+its two products, but did not judge release 1.5's chain again or write the
+hand-offs (run 2026-12-22-handshake, section 6).
 
 Releases 1.0 to 1.2 each had a first release run with the same figures, of
 commits 5848cbe, 19131b2 and f754fc7, and the table gives the second.
@@ -489,6 +495,36 @@ the reference register of each port budget (7), and the tile's port budgets
 are those of the grade (specification, section 21.3). The block's netlist
 holds 24,698 instances against release 1.5's 24,883, and the tile's 9,306
 against 9,350.
+
+2.12 Release 1.7
+----------------
+
+Release 1.7 repairs the update handshake in the top of both products
+(specification, section 22). Both tops are synthesized from release 1.7's
+patched copy and laid out again inside release 1.5's outline and on its
+pins, and the tiles are those of releases 1.5 and 1.6. ``make
+handoff-handshake`` writes the 998 ps product into ``build/handoff_1_7``:
+the tile's folder is release 1.5's tile hand-off, copied and checked
+against its manifest, and the block's views are written from the layout in
+``build/handshake`` and the parasitics of the sign-off run of
+``ctp_1_7``, with the files of 2.1. It reads the block back as 2.2
+describes, holds its pin order to release 1.5's byte for byte and its
+abstract to release 1.5's in every pin and the outline, and compares its
+timing views with release 1.5's. ``make handoff-grade`` writes the grade as
+2.11 gives, now with release 1.7's block.
+
+A chip places each product where release 1.5 or 1.6 stands. The outlines,
+pins and pin orders stand, so the chip's floorplan, bump plan and routing
+around the block stand. The chip takes the block's new GDS, netlist, timing
+views, SPEF and constraints, and times its interface again with the new
+models. In this release's runs the block's views were written and read back
+in the development tree, but the hand-offs were not written in the release
+run, so the pin orders, abstracts and arcs were not compared with release
+1.5's there (run 2026-12-22-handshake, section 6).
+
+The loader of section 9 needs no change. ``ring_done`` falls at ring edge 4
+after the edge that samples ``ring_update`` low in every case, and the first
+shift of the next update is taken at ring edge 5.
 
 3. Pin order file
 =================

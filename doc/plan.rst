@@ -2586,10 +2586,10 @@ function                        equivalence and the       21.1
 Release 1.7 holds the update handshake to the count of 12.2 after a core
 reset near the release and after a request raised again in Released, in both
 products, the 998 ps block and the 950 ps grade, which take the place of
-releases 1.5 and 1.6. A shift is taken at every
-ring edge at which the loader samples ``ring_done`` low, and ``ring_done``
-falls at ring edge 4 after the edge that samples ``ring_update`` low. The
-tile and every other block of the top keep their RTL.
+releases 1.5 and 1.6. A shift is taken at every ring edge at which the
+loader samples ``ring_done`` low, and ``ring_done`` falls at ring edge 4
+after the edge that samples ``ring_update`` low. The tile and every other
+block of the top keep their RTL.
 
 22.1 Handshake registers
 ------------------------
@@ -2606,9 +2606,9 @@ register                ``ring_done`` is low, holds it until the busy flag answe
                         so lets it go at the ring edge after ``ring_done`` rises
 request history         the first request register's values at the last three ring
                         edges, three registers
-``ring_done``           rises as before; falls at an edge at which ``ring_update`` is
-                        low and was sampled low at the four edges before, while the
-                        core side is not busy
+``ring_done``           rises as before, and falls at an edge at which ``ring_update``
+                        is low and was sampled low at the four edges before, while
+                        the core side is not busy
 ======================  ==============================================================
 
 The core side leaves Complete a few ``clk`` cycles after ``ring_done``
@@ -2654,8 +2654,8 @@ accepted edge after the reset
 S3, ``ring_update`` raised again at ring    12     12           0
 edge 1 to 4 of Released
 S4, core reset 1 to 19 ns after ring edge   228    207          0
-R+2, held 50 to 110 ``clk`` edges, crossing
-at the first accepted edge
+R+2, held 50 to 110 ``clk`` edges, with a
+crossing at the first accepted edge
 ==========================================  =====  ===========  ===========
 
 ``make check-handshake`` runs the bench at 998 ps and at 950 ps, and ``make

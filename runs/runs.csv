@@ -71,3 +71,7 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-21,ctp_tile,2026-12-21-grade,make signoff of 3ad407f,17.4,0.0,7.5,2 tracks,0,1437.4
 2026-12-21,ctp,2026-12-21-grade,make signoff of 3ad407f,26.6,0.0,8.4,6 tracks,0,3867.9
 2026-12-21,ctp flat,2026-12-21-grade,make signoff of 3ad407f,16.9,0.0,9.6,not a layout,not a layout,not a layout
+2026-12-22,ctp,2026-12-22-handshake,make release of 5c91344 (998 ps),50.4,0.0,7.7,10 tracks,0,3835.7
+2026-12-22,ctp flat,2026-12-22-handshake,make release of 5c91344 (998 ps),44.1,0.0,7.6,not a layout,not a layout,not a layout
+2026-12-22,ctp,2026-12-22-handshake,make release of 5c91344 (950 ps grade),48.2,0.0,8.3,3 tracks,0,3774.7
+2026-12-22,ctp flat,2026-12-22-handshake,make release of 5c91344 (950 ps grade),16.9,0.0,-10.1,not a layout,not a layout,not a layout
