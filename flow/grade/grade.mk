@@ -209,6 +209,23 @@ $(GRADE_TOP_RESULTS)/5_4_routed.odb: $(GRADE_TOP_RESULTS)/5_1_grt.odb
 	$(call layout,$(GRADE_TOP_CONFIG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@mv $(GRADE_TOP_RESULTS)/5_route.odb $@
 
+# The top's ring registers after the tiles' at FF, on the extracted routed
+# block (ring_balance.tcl), with the clock tree stage's ring lead of 20 ps
+GRADE_RING_ECO := $(GRADE_TOP)/ring_eco
+
+$(GRADE_TOP_RESULTS)/5_4_ring.odb: $(GRADE_TOP_RESULTS)/5_4_routed.odb \
+    $(call grade_stamps,flow/grade/ring_balance.tcl flow/ctp/clock_tree.tcl flow/ctp/grid.tcl \
+    constraints/ctp_950.hold_eco.sdc constraints/ctp_950.func.sdc $(GRADE_VIEW_FF))
+	@rm -rf $(GRADE_RING_ECO) && mkdir -p $(GRADE_RING_ECO)
+	@echo "ring clock balance of the routed grade block, log in $(GRADE_RING_ECO)"
+	@ECO_LIBERTY="$(call cell_liberty,FF) $(SRAM_LIBERTY) $(GRADE_VIEW_FF)" ECO_ODB=$< \
+	    ECO_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_SPEF=$(GRADE_RING_ECO)/routed_FF.spef \
+	    ECO_ROUTED_SPEF=$(GRADE_RING_ECO)/balanced_FF.spef ECO_SDC=constraints/ctp_950.hold_eco.sdc \
+	    RING_TILE_VIEW=$(GRADE_VIEW_FF) RING_PAD_COARSE=BUFx4_ASAP7_75t_L RING_PAD_FINE=BUFx2_ASAP7_75t_L CTP_RING_LEAD=20 \
+	    ECO_OUT_ODB=$@ ECO_REPORTS=$(GRADE_RING_ECO) ECO_THREADS=$(THREADS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	    FILL_CELLS="$(ECO_FILL_CELLS)" $(call layout_session,flow/grade/ring_balance.tcl,$(GRADE_RING_ECO)/balance.log)
+	@grep "^ring balance:" $(GRADE_RING_ECO)/balance.log
+
 # Hold repair on the extracted routed block, as for release 1.3 (ctp.mk)
 GRADE_HOLD_ECO := $(GRADE_TOP)/hold_eco
 
@@ -218,7 +235,7 @@ grade_hold_slack = ECO_LIBERTY="$(call cell_liberty,$(1)) $(SRAM_LIBERTY) $(2)" 
     ECO_SDC=constraints/ctp_950.hold_eco.sdc ECO_HOLD=$(GRADE_HOLD_ECO)/hold_$(1).tsv ECO_SETUP=$(GRADE_HOLD_ECO)/setup_$(1).tsv \
     ECO_HOLD_LIMIT=20 $(call layout_session,flow/ctp/hold_slack.tcl,$(GRADE_HOLD_ECO)/slack_$(1).log)
 
-$(GRADE_TOP_RESULTS)/5_route.odb: $(GRADE_TOP_RESULTS)/5_4_routed.odb \
+$(GRADE_TOP_RESULTS)/5_route.odb: $(GRADE_TOP_RESULTS)/5_4_ring.odb \
     $(call grade_stamps,flow/ctp/hold_slack.tcl flow/ctp/hold_eco.py flow/ctp/hold_eco.tcl constraints/ctp_950.hold_eco.sdc)
 	@rm -rf $(GRADE_HOLD_ECO) && mkdir -p $(GRADE_HOLD_ECO)
 	@echo "extracted hold slack of the routed grade block, logs in $(GRADE_HOLD_ECO)"
