@@ -88,7 +88,7 @@ ctp_950,bench_latency_cycles,66
 ctp_950,bench_latency_spread_cycles,0
 ctp_950,bench_workload_end_ns,11566
 ctp_950,bench_workload_start_ns,6539
-ctp_950,cell_area_um2,3774.7
+ctp_950,cell_area_um2,3775.08
 ctp_950,core_area_um2,32042.4
 ctp_950,die_area_um2,41340.9
 ctp_950,excepted_endpoints,2332
@@ -97,12 +97,12 @@ ctp_950,hold_slack_ns,0.008332
 ctp_950,latency_run_spread_cycles,0
 ctp_950,max_delays_ns,5
 ctp_950,period_ns,0.95
-ctp_950,power_mw,39.7078
+ctp_950,power_mw,39.7082
 ctp_950,setup_slack_ns,0.048209
-ctp_950,shift_setup_slack_ns,4.5381
+ctp_950,shift_setup_slack_ns,4.51939
 ctp_950,synth_cells,18064
 ctp_950,timed_endpoints,27000
-ctp_950,wire_length_um,386019
+ctp_950,wire_length_um,386026
 ctp_tile,bench_crossing_cycles,25
 ctp_tile,bench_latency_cycles,66
 ctp_tile,bench_latency_spread_cycles,0
