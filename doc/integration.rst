@@ -146,25 +146,28 @@ built from a clean clone, whose figures its release note gives, and the
 commit of its README. The documents name a release by these commits, since a
 clone of the repository holds no tags.
 
-=======  =====================  =======  =======  ====================  ==============================================
-Release  Product                Run      README   Release run           Change
+=======  =====================  =======  =======  =======================  ==============================================
+Release  Product                Run      README   Release run              Change
                                 commit   commit
-=======  =====================  =======  =======  ====================  ==============================================
-1.0      998 ps                 7c0145c  a1cb5f5  2026-12-20-release    first release
-1.1      998 ps                 4e2e97c  620a78a  2026-12-20-eco        seed rule changed by an ECO of the tile
-1.2      998 ps                 2c64756  cc7b6ba  2026-12-20-recovery   top laid out again with fewer hold buffers
-1.3      998 ps                 8102090  a213ae9  2026-12-20-gating     clock gates on the feeder and replay registers
-1.4      998 ps                 0847be8  92ffa03  2026-12-20-spares     spare groups at both levels
-1.5      998 ps                 12d64b7  a59770c  2026-12-21-flag       flagged crossings report no cluster, in metal
-1.6      950 ps grade, with     58004c1  697bae2  2026-12-21-grade      both levels laid out again at 950 ps (2.11)
+=======  =====================  =======  =======  =======================  ==============================================
+1.0      998 ps                 7c0145c  a1cb5f5  2026-12-20-release       first release
+1.1      998 ps                 4e2e97c  620a78a  2026-12-20-eco           seed rule changed by an ECO of the tile
+1.2      998 ps                 2c64756  cc7b6ba  2026-12-20-recovery      top laid out again with fewer hold buffers
+1.3      998 ps                 8102090  a213ae9  2026-12-20-gating        clock gates on the feeder and replay registers
+1.4      998 ps                 0847be8  92ffa03  2026-12-20-spares        spare groups at both levels
+1.5      998 ps                 12d64b7  a59770c  2026-12-21-flag          flagged crossings report no cluster, in metal
+1.6      950 ps grade, with     58004c1  697bae2  2026-12-21-grade         both levels laid out again at 950 ps (2.11)
          release 1.5 at 998 ps
-1.7      998 ps and 950 ps      5c91344  b3d61c2  2026-12-22-handshake  the update handshake repaired, both tops laid
-         grade                                                          out again (2.12)
-=======  =====================  =======  =======  ====================  ==============================================
+1.7      998 ps and 950 ps      6b168c3  -        2026-12-22-ring-balance  the update handshake repaired, both tops laid
+         grade                                                             out again (2.12)
+=======  =====================  =======  =======  =======================  ==============================================
 
-Release 1.7's release run built every layout from a clean clone and judged
-its two products, but did not judge release 1.5's chain again or write the
-hand-offs (run 2026-12-22-handshake, section 6).
+Release 1.7's release run built every layout from a clean clone, judged
+release 1.5's chain and both products of release 1.7 under the release
+bars and wrote the three hand-offs (run 2026-12-22-ring-balance). Its first
+release run, of commit 5c91344 with README commit b3d61c2 (run
+2026-12-22-handshake), left the grade's flat hold at FF open on two ring
+outputs, and the grade's top was laid out again with the stage of 2.12.
 
 Releases 1.0 to 1.2 each had a first release run with the same figures, of
 commits 5848cbe, 19131b2 and f754fc7, and the table gives the second.
@@ -517,10 +520,11 @@ A chip places each product where release 1.5 or 1.6 stands. The outlines,
 pins and pin orders stand, so the chip's floorplan, bump plan and routing
 around the block stand. The chip takes the block's new GDS, netlist, timing
 views, SPEF and constraints, and times its interface again with the new
-models. In this release's runs the block's views were written and read back
-in the development tree, but the hand-offs were not written in the release
-run, so the pin orders, abstracts and arcs were not compared with release
-1.5's there (run 2026-12-22-handshake, section 6).
+models. In the release run both hand-offs were written and read back, both
+products' pin orders equal release 1.5's byte for byte and their abstracts
+equal release 1.5's in every pin, the outline and the obstructions, and
+the arcs were compared with release 1.5's (run 2026-12-22-ring-balance,
+section 4).
 
 The loader of section 9 needs no change. ``ring_done`` falls at ring edge 4
 after the edge that samples ``ring_update`` low in every case, and the first

@@ -992,7 +992,10 @@ The top's clock structure is built in the steps below.
    while at 20 ns the ring has setup to spare. Routed, the tiles' ring
    registers trail the top's by about 50 ps at SS, in release 1.1 (447.1
    against 396.6 ps) as in release 1.2 (483.3 against 434.0 ps, run
-   2026-12-20-recovery), and the ring's hold is met at every corner.
+   2026-12-20-recovery), and the ring's hold is met at every corner. The
+   grade's top, whose routed ring registers came out about 40 ps before
+   the tiles' at FF, takes a stage after detailed routing that pads its
+   ring register tree to this aim on the extracted block (22.3).
 
 The trunks, pads and SRAM buffers are kept from timing repair, which would
 otherwise size or remove them.
@@ -2671,7 +2674,8 @@ again, the 998 ps block in ``build/handshake`` on release 1.4's spare tile
 with the scripts of release 1.3, the grade's block in ``build/grade`` on the
 grade tile. Each keeps release 1.5's outline, pins and pin order and gets
 its spare groups (19.4). The tiles are not laid out again. Both blocks take
-the hooks of ``flow/handshake``, listed below.
+the hooks of ``flow/handshake``, and the grade's block a stage of
+``flow/grade`` after detailed routing, listed below.
 
 =====================  ================================================================
 Stage                  Rule
@@ -2694,6 +2698,17 @@ clock tree             each SRAM's clock feed buffer (14.10) stands beside the d
 global routing         the repair's wire estimates take the extraction rules, through a
                        hook in ``tools``, so that the hold repair sees the clock
                        arrivals that sign-off sees
+detailed routing,      the routed block is extracted, the tiles' ring registers (tile
+grade                  pins plus the FF view's insertion) and the top's are measured at
+                       FF, and ``BUFx4`` then ``BUFx2`` pads before the root of the
+                       top's ring register tree, in filler gaps and kept ``dont_touch``,
+                       bring the top's registers to 20 ps after the tiles', the aim of
+                       14.10, none passing it (``flow/grade/ring_balance.tcl``). The
+                       placement's estimate at SS puts both sides level, while before
+                       the pads the routed block clocks the top's 40.9 ps before the
+                       tiles' at FF, which flat timing counts against the ring
+                       outputs' hold (run 2026-12-22-ring-balance). The hold repair on
+                       the extracted block follows.
 =====================  ================================================================
 
 22.4 Sign-off and targets

@@ -26,12 +26,11 @@ release 1.7,       1.6         the grade tile of release 1.6, the top synthesize
 950 ps grade                   out again inside the same boundary
 =================  ==========  =============================================================
 
-Its figures are those of run 2026-12-22-handshake, which built every layout
-from a clean clone of the release commit 5c91344 and judged both products
-there under the release bars. Release 1.5's chain was not judged again in
-that run, and the hand-offs were not written (section 6). Everything that
-this note leaves out is as in *Cliffside-CTP release 1.5* and
-*Cliffside-CTP release 1.6*.
+Its figures are those of run 2026-12-22-ring-balance, ``make release`` of
+the release commit 6b168c3 from a clean clone, which built every layout,
+judged every product under the release bars and wrote the hand-offs
+(section 6). Everything that this note leaves out is as in *Cliffside-CTP
+release 1.5* and *Cliffside-CTP release 1.6*.
 
 2. Handshake
 ============
@@ -73,6 +72,21 @@ moved out of the south strip's east end, the SRAM clock feed buffers at
 their taps, and the hold repair on the global routes with wire estimates
 from the extraction rules. The tiles are those of releases 1.5 and 1.6.
 
+The grade's top takes one more stage, after detailed routing
+(``flow/grade/ring_balance.tcl``). It extracts the routed block, measures at
+FF the tiles' ring registers, from the tile pins and the FF view's
+insertion, and the top's ring registers, and puts pads before the root of
+the top's ring register tree until the top's registers are 20 ps after the
+tiles', the clock tree's aim (specification, sections 14.10 and 22.3).
+Before the pads the routed top clocked its ring registers 40.9 ps before
+the tiles' at FF (191.2 against 232.1 ps), where the placement's estimate
+at SS had put both sides level. Four ``BUFx4`` pads bring them to 247.4 ps
+against the tiles' 233.6 ps, and the hold repair on the extracted block
+after them adds no cell. In flat timing at FF the top's ring registers now
+lie 9.2 ps after the tiles' on the mean of the late arrivals (264.7 against
+255.5 ps), and ``ring_dout[5]`` and ``ring_dout[7]`` meet hold at +35.7 and
++39.2 ps in both modes. The 998 ps block keeps its layout (section 7).
+
 5. Targets and figures
 ======================
 
@@ -89,10 +103,10 @@ Figure                         Target                   Release 1.7, 998 ps     
 ``clk`` period                 998 ps / at most 950 ps  998 ps                   950 ps
 Setup at SS, mode ``func``     at least 0               tile +44.4, block        tile +17.4, block
                                                         +50.4, flat +44.1 ps     +48.2, flat +16.9 ps
-Setup at SS, mode ``shift``    at least 0               block +4,515.9 ps        block +4,538.1 ps
+Setup at SS, mode ``shift``    at least 0               block +4,515.9 ps        block +4,519.4 ps
 Hold at FF                     at least 0               tile +10.6, block +7.7,  tile +7.5, block +8.3,
-                                                        flat +7.6 ps             flat -10.1 ps (open)
-Top cell area                  at most 3,870 / 4,000    3,835.7 um2              3,774.7 um2
+                                                        flat +7.6 ps             flat +9.3 ps
+Top cell area                  at most 3,870 / 4,000    3,835.7 um2              3,775.1 um2
                                um2
 SLVT share of cells            at most 25% each         tile 3.1%, top 5.0%      tile 1.5%, top 9.6%
 Block power, workload at TT    - / at most 42.0 mW      39.10 mW                 39.71 mW
@@ -107,17 +121,12 @@ timing                                                                          
 Spare groups                   12 a tile, at least 24   12, 31; farthest cell    12, 32; farthest cell
                                in the top, reach 20 um  18.9 um from a centre    18.9 um from a centre
 Drop                           3% a rail                1.19% together           1.24% together
-Placed cells, top              -                        24,815                   24,377
+Placed cells, top              -                        24,815                   24,381
 =============================  =======================  =======================  =======================
 
-The grade's flat timing misses hold at FF on two ring outputs, ``ring_dout[5]``
-by 10.1 ps and ``ring_dout[7]`` by 6.7 ps, in both modes. Flat timing counts
-the ring outputs from the mean ring clock arrival over both levels' ring
-registers, which the tiles' set, and the grade's top ring registers are
-clocked 49.5 ps before the tiles' on the mean at FF. Sign-off's block run,
-which counts them from the top's own registers, meets hold at +8.3 ps. The
-two items stand in ``signoff/pending``, so the grade's verdict is open
-(run 2026-12-22-handshake, section 5).
+The grade's worst flat hold at FF, +9.3 ps, is on a scan input of the
+handshake's request synchronizer in the top, and the ring outputs keep
++35.7 ps (section 4).
 
 The latency (66 cycles), throughput (one crossing in 25 cycles), coverage
 (100% of lines and branches at both levels) and mutants (tile 28 of 30 and
@@ -133,40 +142,42 @@ block with the steps whose names begin with ``handshake_`` and release
 1.5's tile steps, and the grade with its steps and release 1.7's bench,
 probes and reset check, and prints a verdict for each.
 
-In run 2026-12-22-handshake ``make release`` of commit 5c91344 built every
-layout from a clean clone in 31 minutes and passed release 1.1's tile
-configuration, and was then stopped, since its sign-off runs would have
-outlasted the session. The same clone then ran the steps of release 1.7
-and of the grade, one after another, with the sign-off command's release
-bars, and ``checks/verdicts.py`` judged each product over them. Release
-1.5's block configurations and the hand-offs of all three products were
-not run there. CI (``.ci/run``) of commit 8d8d048, whose products equal
-5c91344's, passed 23 checks in 16 min 56 s from a clean clone with an empty
-HOME.
+In run 2026-12-22-ring-balance ``make release`` of commit 6b168c3 built
+every layout from a clean clone in 17 min 41 s, with the locked files
+beside it and an empty HOME, ran every step of the three products with the
+sign-off command's release bars in 69 minutes and wrote the three
+hand-offs. CI (``.ci/run``) of the same commit passed 23 checks in 8 min
+8 s from a clean clone with an empty HOME.
 
 The verdicts were these.
 
 ========================  ==================================================================
-Product                   Verdict over the steps run
+Product                   Verdict
 ========================  ==================================================================
+release 1.5               MAKE RELEASE PASS (release 1.5): SIGNOFF PASS for the tiles of
+                          releases 1.1 and 1.4 (29 checks each) and the blocks of releases
+                          1.3, 1.4 and 1.5 (31 each), every check of the project's own and
+                          the hand-off
 release 1.7, 998 ps       MAKE RELEASE PASS (release 1.7): SIGNOFF PASS for the tile (29
-                          checks) and the block (31), and every check of the project's own
-release 1.7, 950 ps       MAKE RELEASE FAIL (950 ps grade): SIGNOFF PASS for the tile (29)
-grade                     and the block (31), and every check of the project's own but flat
-                          timing, whose two pending items count as failures under the
-                          release bars
+                          checks) and the block (31), every check of the project's own and
+                          the hand-off
+release 1.7, 950 ps       MAKE RELEASE PASS (950 ps grade): SIGNOFF PASS for the tile (29)
+grade                     and the block (31), every check of the project's own and the
+                          hand-off
 ========================  ==================================================================
 
 7. Known weaknesses
 ===================
 
-- The grade's flat timing misses hold at FF on ``ring_dout[5]`` and
-  ``ring_dout[7]`` by 10.1 and 6.7 ps (section 5). The clock tree stage
-  aims the top's ring registers 20 ps after the tiles', but flat timing at
-  FF puts them 18.0 ps (998 ps) and 49.5 ps (grade) before the tiles' on
-  the mean. In the grade that stage added no pad, since one pad passed its
-  aim on the placed estimate. No repair of the grade was made in this
-  release.
+- The 998 ps block's top ring registers lie 18.0 ps before the tiles' on
+  the mean of the late arrivals at FF in flat timing, against the clock
+  tree's aim of 20 ps after, the disagreement that the grade's ring
+  balance stage corrects (section 4). Its ring outputs keep +33.9 ps of
+  flat hold, and the stage runs in the grade alone, so that the 998 ps
+  layout and figures stand.
+- The ring balance stage takes the tiles' ring registers from the tile
+  pins and the FF view's insertion, not from the tiles' netlists. It reads
+  the grade's top registers 13.8 ps after the tiles', flat timing 9.2 ps.
 - The update handshake bench runs with a 20 ns ring clock at 998 and 950 ps
   only. A restart that a core reset can still cause after ``ring_done``
   rises ends within 55 ``clk`` cycles, inside three ring edges, which holds

@@ -75,3 +75,7 @@ date,level,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,ctp flat,2026-12-22-handshake,make release of 5c91344 (998 ps),44.1,0.0,7.6,not a layout,not a layout,not a layout
 2026-12-22,ctp,2026-12-22-handshake,make release of 5c91344 (950 ps grade),48.2,0.0,8.3,3 tracks,0,3774.7
 2026-12-22,ctp flat,2026-12-22-handshake,make release of 5c91344 (950 ps grade),16.9,0.0,-10.1,not a layout,not a layout,not a layout
+2026-12-22,ctp,2026-12-22-ring-balance,make release of 6b168c3 (998 ps),50.4,0.0,7.7,10 tracks,0,3835.7
+2026-12-22,ctp flat,2026-12-22-ring-balance,make release of 6b168c3 (998 ps),44.1,0.0,7.6,not a layout,not a layout,not a layout
+2026-12-22,ctp,2026-12-22-ring-balance,make release of 6b168c3 (950 ps grade),48.2,0.0,8.3,3 tracks,0,3775.1
+2026-12-22,ctp flat,2026-12-22-ring-balance,make release of 6b168c3 (950 ps grade),16.9,0.0,9.3,not a layout,not a layout,not a layout

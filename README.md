@@ -30,20 +30,20 @@ Released. The repair comes in two products.
   parts run the 1.002 GHz system clock with 5% of margin. It replaces
   release 1.6, with the same outlines, pins and pin orders.
 
-Release 1.7 at 998 ps is signed off. From a clean clone of commit 5c91344
-(run 2026-12-22-handshake) every layout was built, both of its levels gave
-SIGNOFF PASS under the sign-off command's release bars, and its steps gave
-MAKE RELEASE PASS (release 1.7); its hand-off was not written in that run.
-The grade's two levels also gave SIGNOFF PASS under the release bars, but
-the project's flat timing leaves hold on two of its ring outputs open
-(below), so its verdict is MAKE RELEASE FAIL (950 ps grade) and it is not
-released.
+Both products are signed off. `make release` of commit 6b168c3 from a
+clean clone (run 2026-12-22-ring-balance) built every layout, gave SIGNOFF
+PASS at both levels of every configuration under the sign-off command's
+release bars, wrote the three hand-offs, and gave MAKE RELEASE PASS for
+release 1.5's chain, release 1.7 and the 950 ps grade. The grade's top
+takes a stage after detailed routing that clocks its ring registers after
+the tiles', as the clock tree aims them (specification, section 22.3).
 
 ![The routed 998 ps block of release 1.7: eight tiles in one row, an SRAM pair at each end](runs/2026-12-22-handshake-top-route.png)
 
 The picture shows release 1.7's routed 998 ps block (`make handshake`),
 without its M8 and M9 supply mesh. The grade's block is in
-[runs/2026-12-22-grade-top-route.png](runs/2026-12-22-grade-top-route.png),
+[runs/2026-12-22-grade-top-route.png](runs/2026-12-22-grade-top-route.png)
+(`make picture-grade`, run 2026-12-22-ring-balance),
 and the tiles, which release 1.7 keeps, in
 [runs/2026-12-20-spares-tile.png](runs/2026-12-20-spares-tile.png) and
 [runs/2026-12-21-grade-tile-route.png](runs/2026-12-21-grade-tile-route.png).
@@ -51,8 +51,8 @@ and the tiles, which release 1.7 keeps, in
 ## Targets and results
 
 The targets are compared below with the figures of the release run, `make
-release` of commit 5c91344 from a clean clone (run 2026-12-22-handshake),
-which judges both products (release 1.7, section 6). Setup is timed at SS (0.63 V, 100 C) and hold at
+release` of commit 6b168c3 from a clean clone (run 2026-12-22-ring-balance),
+which judges every product (release 1.7, section 6). Setup is timed at SS (0.63 V, 100 C) and hold at
 FF, on sign-off's extraction with 5% OCV. "Flat" marks the block timed with
 both levels' netlists and parasitics. Where a target differs between the
 products, the grade's is given after a slash.
@@ -61,39 +61,38 @@ products, the grade's is given after a slash.
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | PASS under the release bars, 29 checks (release 1.5's tile) | PASS under the release bars, 29 checks (release 1.6's tile) |
 | Sign-off, block | SIGNOFF PASS | PASS under the release bars, 31 checks | PASS under the release bars, 31 checks |
-| Project's own checks | every check passes | MAKE RELEASE PASS (release 1.7); hand-off not written in the release run | MAKE RELEASE FAIL (950 ps grade): flat hold on two ring outputs open, every other step passes |
+| Project's own checks | every check passes | MAKE RELEASE PASS (release 1.7), hand-off written | MAKE RELEASE PASS (950 ps grade), hand-off written |
 | Update handshake | a shift at every edge with `ring_done` low, fall at ring edge 4 | bench: 3,162 runs, 0 failures (release 1.5: 1,137) | the same RTL, bench at 950 ps: 0 failures |
 | `clk` period | 998 ps / at most 950 ps | 998 ps | 950 ps |
 | Setup, mode func | at least 0 | tile +44.4, block +50.4, flat +44.1 ps | tile +17.4, block +48.2, flat +16.9 ps |
-| Hold at FF | at least 0 | tile +10.6, block +7.7, flat +7.6 ps | tile +7.5, block +8.3 ps; flat -10.1 ps on two ring outputs, open |
-| Scan shift | 100 MHz | setup block +4,515.9 ps, every chain shifted | setup block +4,538.1 ps, every chain shifted |
+| Hold at FF | at least 0 | tile +10.6, block +7.7, flat +7.6 ps | tile +7.5, block +8.3, flat +9.3 ps |
+| Scan shift | 100 MHz | setup block +4,515.9 ps, every chain shifted | setup block +4,519.4 ps, every chain shifted |
 | Port delays | 400 ps in, 450 ps out, ring 10 ns | met in every mode and corner | met, the same absolute budgets |
 | Function | the patched copy's bench and equivalence on the final netlists | pass, proved | pass, proved |
 | Insertion delay | 350 ps tile, 595 ps block | 200.8, 449.2 ps | 210.4, 491.1 ps |
 | Skew | 80 ps tile, 100 ps block | 13.8, 51.3 ps | 10.7, 62.4 ps |
 | Tile models | within 10 ps of flat timing | 8.6 ps at SS | 1.6 ps at SS, 2.0 ps at FF |
 | Tile utilization | 58% +/- 1 point, spares included | 58.7% | 58.5% |
-| Cell area, top | at most 3,870 / 4,000 um2 | 3,835.7 um2 | 3,774.7 um2 |
+| Cell area, top | at most 3,870 / 4,000 um2 | 3,835.7 um2 | 3,775.1 um2 |
 | SLVT share | at most 25% a partition | tile 3.1%, top 5.0% | tile 1.5%, top 9.6% |
 | Block power, workload at TT | - / at most 42.0 mW | 39.10 mW | 39.71 mW |
 | Top's own power | at most 4.70 mW / - | 4.447 mW | 4.536 mW |
 | Hold buffers, top | at most 1,000 | 761 | 674 |
 | Spare groups | 12 a tile, at least 24 in the top, reach 20 um | 12 and 31, farthest 18.9 um | 12 and 32, farthest 18.9 um |
-| Pins and abstracts | release 1.5's | ports, pins, pin order and outline held by sign-off's frozen check; hand-off not compared | the same, at both levels |
+| Pins and abstracts | release 1.5's | held by sign-off's frozen check; the hand-off's pin order equal byte for byte, abstract equal in every pin, the outline and obstructions | the same, at both levels |
 | Die area | tile 2,700, block 41,350 um2 | 2,699.3 and 41,340.9 um2 | the same outlines |
 | Routing layers | tile M1 to M5, top to M7 | no routing violation | no routing violation |
 | IR drop | 3% a rail (1% tile, 2% top) | 1.19% together | 1.24% together |
 | Latency and throughput | at most 72 cycles, one crossing in 25 | 66 cycles, 25 cycles | 66 cycles, 25 cycles |
 | Coverage and mutants | lines and branches; 85% and 70% | 100%; tile 28/30 and 16/20, top 29/30 and 16/20 | the same |
-| Cells | tile 22,000, top 17,000, block about 193,000 (estimates) | 9,350 and 24,815 placed, 99,615 in the block | 9,306 and 24,377 placed, 98,825 in the block |
+| Cells | tile 22,000, top 17,000, block about 193,000 (estimates) | 9,350 and 24,815 placed, 99,615 in the block | 9,306 and 24,381 placed, 98,829 in the block |
 
 ## Status
 
 The specification, interface description, design review (findings DR-1 to
 DR-58), RTL at full size, reference model and self-checking testbench are
-closed. Both products are built to GDS with SIGNOFF PASS at every level.
-The grade's verdict is open on the project's flat timing, and release 1.7's
-hand-offs were not written in its release run. The RTL was frozen at commit
+closed. Both products are built to GDS with SIGNOFF PASS at every level
+and MAKE RELEASE PASS, and their hand-offs are written. The RTL was frozen at commit
 71fb8c8 and changed since for DR-15 and DR-16 and for release 1.3's clock
 gates (specification, section 15.6). Release 1.4 added spare groups, 1.5
 changed the function on three of them in metal alone, 1.6 lays release
@@ -104,17 +103,20 @@ release has its note: [1.0](doc/release.rst), [1.1](doc/release_1_1.rst),
 [1.4](doc/release_1_4.rst), [1.5](doc/release_1_5.rst),
 [1.6](doc/release_1_6.rst) and [1.7](doc/release_1_7.rst).
 
-Two rows stand in `signoff/pending`, both for the grade. The known
-weaknesses below stay open, each with the place that describes it.
+No row stands in `signoff/pending`. The known weaknesses below stay open,
+each with the place that describes it.
 
-- The grade's flat timing misses hold at FF on `ring_dout[5]` and
-  `ring_dout[7]` by 10.1 and 6.7 ps in both modes. It counts the ring
-  outputs from a tile's ring register, and the grade's top ring registers
-  are clocked 49.5 ps before the tiles' on the mean at FF. Sign-off's block
-  run, which counts them from the top's own, meets hold at +8.3 ps. The
-  grade's verdict is therefore open, and it is not released under the
-  release bars (release 1.7, section 5).
-
+- The 998 ps block's top ring registers are clocked 18.0 ps before the
+  tiles' on the mean at FF, against the clock tree's aim of 20 ps after,
+  the same disagreement that the grade's ring balance stage corrects. Its
+  ring outputs keep +33.9 ps of flat hold, and the stage runs in the grade
+  alone, so that release 1.7's 998 ps layout and figures stand (run
+  2026-12-22-ring-balance, section 2).
+- The ring balance stage measures the tiles' ring registers by the tile
+  pins and the FF view's insertion, not by the tiles' netlists: it reads
+  the grade's top registers 13.8 ps after the tiles', and flat timing 9.2
+  ps on the mean of the late arrivals (run 2026-12-22-ring-balance,
+  section 4).
 - Eleven mutants survive sign-off's testbench, which watches the block
   ports alone. The probes fail on nine, and no test catches the other two
   (release 1.3, section 7).
@@ -168,10 +170,10 @@ release 1.7's, the rule, reset and probe checks, the mutants of release
 with its equivalence and early sign-off, the top's early sign-off on the
 routed tile's views, and the same two steps for the grade. After the model
 and the patched copies it runs its checks in four lanes side by side.
-`.ci/run` calls it, and it passed 23 checks in 16 min 56 s on commit
-8d8d048 from a clean clone with an empty HOME, beside layout and sign-off
-runs of this release, against the 20 minutes aimed at. Later commits
-change the pending list and documents only.
+`.ci/run` calls it, and it passed 23 checks in 8 min 8 s on commit
+6b168c3 from a clean clone with an empty HOME, with no other run on the
+machine, against the 20 minutes aimed at (run 2026-12-22-ring-balance).
+Later commits change documents only.
 
 `make signoff` rebuilds every layout from a clean checkout to GDS: release
 1.5's chain (release 1.0's tile, release 1.1's ECO tile, release 1.2's block
@@ -186,11 +188,9 @@ handoff-grade` write the hand-off views into `build/handoff`,
 `build/handoff_1_7` and `build/handoff_950`, and `make release` does all of
 it under the release bars. The commits of releases 1.0 to 1.7 are listed in
 section 2.4 of the integration notes (a clone holds no tags). In run
-2026-12-22-handshake `make release` of commit 5c91344 built every layout
-from a clean clone in 31 minutes and was stopped in its sign-off runs,
-which would have outlasted the session. The same clone then judged release
-1.7's two products step by step under the release bars, without release
-1.5's block configurations and the hand-offs (release 1.7, section 6). Only
+2026-12-22-ring-balance `make release` of commit 6b168c3 built every layout
+from a clean clone in 17 min 41 s, ran all its steps in 69 minutes and gave
+MAKE RELEASE PASS for all three products (release 1.7, section 6). Only
 SIGNOFF PASS at every level counts as signed off.
 
 The project needs the installed `signoff` command, which is its sign-off,
