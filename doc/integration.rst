@@ -158,7 +158,7 @@ Release  Product                Run      README   Release run              Chang
 1.5      998 ps                 12d64b7  a59770c  2026-12-21-flag          flagged crossings report no cluster, in metal
 1.6      950 ps grade, with     58004c1  697bae2  2026-12-21-grade         both levels laid out again at 950 ps (2.11)
          release 1.5 at 998 ps
-1.7      998 ps and 950 ps      6b168c3  -        2026-12-22-ring-balance  the update handshake repaired, both tops laid
+1.7      998 ps and 950 ps      6b168c3  a7aeed0  2026-12-22-ring-balance  the update handshake repaired, both tops laid
          grade                                                             out again (2.12)
 =======  =====================  =======  =======  =======================  ==============================================
 
